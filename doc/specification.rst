@@ -1,0 +1,486 @@
+.. ============================================================================
+.. specification.rst  Design specification of the lookup block
+.. ============================================================================
+
+==================================
+Mafikeng-TCAM Design Specification
+==================================
+
+Mafikeng-TCAM is the algorithmic TCAM lookup of a switch ASIC, built in ASAP7
+for a 1.0 GHz core clock. A 52-bit key with a 12-bit tag enters on the south
+edge, is looked up in four tiles of SRAM buckets, and the lowest matching
+rule ID leaves on the north edge exactly 11 cycles later. The four tiles are
+one hardened block, placed twice as drawn and twice mirrored about a
+vertical spine. The spine holds the key input, the register port, the repair
+logic with its spill table, the result merge and the BIST sequencer. What is
+seen at the ports and in the registers is given in the Mafikeng-TCAM
+Interface Specification, which this document does not repeat.
+
+1. Organization
+===============
+
+1.1 Levels
+----------
+
+The block is signed off at two levels, given in the following table.
+
+========= ========== =============================================================
+Level     Top module Contents
+========= ========== =============================================================
+tcam_tile tcam_tile  select register and bucket index, 2 x SLOTS macros with BIST
+                     collars, slot compare, priority, tile control, BIST engine
+tcam_top  tcam_top   spine logic (tcam_spine, placed flat) and the tiles u_tile_sw,
+                     u_tile_nw, u_tile_se and u_tile_ne
+========= ========== =============================================================
+
+SLOTS, the entry slots per bucket, is 4. The first synthesis counted the
+cells (section 11). SLOTS = 5 is excluded, because its spill table would hold
+only one bucket and a software fence could then never leave room for a
+repair (Mafikeng-TCAM Design Review, case S2). Every size follows from
+tcam_pkg.
+
+========================= ===================== ==========
+Quantity                  Rule                  SLOTS = 4
+========================= ===================== ==========
+Rules                     4 x 256 x SLOTS       4,096
+Macros                    8 x SLOTS             32
+Spill table buckets       8 / SLOTS             2
+========================= ===================== ==========
+
+1.2 Units
+---------
+
+The RTL units are listed in the following table, one module per file.
+
+===================== ========= ==============================================================
+Module                Level     Function
+===================== ========= ==============================================================
+tcam_pkg              both      sizes, field positions, opcodes, register map
+tcam_sram             tile      wrapper of fakeram_256x128
+tcam_mem_collar       tile      BIST collar: input multiplexers, read-data register,
+                                comparator, sticky fail bit
+tcam_clock_gate       both      wrapper of the kit's integrated clock gate
+tcam_sync             top       two-flop synchronizer
+tcam_reset_sync       both      reset synchronizer with two retiming flops
+tcam_tile             tile      tile top
+tcam_tile_index       tile      select register, bucket index, slot address registers
+tcam_tile_slot        tile      one active and one shadow collar with slot compare
+tcam_tile_priority    tile      lowest rule over the slots, tile result register
+tcam_tile_control     tile      command decode, entry register, idle-cycle writes,
+                                fence table, shadow read and copy
+tcam_bist_engine      tile      March C- address and data sequencer
+tcam_spine            top       spine top
+tcam_key_input        top       key input registers, fan-out, delayed key and tag
+tcam_reg_port         top       reg_clk side of the register port
+tcam_reg_core         top       core side of the handshake, register decode, staging
+tcam_command          top       command bus to the tiles and response collection
+tcam_repair           top       parity repair and software fence control
+tcam_spill            top       8-entry spill table and its compare
+tcam_merge            top       merge of tile and spill results, output registers
+tcam_bist_sequencer   top       BIST start, done and per-macro results
+tcam_top              top       block top
+===================== ========= ==============================================================
+
+2. Lookup pipeline
+==================
+
+The lookup pipeline has 11 register ranks, the macro's address latch among
+them, so the latency is 11 cycles from the edge that samples key_valid to the
+edge at which the downstream block samples result_valid. The ranks are given
+in the following table.
+
+==== =============== =================================================================
+Edge Where           Register
+==== =============== =================================================================
+0    spine, south    key, tag and valid input registers
+1    tile, pin edge  tile key register
+2    tile, pin edge  bucket index (eight 52:1 selections), one copy for each slot's
+                     address
+3    slot channel    macro address latch, BIST collar multiplexer in front; fence
+                     and BIST marks sampled
+4    slot channel    read-data register in the collar
+5    slot channel    slot match, parity error and rule ID
+6    tile, pin edge  tile result: lowest rule ID, hit, parity error, fenced, BIST mark,
+                     bucket index
+7    spine, centre   tile results captured; each spill entry's match against the key,
+                     registered with its loaded flag, owner and rule ID
+8    spine           spill owner check and first merge level
+9    spine           final merge and error flag
+10   spine, north    result output registers
+==== =============== =================================================================
+
+No stage can be added, so the key fan-out from edge 0 to the farthest tile
+key register (about 190 um) and the result path from edge 9 to the output
+registers must each fit in one cycle. A lookup samples its fence state and
+BIST mark at edge 3 and the spill contents, loaded flags and owners all at
+edge 7, and carries them to the merge, so that every lookup takes the same
+path whatever its outcome.
+
+3. Tile
+=======
+
+3.1 Tile pins
+-------------
+
+Every tile pin sits on the spine-facing edge. Every input is captured by a
+register in the tile's first rank and every output comes from a register, so
+the tile's port budgets are half a cycle each way (section 10). The pins are
+given in the following table.
+
+============== ==== ========== =================================================================
+Pin            Dir  Width      Meaning
+============== ==== ========== =================================================================
+core_clk       in   1          core clock
+core_rst_n     in   1          synchronous reset from the spine, active low, registered once
+key_valid      in   1          lookup present (from the spine's edge-0 register)
+key_value      in   52         key
+lookup_valid   out  1          edge-6 result present
+lookup_hit     out  1          some slot matched
+lookup_rule    out  15         lowest matching rule ID, 0 without a hit
+lookup_error   out  1          some slot failed parity (never with lookup_bist)
+lookup_fenced  out  1          the bucket was fenced at edge 3
+lookup_bist    out  1          the lookup was marked by the BIST at edge 3
+lookup_bucket  out  8          bucket index of the lookup
+cmd_valid      in   1          command beat present
+cmd_opcode     in   4          command code (section 3.3)
+cmd_data       in   32         command data
+rsp_valid      out  1          read data beat present
+rsp_data       out  32         read data beat
+rsp_write_done out  1          one-cycle pulse: a rule write has reached both copies
+rsp_copy_done  out  1          one-cycle pulse: a copy has reached the active copy and its
+                               fence bit is clear
+bist_start     in   1          one-cycle pulse: start a run
+bist_done      out  1          high from the end of a run until the next start; 0 after reset
+bist_fail      out  2 x SLOTS  sticky fail bit per macro, bit c x SLOTS + s; cleared at start
+scan_en        in   1          scan shift enable
+test_mode      in   1          test mode
+scan_in        in   5          scan chain inputs
+scan_out       out  5          scan chain outputs
+============== ==== ========== =================================================================
+
+When lookup_valid is 0, every other lookup_ output is 0. A BIST-marked
+lookup has lookup_hit 0, lookup_rule 0, lookup_error 0 and lookup_fenced 0.
+
+3.2 Memories and collars
+------------------------
+
+Each slot has an active macro, read by every lookup, and a shadow macro,
+read only by loads, readbacks and copies. Both sit behind tcam_sram inside a
+tcam_mem_collar. The collar holds the multiplexers that select between the
+functional and the BIST address, chip enable, write enable and data, the
+128-bit read-data register (edge 4), the comparator against the BIST's
+expected data and a sticky fail bit. Every collar cell is placed within
+15 um of its macro's pin edge. Address flop to macro pin and macro pin to
+read-data register are single-cycle paths with no exception.
+
+The active macro is enabled at every edge 3 that carries a lookup, and is
+written only at an edge 3 that carries none (an idle cycle). The shadow
+macro's clock is gated by tcam_clock_gate and runs only in cycles with a
+shadow access or a BIST run. The shadow collar's read-data register holds its
+word until the next shadow read, and it feeds the active macro's write data
+for copies, so the 128-bit buses never leave the slot channel.
+
+The fakeram_256x128 model of the kit ORs a write into the old word. The
+project's own model writes the word, and lets the testbench plant a stuck bit
+in one macro.
+
+3.3 Commands
+------------
+
+The spine sends commands on cmd_valid, cmd_opcode and cmd_data, one beat a
+cycle, and never sends a command that the tile cannot take in that cycle.
+The command codes are given in the following table. Fields of cmd_data
+are bucket [7:0], slot [10:8], owner [12] (0 repair, 1 software) and spill
+index [13].
+
+=== =========== ================================================================================
+Op  Name        Action
+=== =========== ================================================================================
+1   SELECT_LOW  select fields 0 to 4 from data [29:0]
+2   SELECT_HIGH select fields 5 to 7 from data [17:0]
+3   SELECT_READ one rsp beat with SELECT_LOW (data [0] = 0) or SELECT_HIGH (data [0] = 1)
+4-7 ENTRY_k     entry register bits [32k + 31:32k] (k = 3: bits [119:96] from data [23:0])
+8   WRITE       add parity, write the entry register to the shadow macro of slot at bucket
+                at once and to the active macro in the next idle cycle, then pulse
+                rsp_write_done. The spine sends no ENTRY or WRITE until that pulse.
+9   READ_BUCKET read the bucket from every shadow macro, then 4 x SLOTS rsp beats: slot 0
+                bits [31:0], [63:32], [95:64], [127:96], then slot 1 and so on
+10  READ_SLOT   read one shadow word, then 4 rsp beats as above
+11  FENCE_SET   set the owner's fence bit of spill index for bucket, in effect for every
+                lookup that reaches edge 3 from the second cycle after the beat
+12  COPY_CLEAR  read the bucket from every shadow macro into the shadow read-data registers,
+                write them to the active macros in the next idle cycle, clear the owner's
+                fence bit of spill index in the same cycle, then pulse rsp_copy_done
+=== =========== ================================================================================
+
+A WRITE and a COPY_CLEAR can wait for their idle cycle at the same time. The
+copy takes the first idle cycle and the write the next one. While a copy
+waits, its words are held in the shadow read-data registers, so the spine
+sends no READ_BUCKET, READ_SLOT or second COPY_CLEAR to that tile until
+rsp_copy_done. The rsp beats of one read follow each other in consecutive
+cycles, starting at most four cycles after the command beat.
+
+3.4 Fence table
+---------------
+
+Each tile keeps one fence entry for each spill bucket, with the bucket index,
+a repair bit and a software bit. A lookup is fenced when its bucket matches
+an entry with either bit set. BIST done and core reset clear the table.
+
+3.5 BIST engine
+---------------
+
+The engine runs March C- on all 2 x SLOTS macros of the tile together, one
+operation per cycle: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down
+(r1, w0), up or down (r0). Here 0 is the background word and 1 its
+complement. The first pass uses a checkerboard background (0x5555... at even
+addresses, 0xAAAA... at odd ones) and the second pass all zeros, so every
+macro ends holding all-zero words, which are empty entries with correct
+parity. A run takes 2 x 10 x 256 = 5,120 operation cycles plus a few cycles
+of start and read drain. Each collar compares its read data with the
+expected word, delayed to the read-data register, and sets its sticky fail
+bit on a difference. The engine holds the collar select at BIST from the
+start to the end of the run, and that select register is the point at which
+the mbist mode's case analysis holds it.
+
+4. Spine
+========
+
+4.1 Key input and fan-out
+-------------------------
+
+The key, tag and valid input registers (edge 0) sit at the south end of the
+spine and drive the four tiles' key pins directly. The spine keeps its own
+copy of the key, delayed to edge 6, for the spill compare at edge 7, and the
+tag and valid, delayed to edge 9, for the output registers at edge 10.
+
+4.2 Merge
+---------
+
+At edge 7 the spine captures the four tile results and registers, for each
+spill entry, its match against the delayed key together with its loaded flag,
+owner (tile and bucket) and rule ID. At edge 8, for each tile, a fenced
+lookup takes the lowest matching spill entry that is loaded and owned by that
+tile and bucket, and an unfenced lookup takes the tile's own result. The
+first merge level reduces four candidates to two. Edge 9 completes the merge
+and forms result_error as the OR of every unfenced tile's lookup_error and
+every tile's lookup_bist. A BIST-marked lookup has no hit.
+
+4.3 Repair
+----------
+
+A tile result with lookup_error for tile t and bucket b starts a repair when
+(t, b) is not fenced, not being loaded, not the bucket recorded in
+SHADOW_ERROR, and a spill slot is free. One more report can wait in a
+pending register while a repair runs; other reports are dropped, and the next
+lookup into the bucket reports again. A register command that is waiting
+(rule write, fence, BIST start) goes ahead of a new repair.
+
+The repair sends READ_BUCKET, checks the parity of each of the SLOTS words as
+it arrives, and loads them into the slot. When all pass, it marks the slot
+loaded with owner (t, b), sends FENCE_SET with owner repair, and then
+COPY_CLEAR with owner repair. When any word fails parity, the load ends
+without a fence, the slot is freed, SHADOW_PARITY is set, SHADOW_ERROR
+records (t, b) and the upper REPAIR_COUNT field counts up.
+
+A slot is freed once both of its fence bits are clear and the last lookup
+that was marked fenced has passed edge 9. The spine waits 8 cycles after the
+rsp_copy_done that cleared the last bit.
+
+A software fence uses the same load, with owner software, and is
+acknowledged after FENCE_SET. A software fence on a bucket that already has a
+repair slot sets its bit on that slot without a load. Software may hold one
+fence at a time, and a fence waits while both slots are in use, so one slot
+is always left for a repair.
+
+The worst case from the first error report to a fenced bucket with a loaded
+slot is a second repair that waits for a first while software holds the
+other slot and a rule write holds the command bus. The following table
+gives the budget at SLOTS = 4.
+
+==================================================== ======
+Step                                                 Cycles
+==================================================== ======
+rule write on the command bus ahead of the repair    6
+first repair: report to READ_BUCKET, 16 beats, fence 22
+first repair's copy: waits for an idle cycle         33
+freeing the first slot after the copy                8
+second repair: READ_BUCKET, 16 beats, fence          22
+total                                                91
+==================================================== ======
+
+4.4 Register port
+-----------------
+
+The register port crosses from reg_clk to core_clk as a four-phase level
+handshake. The reg_clk side captures reg_write, reg_addr and reg_wdata into
+holding registers and raises its request level. Two flops synchronize it into
+core_clk. The core side captures the holding registers when it sees the
+level rise, which is safe because they were written at least two core cycles
+before, carries the access out, and raises its acknowledge level with the read
+data held. Two flops synchronize the acknowledge into reg_clk, and the reg_clk
+side then pulses reg_ack with the read data and lowers its request level. The
+core lowers its acknowledge when it sees the request level fall.
+
+The reg_clk side forwards a new request only after it has seen the
+acknowledge level low. Its acknowledge synchronizer reads 1 while in reset,
+so after a reg_clk reset it waits for the true level. When the request level
+falls while the core is carrying out an access, the core notes the access as
+withdrawn, completes it, and then returns to idle without raising its
+acknowledge.
+
+4.5 BIST sequencer
+------------------
+
+A start waits until no repair and no command is in progress, holding off new
+repairs, then pulses bist_start to all four tiles in the same cycle and
+counts cycles until every tile shows bist_done. It then stores the 32 fail
+bits in BIST_RESULT, the count in BIST_CYCLES, clears the spill table and
+the repair state, and sets BIST_DONE.
+
+5. Clocks
+=========
+
+The clocks are given in the following table. The only crossings are the
+register port handshake (two-flop synchronizers on request and acknowledge,
+data held stable by the handshake) and the two reset synchronizers. The
+tiles run on core_clk alone.
+
+========= ========== ========== ============================================
+Clock     func, mbist shift      Source
+========= ========== ========== ============================================
+core_clk  1.0 ns     5.0 ns     core_clk port, south edge at the spine
+reg_clk   4.0 ns     5.0 ns     reg_clk port, south edge
+========= ========== ========== ============================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. Timing is
+signed off at SS (0.63 V, 100 C) and FF, with extracted parasitics and 5%
+OCV on cells and nets. The macros have a typical view only and are derated
+by 10%.
+
+6. Resets
+=========
+
+Both resets are active low. Each is asserted asynchronously into a
+two-flop synchronizer (tcam_reset_sync) whose output passes through two
+more flops in its domain before it drives any synchronous reset, so the
+reset is both asserted and released on a timed clock edge. Functional flops
+use synchronous resets, because the kit's scan flops have no reset pin. In
+test_mode the synchronizer is bypassed.
+
+The core reset reaches the logic through two more registers, so the tile's
+registered reset and the spine's logic reset arrive at the same edge. Edge n
+below is the n-th rising edge after the reset input changed.
+
+=============================== ================== ==================
+Stage                           Falls (assert)     Rises (release)
+=============================== ================== ==================
+synchronizer stages 1 and 2     at once            edge 2
+retiming stages 3 and 4         edges 1 and 2      edges 3 and 4
+spine register R1               edge 3             edge 5
+spine register R2, tile input   edge 4             edge 6
+logic in reset / running        from edge 5        from edge 7
+=============================== ================== ==================
+
+The reg_clk domain has the same four synchronizer stages and two register
+stages, so its logic also enters reset at edge 5 and runs from edge 7 of
+reg_clk.
+The minimum low time of each reset is 8 cycles of its own clock, which covers
+the four synchronizer stages, the two register stages and one edge in reset.
+A shorter pulse is still taken in full, because the synchronizer's first two
+stages clear at once and release only two edges after the input rises. The
+core reset must also let the handshake settle, and 8 cycles covers the two
+core-side synchronizer flops and the acknowledge level.
+
+7. Modes
+========
+
+The modes are given in the following table.
+
+====== ========== ========= ==========================================================
+Mode   core_clk   reg_clk   Case analysis
+====== ========== ========= ==========================================================
+func   1.0 ns     4.0 ns    scan_en = 0, test_mode = 0; collar select free, so both
+                            collar inputs are timed
+mbist  1.0 ns     4.0 ns    as func, with the collar select held at BIST
+shift  5.0 ns     5.0 ns    scan_en = 1, test_mode = 1
+====== ========== ========= ==========================================================
+
+8. Scan
+=======
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after the first global placement, per clock domain, at most 400 flops a
+chain. No chain crosses a tile boundary. Each tile has five chains on its own
+scan ports, the tile's flop count times 1.15 over 400 rounded up. The top
+wires the twenty tile chains straight to top ports, and adds six spine
+core_clk chains and one reg_clk chain. The reset synchronizer stages and the
+data synchronizers' first stages stay off the chains. In test_mode the clock
+gates are held open by their test enable, and the reset synchronizers are
+bypassed.
+
+9. Floorplan
+============
+
+The die is about 520 x 240 um at SLOTS = 4. The tile columns stand on either
+side of a 56 um spine channel, with a 12 um channel between the north and
+the south tile of each column. The east tiles are placed R0 and the west
+tiles MY about the spine's centre line. The thermal and process monitor's
+25 x 25 um keep-out lies at the north edge in the east half of the spine
+channel, from 1 um to 26 um east of the centre line, with placement and
+routing blockages on M1 to M7. M8 and M9 straps cross it.
+
+A tile is about 228 x 112 um. Slot i's active macro (mirrored, pins east)
+and shadow macro (pins west) face a shared 20 um slot channel that holds both
+collars, the slot compare and the copy path. The slot pairs stand side by
+side away from the spine edge, active slot 0 nearest it. A 14 um column
+along the spine edge holds the pins, the key and index registers, the
+priority and the tile control. A band along the tile's south edge carries the
+key, write data and BIST buses to every channel. Tile pins stay more than
+27 um below the tile's north edge, clear of the keep-out beside the
+north-east tile. The tile size is set at the first placement so that cells,
+taps and macros cover 54% of the tile core.
+
+The spine runs south to north in the order of the data: key and register
+port inputs, reset synchronizers and the clock root at the south end, key
+fan-out and tile result capture beside the tile pins, spill table and merge
+in the middle, and the output registers at the north edge west of the
+keep-out. Tiles route signals on M1 to M6 and the top on M1 to M7.
+
+10. Power grid and clock structure
+==================================
+
+The tile grid uses M1 rails and M5 and M6 straps, with M5 straps across the
+macros' M4 supply pins. The top adds M7 straps and an M8 and M9 mesh, and
+feeds each tile through its M6 straps. The static drop limit of 3% per rail
+is shared as 1.0% in the tile and 2.0% at the top. Each macro counts at
+3.5 mW when its clock runs and 0.3 mW when idle. The drop is judged on the
+functional workload and on the BIST run, in which every macro is accessed in
+every cycle.
+
+The top's core_clk tree starts at the south edge, runs up the spine and
+drives the spine's flops and the four tile clock pins, balanced against the
+insertion delay that each tile's timing view states. Inside a tile the
+macros' clock pins and the collar registers share leaf buffers, so the read
+paths see little skew. The reg_clk tree serves only the register port logic
+at the south end of the spine.
+
+11. Budgets
+===========
+
+The path budgets at SS are given in the following table.
+
+=========================================================== ====================
+Path                                                        Budget at SS
+=========================================================== ====================
+key port to edge-0 register                                 1000 - 400 - 30 = 570 ps
+edge-0 register to the farthest tile key register (190 um)  1 cycle
+address register to macro pin, collar mux and 50 ps setup   1 cycle
+macro clock to read-data register (240 ps after derate)     1 cycle
+output register to result port                              1000 - 450 - 30 = 520 ps
+spine register to tile input register                       split 500 ps outside,
+                                                            500 ps inside the tile
+=========================================================== ====================
+
+The planned size is 20,000 cells a tile and 12,000 for the spine, with a
+ceiling of twice each level's estimate.
