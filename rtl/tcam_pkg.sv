@@ -61,7 +61,7 @@ package tcam_pkg;
   // --------------------------------------------------------------------------
 
   // Set from the trial synthesis: flops times 1.15 over 400, rounded up
-  localparam int TILE_CHAINS     = 5;
+  localparam int TILE_CHAINS     = 6;
   localparam int SPINE_CHAINS    = 6;
   localparam int REG_CHAINS      = 1;
   localparam int SCAN_CHAINS     = TILES * TILE_CHAINS + SPINE_CHAINS + REG_CHAINS;
@@ -98,6 +98,53 @@ package tcam_pkg;
   localparam logic OWNER_REPAIR  = 1'b0;
   localparam logic OWNER_SOFTWARE = 1'b1;
 
+  // SELECT_LOW carries fields 0 to 4, and SELECT_READ picks its half by data [0]
+  localparam int SELECT_LOW_FIELDS = 5;
+  localparam int CMD_HALF_BIT      = 0;
+
+  // Response beats of one 128-bit word
+  localparam int BEAT_BITS         = 2;
+
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+
+  // Pattern code {odd bits, even bits} of a March word
+  localparam int PATTERN_BITS      = 2;
+  localparam int MARCH_ELEMENTS    = 6;
+  localparam int ELEMENT_BITS      = 3;
+
+  // --------------------------------------------------------------------------
+  // Spine command jobs
+  // --------------------------------------------------------------------------
+
+  // Response beats of one READ_BUCKET
+  localparam int LOAD_BEATS      = BEATS_PER_WORD * SLOTS;
+  localparam int LOAD_BEAT_BITS  = $clog2(LOAD_BEATS);
+
+  typedef enum logic [2:0] {
+    JOB_SELECT_WRITE = 3'd0,
+    JOB_SELECT_READ  = 3'd1,
+    JOB_RULE_WRITE   = 3'd2,
+    JOB_READ_SLOT    = 3'd3,
+    JOB_LOAD         = 3'd4,
+    JOB_FENCE_SET    = 3'd5,
+    JOB_COPY_CLEAR   = 3'd6
+  } job_t;
+
+  // Pairs of entries in one spill slot, ordered at edge 7
+  localparam int SLOT_PAIRS      = SLOTS * (SLOTS - 1) / 2;
+
+  function automatic int pair_index(input int first, input int second);
+    return first * SLOTS - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  // Cycles from rsp_copy_done to the release of a spill slot
+  localparam int FREE_DELAY      = 8;
+
+  // Saturating counters of REPAIR_COUNT and BIST_CYCLES
+  localparam int COUNT_BITS      = 16;
+
   // --------------------------------------------------------------------------
   // Register map (word addresses)
   // --------------------------------------------------------------------------
@@ -133,6 +180,16 @@ package tcam_pkg;
   localparam int ST_FENCE_REJECTED  = 10;
   localparam int ST_COMMAND_REJECTED = 11;
   localparam int ST_UNSTAGED        = 12;
+
+  // Register fields: command registers, FENCE and SHADOW_ERROR
+  localparam int REG_BUCKET_LSB     = 0;
+  localparam int REG_SLOT_LSB       = 8;
+  localparam int REG_TILE_LSB       = 12;
+  localparam int REG_FENCE_BIT      = 16;
+  localparam int REG_HELD_BIT       = 31;
+  localparam int REG_SHADOW_TILE_LSB = 8;
+  localparam int REG_SHADOW_VALID_BIT = 16;
+  localparam int REG_ENTRY_3_BITS   = ENTRY_BITS - 3 * DATA_BITS;
 
   // --------------------------------------------------------------------------
   // Entry parity
