@@ -1,0 +1,99 @@
+# ============================================================================
+# tools.mk  Tools and synthesis rules of the lookup block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_EXE    ?= gatesyn
+PNR_EXE      ?= laypnr
+OPENROAD_EXE ?= openroad
+SIM_EXE      ?= poppy
+EQUIV_EXE    ?= eqcheck
+SIGNOFF_EXE  ?= signoff
+
+THREADS ?= 4
+BUILD   ?= build
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+
+# LVT first: it gives every register and, in the layout, the clock buffers
+SYNTH_VT := LVT RVT
+
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGE := rtl/tcam_pkg.sv
+RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The tile is built flat with its memories as black boxes from their
+# Liberty. The top builds the spine flat and takes the four tiles as black
+# boxes, for which only their ports are read.
+SYNTH_BLACKBOX_tcam_tile :=
+SYNTH_BLACKBOX_tcam_top  := tcam_tile
+
+# Flops that no scan chain takes: reset synchronizers and the first stages
+# of the data synchronizers
+SCAN_EXCLUDE := *reset_sync.* *_sync.stage_q*
+
+# $(1): level, which is also its top module
+define synth_rule
+$(BUILD)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(wildcard constraints/$(1)/*.sdc)
+	mkdir -p $(BUILD)/$(1)
+	$(SYNTH_EXE) tools/synth.tcl top=$(1) out=$(BUILD)/$(1) sdc=constraints/$(1)/func.sdc \
+	  threads=$(THREADS) "vt=$(SYNTH_VT)" "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" \
+	  "blackbox=$(SYNTH_BLACKBOX_$(1))" "scan_exclude=$(SCAN_EXCLUDE)" "rtl=$(RTL_FILES)" > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	cp constraints/$(1)/func.sdc $(BUILD)/$(1)/synth.sdc
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+
+$(foreach level,tcam_tile tcam_top,$(eval $(call synth_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized tile
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one level below.
+EQUIV_DIR := $(BUILD)/tcam_tile/equiv
+
+comma      := ,
+empty      :=
+space      := $(empty) $(empty)
+EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))
+
+$(EQUIV_DIR)/passed: $(BUILD)/tcam_tile/synth.v tools/tcam_tile.eqcheck.yaml
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(BUILD)/tcam_tile/synth.v $(BUILD)/tcam_tile/reference.v $(BUILD)/tcam_tile/reference.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(BUILD)/tcam_tile/synth_stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBERTY_FILES@|$(EQUIV_LIBS)|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/tcam_tile.eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status"; test $$status -eq 0
+	touch $@
+
+equiv-tcam_tile: $(EQUIV_DIR)/passed
+.PHONY: equiv-tcam_tile
