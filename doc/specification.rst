@@ -154,8 +154,8 @@ bist_done      out  1          high from the end of a run until the next start; 
 bist_fail      out  2 x SLOTS  sticky fail bit per macro, bit c x SLOTS + s; cleared at start
 scan_en        in   1          scan shift enable
 test_mode      in   1          test mode
-scan_in        in   5          scan chain inputs
-scan_out       out  5          scan chain outputs
+scan_in        in   6          scan chain inputs
+scan_out       out  6          scan chain outputs
 ============== ==== ========== =================================================================
 
 When lookup_valid is 0, every other lookup_ output is 0. A BIST-marked
@@ -217,7 +217,9 @@ A WRITE and a COPY_CLEAR can wait for their idle cycle at the same time. The
 copy takes the first idle cycle and the write the next one. While a copy
 waits, its words are held in the shadow read-data registers, so the spine
 sends no READ_BUCKET, READ_SLOT or second COPY_CLEAR to that tile until
-rsp_copy_done. The rsp beats of one read follow each other in consecutive
+rsp_copy_done. A read that is sending its beats takes no new READ_BUCKET,
+READ_SLOT, COPY_CLEAR or SELECT_READ, but can take a WRITE, because a shadow
+write leaves the gated read-data register as it is. The rsp beats of one read follow each other in consecutive
 cycles, starting at most four cycles after the command beat.
 
 3.4 Fence table
@@ -270,8 +272,8 @@ every tile's lookup_bist. A BIST-marked lookup has no hit.
 ----------
 
 A tile result with lookup_error for tile t and bucket b starts a repair when
-(t, b) is not fenced, not being loaded, not the bucket recorded in
-SHADOW_ERROR, and a spill slot is free. One more report can wait in a
+(t, b) is not fenced, not being loaded, not in the failed-load table, and a
+spill slot is free. One more report can wait in a
 pending register while a repair runs; other reports are dropped, and the next
 lookup into the bucket reports again. A register command that is waiting
 (rule write, fence, BIST start) goes ahead of a new repair.
@@ -282,6 +284,14 @@ loaded with owner (t, b), sends FENCE_SET with owner repair, and then
 COPY_CLEAR with owner repair. When any word fails parity, the load ends
 without a fence, the slot is freed, SHADOW_PARITY is set, SHADOW_ERROR
 records (t, b) and the upper REPAIR_COUNT field counts up.
+
+The repair also enters (t, b) with its failing slots in a failed-load table
+of four buckets, and never loads a bucket in that table. SHADOW_ERROR alone
+would not do, because two buckets with bad shadow words would replace each
+other in it and be loaded again and again. A rule write removes the slot
+that it rewrites, and the bucket leaves the table once none of its failing
+slots is left. A write of SHADOW_ERROR and BIST done empty the table. When
+the table is full, the oldest bucket is replaced.
 
 A slot is freed once both of its fence bits are clear and the last lookup
 that was marked fenced has passed edge 9. The spine waits 8 cycles after the
@@ -411,10 +421,20 @@ shift  5.0 ns     5.0 ns    scan_en = 1, test_mode = 1
 
 Flops are replaced by scan flops after the floorplan and stitched by location
 after the first global placement, per clock domain, at most 400 flops a
-chain. No chain crosses a tile boundary. Each tile has five chains on its own
-scan ports, the tile's flop count times 1.15 over 400 rounded up. The top
-wires the twenty tile chains straight to top ports, and adds six spine
-core_clk chains and one reg_clk chain. The reset synchronizer stages and the
+chain. No chain crosses a tile boundary. The number of chains of each
+domain is its flop count times 1.15 over 400, rounded up, from the trial
+synthesis given in the following table.
+
+============================ ====== ======
+Domain                       Flops  Chains
+============================ ====== ======
+tile, core_clk               1,891  6
+spine, core_clk              2,597  8
+spine, reg_clk               87     1
+============================ ====== ======
+
+Each tile has its six chains on its own scan ports. The top wires the 24
+tile chains straight to top ports, and adds the spine's nine chains. The reset synchronizer stages and the
 data synchronizers' first stages stay off the chains. In test_mode the clock
 gates are held open by their test enable, and the reset synchronizers are
 bypassed.
@@ -478,9 +498,41 @@ edge-0 register to the farthest tile key register (190 um)  1 cycle
 address register to macro pin, collar mux and 50 ps setup   1 cycle
 macro clock to read-data register (240 ps after derate)     1 cycle
 output register to result port                              1000 - 450 - 30 = 520 ps
-spine register to tile input register                       split 500 ps outside,
-                                                            500 ps inside the tile
+spine register to tile register, either way                 1 cycle, split as below
 =========================================================== ====================
 
+Each path between a spine register and a tile register has 970 ps of the
+core cycle after the 30 ps uncertainty, and the tile's port budgets split
+it by wire length. Inside the tile, every port register stands in the 14 um
+pin column within about 20 um of its pin. Outside, the key and the tile
+reset travel up to 190 um from the spine's south end and fan out to four
+tiles, while commands, BIST start, results and read data travel at most
+150 um to or from the spine's centre. A buffered wire at SS with 5% derate
+takes about 0.7 ps/um (139 ps for 200 um with a BUFx6f every 67 um), and a
+register takes 64 ps from clock to output and 15 ps of setup. The spine's
+share is kept large, because the top's wires share the spine channel and
+pass the keep-out, and the tile's port registers are balanced against the
+spine's flops only through the insertion delay of the tile's timing view.
+The tile decodes commands before their first register, so commands get 100
+ps more inside the tile. Budgets count from the mean clock arrival at the
+tile's registers, and the minimum delays are 0. The budgets are given in the
+following table.
+
+====================================== ======== ======== ============ ===========
+Tile ports                             Outside  Inside   Outside need Inside need
+====================================== ======== ======== ============ ===========
+core_rst_n, key\_ (inputs)             700 ps   270 ps   260 ps       50 ps
+cmd\_, bist_start (inputs)             600 ps   370 ps   200 ps       240 ps
+lookup\_, rsp\_, bist\_ (outputs)       700 ps   270 ps   150 ps       100 ps
+scan_in, scan_out (shift, 5.0 ns)      2500 ps  2470 ps  2180 ps      100 ps
+====================================== ======== ======== ============ ===========
+
+Each outside need holds the wire, the register at the spine's end and 30 ps
+for the balance of the tile clock against the spine's. The scan budget is the
+top's 2.0 ns and up to 250 um of top wiring to the tile pins.
+
 The planned size is 20,000 cells a tile and 12,000 for the spine, with a
-ceiling of twice each level's estimate.
+ceiling of twice each level's estimate. The first synthesis at SLOTS = 4
+counted 8,335 cells a tile, among them 8 macros and 1,891 flops, and 10,289
+for the spine, 43,629 in all. SLOTS = 3 gave 6,789 a tile and 9,095 for the
+spine, 36,251 in all.

@@ -1,0 +1,96 @@
+{
+  "top": "tcam_top",
+  "files": [
+    "rtl/tcam_pkg.sv",
+    "rtl/tcam_bist_engine.sv",
+    "rtl/tcam_bist_sequencer.sv",
+    "rtl/tcam_clock_gate.sv",
+    "rtl/tcam_command.sv",
+    "rtl/tcam_key_input.sv",
+    "rtl/tcam_mem_collar.sv",
+    "rtl/tcam_merge.sv",
+    "rtl/tcam_reg_core.sv",
+    "rtl/tcam_reg_port.sv",
+    "rtl/tcam_repair.sv",
+    "rtl/tcam_reset_sync.sv",
+    "rtl/tcam_spill.sv",
+    "rtl/tcam_spine.sv",
+    "rtl/tcam_sram.sv",
+    "rtl/tcam_sync.sv",
+    "rtl/tcam_tile.sv",
+    "rtl/tcam_tile_control.sv",
+    "rtl/tcam_tile_index.sv",
+    "rtl/tcam_tile_priority.sv",
+    "rtl/tcam_tile_slot.sv",
+    "rtl/tcam_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tcam_tb",
+    "files": [
+      "tb/tcam_model.sv",
+      "tb/tcam_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=repair",
+      "+test=multi",
+      "+test=shadow",
+      "+test=fence",
+      "+test=bist",
+      "+test=regport",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_reset",
+      "+test=random_start"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tcam_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "tcam_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tcam_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,22 @@
+.. ============================================================================
+.. README.rst  Table of the runs of the lookup block
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks
+before placement are the synthesis estimate at SS, with ideal clocks. Hold,
+overflow and DRC need a layout, so a dash stands where the run had none.
+Areas are those of the cells and macros that the level itself holds, so the
+top's area leaves out the four tiles.
+
+The runs are listed in the following table.
+
+=============== ========= ========== ========= ====== ===== ==== ======== === ==========
+Run             Level     Date       Stage     WNS    TNS   Hold Overflow DRC Area (um2)
+=============== ========= ========== ========= ====== ===== ==== ======== === ==========
+trial_synthesis tcam_tile 2026-12-23 synthesis +4 ps  0 ps  \-   \-       \-  12,168
+trial_synthesis tcam_top  2026-12-23 synthesis +4 ps  0 ps  \-   \-       \-  1,472
+=============== ========= ========== ========= ====== ===== ==== ======== === ==========
