@@ -45,8 +45,8 @@ reg_ack        out   1      reg_clk   Access complete, one cycle, output delay 1
 reg_rdata      out   32     reg_clk   Read data, valid while reg_ack is high
 scan_en        in    1      .         Scan shift enable
 test_mode      in    1      .         Test mode: reset synchronizers bypassed
-scan_in        in    27     .         Scan chain inputs, 2.0 ns in shift mode
-scan_out       out   27     .         Scan chain outputs, 2.0 ns in shift mode
+scan_in        in    33     .         Scan chain inputs, 2.0 ns in shift mode
+scan_out       out   33     .         Scan chain outputs, 2.0 ns in shift mode
 ============== ===== ====== ========= =============================================
 
 In functional operation scan_en and test_mode are held low. The scan chain
@@ -134,7 +134,9 @@ leave reset at the same edge, so the first key accepted finds every tile
 running.
 
 A register access in progress is not acknowledged while the core is in
-reset. The request stays pending on the reg_clk side, and once the core runs
+reset. An access that the core completed before it entered reset can still
+be acknowledged, with its correct read data, in the first three reg_clk
+cycles after, because its acknowledge was already crossing into reg_clk. The request stays pending on the reg_clk side, and once the core runs
 again the access is carried out from the start against the reset state. A
 rule command then finds its staging registers unwritten since the reset, and
 is acknowledged without effect with status bit UNSTAGED set.
@@ -358,8 +360,10 @@ Parity error and repair on one bucket               Lookups that read the bad en
                                                     After the repair's copy, from the active copy.
 Parity error in a bucket with a shadow error        The load fails, the bucket stays unfenced, and
                                                     lookups carry result_error until software
-                                                    rewrites the bad entry. The bucket recorded in
-                                                    SHADOW_ERROR is not loaded again.
+                                                    rewrites the bad entry. The bucket is not loaded
+                                                    again until every slot whose shadow word failed
+                                                    has been rewritten, SHADOW_ERROR is written or
+                                                    the BIST has run.
 Repair and software fence on one bucket             Each owner clears only its own fence bit
 BIST start with traffic or a repair in progress     Section 3.5
 Core reset during an access                         Section 2.1
@@ -382,9 +386,9 @@ written or the BIST has run.
 6. Scan
 =======
 
-scan_in[k] and scan_out[k] are the ends of chain k. Chains 0 to 19 belong to
-the tiles, five each, in the order u_tile_sw, u_tile_nw, u_tile_se, u_tile_ne.
-Chains 20 to 25 hold the spine's core_clk flops and chain 26 its reg_clk
+scan_in[k] and scan_out[k] are the ends of chain k. Chains 0 to 23 belong to
+the tiles, six each, in the order u_tile_sw, u_tile_nw, u_tile_se, u_tile_ne.
+Chains 24 to 31 hold the spine's core_clk flops and chain 32 its reg_clk
 flops. Each chain has at most 400 flops, and the reset synchronizer stages
 are not on any chain. In shift mode (scan_en and test_mode high) data moves
 one flop per clock. The chain contents and lengths are listed with the

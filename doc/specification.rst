@@ -158,7 +158,7 @@ scan_in        in   6          scan chain inputs
 scan_out       out  6          scan chain outputs
 ============== ==== ========== =================================================================
 
-When lookup_valid is 0, every other lookup_ output is 0. A BIST-marked
+When lookup_valid is 0, every other lookup output is 0. A BIST-marked
 lookup has lookup_hit 0, lookup_rule 0, lookup_error 0 and lookup_fenced 0.
 
 3.2 Memories and collars
@@ -356,12 +356,12 @@ register port handshake (two-flop synchronizers on request and acknowledge,
 data held stable by the handshake) and the two reset synchronizers. The
 tiles run on core_clk alone.
 
-========= ========== ========== ============================================
+========= =========== ========== ============================================
 Clock     func, mbist shift      Source
-========= ========== ========== ============================================
-core_clk  1.0 ns     5.0 ns     core_clk port, south edge at the spine
-reg_clk   4.0 ns     5.0 ns     reg_clk port, south edge
-========= ========== ========== ============================================
+========= =========== ========== ============================================
+core_clk  1.0 ns      5.0 ns     core_clk port, south edge at the spine
+reg_clk   4.0 ns      5.0 ns     reg_clk port, south edge
+========= =========== ========== ============================================
 
 Uncertainty is 30 ps for setup and 8 ps for hold in every mode. Timing is
 signed off at SS (0.63 V, 100 C) and FF, with extracted parasitics and 5%
