@@ -62,7 +62,7 @@ package tcam_pkg;
 
   // Set from the trial synthesis: flops times 1.15 over 400, rounded up
   localparam int TILE_CHAINS     = 6;
-  localparam int SPINE_CHAINS    = 6;
+  localparam int SPINE_CHAINS    = 8;
   localparam int REG_CHAINS      = 1;
   localparam int SCAN_CHAINS     = TILES * TILE_CHAINS + SPINE_CHAINS + REG_CHAINS;
 

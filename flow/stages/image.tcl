@@ -1,0 +1,12 @@
+# =============================================================================
+# image.tcl  Picture of the placed layout
+# =============================================================================
+
+foreach library [lsort [glob $::env(FLOW_ROOT)/flow/lib/*.tcl]] {
+  source $library
+}
+flow_start place
+flow_read_lefs
+read_def $flow_results/2_place.def
+
+flow_save_image $flow_reports/[string map {tcam_ {}} $flow_level].png

@@ -1,0 +1,52 @@
+# =============================================================================
+# pdn.tcl  Power grid of the lookup block top
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# The block is fed on its M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Spine rows and their straps, as in the tile
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
+
+# M7 straps over the spine and the tiles, under the M8 and M9 mesh
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $m9_strap_pitch -offset $m9_strap_offset
+
+# The kit's deck wants wider cut spacing than pdngen gives between M6 and
+# M7 and between M8 and M9
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Tiles
+# -----------------------------------------------------------------------------
+
+# Each tile takes its supply from the M7 straps over its M6 straps
+define_pdn_grid -name tiles -macro -cells $macro_master -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
