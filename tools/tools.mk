@@ -97,3 +97,59 @@ $(EQUIV_DIR)/passed: $(BUILD)/tcam_tile/synth.v tools/tcam_tile.eqcheck.yaml
 
 equiv-tcam_tile: $(EQUIV_DIR)/passed
 .PHONY: equiv-tcam_tile
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed tile
+# ----------------------------------------------------------------------------
+
+# The placed tile is proved in functional mode, with scan_en and test_mode
+# held low. Both designs lose the scan outputs, and the netlist copy loses
+# its tap and filler cells, which have no function and no Liberty. Timing
+# repair adds SLVT cells, so the job reads all three flavours.
+PLACE_EQUIV_DIR     := $(BUILD)/tcam_tile/equiv_place
+PLACE_EQUIV_TEST    := $(BUILD)/tcam_tile/equiv_place_changed_gate
+PLACE_NETLIST       := $(BUILD)/tcam_tile/2_place.v
+PLACE_SCAN_OUTPUTS  := scan_out
+PLACE_PHYSICAL      := TAPCELL_* FILLER* DECAP*
+
+PLACE_EQUIV_VT   := LVT RVT SLVT
+PLACE_EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip \
+  $(foreach vt,$(PLACE_EQUIV_VT),\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(MACRO_LIBS)))
+
+PLACE_EQUIV_INPUTS := $(BUILD)/tcam_tile/2_place.odb tools/tcam_tile_place.eqcheck.yaml \
+  tools/functional_netlist.tcl tools/tools.mk $(RTL_FILES)
+
+# $(1): run folder, $(2): placed netlist, $(3): exit status expected
+define place_equiv_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top tcam_tile $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+	  --remove-port $(PLACE_SCAN_OUTPUTS) --threads $(THREADS) \
+	  -o $(1)/in/reference.v --findings $(1)/in/reference.findings $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || (tail -20 $(1)/reference.log; exit 1)
+	tclsh tools/functional_netlist.tcl $(2) $(1)/in/2_place.v tcam_tile \
+	  "$(PLACE_SCAN_OUTPUTS)" "$(PLACE_PHYSICAL)"
+	sed -e 's|@LIBERTY_FILES@|$(PLACE_EQUIV_LIBS)|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/tcam_tile_place.eqcheck.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; echo "exit $$status"; test $$status -eq $(3)
+endef
+
+$(PLACE_EQUIV_DIR)/passed: $(PLACE_EQUIV_INPUTS)
+	$(call place_equiv_run,$(PLACE_EQUIV_DIR),$(PLACE_NETLIST),0)
+	touch $@
+
+equiv-place-tcam_tile: $(PLACE_EQUIV_DIR)/passed
+
+# The same check must reject a placed netlist with one gate changed
+test-equiv-place-tcam_tile: $(PLACE_EQUIV_INPUTS) tests/cases/tile_changed_gate.tcl
+	tclsh tests/cases/tile_changed_gate.tcl $(PLACE_NETLIST) $(BUILD)/tcam_tile/tests/changed_gate.v
+	$(call place_equiv_run,$(PLACE_EQUIV_TEST),$(BUILD)/tcam_tile/tests/changed_gate.v,1)
+
+.PHONY: equiv-place-tcam_tile test-equiv-place-tcam_tile
