@@ -45,17 +45,17 @@
     ],
     "instance": "dut.u_tile_ne",
     "plusargs": [
-      "+test=workload",
-      "+test=repair",
-      "+test=multi",
-      "+test=shadow",
-      "+test=fence",
-      "+test=bist",
-      "+test=regport",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=both_reset",
-      "+test=random_start"
+      "+test=workload +seed=1",
+      "+test=repair +seed=2",
+      "+test=multi +seed=3",
+      "+test=shadow +seed=4",
+      "+test=fence +seed=5",
+      "+test=bist +seed=6",
+      "+test=regport +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reg_reset +seed=9",
+      "+test=both_reset +seed=10",
+      "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",
