@@ -122,3 +122,26 @@ test-check-floorplan: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_flipped_ma
 	  test $$status -ne 0 && grep -q 'FAIL  slot 1 active macro orientation R0, MY' $(BUILD)/tcam_tile/tests/flipped_macro.log
 
 .PHONY: abstract-tcam_tile test-check-floorplan
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_OUT := $(BUILD)/ci
+
+# Bench, coverage and mutants on the RTL; the tile is tested where it stands
+ci-function:
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tcam_top_function
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml --only lock,design,bench --out $(CI_OUT)/tcam_tile_function
+
+# Both levels through placement, the placed tile proved equal to its RTL, and
+# each level's constraints and taps judged on its placed layout
+ci-layout: place-tcam_tile place-tcam_top equiv-place-tcam_tile test-equiv-place-tcam_tile
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml --early $(BUILD)/tcam_tile/2_place.def --out $(CI_OUT)/tcam_tile_early
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml --early $(BUILD)/tcam_top/2_place.def --out $(CI_OUT)/tcam_top_early
+
+ci-floorplan: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floorplan
+
+ci: ci-layout ci-floorplan ci-function
+
+.PHONY: ci ci-function ci-layout ci-floorplan
