@@ -145,3 +145,18 @@ ci-floorplan: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floo
 ci: ci-layout ci-floorplan ci-function
 
 .PHONY: ci ci-function ci-layout ci-floorplan
+
+# -----------------------------------------------------------------------------
+# Pictures for the documents
+# -----------------------------------------------------------------------------
+
+# Written from the placed layouts; the README names the run that made them
+doc/images/%_place.png: $(BUILD)/tcam_%/2_place.odb $(FLOW_LIBRARY) flow/stages/image.tcl
+	mkdir -p doc/images
+	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(BUILD)/tcam_$*) QT_QPA_PLATFORM=offscreen \
+	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
+
+doc-images: doc/images/top_place.png doc/images/tile_place.png
+
+.PHONY: doc-images

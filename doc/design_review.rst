@@ -9,8 +9,8 @@ Mafikeng-TCAM Design Review
 The plan was reviewed twice by reviewers who had only the requirements and
 the plan, each working concrete cases through it. Every fault that a
 reviewer could show with a failing case is listed below with its fix and the
-testbench run or flow run that covers it. The runs are the testbench's
-plusargs (tb/tcam_tb.sv) and the flow's checks.
+testbench run or flow run that covers it. A run named test=NAME is the
+testbench run with that plusarg.
 
 1. First review
 ===============
@@ -35,21 +35,21 @@ R4   A request low for one reg_clk cycle let the    high     Four-phase level ha
      reg_clk edges, so reg_ack never came                    been seen low
 R5   With one idle cycle in 32 and no ready, the    medium   Target is 31/32 of the clock, measured over whole  test=workload
      throughput target of 0.97 G/s was loose                 32-cycle frames (0.96875 G/s)
-R6   Lookups during the BIST read March words,      high     Lookups are marked at edge 3 during the BIST,      test=mbist
+R6   Lookups during the BIST read March words,      high     Lookups are marked at edge 3 during the BIST,      test=bist
      failed parity, filled the spill table and left          return result_error and raise no parity report;
      stale fences afterwards                                 the BIST waits for repairs; BIST done clears all
                                                              fence and spill state; commands during the BIST
                                                              are acknowledged without effect with a status bit
-R7   After a reg_clk reset a held write could be    high     As R4; acknowledge and read data clear when the    test=reset_reg,
-     acknowledged against the next request, and a            request falls; the core completes a withdrawn      test=reset_core
-     core reset could give reg_ack with zero data            access silently; no acknowledge while either side
+R7   After a reg_clk reset a held write could be    high     As R4; acknowledge and read data clear when the    test=reg_reset,
+     acknowledged against the next request, and a            request falls; the core completes a withdrawn      test=core_reset,
+     core reset could give reg_ack with zero data            access silently; no acknowledge while either side  test=both_reset
                                                              is in reset
-R8   Two software fences or two shadow errors could high     Software holds one fence at a time, only while a   test=worst_case
-     hold both spill slots, so a new error waited            slot stays free; a shadow error frees its slot and
+R8   Two software fences or two shadow errors could high     Software holds one fence at a time, only while a   test=multi, FIGURE
+     hold both spill slots, so a new error waited            slot stays free; a shadow error frees its slot and repair_worst_cycles
      far beyond 100 cycles                                   leaves the bucket unfenced with result_error
 R9   One fence bit shared by repair and software    medium   A repair bit and a software bit per fenced bucket, test=fence
      let a repair's rewrite end a software fence             each cleared only by its owner
-R10  The registered tile reset arrived after the    medium   Tiles and spine leave reset at the same edge and   test=reset_core
+R10  The registered tile reset arrived after the    medium   Tiles and spine leave reset at the same edge and   test=core_reset
      spine's key registers were released, so the             the first key is accepted at edge 7 after release
      first keys were lost
 R11  At SLOTS = 5 one row of slot pairs makes the   medium   The spill table is 8 entries; SLOTS = 5 would need floorplan check (aspect
@@ -66,17 +66,21 @@ One finding was rejected. A reviewer read the cell ceiling as 1.5 times the
 estimate, but the size check allows 1.5 times the configured cell count,
 which is twice the estimate, so no change was made.
 
+The power and IR runs that cover R12 need a routed layout at both levels,
+and have not been run yet.
+
 2. Second review
 ================
 
 The second review worked five cases through the plan. Each was checked
-against the design as built, and the outcomes are given in the following
-table.
+against the design as built. Each case held for the plan as it stood, and
+the fixes below are in the specification and the RTL. The outcomes are given
+in the following table.
 
 ==== ============================================== ======== ================================================== ==========================
 Case Failing case                                   Severity Fix                                                Covered by
 ==== ============================================== ======== ================================================== ==========================
-S1   A bucket with parity errors in both copies:    high     A write waits only until the load has ended,       test=shadow_error
+S1   A bucket with parity errors in both copies:    high     A write waits only until the load has ended,       test=shadow
      the load fails and never fences, so a rule              fenced or not; a failed load enters the bucket in
      write waiting for the fence, a software fence           a failed-load table and it is not loaded again
      and the BIST start could all wait for ever              until rewritten; a failed software fence is
@@ -86,17 +90,20 @@ S2   A second fence waits while the first is held,  high     A fence while one i
      and the port, carrying one request at a time,           without effect with FENCE_REJECTED; SLOTS is 3 or
      can never send the unfence; at SLOTS = 5 even           4
      the first fence waits for ever
-S3   A rule write to a repair-fenced bucket took    high     The repair's copy takes the idle cycle first, and  test=worst_case
+S3   A rule write to a repair-fenced bucket took    high     The repair's copy takes the idle cycle first, and  test=repair, test=multi
      the idle cycle ahead of the repair's copy and           a write to a bucket with a repair fence waits
      was acknowledged while lookups still got the            until the repair bit is clear
      old entry from the spill slot; the second
      idle-cycle wait also broke the 100-cycle bound
-S4   A core reset alone cleared the staging         high     Each staging register has a staged flag cleared by test=reset_core
+S4   A core reset alone cleared the staging         high     Each staging register has a staged flag cleared by test=core_reset
      registers while a rule command was pending,             core reset; a rule command with any flag clear is
      and the core then wrote an all-zero entry and           acknowledged without effect with UNSTAGED
      acknowledged it
-S5   A reset asserted asynchronously into flops     high     Each reset synchronizer's output passes through    test=reset_reg,
-     with synchronous reset could reset a request            two more flops in its domain, so assertion and     test=reset_core, timing of
+S5   A reset asserted asynchronously into flops     high     Each reset synchronizer's output passes through    test=reg_reset,
+     with synchronous reset could reset a request            two more flops in its domain, so assertion and     test=core_reset, timing of
      flop and its data flops on different edges and          release are both on a timed edge                   the retiming stages
      overwrite a live rule
 ==== ============================================== ======== ================================================== ==========================
+
+The timing of the retiming stages that S5 relies on is part of the whole
+sign-off run, which has not been run yet.

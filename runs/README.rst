@@ -7,16 +7,19 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slacks
-before placement are the synthesis estimate at SS, with ideal clocks. Hold,
+before placement are the synthesis estimate at SS, and slacks after
+placement are at SS in the func mode with ideal clocks. Hold,
 overflow and DRC need a layout, so a dash stands where the run had none.
 Areas are those of the cells and macros that the level itself holds, so the
 top's area leaves out the four tiles.
 
 The runs are listed in the following table.
 
-=============== ========= ========== ========= ====== ===== ==== ======== === ==========
-Run             Level     Date       Stage     WNS    TNS   Hold Overflow DRC Area (um2)
-=============== ========= ========== ========= ====== ===== ==== ======== === ==========
-trial_synthesis tcam_tile 2026-12-23 synthesis +4 ps  0 ps  \-   \-       \-  12,168
-trial_synthesis tcam_top  2026-12-23 synthesis +4 ps  0 ps  \-   \-       \-  1,472
-=============== ========= ========== ========= ====== ===== ==== ======== === ==========
+=============== ========= ========== ========= ========= ==== ======= ======== === ==========
+Run             Level     Date       Stage     WNS       TNS  Hold    Overflow DRC Area (um2)
+=============== ========= ========== ========= ========= ==== ======= ======== === ==========
+trial_synthesis tcam_tile 2026-12-23 synthesis +4 ps     0 ps \-      \-       \-  12,168
+trial_synthesis tcam_top  2026-12-23 synthesis +4 ps     0 ps \-      \-       \-  1,472
+trial_place     tcam_tile 2026-12-23 placement +31.9 ps  0 ps -8.0 ps \-       \-  12,758
+trial_place     tcam_top  2026-12-23 placement +126.4 ps 0 ps -6.6 ps \-       \-  1,824
+=============== ========= ========== ========= ========= ==== ======= ======== === ==========
