@@ -70,6 +70,8 @@ module tcam_tb;
   // Bench
   // ==========================================================================
 
+  bit clocks_running = 1'b0;
+
   class tcam_bench_c;
 
     virtual tcam_tb_bus bus;
@@ -2640,21 +2642,9 @@ module tcam_tb;
       $display("NOTE %s: seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
                test_name, seed, core_period, reg_period + reg_drift, reg_phase);
 
+      clocks_running = 1'b1;
+
       fork
-        forever begin
-          #(core_period / 2.0);
-          bus.core_clk = ~bus.core_clk;
-        end
-        begin
-          #(reg_phase);
-          forever begin
-            bus.reg_clk = 1'b1;
-            #(reg_period / 2.0 + reg_drift / 2.0);
-            bus.reg_clk = 1'b0;
-            #(reg_period / 2.0 + reg_drift / 2.0 + reg_shift);
-            reg_shift = 0.0;
-          end
-        end
         begin
           #(watchdog_us * 1000.0);
           fail($sformatf("watchdog: the run did not end within %0d us", watchdog_us));
@@ -2682,6 +2672,34 @@ module tcam_tb;
   endclass
 
   tcam_bench_c bench;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // Both clocks are toggled here rather than in the class. A clock written
+  // from a class through a virtual interface had its clock gates evaluated
+  // only after the flops had taken their new values in one simulator, so
+  // gated memories saw the next cycle's inputs.
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(bench.core_period / 2.0);
+      bus.core_clk = ~bus.core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(bench.reg_phase);
+    forever begin
+      bus.reg_clk = 1'b1;
+      #(bench.reg_period / 2.0 + bench.reg_drift / 2.0);
+      bus.reg_clk = 1'b0;
+      #(bench.reg_period / 2.0 + bench.reg_drift / 2.0 + bench.reg_shift);
+      bench.reg_shift = 0.0;
+    end
+  end
 
   always @(posedge bus.core_clk) begin
     if (bench != null) begin
