@@ -12,6 +12,7 @@ OPENROAD_EXE ?= openroad
 SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
 SIGNOFF_EXE  ?= signoff
+KLAYOUT_EXE  ?= klayout
 
 THREADS ?= 4
 BUILD   ?= build
