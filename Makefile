@@ -31,24 +31,22 @@ endef
 
 # A stage reruns only when its own sections of setup.tcl change: each stamp
 # holds the text of those sections and keeps its date while that stays equal
+STAGES := floorplan place cts route finish views
+
 floorplan_sections := Common|Floorplan|Power grid
 place_sections     := Common|Placement
-abstract_sections  := Common|Placement
+cts_sections       := Common|Placement|Clock tree
+route_sections     := Common
+finish_sections    := Common
+views_sections     := Common
 
-$(BUILD)/%/settings/floorplan.txt $(BUILD)/%/settings/place.txt $(BUILD)/%/settings/abstract.txt: flow/%/setup.tcl
+$(foreach stage,$(STAGES),$(BUILD)/%/settings/$(stage).txt): flow/%/setup.tcl
 	mkdir -p $(@D)
-	for stage in floorplan place abstract; do \
-	  case $$stage in \
-	    floorplan) sections='$(floorplan_sections)' ;; \
-	    place)     sections='$(place_sections)' ;; \
-	    abstract)  sections='$(abstract_sections)' ;; \
-	  esac; \
-	  awk -v sections="^($$sections)$$" \
-	    'previous ~ /^# ---/ && /^# [A-Z]/ { section = substr($$0, 3) } \
-	     section ~ sections { print } { previous = $$0 }' $< > $(@D)/$$stage.new; \
-	  if cmp -s $(@D)/$$stage.new $(@D)/$$stage.txt; then rm $(@D)/$$stage.new; \
-	  else mv $(@D)/$$stage.new $(@D)/$$stage.txt; fi; \
-	done
+	$(foreach stage,$(STAGES),awk -v sections='^($($(stage)_sections))$$' \
+	  'previous ~ /^# ---/ && /^# [A-Z]/ { section = substr($$0, 3) } \
+	   section ~ sections { print } { previous = $$0 }' $< > $(@D)/$(stage).new; \
+	  if cmp -s $(@D)/$(stage).new $(@D)/$(stage).txt; then rm $(@D)/$(stage).new; \
+	  else mv $(@D)/$(stage).new $(@D)/$(stage).txt; fi;)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -66,25 +64,77 @@ $(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb $(FLOW_LIBRARY) flow/stages/p
     $(BUILD)/%/settings/place.txt
 	$(call run_stage,$*,place)
 
-# The tile's abstract and its timing view of each corner, one corner a session
+$(BUILD)/%/3_cts.odb: $(BUILD)/%/2_place.odb $(FLOW_LIBRARY) flow/stages/cts.tcl flow/%/clock.tcl \
+    $(BUILD)/%/settings/cts.txt $$(wildcard constraints/$$*/*.sdc)
+	$(call run_stage,$*,cts)
+
+# Global routes are judged on their own before the detailed route starts
+# from them; each step has its own log
+route_step = mkdir -p $(BUILD)/$*/logs && FLOW_LEVEL=$* FLOW_RESULTS=$(abspath $(BUILD)/$*) FLOW_ROUTE_STEPS=$(1) \
+  $(PNR_EXE) -exit -threads $(THREADS) -log $(BUILD)/$*/logs/route_$(1).log flow/stages/route.tcl
+
+$(BUILD)/%/4_global.odb: $(BUILD)/%/3_cts.odb $(FLOW_LIBRARY) flow/stages/route.tcl \
+    $(BUILD)/%/settings/route.txt
+	$(call route_step,global)
+
+$(BUILD)/%/4_route.odb: $(BUILD)/%/4_global.odb $(FLOW_LIBRARY) flow/stages/route.tcl \
+    $(BUILD)/%/settings/route.txt
+	$(call route_step,detailed)
+
+$(BUILD)/%/5_final.odb $(BUILD)/%/5_final.def $(BUILD)/%/5_final.v $(BUILD)/%/5_final.spef: \
+    $(BUILD)/%/4_route.odb $(FLOW_LIBRARY) flow/stages/finish.tcl $(BUILD)/%/settings/finish.txt
+	$(call run_stage,$*,finish)
+
+# GDS from the final DEF with the kit's layer map, merged with the cell
+# layouts of the flavors in use. The memories have no layout in the kit and
+# stay empty cells; the top takes the tile's GDS as one more cell layout.
+STREAM_FLAVORS := L R SL
+STREAM_LEFS    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,$(STREAM_FLAVORS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS     := $(foreach flavor,$(STREAM_FLAVORS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+stream_lefs_tcam_tile := $(STREAM_LEFS)
+stream_gds_tcam_tile  := $(STREAM_GDS)
+stream_lefs_tcam_top  := $(STREAM_LEFS) $(abspath $(BUILD)/tcam_tile/views/tcam_tile.lef)
+stream_gds_tcam_top   := $(STREAM_GDS) $(abspath $(BUILD)/tcam_tile/5_final.gds)
+
+$(BUILD)/tcam_top/5_final.gds: $(BUILD)/tcam_tile/5_final.gds
+
+$(BUILD)/%/5_final.gds: $(BUILD)/%/5_final.def flow/stages/gds.py
+	$(KLAYOUT_EXE) -zz -r flow/stages/gds.py -rd design=$* -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd "lef_files=$(stream_lefs_$*)" \
+	  -rd "cell_layouts=$(stream_gds_$*)" -rd "allow_empty=fakeram.*" > $(BUILD)/$*/logs/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/gds.log; exit 1)
+
+# Hand-off views of the routed tile, one corner a session; the LEF comes with
+# the first
 VIEW_CORNERS := ss tt ff
 
-$(BUILD)/%/views/tcam_tile.lef: $(BUILD)/%/2_place.odb $(FLOW_LIBRARY) flow/stages/abstract.tcl \
-    $(BUILD)/%/settings/abstract.txt
+$(BUILD)/%/views/views.done: $(BUILD)/%/5_final.odb $(BUILD)/%/5_final.spef $(FLOW_LIBRARY) \
+    flow/stages/views.tcl $(BUILD)/%/settings/views.txt $$(wildcard constraints/$$*/*.sdc)
 	mkdir -p $(BUILD)/$*/logs
-	for corner in $(VIEW_CORNERS); do \
-	  FLOW_LEVEL=$* FLOW_RESULTS=$(abspath $(BUILD)/$*) FLOW_CORNER=$$corner \
-	    $(PNR_EXE) -exit -threads $(THREADS) -log $(BUILD)/$*/logs/abstract_$$corner.log flow/stages/abstract.tcl \
+	lef=1; for corner in $(VIEW_CORNERS); do \
+	  FLOW_LEVEL=$* FLOW_RESULTS=$(abspath $(BUILD)/$*) FLOW_CORNER=$$corner FLOW_WRITE_LEF=$$lef \
+	    $(PNR_EXE) -exit -threads $(THREADS) -log $(BUILD)/$*/logs/views_$$corner.log flow/stages/views.tcl \
 	    || exit 1; \
+	  lef=0; \
 	done
+	touch $@
 
-# The top reads the placed tile's abstract and timing views
-$(BUILD)/tcam_top/1_floorplan.odb: $(BUILD)/tcam_tile/views/tcam_tile.lef
+# The top reads the routed tile's abstract and timing views
+$(BUILD)/tcam_top/1_floorplan.odb: $(BUILD)/tcam_tile/views/views.done
 
-# Picture of each placed level: tile.png, top.png
+# Pictures of each level: placed (tile.png, top.png) and routed (layout.png)
 define image_rule
 $(BUILD)/$(1)/reports/place/$(subst tcam_,,$(1)).png: $(BUILD)/$(1)/2_place.odb $(FLOW_LIBRARY) flow/stages/image.tcl
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) FLOW_IMAGE_STAGE=2_place QT_QPA_PLATFORM=offscreen \
+	  FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=2400 \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
+$(BUILD)/$(1)/reports/finish/layout.png: $(BUILD)/$(1)/5_final.def $(FLOW_LIBRARY) flow/stages/image.tcl
+	mkdir -p $$(@D)
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) FLOW_IMAGE_STAGE=5_final QT_QPA_PLATFORM=offscreen \
+	  FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=2400 \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
 image-$(1): $(BUILD)/$(1)/reports/place/$(subst tcam_,,$(1)).png
 endef
@@ -98,6 +148,10 @@ define level_targets
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/2_place.odb
 $(1): place-$(1) image-$(1)
+cts-$(1): $(BUILD)/$(1)/3_cts.odb
+global-route-$(1): $(BUILD)/$(1)/4_global.odb
+route-$(1): $(BUILD)/$(1)/4_route.odb
+final-$(1): $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.gds $(BUILD)/$(1)/reports/finish/layout.png
 
 early-$(1): $(BUILD)/$(1)/2_place.odb
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(1).toml --early $(BUILD)/$(1)/2_place.def
@@ -106,11 +160,12 @@ check-floorplan-$(1): $(BUILD)/$(1)/2_place.odb
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) \
 	  $(PNR_EXE) -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-.PHONY: $(1) floorplan-$(1) place-$(1) image-$(1) early-$(1) check-floorplan-$(1)
+.PHONY: $(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) \
+  early-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-abstract-tcam_tile: $(BUILD)/tcam_tile/views/tcam_tile.lef
+views-tcam_tile: $(BUILD)/tcam_tile/views/views.done
 
 # The floorplan check must reject a placed tile with one macro flipped
 test-check-floorplan: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_flipped_macro.tcl
@@ -121,7 +176,7 @@ test-check-floorplan: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_flipped_ma
 	  status=$$?; sed -n '/check FAILED/,$$p' $(BUILD)/tcam_tile/tests/flipped_macro.log; \
 	  test $$status -ne 0 && grep -q 'FAIL  slot 1 active macro orientation R0, MY' $(BUILD)/tcam_tile/tests/flipped_macro.log
 
-.PHONY: abstract-tcam_tile test-check-floorplan
+.PHONY: views-tcam_tile test-check-floorplan
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -153,7 +208,7 @@ ci: ci-layout ci-floorplan ci-function
 # Written from the placed layouts; the README names the run that made them
 doc/images/%_place.png: $(BUILD)/tcam_%/2_place.odb $(FLOW_LIBRARY) flow/stages/image.tcl
 	mkdir -p doc/images
-	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(BUILD)/tcam_$*) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(BUILD)/tcam_$*) FLOW_IMAGE_STAGE=2_place QT_QPA_PLATFORM=offscreen \
 	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
 

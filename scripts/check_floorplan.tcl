@@ -18,6 +18,7 @@ set target(collar)          15.0
 set target(chain_length)    400
 set target(pin_column)      14.0
 set target(slot_channel)    20.0
+set target(pair_spacing)    0.072
 set target(spine)           56.0
 set target(tile_channel)    12.0
 set target(monitor)         {1.0 25.0}
@@ -199,7 +200,8 @@ if {$flow_level eq "tcam_tile"} {
       check {$gap >= $target(pin_column) && $gap < $target(pin_column) + 0.1} \
         "pin column [format %.3f $gap] um west of slot 0"
     } else {
-      check {$gap >= 0 && $gap < 0.1} "slot $slot stands against slot [expr {$slot - 1}] ([format %.3f $gap] um)"
+      check {$gap >= $target(pair_spacing) && $gap < $target(pair_spacing) + 0.1} \
+        "slot $slot stands [format %.3f $gap] um from slot [expr {$slot - 1}]"
     }
     set previous [[$shadow getBBox] xMax]
   }

@@ -70,7 +70,7 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name  = "tcam_tile"
 lef   = "build/tcam_tile/views/tcam_tile.lef"
-gds   = "build/tcam_tile/views/tcam_tile.gds"
+gds   = "build/tcam_tile/5_final.gds"
 lib   = { slow = "build/tcam_tile/views/tcam_tile_ss.lib", typical = "build/tcam_tile/views/tcam_tile_tt.lib", fast = "build/tcam_tile/views/tcam_tile_ff.lib" }
 
 [[macro]]

@@ -28,6 +28,9 @@ for {set slot 0} {$slot < $slots} {incr slot} {
   set active_x($slot) $x
   set shadow_x($slot) [flow_snap [expr {$x + $macro_width + $slot_channel_width}] 0 $site_width up]
   set x [flow_snap [expr {$shadow_x($slot) + $macro_width}] 0 $site_width up]
+  if {$slot < $slots - 1} {
+    set x [flow_snap [expr {$x + $macro_spacing}] 0 $site_width up]
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -35,11 +35,15 @@ set clock_layers        M4-M6
 #   core     12,638.3 / 0.54 / 227.88 = 102.7 um, 380 rows of 0.27 um
 # The row count must be 4 more than a multiple of 8, so that the macros,
 # which stand at the core's north edge, have their pins on the M4 tracks.
+# Neighbouring slot pairs stand 0.072 um apart, the M4 spacing of wide
+# metal, because the macros' M4 supply pins reach their outline; abutted
+# macros with 0.02 um between them broke that rule in every pair.
 set target_utilization  0.54
 set core_rows           380
 set core_margin         1.08
 set pin_column_width    14.0
 set slot_channel_width  20.0
+set macro_spacing       0.072
 set macro_halo          0.54
 set pin_access_width    2.0
 set collar_width        7.0
