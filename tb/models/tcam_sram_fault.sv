@@ -43,19 +43,36 @@ package tcam_sram_fault;
     return key;
   endfunction
 
-  // A pattern matches a memory when its key is part of the memory's path key
+  // A pattern matches a memory when the key of each of its dot-separated
+  // parts is found in the memory's path key, in the same order. Matching by
+  // parts keeps the pattern valid in netlists whose flattening adds prefixes
+  // to the names (u_g_slot[0] for g_slot[0]).
   function automatic bit path_matches(string memory_key, string pattern);
-    string pattern_key;
-    pattern_key = path_key(pattern);
-    if (pattern_key.len() > memory_key.len()) begin
-      return 1'b0;
-    end
-    for (int start = 0; start + pattern_key.len() <= memory_key.len(); start++) begin
-      if (memory_key.substr(start, start + pattern_key.len() - 1) == pattern_key) begin
-        return 1'b1;
+    int    from;
+    int    part_start;
+    bit    found;
+    string part_key;
+    from       = 0;
+    part_start = 0;
+    for (int position = 0; position <= pattern.len(); position++) begin
+      if (position == pattern.len() || pattern[position] == ".") begin
+        part_key = path_key(pattern.substr(part_start, position - 1));
+        part_start = position + 1;
+        if (part_key.len() > 0) begin
+          found = 1'b0;
+          for (int start = from; start + part_key.len() <= memory_key.len(); start++) begin
+            if (!found && memory_key.substr(start, start + part_key.len() - 1) == part_key) begin
+              found = 1'b1;
+              from  = start + part_key.len();
+            end
+          end
+          if (!found) begin
+            return 1'b0;
+          end
+        end
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // --------------------------------------------------------------------------
