@@ -69,7 +69,8 @@
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
       "+test=both_reset +seed=10",
-      "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

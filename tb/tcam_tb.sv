@@ -1458,6 +1458,13 @@ module tcam_tb;
           end
           write_new_rule(t, (s + 1) % SLOTS, b, random_density());
         end
+        else begin
+          // A select read of some tile and a readback of the bucket, issued
+          // over a range of delays so that some meet the repair's load
+          core_cycles(i % 12);
+          check_read(REG_SELECT_BASE + i % (2 * TILES), $sformatf("SELECT during repair %0d", i));
+          readback_check(t, s, b);
+        end
         wait_repairs(1, $sformatf("repair %0d", i));
         state.lines[t][b].commit(fixed);
         repairs++;
@@ -1567,6 +1574,83 @@ module tcam_tb;
       repair_group('{1, 2}, '{b1, b2}, "two errors", 1'b0, 0, 0, 0);
       repair_group('{2, 1}, '{b2, b1}, "two errors reversed", 1'b0, 0, 0, 0);
       repair_group('{1, 2, 3}, '{b1, b2, b3}, "three errors", 1'b0, 0, 0, 0);
+
+      // A fence that waits behind a repair of another bucket in the same tile,
+      // and whose own bucket reports an error only after the fence arrived.
+      // The waiting fence goes ahead of the waiting report, so the bucket is
+      // never repaired. In odd rounds a repair in tile 1 comes first, so that
+      // the same-tile repair and the fence use the other spill slot.
+      begin
+        int waiting_bucket;
+        int leads [6];
+        leads          = '{8, 28, 14, 32, 20, 36};
+        waiting_bucket = reachable_bucket(3);
+        while (waiting_bucket == b3) begin
+          waiting_bucket = reachable_bucket(3);
+        end
+        fill_bucket(3, waiting_bucket);
+        for (int round = 0; round < 6; round++) begin
+          int    tiles [$];
+          int    buckets [$];
+          int    spills [$];
+          int    fixeds [$];
+          int    bad;
+          int    spill;
+          int    fixed;
+          string label;
+          label = $sformatf("fence %0d cycles after an error in the same tile%s", leads[round],
+                            (round % 2 == 1) ? ", another tile first" : "");
+          if (round % 2 == 1) begin
+            tiles   = '{1, 3};
+            buckets = '{b1, b3};
+          end
+          else begin
+            tiles   = '{3};
+            buckets = '{b3};
+          end
+          key_mode = KEY_RANDOM;
+          foreach (tiles[i]) begin
+            exclude(tiles[i], buckets[i]);
+          end
+          exclude(3, waiting_bucket);
+          core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+          foreach (tiles[i]) begin
+            flip_active(tiles[i], urange(0, SLOTS - 1), buckets[i], random_position(), bad, spill, fixed);
+            spills.push_back(spill);
+            fixeds.push_back(fixed);
+          end
+          flip_active(3, urange(0, SLOTS - 1), waiting_bucket, random_position(), bad, spill, fixed);
+          foreach (tiles[i]) begin
+            readmit(tiles[i], buckets[i]);
+          end
+          aim(tiles, buckets);
+          core_cycles(leads[round]);
+          fork
+            fence_hold(3, waiting_bucket);
+          join_none
+          // Keys into the fenced bucket start 12 cycles after the fence
+          // request, by when the request has crossed into the core
+          core_cycles(12);
+          readmit(3, waiting_bucket);
+          tiles.push_back(3);
+          buckets.push_back(waiting_bucket);
+          aim(tiles, buckets);
+          @(negedge bus.reg_clk);
+          while (reg_busy) begin
+            @(negedge bus.reg_clk);
+          end
+          core_cycles(urange(20, 60));
+          fence_release(3, waiting_bucket);
+          wait_repairs(spills.size(), label);
+          core_cycles(200);
+          check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
+          foreach (spills[i]) begin
+            state.lines[tiles[i]][buckets[i]].commit(fixeds[i]);
+            void'(repair_bound(tiles[i], buckets[i], spills[i], label));
+          end
+          expect_status_idle(label);
+        end
+      end
 
       // A fence while both slots are in use by repairs waits for one
       begin
@@ -1885,6 +1969,41 @@ module tcam_tb;
         expect_status_idle($sformatf("after fence on a bucket under repair %0d", i));
       end
       $display("NOTE fence on a bucket under repair: %0d of 10 rounds had a repair of their own", with_repair);
+
+      // An unfence issued while a repair of another bucket in the same tile
+      // loads, over a range of delays after the error
+      begin
+        int repair_bucket;
+        repair_bucket = reachable_bucket(t);
+        while (repair_bucket == b) begin
+          repair_bucket = reachable_bucket(t);
+        end
+        fill_bucket(t, repair_bucket);
+        for (int lead = 4; lead <= 20; lead += 4) begin
+          int    s;
+          int    bad;
+          int    spill;
+          int    fixed;
+          string label;
+          label = $sformatf("unfence %0d cycles after an error in the same tile", lead);
+          s     = urange(0, SLOTS - 1);
+          fence_hold(t, b);
+          key_mode = KEY_RANDOM;
+          exclude(t, repair_bucket);
+          core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+          flip_active(t, s, repair_bucket, random_position(), bad, spill, fixed);
+          readmit(t, repair_bucket);
+          aim('{t, t}, '{repair_bucket, b});
+          core_cycles(lead);
+          fence_release(t, b);
+          wait_repairs(1, label);
+          state.lines[t][repair_bucket].commit(fixed);
+          void'(repair_bound(t, repair_bucket, spill, label));
+          readback_check(t, s, repair_bucket);
+          expect_status_idle(label);
+        end
+      end
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       drain();
@@ -2233,6 +2352,31 @@ module tcam_tb;
         expect_status_idle("RULE_COMMAND fully staged");
         readback_check(t, 0, b);
 
+        // Each staging register in turn left unwritten since a core reset
+        for (int k = 0; k < BEATS_PER_WORD; k++) begin
+          entry_t entry;
+          entry = make_rule(t, b, 10);
+          core_reset_pulse(8);
+          for (int j = 0; j < BEATS_PER_WORD; j++) begin
+            if (j != k) begin
+              logic [31:0] value;
+              value = (j == 3) ? {8'b0, entry[119:96]} : entry[32*j +: 32];
+              reg_store(REG_ENTRY_0 + j, value);
+              regs.entry[j]  = value;
+              regs.staged[j] = 1'b1;
+            end
+          end
+          check_read(REG_ENTRY_0 + k, $sformatf("ENTRY_%0d unwritten since the core reset", k));
+          rule_command(t, k % SLOTS, b);
+          check_status($sformatf("RULE_COMMAND with ENTRY_%0d unwritten", k));
+          readback_check(t, k % SLOTS, b);
+          clear_sticky(32'h1 << ST_UNSTAGED);
+        end
+        stage_entry(make_rule(t, b, 10), 1'b1);
+        rule_command(t, 3, b);
+        expect_status_idle("RULE_COMMAND staged again");
+        readback_check(t, 3, b);
+
         // A rule command raised while the core is held in reset
         stage_entry(make_rule(t, b, 10), 1'b1);
         @(negedge bus.core_clk);
@@ -2544,6 +2688,54 @@ module tcam_tb;
       drain();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Run 12: test mode with scan_en low
+    // --------------------------------------------------------------------------
+
+    // In test mode the reset inputs act directly on the two register stages
+    // behind the bypassed synchronizers. The edges of that path are not
+    // specified, so no access or key comes within 16 cycles of a change.
+    task test_test_mode();
+      logic [31:0] low_value;
+      startup();
+      configure_selects();
+      populate(12);
+      key_mode = KEY_RANDOM;
+      core_cycles(100);
+      drain();
+
+      // Both resets inactive: the register port and the core run
+      @(negedge bus.core_clk);
+      bus.test_mode = 1'b1;
+      core_cycles(16);
+      check_all_registers("in test mode");
+      low_value = 32'h0b1c_2d3e & 32'h3fff_ffff;
+      select_write(2, 1'b0, low_value);
+      check_read(REG_SELECT_BASE + 4, "SELECT_LOW(2) written in test mode");
+
+      // A register port reset leaves the core state as it is
+      reg_reset_pulse(8);
+      repeat (16) @(negedge bus.reg_clk);
+      check_read(REG_SELECT_BASE + 4, "SELECT_LOW(2) after a register port reset in test mode");
+      check_all_registers("after a register port reset in test mode");
+
+      // A core reset returns every core register to its reset value
+      core_reset_pulse(8);
+      core_cycles(16);
+      check_reset_values("after a core reset in test mode");
+
+      // Functional operation again
+      @(negedge bus.core_clk);
+      bus.test_mode = 1'b0;
+      core_cycles(16);
+      check_read(REG_CONFIG, "CONFIG after test mode");
+      configure_selects();
+      populate(8);
+      key_mode = KEY_RANDOM;
+      core_cycles(200);
+      drain();
+    endtask
+
     task run();
       int phase_ps;
       int drift_ps;
@@ -2664,6 +2856,7 @@ module tcam_tb;
         "reg_reset":    test_reg_reset();
         "both_reset":   test_both_reset();
         "random_start": test_random_start();
+        "test_mode":    test_test_mode();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
