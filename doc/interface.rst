@@ -106,7 +106,8 @@ acknowledged like any other.
 =========
 
 Both resets are active low and may be asserted at any time, alone or
-together. Each is asserted asynchronously and released through a
+together. At power-up both must be low together, each for at least its
+minimum time. Each is asserted asynchronously and released through a
 synchronizer in its own domain, followed by two more flops, so that the
 logic of the domain enters and leaves reset on a clock edge. In test_mode the
 synchronizers are bypassed and the reset inputs act directly.

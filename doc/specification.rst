@@ -333,7 +333,11 @@ side then pulses reg_ack with the read data and lowers its request level. The
 core lowers its acknowledge when it sees the request level fall.
 
 The reg_clk side forwards a new request only after it has seen the
-acknowledge level low. Its acknowledge synchronizer reads 1 while in reset,
+acknowledge level low. Its request level is held low from the moment
+reg_rst_n falls, by the output of the reg_clk reset synchronizer's second
+stage, because until the reg_clk logic has taken its reset (edge 5) its
+request flop may hold any value, and a core that is already running would
+carry that request out. At power-up both resets must be low together. Its acknowledge synchronizer reads 1 while in reset,
 so after a reg_clk reset it waits for the true level. When the request level
 falls while the core is carrying out an access, the core notes the access as
 withdrawn, completes it, and then returns to idle without raising its

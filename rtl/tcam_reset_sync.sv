@@ -6,6 +6,7 @@ module tcam_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
+  output logic rst_n_early,
   output logic rst_n_out
 );
 
@@ -27,6 +28,7 @@ module tcam_reset_sync (
   end
 
   // Test mode bypass
-  assign rst_n_out = test_mode ? rst_n_in : retime_q[1];
+  assign rst_n_early = test_mode ? rst_n_in : sync_q[1];
+  assign rst_n_out   = test_mode ? rst_n_in : retime_q[1];
 
 endmodule

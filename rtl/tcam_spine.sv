@@ -66,6 +66,8 @@ module tcam_spine
   logic                                         core_r1_q;
   logic                                         core_rst_n_q;
   logic                                         reg_sync_rst_n;
+  logic                                         reg_early_rst_n;
+  logic                                         request_to_core;
   logic                                         reg_r1_q;
   logic                                         reg_rst_n_q;
 
@@ -172,10 +174,11 @@ module tcam_spine
   // R1 drives the tiles, which register it once. The spine's own copy of
   // that register is R2, so tiles and spine leave reset at the same edge.
   tcam_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_sync_rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (),
+    .rst_n_out   (core_sync_rst_n)
   );
 
   always_ff @(posedge core_clk) begin
@@ -186,10 +189,11 @@ module tcam_spine
   assign tile_rst_n = core_r1_q;
 
   tcam_reset_sync u_reg_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_sync_rst_n)
+    .clk         (reg_clk),
+    .rst_n_in    (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (reg_early_rst_n),
+    .rst_n_out   (reg_sync_rst_n)
   );
 
   always_ff @(posedge reg_clk) begin
@@ -235,10 +239,15 @@ module tcam_spine
     .core_read_data (core_read_data)
   );
 
+  // The request level is held low from the moment reg_rst_n falls. Until
+  // the reg_clk logic has taken its reset, its request flop may hold any
+  // value, and a core already running would carry out that request.
+  assign request_to_core = request_level & reg_early_rst_n;
+
   tcam_reg_core u_reg_core (
     .clk            (core_clk),
     .rst_n          (core_rst_n_q),
-    .request_level  (request_level),
+    .request_level  (request_to_core),
     .hold_write     (hold_write),
     .hold_addr      (hold_addr),
     .hold_wdata     (hold_wdata),
