@@ -3,6 +3,7 @@
 # =============================================================================
 
 -include tools/tools.mk
+-include tools/checks.mk
 
 ifndef PNR_EXE
 $(error PNR_EXE, the layout tool, is defined in tools/tools.mk)
@@ -17,6 +18,8 @@ export THREADS
 export SCAN_EXCLUDE
 
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+
+include scripts/checks.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -84,6 +87,9 @@ $(BUILD)/%/4_route.odb: $(BUILD)/%/4_global.odb $(FLOW_LIBRARY) flow/stages/rout
 $(BUILD)/%/5_final.odb $(BUILD)/%/5_final.def $(BUILD)/%/5_final.v $(BUILD)/%/5_final.spef: \
     $(BUILD)/%/4_route.odb $(FLOW_LIBRARY) flow/stages/finish.tcl $(BUILD)/%/settings/finish.txt
 	$(call run_stage,$*,finish)
+
+# The top's own final steps: the drop on its power grid
+$(BUILD)/tcam_top/5_final.odb: flow/tcam_top/finish.tcl
 
 # GDS from the final DEF with the kit's layer map, merged with the cell
 # layouts of the flavors in use. The memories have no layout in the kit and
