@@ -34,7 +34,7 @@ check_placement
 drt::check_drc -output_file $flow_reports/drc.rpt
 check_antennas -report_file $flow_reports/antennas.rpt
 if {![design_is_routed]} {
-  error "the tile has nets without routes"
+  error "$design has nets without routes"
 }
 flow_report_utilization
 flow_check_stage
@@ -102,3 +102,13 @@ close $report
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $flow_reports/electrical.rpt
+
+# -----------------------------------------------------------------------------
+# Steps of the level
+# -----------------------------------------------------------------------------
+
+# A level's own final steps, where it has them, follow the shared ones
+set level_finish $flow_root/flow/$flow_level/finish.tcl
+if {[file exists $level_finish]} {
+  source $level_finish
+}

@@ -46,8 +46,12 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
+# A hardened block's layout holds the kit's cells again: each read replaces
+# the cells that it brings, which would otherwise get every shape twice
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_layouts:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # Only the cells below the design's top cell are written
 result = pya.Layout()
