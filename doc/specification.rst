@@ -446,7 +446,7 @@ bypassed.
 9. Floorplan
 ============
 
-The die is about 520 x 240 um at SLOTS = 4. The tile columns stand on either
+The die is 521.10 x 225.99 um (117,764 um2) at SLOTS = 4. The tile columns stand on either
 side of a 56 um spine channel, with a 12 um channel between the north and
 the south tile of each column. The east tiles are placed R0 and the west
 tiles MY about the spine's centre line. The thermal and process monitor's
@@ -454,7 +454,7 @@ tiles MY about the spine's centre line. The thermal and process monitor's
 channel, from 1 um to 26 um east of the centre line, with placement and
 routing blockages on M1 to M7. M8 and M9 straps cross it.
 
-A tile is about 228 x 112 um. Slot i's active macro (mirrored, pins east)
+A tile is 230.36 x 104.76 um. Slot i's active macro (mirrored, pins east)
 and shadow macro (pins west) face a shared 20 um slot channel that holds both
 collars, the slot compare and the copy path. The slot pairs stand side by
 side away from the spine edge, active slot 0 nearest it. A 14 um column
@@ -464,6 +464,29 @@ key, write data and BIST buses to every channel. Tile pins stay more than
 27 um below the tile's north edge, clear of the keep-out beside the
 north-east tile. The tile size is set at the first placement so that cells,
 taps and macros cover 54% of the tile core.
+
+The sizes follow from the macros and the trial synthesis as given in the
+following table.
+
+============================ ====================================== ==========
+Size                         Rule                                   Value
+============================ ====================================== ==========
+tile core width              14 um pin column, four slot pairs of   228.20 um
+                             16.72 + 20 + 16.72 um on the site
+                             grid, 0.128 um between pairs
+tile core height             (11,235.8 + 1,298.2 + 104.3) um2 of    102.60 um
+                             macros, cells and taps over 0.54 and
+                             the core width, as 380 rows
+tile outline                 core and 1.08 um on each side          230.36 x 104.76 um
+die width                    two tiles, 56 um spine channel and     521.10 um
+                             2.16 um margins
+die height                   two tiles, 12 um channel and margins   225.99 um
+============================ ====================================== ==========
+
+The die is 226 um tall rather than the plan's 240 um, because the tile
+synthesized to 8,335 cells against the 20,000 planned. Neighbouring slot
+pairs stand 0.128 um apart, since the macros' M4 supply pins reach their
+outline and abutted macros break the 0.072 um spacing of wide M4.
 
 The spine runs south to north in the order of the data: key and register
 port inputs, reset synchronizers and the clock root at the south end, key
@@ -480,7 +503,8 @@ feeds each tile through its M6 straps. The static drop limit of 3% per rail
 is shared as 1.0% in the tile and 2.0% at the top. Each macro counts at
 3.5 mW when its clock runs and 0.3 mW when idle. The drop is judged on the
 functional workload and on the BIST run, in which every macro is accessed in
-every cycle.
+every cycle. The chip feeds the top from its bumps, taken as one feed point
+every 50 um along each M9 strap, and the tile from its M6 straps.
 
 The top's core_clk tree starts at the south edge, runs up the spine and
 drives the spine's flops and the four tile clock pins, balanced against the
