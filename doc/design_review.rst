@@ -49,9 +49,9 @@ R8   Two software fences or two shadow errors could high     Software holds one 
      far beyond 100 cycles                                   leaves the bucket unfenced with result_error
 R9   One fence bit shared by repair and software    medium   A repair bit and a software bit per fenced bucket, test=fence
      let a repair's rewrite end a software fence             each cleared only by its owner
-R10  The registered tile reset arrived after the    medium   Tiles and spine leave reset at the same edge and   test=core_reset
-     spine's key registers were released, so the             the first key is accepted at edge 7 after release
-     first keys were lost
+R10  The registered tile reset arrived after the    medium   The spine's key input is released at edge 7 after  test=core_reset
+     spine's key registers were released, so the             the reset rises, and the tiles at edge 8, the edge
+     first keys were lost                                    at which the first accepted key reaches them
 R11  At SLOTS = 5 one row of slot pairs makes the   medium   The spill table is 8 entries; SLOTS = 5 would need floorplan check (aspect
      die 2.6 times as wide as tall, and an 8-entry           a redrawn tile, and is excluded by case S2         ratio)
      spill table holds one bucket

@@ -130,9 +130,9 @@ result_valid is 0. Lookups whose results leave before edge 5 complete
 normally. The reset clears the pipeline, the tiles, the spill table, every
 fence, the repair state, the staging registers and their staged flags, the
 status bits, the counters and the BIST results, and sets each select register
-to its reset value. The memories keep their contents. The tiles and the spine
-leave reset at the same edge, so the first key accepted finds every tile
-running.
+to its reset value. The memories keep their contents. The tiles leave reset
+one edge after the spine, at the edge at which the first accepted key
+reaches them, so that key finds every tile running.
 
 A register access in progress is not acknowledged while the core is in
 reset. An access that the core completed before it entered reset can still

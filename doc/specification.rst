@@ -382,9 +382,13 @@ reset is both asserted and released on a timed clock edge. Functional flops
 use synchronous resets, because the kit's scan flops have no reset pin. In
 test_mode the synchronizer is bypassed.
 
-The core reset reaches the logic through two more registers, so the tile's
-registered reset and the spine's logic reset arrive at the same edge. Edge n
-below is the n-th rising edge after the reset input changed.
+The core reset reaches the spine's logic through two more registers, R1 and
+R2, and the tiles through R2 and the tile's own input register, so the tiles
+enter and leave reset one edge after the spine. R1 feeds R2 alone, because
+synthesis builds the test mode bypass with a term that still reaches R1 from
+the raw reset when test_mode is 0, and R1 and R2 then act as a two-flop
+synchronizer for that path. Edge n below is the n-th rising edge after the
+reset input changed.
 
 =============================== ================== ==================
 Stage                           Falls (assert)     Rises (release)
@@ -392,13 +396,17 @@ Stage                           Falls (assert)     Rises (release)
 synchronizer stages 1 and 2     at once            edge 2
 retiming stages 3 and 4         edges 1 and 2      edges 3 and 4
 spine register R1               edge 3             edge 5
-spine register R2, tile input   edge 4             edge 6
-logic in reset / running        from edge 5        from edge 7
+spine register R2               edge 4             edge 6
+spine logic in reset / running  from edge 5        from edge 7
+tile input register             edge 5             edge 7
+tile logic in reset / running   from edge 6        from edge 8
 =============================== ================== ==================
 
 The reg_clk domain has the same four synchronizer stages and two register
 stages, so its logic also enters reset at edge 5 and runs from edge 7 of
-reg_clk.
+reg_clk. The first key is accepted at edge 7 of core_clk and reaches the
+tiles' key registers at edge 8, the first edge at which the tiles run, and
+the spine's first command reaches a tile at that edge or later.
 The minimum low time of each reset is 8 cycles of its own clock, which covers
 the four synchronizer stages, the two register stages and one edge in reset.
 A shorter pulse is still taken in full, because the synchronizer's first two
@@ -503,8 +511,8 @@ feeds each tile through its M6 straps. The static drop limit of 3% per rail
 is shared as 1.0% in the tile and 2.0% at the top. Each macro counts at
 3.5 mW when its clock runs and 0.3 mW when idle. The drop is judged on the
 functional workload and on the BIST run, in which every macro is accessed in
-every cycle. The chip feeds the top from its bumps, taken as one feed point
-every 50 um along each M9 strap, and the tile from its M6 straps.
+every cycle. The chip feeds the top from 16 um bumps, one every 50 um along
+each M9 strap, and the top feeds each tile through its M6 straps.
 
 The top's core_clk tree starts at the south edge, runs up the spine and
 drives the spine's flops and the four tile clock pins, balanced against the

@@ -171,8 +171,10 @@ module tcam_spine
   // Resets
   // --------------------------------------------------------------------------
 
-  // R1 drives the tiles, which register it once. The spine's own copy of
-  // that register is R2, so tiles and spine leave reset at the same edge.
+  // R2 drives the tiles, which register it once, so they leave reset one
+  // edge after the spine. R1 feeds R2 alone: synthesis builds the test mode
+  // bypass with a term that still reaches R1 from the raw reset with
+  // test_mode at 0, and R1 and R2 then act as a two-flop synchronizer.
   tcam_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_in    (core_rst_n),
@@ -186,7 +188,7 @@ module tcam_spine
     core_rst_n_q <= core_r1_q;
   end
 
-  assign tile_rst_n = core_r1_q;
+  assign tile_rst_n = core_rst_n_q;
 
   tcam_reset_sync u_reg_reset_sync (
     .clk         (reg_clk),
