@@ -49,8 +49,8 @@ carry its power grid and may be crossed by the chip's M8 and M9 straps.
 ========
 
 The block's M9 straps, 43.2 um apart for each rail, must be fed from the
-chip's bumps. The static drop figures of the sign-off run take one feed
-point every 50 um along each M9 strap. A sparser feed will raise the drop,
+chip's bumps. The static drop figures of the sign-off run take a 16 um
+bump every 50 um along each M9 strap. A sparser feed will raise the drop,
 of which 2.0% is allowed at the top and 1.0% in each tile.
 
 4. Clocks and resets

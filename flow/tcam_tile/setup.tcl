@@ -27,12 +27,12 @@ set clock_layers        M4-M6
 # -----------------------------------------------------------------------------
 
 # Core height from the synthesized tile, so that cells, taps and macros
-# cover 54 % of the core; the core width, 227.88 um, is set by the pin
+# cover 54 % of the core; the core width, 228.20 um, is set by the pin
 # column and the four slot pairs:
 #   macros   8 x 16.72 x 84.0                               11,235.8 um2
 #   cells    synthesized, with the scan flops swapped in      1,298.2 um2
 #   taps     3,578 taps and endcaps x 0.0292                    104.3 um2
-#   core     12,638.3 / 0.54 / 227.88 = 102.7 um, 380 rows of 0.27 um
+#   core     12,638.3 / 0.54 / 228.20 = 102.6 um, 380 rows of 0.27 um
 # The row count must be 4 more than a multiple of 8, so that the macros,
 # which stand at the core's north edge, have their pins on the M4 tracks.
 # Neighbouring slot pairs stand 0.072 um apart, the M4 spacing of wide

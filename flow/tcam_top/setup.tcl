@@ -27,10 +27,10 @@ set clock_layers        M4-M7
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Die from the placed tile (230.04 x 104.76 um): two tile columns about a
+# Die from the routed tile (230.36 x 104.76 um): two tile columns about a
 # 56 um spine and two tile rows 12 um apart, less the step that puts the
 # north tiles on the M4 pitch, in a 2.16 um margin and whole rows:
-#   width    2.16 + 230.04 + 56.05 + 230.04 + 2.16          = 520.45 um
+#   width    2.16 + 230.36 + 56.05 + 230.36 + 2.16          = 521.10 um
 #   height   2.16 + 104.76 + 11.98 + 104.76 + 2.33          = 225.99 um
 set tile_margin         2.16
 set spine_width         56.0
