@@ -50,3 +50,44 @@ define_pdn_grid -name tiles -macro -cells $macro_master -voltage_domains CORE \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Slivers
+# -----------------------------------------------------------------------------
+
+# The M7 strap that runs along the north-east tile's halo is cut to a 32 nm
+# sliver at the core's east edge, and its M7-M8 vias then lack the M7
+# enclosure that the deck wants (V7.M7.EN.1). M7 pieces narrower than half
+# a strap are removed with the vias on them.
+set m7           [[ord::get_db_tech] findLayer M7]
+set m7_width     [flow_dbu [expr {$m7_strap_width / 2}]]
+set slivers      {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[flow_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7 && min([$box getDX], [$box getDY]) < $m7_width} {
+        lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[[flow_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach sliver $slivers {
+        lassign $sliver x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "removed [llength $slivers] M7 pieces narrower than [flow_microns $m7_width] um"
