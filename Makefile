@@ -20,6 +20,7 @@ export SCAN_EXCLUDE
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 
 include scripts/checks.mk
+include scripts/signoff_checks.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -183,6 +184,42 @@ test-check-floorplan: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_flipped_ma
 	  test $$status -ne 0 && grep -q 'FAIL  slot 1 active macro orientation R0, MY' $(BUILD)/tcam_tile/tests/flipped_macro.log
 
 .PHONY: views-tcam_tile test-check-floorplan
+
+# -----------------------------------------------------------------------------
+# Hand-off and sign-off
+# -----------------------------------------------------------------------------
+
+# The views that the chip team takes: layout, netlist, parasitics, abstract,
+# timing view of each corner, plain constraints of each mode and the chains
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-tcam_top views-tcam_tile $(BUILD)/tcam_top/views/views.done
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/tcam_top/5_final.gds $(HANDOFF)/tcam_top.gds
+	cp $(BUILD)/tcam_top/5_final.v $(HANDOFF)/tcam_top.v
+	cp $(BUILD)/tcam_top/5_final.spef $(HANDOFF)/tcam_top.spef
+	cp $(BUILD)/tcam_top/views/tcam_top.lef $(BUILD)/tcam_top/views/tcam_top_*.lib $(HANDOFF)/
+	cp $(BUILD)/tcam_top/reports/place/scan_chains.rpt $(HANDOFF)/tcam_top_scan_chains.txt
+	for mode in func mbist shift; do \
+	  FLOW_LEVEL=tcam_top FLOW_RESULTS=$(abspath $(BUILD)/tcam_top) FLOW_MODE=$$mode FLOW_HANDOFF=$(abspath $(HANDOFF)) \
+	    $(PNR_EXE) -exit -threads $(THREADS) -log $(BUILD)/tcam_top/logs/handoff_$$mode.log flow/stages/handoff.tcl \
+	    || exit 1; \
+	done
+
+# Every level from its RTL to GDS, the sign-off command on each, and the
+# project's own checks with their seen-to-fail cases
+signoff: handoff
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml
+	$(MAKE) signoff-checks
+
+signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floorplan \
+    check-scan-tcam_tile check-scan-tcam_top test-check-scan-tcam_tile test-check-scan-tcam_top \
+    check-reset-x-tcam_top check-reset-x-tcam_tile check-reset-x-netlist-tcam_top \
+    test-check-reset-x-tcam_top test-check-reset-x-tcam_tile \
+    check-flat-timing test-check-flat-timing check-slvt test-check-slvt check-ir-sum test-check-ir-sum
+
+.PHONY: handoff signoff signoff-checks
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl  Abstract and timing view of the routed tile, one corner
+# views.tcl  Abstract and timing view of a routed level, one corner
 # =============================================================================
 
 foreach library [lsort [glob $::env(FLOW_ROOT)/flow/lib/*.tcl]] {

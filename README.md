@@ -13,72 +13,83 @@ two levels, tcam_tile and tcam_top.
 
 ![Placed top level](doc/images/top_place.png)
 
-The picture shows the placed top level of the run `trial_place`
+The picture shows the top level as placed in the run `trial_place`
 (`make doc-images`): the four tiles about the spine, the west pair mirrored,
 and the monitor keep-out at the north edge east of the spine.
 
-The design is not signed off. It has been placed at both levels; clock
-trees, routing and the sign-off run are the next work.
+The design is not signed off. The tile gives SIGNOFF PASS. The top passes
+every check of the sign-off command except the mutant score, which is
+listed in `signoff/pending`, so it is open; `runs/top_signoff.rst` gives the
+latest verdict. RTL freeze has not been declared.
 
 ## Targets and results
 
 The targets of the specification are compared with the latest results in
 the following table. Each result names the run that measured it, recorded
-in `runs/`.
+in `runs/`. Figures marked SO come from the sign-off command.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, func and mbist | 1.0 ns | tile +31.9 ps, top +126.4 ps after placement, ideal clocks | trial_place |
-| Setup in shift mode at SS | 5.0 ns | tile +2228 ps, top +792 ps after placement | trial_place |
-| Hold at SS and FF | 0 ps | not met before the clock tree (-8.0 ps), not yet judged at FF | trial_place |
-| Lookup rate | at least 0.96875 G/s | 0.96875 (team simulator only) | bench test=workload |
-| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (team simulator only) | bench, every run |
-| Parity error to fenced, loaded bucket | at most 100 cycles | 95 to 97 over 16 seeds (team simulator only) | bench test=multi |
-| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (team simulator only) | bench test=bist |
-| SLVT share | at most 35% of cells | tile 3.3%, top 0.2% (tap cells left out) | trial_place |
+| Setup at SS, 5% OCV, func and mbist | 1.0 ns | tile +44.7 ps, top +149.0 ps (SO) | tile_signoff, top_signoff |
+| Setup in shift mode at SS | 5.0 ns | tile +2,110 ps (SO) | tile_signoff |
+| Hold at SS and FF | 0 ps | tile +10.8 ps, top +16.5 ps, worst corner (SO) | tile_signoff, top_signoff |
+| Lookup rate | at least 0.96875 G/s | 0.96875 (SO) | bench test=workload |
+| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | bench, every run |
+| Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | bench test=multi |
+| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | bench test=bist |
+| SLVT share | at most 35% of cells | tile 3.3%, top 0.2% after placement | trial_place |
 | BIST collar cells from macro pins | at most 15 um | 7.6 um worst | trial_place |
 | Scan chain length | at most 400 flops | tile 316, spine 326 and 87 | trial_place |
-| Tile utilization | 54% | 54.6% | trial_place |
-| Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Cells | 40,000 tile, 24,000 spine | 8,335 tile, 10,289 spine | trial_synthesis |
+| Tile utilization | 54% | 55.1% final (SO), 54.6% placed | tile_signoff |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.43% (SO), top in its record | tile_signoff, top_signoff |
+| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30, 19 of 20 (SO) | top_signoff |
+| Cells | 40,000 tile, 24,000 spine | 8,327 tile, 10,250 spine (SO) | tile_signoff, top_signoff |
 
-The bench passes in the team simulator, but every run fails in the
-sign-off command's simulator after the power-up BIST, which reports every
-shadow memory as failed. That fault is open and listed in
-`signoff/pending`. The figures marked "team simulator only" are therefore
-not yet sign-off figures.
+The power and drop figures rest on the memories' typical-only Liberty and
+on the specification's 0.7 mW a macro, so they are estimates. The drop was
+judged on the functional workload only; the BIST run as a second workload
+(review finding R12) has not been run. Flat timing across both levels is
+the project's own check and is listed in `signoff/pending` until it has run
+on the final layouts.
 
 ## Status
 
-Closed: the specification, the interface and the review table in `doc/`,
-the full-size RTL of both levels, the testbench with its reference model,
-constraints for the three modes at both levels, synthesis, the floorplans
-and power grids, scan insertion, placement of both levels at 1.0 GHz, the
-equivalence of the placed tile with its RTL, and the floorplan check.
+Closed: the specification, the interface, the integration notes and the
+review table in `doc/`; the full-size RTL of both levels; the testbench with
+its reference model, passing all twelve runs in the sign-off command's
+simulator and in the team simulator; constraints for the three modes at
+both levels; both levels through synthesis, floorplan, power grid, scan,
+placement, clock tree, routing, extraction and GDS at 1.0 GHz; the
+equivalence of the placed tile with its RTL; the floorplan, scan shift and
+four-state reset checks.
 
-Open: the bench under the sign-off command's simulator, mutants and
-coverage, clock trees, routing, GDS, the hand-off views and every sign-off
-check that needs a routed layout. `signoff/pending` lists each open item
-with its reason.
+Open: the top's mutant score (24 of 30 against 26), the drop with the BIST
+run as workload, flat timing across the levels, the hand-off make target
+and RTL freeze. `signoff/pending` lists each open item with its reason.
 
 ## Use
 
 The sign-off command `signoff` is a required tool; only its verdict SIGNOFF
 PASS counts as signed off. The team's synthesis, layout, simulation and
 equivalence tools, with their versions and the steps they run, are given in
-`tools/README.rst`. OpenROAD draws the pictures.
+`tools/README.rst`. OpenROAD draws the pictures and KLayout writes the GDS.
 
 | Command | What it does |
 |---|---|
 | `make tcam_tile`, `make tcam_top` | synthesis, floorplan and placement of a level, and its picture |
+| `make final-tcam_tile`, `make final-tcam_top` | on through clock tree, routing, extraction and GDS |
+| `make views-tcam_tile` | the tile's abstract and one timing view a corner |
 | `make check-floorplan-tcam_tile` | holds the placed tile to the floorplan and scan targets |
+| `make check-scan-tcam_top` | shifts patterns through every chain of the top's netlist |
+| `make check-reset-x-tcam_top` | four-state reset check of the top |
 | `make equiv-place-tcam_tile` | proves the placed tile netlist equal to its RTL |
 | `make ci` | the test command: what continuous integration runs |
 
 `make ci`, which `.ci/run` calls, runs the sign-off command's lock, design,
 bench and mutant checks, both levels through placement, the equivalence of
 the placed tile and its seen-to-fail case, the early sign-off of each placed
-level and the floorplan check with its seen-to-fail case.
+level and the floorplan check with its seen-to-fail case. It took 5 minutes
+from a fresh clone on 8 threads.
 
 ## Layout of the repository
 
@@ -92,5 +103,5 @@ level and the floorplan check with its seen-to-fail case.
 | `signoff/` | the sign-off configurations, limits and open items |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | inputs that the project's checks must reject |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
