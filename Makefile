@@ -20,7 +20,7 @@ export SCAN_EXCLUDE
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 
 include scripts/checks.mk
-include scripts/signoff_checks.mk
+-include scripts/signoff_checks.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
