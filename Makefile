@@ -3,7 +3,6 @@
 # =============================================================================
 
 -include tools/tools.mk
--include tools/checks.mk
 
 ifndef PNR_EXE
 $(error PNR_EXE, the layout tool, is defined in tools/tools.mk)
@@ -20,7 +19,7 @@ export SCAN_EXCLUDE
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 
 include scripts/checks.mk
--include scripts/signoff_checks.mk
+include scripts/signoff_checks.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -229,7 +228,7 @@ CI_OUT := $(BUILD)/ci
 
 # Bench, coverage and mutants on the RTL; the tile is tested where it stands
 ci-function:
-	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tcam_top_function
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tcam_top_function
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml --only lock,design,bench --out $(CI_OUT)/tcam_tile_function
 
 # Both levels through placement, the placed tile proved equal to its RTL, and

@@ -1,0 +1,130 @@
+# =============================================================================
+# signoff_checks.mk  Flat timing, SLVT share and summed IR drop
+# =============================================================================
+
+include tools/signoff_checks.mk
+
+SIGNOFF_OUT      := $(BUILD)/signoff
+SIGNOFF_CHECKS   := $(BUILD)/checks
+SIGNOFF_TESTS    := $(SIGNOFF_CHECKS)/signoff_tests
+
+# $(1): log of a check that must fail, $(2): the line that it must give
+expect_check_failure = status=$$?; sed -n '/^  \|^FAIL/p' $(1); \
+  test $$status -ne 0 && grep -q -- '$(2)' $(1) && echo "seen to fail: $(1)"
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# The kit's three flavours at each corner, then the memory's typical view
+FLAT_VT        := LVT RVT SLVT
+FLAT_CORNERS   := SS FF
+FLAT_MODES     := func mbist shift
+FLAT_TILES     := u_tile_sw u_tile_nw u_tile_se u_tile_ne
+PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
+
+flat_liberty = $(foreach vt,$(FLAT_VT),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+# $(1): output folder, $(2): top constraints with @MODE@, $(3): modes,
+# $(4): corners
+flat_timing = tclsh scripts/check_flat_timing.tcl "command=$(FLAT_TIMING_COMMAND)" out=$(1) \
+  top=tcam_top top_signoff=$(SIGNOFF_OUT)/tcam_top top_flow=$(BUILD)/tcam_top \
+  block=tcam_tile block_signoff=$(SIGNOFF_OUT)/tcam_tile block_flow=$(BUILD)/tcam_tile \
+  "instances=$(FLAT_TILES)" sdc=$(2) \
+  "block_sdc=constraints/tcam_tile/@MODE@.sdc constraints/tcam_tile/common.sdc" \
+  "macros=fakeram_256x128" "physical=$(PHYSICAL_CELLS)" "modes=$(3)" "corners=$(4)" \
+  "setup=$(FLAT_TIMING_SETUP)" \
+  $(foreach corner,$(4),"liberty_$(corner)=$(strip $(call flat_liberty,$(corner)))")
+
+FLAT_TIMING_DIR   := $(SIGNOFF_CHECKS)/flat_timing
+FLAT_TIMING_TESTS := $(SIGNOFF_TESTS)/flat_timing
+
+check-flat-timing:
+	$(call flat_timing,$(FLAT_TIMING_DIR),constraints/tcam_top/@MODE@.sdc,$(FLAT_MODES),$(FLAT_CORNERS))
+
+# The check must reject the functional constraints with core_clk at 0.5 ns,
+# the same with reg_clk held still, tile parasitics that lack one net, and
+# a tile netlist whose module has another name
+test-check-flat-timing:
+	tclsh tests/cases/sdc_changed.tcl constraints/tcam_top/func.sdc $(FLAT_TIMING_TESTS)/short_period/func.sdc \
+	  period core_clk 500
+	$(call flat_timing,$(FLAT_TIMING_TESTS)/short_period/run,$(FLAT_TIMING_TESTS)/short_period/@MODE@.sdc,func,SS) \
+	  > $(FLAT_TIMING_TESTS)/short_period.log 2>&1; \
+	  $(call expect_check_failure,$(FLAT_TIMING_TESTS)/short_period.log,func SS: slack: func SS setup WNS -)
+	tclsh tests/cases/sdc_changed.tcl constraints/tcam_top/func.sdc $(FLAT_TIMING_TESTS)/still_clock/func.sdc \
+	  line 'set_case_analysis 0 [get_ports reg_clk]'
+	$(call flat_timing,$(FLAT_TIMING_TESTS)/still_clock/run,$(FLAT_TIMING_TESTS)/still_clock/@MODE@.sdc,func,SS) \
+	  > $(FLAT_TIMING_TESTS)/still_clock.log 2>&1; \
+	  $(call expect_check_failure,$(FLAT_TIMING_TESTS)/still_clock.log,func endpoints: endpoints: [0-9]* unconstrained endpoints)
+	tclsh tests/cases/spef_net_removed.tcl $(SIGNOFF_OUT)/tcam_tile $(BUILD)/tcam_tile $(FLAT_TIMING_TESTS)/net_removed/tcam_tile.spef
+	$(call flat_timing,$(FLAT_TIMING_TESTS)/net_removed/run,constraints/tcam_top/@MODE@.sdc,func,SS) \
+	  block_parasitics=$(FLAT_TIMING_TESTS)/net_removed/tcam_tile.spef > $(FLAT_TIMING_TESTS)/net_removed.log 2>&1; \
+	  $(call expect_check_failure,$(FLAT_TIMING_TESTS)/net_removed.log,func SS: parasitics: 4 loaded drivers lack parasitics)
+	tclsh tests/cases/netlist_changed.tcl rename $(SIGNOFF_OUT)/tcam_tile $(BUILD)/tcam_tile $(FLAT_TIMING_TESTS)/renamed/tcam_tile.v
+	$(call flat_timing,$(FLAT_TIMING_TESTS)/renamed/run,constraints/tcam_top/@MODE@.sdc,func,SS) \
+	  block_netlist=$(FLAT_TIMING_TESTS)/renamed/tcam_tile.v > $(FLAT_TIMING_TESTS)/renamed.log 2>&1; \
+	  $(call expect_check_failure,$(FLAT_TIMING_TESTS)/renamed.log,func SS: link: 4 instances of tcam_tile have no library cell and no module)
+
+.PHONY: check-flat-timing test-check-flat-timing
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+SLVT_LEVELS := tcam_tile tcam_top
+SLVT_TESTS  := $(SIGNOFF_TESTS)/slvt
+
+# $(1): more arguments
+slvt_check = tclsh scripts/check_slvt.tcl "levels=$(SLVT_LEVELS)" limit=35 "physical=$(PHYSICAL_CELLS)" \
+  $(foreach level,$(SLVT_LEVELS),signoff_$(level)=$(SIGNOFF_OUT)/$(level) flow_$(level)=$(BUILD)/$(level)) $(1)
+
+check-slvt:
+	$(slvt_check)
+
+# The check must reject a tile netlist whose cells are all made SLVT, and
+# one with a line that is no netlist statement
+test-check-slvt:
+	tclsh tests/cases/netlist_changed.tcl slvt $(SIGNOFF_OUT)/tcam_tile $(BUILD)/tcam_tile $(SLVT_TESTS)/all_slvt.v
+	$(call slvt_check,netlist_tcam_tile=$(SLVT_TESTS)/all_slvt.v) > $(SLVT_TESTS)/all_slvt.log 2>&1; \
+	  $(call expect_check_failure,$(SLVT_TESTS)/all_slvt.log,tcam_tile: SLVT share 100.0 % .* over 35 %)
+	tclsh tests/cases/netlist_changed.tcl garble $(SIGNOFF_OUT)/tcam_tile $(BUILD)/tcam_tile $(SLVT_TESTS)/garbled.v
+	$(call slvt_check,netlist_tcam_tile=$(SLVT_TESTS)/garbled.v) > $(SLVT_TESTS)/garbled.log 2>&1; \
+	  $(call expect_check_failure,$(SLVT_TESTS)/garbled.log,tcam_tile: line [0-9]* is not read)
+
+.PHONY: check-slvt test-check-slvt
+
+# -----------------------------------------------------------------------------
+# Summed IR drop
+# -----------------------------------------------------------------------------
+
+# Sign-off output folders whose reports give each level's drop
+IR_REPORT_tcam_tile ?= $(SIGNOFF_OUT)/tcam_tile
+IR_REPORT_tcam_top  ?= $(SIGNOFF_OUT)/tcam_top
+IR_TESTS            := $(SIGNOFF_TESTS)/ir_sum
+
+# $(1): tile report folder, $(2): top report folder
+ir_sum_check = tclsh scripts/check_ir_sum.tcl "levels=tcam_tile tcam_top" limit=3 \
+  report_tcam_tile=$(1) report_tcam_top=$(2)
+
+check-ir-sum:
+	$(call ir_sum_check,$(IR_REPORT_tcam_tile),$(IR_REPORT_tcam_top))
+
+# The check must pass a top report copy with 1 % on each rail, and reject
+# one with VDD at 2.8 % and one with no VSS figure
+test-check-ir-sum:
+	tclsh tests/cases/ir_report_drop.tcl $(IR_REPORT_tcam_top) $(IR_TESTS)/low_drop VDD=1.0 VSS=1.0
+	$(call ir_sum_check,$(IR_REPORT_tcam_tile),$(IR_TESTS)/low_drop) > $(IR_TESTS)/low_drop.log 2>&1 \
+	  || (cat $(IR_TESTS)/low_drop.log; exit 1)
+	tclsh tests/cases/ir_report_drop.tcl $(IR_REPORT_tcam_top) $(IR_TESTS)/high_drop VDD=2.8 VSS=1.0
+	$(call ir_sum_check,$(IR_REPORT_tcam_tile),$(IR_TESTS)/high_drop) > $(IR_TESTS)/high_drop.log 2>&1; \
+	  $(call expect_check_failure,$(IR_TESTS)/high_drop.log,VDD: .* over 3 %)
+	tclsh tests/cases/ir_report_drop.tcl $(IR_REPORT_tcam_top) $(IR_TESTS)/no_figure VDD=1.0 VSS=remove
+	$(call ir_sum_check,$(IR_REPORT_tcam_tile),$(IR_TESTS)/no_figure) > $(IR_TESTS)/no_figure.log 2>&1; \
+	  $(call expect_check_failure,$(IR_TESTS)/no_figure.log,tcam_top: no drop figure for VSS)
+
+.PHONY: check-ir-sum test-check-ir-sum
