@@ -5,6 +5,11 @@
 include = "signoff/tcam_tile.limits.toml"
 design  = "designs/tcam_tile.json"
 
+# The workload for power and drop; the BIST run is the second workload
+# (signoff run ... -D workload=test=bist,seed=6 --only power,ir)
+[vars]
+workload = "test=workload,seed=1"
+
 [files]
 synth = "build/tcam_tile/synth.v"
 def   = "build/tcam_tile/5_final.def"
@@ -77,3 +82,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "$workload"

@@ -5,6 +5,11 @@
 include = "signoff/tcam_top.limits.toml"
 design  = "design.json"
 
+# The workload for power and drop; the BIST run is the second workload
+# (signoff run ... -D workload=test=bist,seed=6 --only power,ir)
+[vars]
+workload = "test=workload,seed=1"
+
 [files]
 synth = "build/tcam_top/synth.v"
 def   = "build/tcam_top/5_final.def"
@@ -136,6 +141,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # a single point would crowd the bump's current into one spot of the thin
 # M9. The straps of the top's power grid stand 43.2 um apart.
 [power]
+workload = "$workload"
 sources.VDD = [
   ["M9", 11.68, 4.5], ["M9", 11.68, 8.5], ["M9", 11.68, 12.5], ["M9", 11.68, 16.5], ["M9", 11.68, 20.5],
   ["M9", 11.68, 54.5], ["M9", 11.68, 58.5], ["M9", 11.68, 62.5], ["M9", 11.68, 66.5], ["M9", 11.68, 70.5],

@@ -1,0 +1,34 @@
+name,figure,value
+tcam_tile,bench_latency_cycles,11
+tcam_tile,bench_lookup_rate_gps,0.96875
+tcam_tile,bench_mbist_cycles,5126
+tcam_tile,bench_repair_worst_cycles,95
+tcam_tile,cell_area_um2,1565.7
+tcam_tile,core_area_um2,23413.7
+tcam_tile,die_area_um2,24132.9
+tcam_tile,excepted_endpoints,24
+tcam_tile,exceptions,11
+tcam_tile,hold_slack_ns,0.010818
+tcam_tile,period_ns,1
+tcam_tile,power_mw,25.6973
+tcam_tile,setup_slack_ns,0.04469
+tcam_tile,synth_cells,8327
+tcam_tile,timed_endpoints,14890
+tcam_tile,wire_length_um,213051
+tcam_top,bench_latency_cycles,11
+tcam_top,bench_lookup_rate_gps,0.96875
+tcam_top,bench_mbist_cycles,5126
+tcam_top,bench_repair_worst_cycles,95
+tcam_top,cell_area_um2,1997.53
+tcam_top,core_area_um2,12546.1
+tcam_top,die_area_um2,117763
+tcam_top,excepted_endpoints,684
+tcam_top,exceptions,28
+tcam_top,hold_slack_ns,0.016533
+tcam_top,max_delays_ns,1
+tcam_top,period_ns,1
+tcam_top,power_mw,108.681
+tcam_top,setup_slack_ns,0.149024
+tcam_top,synth_cells,10250
+tcam_top,timed_endpoints,17502
+tcam_top,wire_length_um,114835

@@ -18,9 +18,15 @@ The picture shows the top level as placed in the run `trial_place`
 and the monitor keep-out at the north edge east of the spine.
 
 The design is not signed off. The tile gives SIGNOFF PASS. The top passes
-every check of the sign-off command except the mutant score, which is
-listed in `signoff/pending`, so it is open; `runs/top_signoff.rst` gives the
-latest verdict. RTL freeze has not been declared.
+every check of the sign-off command but two, which stand in
+`signoff/pending` with their figures: the static drop, 2.23% against the
+top's 2.0% share, and the mutant score, 24 of 30 against 26.
+`runs/top_signoff.rst` gives the latest verdict.
+
+RTL freeze is declared at commit 70aa9fd (the tiles' reset taken from R2).
+After it, an RTL change needs a reason from a report, a review or a failing
+test. The outline is fixed with it: the tile is 230.36 x 104.76 um and the
+die 521.10 x 225.99 um (117,763 um2).
 
 ## Targets and results
 
@@ -41,16 +47,16 @@ in `runs/`. Figures marked SO come from the sign-off command.
 | BIST collar cells from macro pins | at most 15 um | 7.6 um worst | trial_place |
 | Scan chain length | at most 400 flops | tile 316, spine 326 and 87 | trial_place |
 | Tile utilization | 54% | 55.1% final (SO), 54.6% placed | tile_signoff |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.43% (SO), top in its record | tile_signoff, top_signoff |
+| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 2.23% (SO), 2.66% in all | tile_signoff, top_signoff |
+| Static IR drop, BIST workload | 1.0% tile, 2.0% top | tile 0.49% (SO), top in its record | top_signoff |
 | Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30, 19 of 20 (SO) | top_signoff |
 | Cells | 40,000 tile, 24,000 spine | 8,327 tile, 10,250 spine (SO) | tile_signoff, top_signoff |
 
 The power and drop figures rest on the memories' typical-only Liberty and
-on the specification's 0.7 mW a macro, so they are estimates. The drop was
-judged on the functional workload only; the BIST run as a second workload
-(review finding R12) has not been run. Flat timing across both levels is
-the project's own check and is listed in `signoff/pending` until it has run
-on the final layouts.
+on the specification's 0.7 mW a macro, so they are estimates. Flat timing
+of the top with both levels' netlists and parasitics, the project's own
+check, gave +102.2 ps of setup at SS and +10.8 ps of hold at FF in every
+mode.
 
 ## Status
 
@@ -63,9 +69,9 @@ placement, clock tree, routing, extraction and GDS at 1.0 GHz; the
 equivalence of the placed tile with its RTL; the floorplan, scan shift and
 four-state reset checks.
 
-Open: the top's mutant score (24 of 30 against 26), the drop with the BIST
-run as workload, flat timing across the levels, the hand-off make target
-and RTL freeze. `signoff/pending` lists each open item with its reason.
+Open: the top's static drop (2.23% against its 2.0% share) and mutant score
+(24 of 30 against 26; the six survivors change nothing at the ports).
+`signoff/pending` lists each open item with its reason.
 
 ## Use
 
@@ -89,7 +95,10 @@ equivalence tools, with their versions and the steps they run, are given in
 bench and mutant checks, both levels through placement, the equivalence of
 the placed tile and its seen-to-fail case, the early sign-off of each placed
 level and the floorplan check with its seen-to-fail case. It took 5 minutes
-from a fresh clone on 8 threads.
+from a fresh clone on 8 threads. `make signoff` builds both levels and the
+hand-off views (`make handoff`: GDS, netlist, SPEF, LEF, Liberty for each
+corner, constraints for each mode and the scan chains) and runs the
+sign-off command and the project's own checks.
 
 ## Layout of the repository
 
