@@ -247,13 +247,20 @@ ci: ci-layout ci-floorplan ci-function
 # Pictures for the documents
 # -----------------------------------------------------------------------------
 
-# Written from the placed layouts; the README names the run that made them
+# Written from the placed and routed layouts; the README names the run
+# that made them
 doc/images/%_place.png: $(BUILD)/tcam_%/2_place.odb $(FLOW_LIBRARY) flow/stages/image.tcl
 	mkdir -p doc/images
 	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(BUILD)/tcam_$*) FLOW_IMAGE_STAGE=2_place QT_QPA_PLATFORM=offscreen \
 	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
 
-doc-images: doc/images/top_place.png doc/images/tile_place.png
+doc/images/%_final.png: $(BUILD)/tcam_%/5_final.odb $(FLOW_LIBRARY) flow/stages/image.tcl
+	mkdir -p doc/images
+	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(BUILD)/tcam_$*) FLOW_IMAGE_STAGE=5_final QT_QPA_PLATFORM=offscreen \
+	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
+
+doc-images: doc/images/top_place.png doc/images/tile_place.png doc/images/top_final.png doc/images/tile_final.png
 
 .PHONY: doc-images

@@ -66,8 +66,9 @@ One finding was rejected. A reviewer read the cell ceiling as 1.5 times the
 estimate, but the size check allows 1.5 times the configured cell count,
 which is twice the estimate, so no change was made.
 
-The power and IR runs that cover R12 need a routed layout at both levels,
-and have not been run yet.
+The power and drop runs of R12 were made at both levels with the BIST run
+as workload. The tile drops 0.49%; the top's figure counts each tile at the
+power of its functional run, so it is low and stays an open item.
 
 2. Second review
 ================
@@ -105,5 +106,9 @@ S5   A reset asserted asynchronously into flops     high     Each reset synchron
      overwrite a live rule
 ==== ============================================== ======== ================================================== ==========================
 
-The timing of the retiming stages that S5 relies on is part of the whole
-sign-off run, which has not been run yet.
+The retiming stages that S5 relies on are timed in the whole sign-off run of
+the top, which passes setup and hold in every mode and corner. The same run
+found that synthesis builds the test-mode bypass with a term that still
+reaches the first register after the synchronizer from the raw reset; that
+register now feeds only the next one, so the two act as a synchronizer for
+that path.

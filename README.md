@@ -11,11 +11,12 @@ and scan chains of its own. The tile is one hardened block, placed twice as
 drawn and twice mirrored about the spine, and the design is signed off at
 two levels, tcam_tile and tcam_top.
 
-![Placed top level](doc/images/top_place.png)
+![Routed top level](doc/images/top_final.png)
 
-The picture shows the top level as placed in the run `trial_place`
+The picture shows the routed top level of the run `top_signoff`
 (`make doc-images`): the four tiles about the spine, the west pair mirrored,
-and the monitor keep-out at the north edge east of the spine.
+the spine's wiring on M1 to M7, and the monitor keep-out at the north edge
+east of the spine, which no wire enters.
 
 The design is not signed off. The tile gives SIGNOFF PASS. The top passes
 every check of the sign-off command but two, which stand in
@@ -43,13 +44,14 @@ in `runs/`. Figures marked SO come from the sign-off command.
 | Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | bench, every run |
 | Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | bench test=multi |
 | March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | bench test=bist |
-| SLVT share | at most 35% of cells | tile 3.3%, top 0.2% after placement | trial_place |
+| SLVT share | at most 35% of cells | tile 2.7%, top 0.6% of the final netlists | make check-slvt |
 | BIST collar cells from macro pins | at most 15 um | 7.6 um worst | trial_place |
 | Scan chain length | at most 400 flops | tile 316, spine 326 and 87 | trial_place |
 | Tile utilization | 54% | 55.1% final (SO), 54.6% placed | tile_signoff |
 | Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 2.23% (SO), 2.66% in all | tile_signoff, top_signoff |
-| Static IR drop, BIST workload | 1.0% tile, 2.0% top | tile 0.49% (SO), top in its record | top_signoff |
-| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30, 19 of 20 (SO) | top_signoff |
+| Static IR drop, BIST workload | 1.0% tile, 2.0% top | tile 0.49% (SO); top 2.23% with the tiles at their functional power | top_signoff |
+| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30, 19 of 20 (SO) | tile_signoff, top_signoff |
+| Flat timing across both levels | 0 ps | setup +102.2 ps at SS, hold +10.8 ps at FF | make check-flat-timing |
 | Cells | 40,000 tile, 24,000 spine | 8,327 tile, 10,250 spine (SO) | tile_signoff, top_signoff |
 
 The power and drop figures rest on the memories' typical-only Liberty and
