@@ -195,7 +195,7 @@ module tcam_tb;
     endtask
 
     // --------------------------------------------------------------------------
-    // Small helpers
+    // Utilities
     // --------------------------------------------------------------------------
 
     function int urange(int low, int high);
@@ -819,7 +819,7 @@ module tcam_tb;
     // Rule, fence, select and readback operations
     // --------------------------------------------------------------------------
 
-    // Issue RULE_COMMAND for the staged entry, or for what is staged
+    // Send RULE_COMMAND for the staged entry, or for what is staged
     task rule_command(int t, int s, int b, int timeout = 1500);
       logic [31:0] command;
       logic [31:0] data;
@@ -1506,7 +1506,7 @@ module tcam_tb;
     // --------------------------------------------------------------------------
 
     task repair_group(int tiles [$], int buckets [$], string label, bit with_write, int write_tile,
-                                int write_bucket, int lead);
+                                int write_bucket, int head_start);
       int spills [$];
       int fixeds [$];
       key_mode = KEY_RANDOM;
@@ -1528,7 +1528,7 @@ module tcam_tb;
         fork
           rule_command(write_tile, urange(0, SLOTS - 1), write_bucket);
         join_none
-        core_cycles(lead);
+        core_cycles(head_start);
       end
       foreach (tiles[i]) begin
         readmit(tiles[i], buckets[i]);
@@ -1689,7 +1689,7 @@ module tcam_tb;
       // Worst case: software holds one slot, two repairs and a rule write
       fence_hold(0, fenced_bucket);
       for (int i = 0; i < 32; i++) begin
-        repair_group('{1, 2}, '{b1, b2}, $sformatf("fence held, two repairs and a rule write, lead %0d", i), 1'b1,
+        repair_group('{1, 2}, '{b1, b2}, $sformatf("fence held, two repairs and a rule write, head start %0d", i), 1'b1,
                      0, write_bucket, i);
         while (reg_busy) begin
           @(negedge bus.reg_clk);
@@ -1979,13 +1979,13 @@ module tcam_tb;
           repair_bucket = reachable_bucket(t);
         end
         fill_bucket(t, repair_bucket);
-        for (int lead = 4; lead <= 20; lead += 4) begin
+        for (int head_start = 4; head_start <= 20; head_start += 4) begin
           int    s;
           int    bad;
           int    spill;
           int    fixed;
           string label;
-          label = $sformatf("unfence %0d cycles after an error in the same tile", lead);
+          label = $sformatf("unfence %0d cycles after an error in the same tile", head_start);
           s     = urange(0, SLOTS - 1);
           fence_hold(t, b);
           key_mode = KEY_RANDOM;
@@ -1994,7 +1994,7 @@ module tcam_tb;
           flip_active(t, s, repair_bucket, random_position(), bad, spill, fixed);
           readmit(t, repair_bucket);
           aim('{t, t}, '{repair_bucket, b});
-          core_cycles(lead);
+          core_cycles(head_start);
           fence_release(t, b);
           wait_repairs(1, label);
           state.lines[t][repair_bucket].commit(fixed);
