@@ -21,8 +21,8 @@ east of the spine, which no wire enters.
 The design is not signed off. The tile gives SIGNOFF PASS. The top passes
 every check of the sign-off command but two, which stand in
 `signoff/pending` with their figures: the static drop, 2.23% against the
-top's 2.0% share, and the mutant score, 24 of 30 against 26.
-`runs/top_signoff.rst` gives the latest verdict.
+top's 2.0% share, and the mutant score, 24 of 30 against 26. Its latest run
+gave SIGNOFF OPEN (`runs/top_signoff.rst`).
 
 RTL freeze is declared at commit 70aa9fd (the tiles' reset taken from R2).
 After it, an RTL change needs a reason from a report, a review or a failing
