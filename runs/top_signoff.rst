@@ -70,3 +70,14 @@ The sign-off command times the tiles by their timing views, so the top's
 slack leaves out the paths inside the tiles; flat timing across both levels
 is the project's own check. The memories have no layout and a typical-only
 Liberty, so power and drop are estimates.
+
+4. Clean rebuild
+================
+
+``make signoff THREADS=8`` was run from a fresh clone of commit 0638b6e on
+2026-12-24, in about 25 minutes. It rebuilt both levels from their RTL to
+GDS and the hand-off views, and gave SIGNOFF PASS for tcam_tile and SIGNOFF
+OPEN for tcam_top (28 passed; open: mutants, ir), the same verdicts as the
+runs above. Every check of the project's own (floorplan, scan shift, reset,
+flat timing, SLVT share, drop sum) passed, and each of its 28 seen-to-fail
+cases was rejected.
