@@ -65,7 +65,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $setting(sdc)
+# The constraints source the grade's figures from the constraints folder,
+# one above the level's own
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $setting(sdc)]]] $setting(sdc)
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # estimate takes the clock tree as ideal

@@ -24,8 +24,11 @@ BUILD   ?= build
 ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
 
-# LVT first: it gives every register and, in the layout, the clock buffers
-SYNTH_VT := LVT RVT
+# LVT first: it gives every register and, in the layout, the clock buffers.
+# Each speed grade has its own list.
+SYNTH_VT_1000 := LVT RVT
+SYNTH_VT_1200 := LVT RVT
+SYNTH_VT      := $(SYNTH_VT_$(GRADE))
 
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -39,8 +42,19 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 # Sources
 # ----------------------------------------------------------------------------
 
+# Release 1.0's RTL; a later grade takes release 1.1's, the same files and
+# those that the error count's patch adds, from the patched copy
+RELEASE_RTL_FILES := rtl/tcam_pkg.sv $(filter-out rtl/tcam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+ifeq ($(GRADE),1000)
 RTL_PACKAGE := rtl/tcam_pkg.sv
-RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES   := $(RELEASE_RTL_FILES)
+else
+GRADE_NEW_RTL := $(filter-out $(RELEASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(ECO_DIR)/rtl.patch))
+RTL_PACKAGE   := $(ECO_SOURCE)/rtl/tcam_pkg.sv
+RTL_FILES     := $(addprefix $(ECO_SOURCE)/,$(RELEASE_RTL_FILES) $(sort $(GRADE_NEW_RTL)))
+$(RTL_FILES): | $(ECO_SOURCE)/READY ;
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -58,7 +72,7 @@ SCAN_EXCLUDE := *reset_sync.* *_sync.stage_q*
 
 # $(1): level, which is also its top module
 define synth_rule
-$(BUILD)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(wildcard constraints/$(1)/*.sdc)
+$(BUILD)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(wildcard constraints/$(1)/*.sdc) $(GRADE_SDC)
 	mkdir -p $(BUILD)/$(1)
 	$(SYNTH_EXE) tools/synth.tcl top=$(1) out=$(BUILD)/$(1) sdc=constraints/$(1)/func.sdc \
 	  threads=$(THREADS) "vt=$(SYNTH_VT)" "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" \
