@@ -2,7 +2,23 @@
 # Makefile  Synthesis and layout of the lookup block
 # =============================================================================
 
+# The speed grade, the core clock in MHz: 1000 for releases 1.0 and 1.1,
+# 1200 for release 1.2. A grade other than 1000 builds in a folder of its
+# own from release 1.1's RTL.
+GRADE ?= 1000
+ifneq ($(GRADE),1000)
+BUILD ?= build/grade_$(GRADE)
+GRADE_SUFFIX := _$(GRADE)
+endif
 BUILD ?= build
+export TCAM_GRADE := $(GRADE)
+
+# Sign-off configuration of each level in the grade
+CONFIG_tcam_tile := tcam_tile$(GRADE_SUFFIX)
+CONFIG_tcam_top  := tcam_top$(GRADE_SUFFIX)
+
+# Constraints that every mode of the grade reads
+GRADE_SDC := constraints/grade.sdc constraints/grades/$(GRADE).sdc
 
 # Release 1.1: the error count, a change on the routed release 1.0 top
 ECO_NAME    := error_count
@@ -36,6 +52,7 @@ include scripts/mutants_checks.mk
 include scripts/eco.mk
 -include tools/eco.mk
 include scripts/abstract_checks.mk
+-include scripts/path_classes.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -48,22 +65,24 @@ endef
 # Settings by stage
 # -----------------------------------------------------------------------------
 
-# A stage reruns only when its own sections of setup.tcl change: each stamp
-# holds the text of those sections and keeps its date while that stays equal
-STAGES := floorplan place cts route finish views
+# A stage reruns only when its own sections of setup.tcl and of the grade's
+# settings change: each stamp holds the text of those sections and keeps its
+# date while that stays equal
+STAGES := floorplan place cts route eco finish views
 
 floorplan_sections := Common|Floorplan|Power grid
 place_sections     := Common|Placement
 cts_sections       := Common|Placement|Clock tree
 route_sections     := Common
+eco_sections       := Common|Timing repair on the routed database
 finish_sections    := Common
 views_sections     := Common
 
-$(foreach stage,$(STAGES),$(BUILD)/%/settings/$(stage).txt): flow/%/setup.tcl
+$(foreach stage,$(STAGES),$(BUILD)/%/settings/$(stage).txt): flow/%/setup.tcl flow/%/grade_$(GRADE).tcl
 	mkdir -p $(@D)
 	$(foreach stage,$(STAGES),awk -v sections='^($($(stage)_sections))$$' \
 	  'previous ~ /^# ---/ && /^# [A-Z]/ { section = substr($$0, 3) } \
-	   section ~ sections { print } { previous = $$0 }' $< > $(@D)/$(stage).new; \
+	   section ~ sections { print } { previous = $$0 }' $^ > $(@D)/$(stage).new; \
 	  if cmp -s $(@D)/$(stage).new $(@D)/$(stage).txt; then rm $(@D)/$(stage).new; \
 	  else mv $(@D)/$(stage).new $(@D)/$(stage).txt; fi;)
 
@@ -76,7 +95,7 @@ $(foreach stage,$(STAGES),$(BUILD)/%/settings/$(stage).txt): flow/%/setup.tcl
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(FLOW_LIBRARY) flow/stages/floorplan.tcl \
     $(BUILD)/%/settings/floorplan.txt flow/%/floorplan.tcl flow/%/pdn.tcl tools/tools.mk \
-    $$(wildcard constraints/$$*/*.sdc)
+    $$(wildcard constraints/$$*/*.sdc) $(GRADE_SDC)
 	$(call run_stage,$*,floorplan)
 
 $(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb $(FLOW_LIBRARY) flow/stages/place.tcl rtl/tcam_pkg.sv \
@@ -84,7 +103,7 @@ $(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb $(FLOW_LIBRARY) flow/stages/p
 	$(call run_stage,$*,place)
 
 $(BUILD)/%/3_cts.odb: $(BUILD)/%/2_place.odb $(FLOW_LIBRARY) flow/stages/cts.tcl flow/%/clock.tcl \
-    $(BUILD)/%/settings/cts.txt $$(wildcard constraints/$$*/*.sdc)
+    $(BUILD)/%/settings/cts.txt $$(wildcard constraints/$$*/*.sdc) $(GRADE_SDC)
 	$(call run_stage,$*,cts)
 
 # Global routes are judged on their own before the detailed route starts
@@ -100,8 +119,18 @@ $(BUILD)/%/4_route.odb: $(BUILD)/%/4_global.odb $(FLOW_LIBRARY) flow/stages/rout
     $(BUILD)/%/settings/route.txt
 	$(call route_step,detailed)
 
+# A grade whose routed timing needs it repairs the routed database before
+# the final stage (4_eco); the 1.0 GHz grade goes on from the route
+FINAL_INPUT_1000 := 4_route
+FINAL_INPUT_1200 := 4_eco
+export FLOW_FINAL_INPUT := $(FINAL_INPUT_$(GRADE))
+
+$(BUILD)/%/4_eco.odb: $(BUILD)/%/4_route.odb $(FLOW_LIBRARY) flow/lib/eco.tcl flow/stages/timing_eco.tcl \
+    $(BUILD)/%/settings/eco.txt
+	$(call run_stage,$*,timing_eco)
+
 $(BUILD)/%/5_final.odb $(BUILD)/%/5_final.def $(BUILD)/%/5_final.v $(BUILD)/%/5_final.spef: \
-    $(BUILD)/%/4_route.odb $(FLOW_LIBRARY) flow/stages/finish.tcl $(BUILD)/%/settings/finish.txt
+    $(BUILD)/%/$(FLOW_FINAL_INPUT).odb $(FLOW_LIBRARY) flow/stages/finish.tcl $(BUILD)/%/settings/finish.txt
 	$(call run_stage,$*,finish)
 
 # The top's own final steps: the drop on its power grid
@@ -134,7 +163,7 @@ $(BUILD)/%/5_final.gds: $(BUILD)/%/5_final.def flow/stages/gds.py
 VIEW_CORNERS := ss tt ff
 
 $(BUILD)/%/views/views.done: $(BUILD)/%/5_final.odb $(BUILD)/%/5_final.spef $(FLOW_LIBRARY) \
-    flow/stages/views.tcl $(BUILD)/%/settings/views.txt $$(wildcard constraints/$$*/*.sdc)
+    flow/stages/views.tcl $(BUILD)/%/settings/views.txt $$(wildcard constraints/$$*/*.sdc) $(GRADE_SDC)
 	mkdir -p $(BUILD)/$*/logs
 	lef=1; for corner in $(VIEW_CORNERS); do \
 	  FLOW_LEVEL=$* FLOW_RESULTS=$(abspath $(BUILD)/$*) FLOW_CORNER=$$corner FLOW_WRITE_LEF=$$lef \
@@ -176,7 +205,8 @@ route-$(1): $(BUILD)/$(1)/4_route.odb
 final-$(1): $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.gds $(BUILD)/$(1)/reports/finish/layout.png
 
 early-$(1): $(BUILD)/$(1)/2_place.odb
-	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(1).toml --early $(BUILD)/$(1)/2_place.def
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_$(1)).toml --early $(BUILD)/$(1)/2_place.def \
+	  --out $(BUILD)/signoff/$(1).early
 
 check-floorplan-$(1): $(BUILD)/$(1)/2_place.odb
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) \
@@ -270,7 +300,8 @@ test-scan-description: $(BUILD)/tcam_top/5_final.odb $(BUILD)/tcam_tile/5_final.
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own checks with their seen-to-fail cases
 # Release 1.0 and then its change, release 1.1, with the hand-off views of
-# both; one sign-off run at a time, since each takes most of the memory
+# both, and then release 1.2, the 1.2 GHz grade; one sign-off run at a time,
+# since each takes most of the memory
 signoff: handoff handoff-1.0
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml
@@ -278,6 +309,8 @@ signoff: handoff handoff-1.0
 	$(MAKE) signoff-bist-drop
 	$(MAKE) signoff-bist-drop-eco
 	$(MAKE) signoff-checks
+	$(GRADE_1200) grade-signoff
+	$(MAKE) compare-abstract-grades
 
 signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floorplan \
     check-scan-tcam_tile check-scan-tcam_top test-check-scan-tcam_tile test-check-scan-tcam_top \
@@ -288,6 +321,79 @@ signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-fl
     test-check-abstract test-compare-abstract compare-abstract-releases signoff-checks-eco
 
 .PHONY: handoff handoff-1.0 compare-abstract-releases test-scan-description signoff signoff-checks
+
+# -----------------------------------------------------------------------------
+# Speed grades
+# -----------------------------------------------------------------------------
+
+# Release 1.2 is the 1.2 GHz grade: release 1.1's RTL synthesized and laid
+# out afresh at 0.833 ns in build/grade_1200, by the same flow with
+# GRADE=1200. Its sign-off runs write to build/grade_1200/signoff, where the
+# project's own checks read them.
+GRADE_1200 := $(MAKE) GRADE=1200 BUILD=build/grade_1200
+
+ifneq ($(GRADE),1000)
+
+# Design descriptions of the grade, written from the release's by
+# scripts/grade_design.py
+GRADE_DESIGN := $(BUILD)/design
+
+$(GRADE_DESIGN)/tcam_top.json: design.json $(ECO_SOURCE)/READY scripts/grade_design.py constraints/grades/$(GRADE).sdc
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(ECO_SOURCE)/design.json $(ECO_SOURCE) constraints/grades/$(GRADE).sdc $@
+
+$(GRADE_DESIGN)/tcam_tile.json: designs/tcam_tile.json $(ECO_SOURCE)/READY scripts/grade_design.py \
+    constraints/grades/$(GRADE).sdc
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py designs/tcam_tile.json $(ECO_SOURCE)/design.json $(ECO_SOURCE) \
+	  constraints/grades/$(GRADE).sdc $@
+
+grade-design: $(GRADE_DESIGN)/tcam_top.json $(GRADE_DESIGN)/tcam_tile.json
+
+# The grade's views, as make handoff writes release 1.1's
+grade-handoff: final-tcam_top final-tcam_tile views-tcam_tile $(BUILD)/tcam_top/views/views.done
+	$(call handoff_views,$(BUILD)/tcam_top,$(HANDOFF))
+
+# The sign-off command on both levels and the BIST workload, then every own
+# check of the levels; their seen-to-fail cases run with release 1.0's
+grade-signoff: grade-design grade-handoff
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_tile).toml --out $(SIGNOFF_OUT)/tcam_tile
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_top).toml --out $(SIGNOFF_OUT)/tcam_top
+	$(MAKE) signoff-bist-drop
+	$(MAKE) grade-checks
+
+grade-checks: check-floorplan-tcam_tile check-floorplan-tcam_top check-scan-tcam_tile check-scan-tcam_top \
+    check-reset-x-tcam_top check-reset-x-tcam_tile check-reset-x-netlist-tcam_top check-flat-timing check-slvt \
+    check-ir-sum ir-by-instance check-ram-idle-mutants-grade
+
+# The set-aside memory mutants on the grade's RTL and benches
+check-ram-idle-mutants-grade: grade-design
+	mkdir -p $(CHECK_DIR)
+	$(call ram_idle_check,scripts/ram_idle_mutants.tcl,$(CHECK_DIR)/ram_idle) design=$(GRADE_DESIGN)/tcam_top.json \
+	  config=signoff/$(CONFIG_tcam_top).toml > $(CHECK_DIR)/ram_idle.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/ram_idle.log; exit $$status
+
+# Lock, design and bench of the grade's top at its period, and its tile
+# through placement with the early sign-off and the floorplan check
+grade-ci: grade-design place-tcam_tile check-floorplan-tcam_tile
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_top).toml --only lock,design,bench \
+	  --out $(CI_OUT)/tcam_top_function
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_tile).toml --early $(BUILD)/tcam_tile/2_place.def \
+	  --out $(CI_OUT)/tcam_tile_early
+
+.PHONY: grade-design grade-handoff grade-signoff grade-checks check-ram-idle-mutants-grade grade-ci
+
+endif
+
+# The 1.2 GHz grade's views and its abstract against release 1.1's, which
+# must be equal in pins, pin order, outline and obstructions
+handoff-1200:
+	$(GRADE_1200) grade-handoff
+
+compare-abstract-grades: handoff handoff-1200
+	$(call abstract_compare,$(HANDOFF)/tcam_top.lef,build/grade_1200/handoff/tcam_top.lef)
+
+.PHONY: handoff-1200 compare-abstract-grades
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -312,9 +418,13 @@ ci-layout: place-tcam_tile place-tcam_top equiv-place-tcam_tile test-equiv-place
 
 ci-floorplan: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floorplan
 
-ci: ci-layout ci-floorplan ci-function ci-eco
+# The 1.2 GHz grade's function at its period and its placed tile
+ci-grade:
+	$(GRADE_1200) grade-ci
 
-.PHONY: ci ci-function ci-layout ci-floorplan ci-eco
+ci: ci-layout ci-floorplan ci-function ci-eco ci-grade
+
+.PHONY: ci ci-function ci-layout ci-floorplan ci-eco ci-grade
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents

@@ -10,7 +10,7 @@ ECO_PATCHES := $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tb.patch)
 
 # The release's files are copied and patched; the copy's design.json names
 # the patched files
-$(ECO_SOURCE)/READY: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f) design.json
+$(ECO_SOURCE)/READY: $(ECO_PATCHES) $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/*.f) design.json
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb design.json $(ECO_SOURCE)/

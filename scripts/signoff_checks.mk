@@ -155,9 +155,10 @@ BIST_TOP_OUT    := $(SIGNOFF_OUT)/tcam_top.bist
 BIST_TOP_CONFIG := $(SIGNOFF_OUT)/tcam_top_bist.toml
 
 signoff-bist-drop:
-	$(SIGNOFF_EXE) run signoff/tcam_tile.toml -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
+	$(SIGNOFF_EXE) run signoff/$(CONFIG_tcam_tile).toml -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(BIST_TILE_OUT)
-	python3 scripts/bist_power_config.py $(BIST_TILE_OUT)/report.json > $(BIST_TOP_CONFIG)
+	python3 scripts/bist_power_config.py $(BIST_TILE_OUT)/report.json signoff/$(CONFIG_tcam_top).toml $(CONFIG_tcam_top) \
+	  > $(BIST_TOP_CONFIG)
 	$(SIGNOFF_EXE) run $(BIST_TOP_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(BIST_TOP_OUT)
 	$(call ir_sum_check,$(BIST_TILE_OUT),$(BIST_TOP_OUT))

@@ -1,22 +1,6 @@
 # ============================================================================
-# tcam_top.common.toml  Sign-off settings shared by both releases of the top
+# tcam_top.common.toml  Sign-off settings of the top in every release
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tcam_top/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/tcam_top/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tcam_top/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the limits' modes
@@ -56,14 +40,8 @@ modes     = ["func", "mbist"]
 output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
-# Hardened tiles and memories
+# Memories
 # ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "tcam_tile"
-lef   = "build/tcam_tile/views/tcam_tile.lef"
-gds   = "build/tcam_tile/5_final.gds"
-lib   = { slow = "build/tcam_tile/views/tcam_tile_ss.lib", typical = "build/tcam_tile/views/tcam_tile_tt.lib", fast = "build/tcam_tile/views/tcam_tile_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

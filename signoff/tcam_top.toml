@@ -6,6 +6,7 @@ include = [
   "signoff/tcam_top.limits.toml",
   "signoff/tcam_top.power.toml",
   "signoff/tcam_top.common.toml",
+  "signoff/tcam_top.release.toml",
 ]
 design  = "design.json"
 

@@ -8,6 +8,7 @@ include = [
   "signoff/tcam_top.limits.toml",
   "signoff/tcam_top.power.toml",
   "signoff/tcam_top.common.toml",
+  "signoff/tcam_top.release.toml",
   "signoff/tcam_top_error_count.frozen.toml",
 ]
 name    = "tcam_top_error_count"

@@ -46,11 +46,11 @@ set far_inputs    [get_ports {core_rst_n key_valid key_value*}]
 set near_inputs   [get_ports {cmd_valid cmd_opcode* cmd_data* bist_start}]
 set spine_outputs [get_ports {lookup_* rsp_* bist_done bist_fail*}]
 
-set_input_delay  {*}$core_outside -max 700 $far_inputs
+set_input_delay  {*}$core_outside -max $tile_far_input $far_inputs
 set_input_delay  {*}$core_outside -min 0   $far_inputs
-set_input_delay  {*}$core_outside -max 600 $near_inputs
+set_input_delay  {*}$core_outside -max $tile_near_input $near_inputs
 set_input_delay  {*}$core_outside -min 0   $near_inputs
-set_output_delay {*}$core_outside -max 700 $spine_outputs
+set_output_delay {*}$core_outside -max $tile_output $spine_outputs
 set_output_delay {*}$core_outside -min 0   $spine_outputs
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,16 @@
 # func.sdc  Tile constraints in functional mode
 # ============================================================================
 
+# The project's root, also where the layout flow runs in its build folder,
+# and the grade's core period and budgets
+set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+source $project_root/constraints/grade.sdc
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -17,9 +22,7 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Shared parts, found from the project's root also where the layout flow
-# runs in its build folder
-set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+# Shared parts
 source $project_root/constraints/tcam_tile/common.sdc
 
 # ----------------------------------------------------------------------------

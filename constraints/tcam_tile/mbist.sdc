@@ -2,11 +2,16 @@
 # mbist.sdc  Tile constraints while the memory BIST runs
 # ============================================================================
 
+# The project's root, also where the layout flow runs in its build folder,
+# and the grade's core period and budgets
+set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+source $project_root/constraints/grade.sdc
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -20,9 +25,7 @@ set_case_analysis 0 [get_ports test_mode]
 # The register drives the collars from its inverted output, so QN is 0.
 set_case_analysis 0 [get_pins {u_bist.bist_select_q*/QN}]
 
-# Shared parts, found from the project's root also where the layout flow
-# runs in its build folder
-set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+# Shared parts
 source $project_root/constraints/tcam_tile/common.sdc
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,16 @@
 # func.sdc  Top constraints in functional mode
 # ============================================================================
 
+# The project's root, also where the layout flow runs in its build folder,
+# and the grade's core period and budgets
+set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+source $project_root/constraints/grade.sdc
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
 
 # ----------------------------------------------------------------------------
@@ -17,9 +22,7 @@ create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Shared parts, found from the project's root also where the layout flow
-# runs in its build folder
-set project_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : "."}]
+# Shared parts
 source $project_root/constraints/tcam_top/common.sdc
 
 # ----------------------------------------------------------------------------
@@ -31,8 +34,8 @@ source $project_root/constraints/tcam_top/common.sdc
 # address, data and read data held stable by the handshake for at least two
 # cycles of the capturing clock. Each direction keeps a bound of one core
 # cycle in place of setup, and hold is not checked across.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
@@ -43,7 +46,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Each reset is asserted at any time and released through the synchronizer
 # of its own domain, so it keeps a bound of one core cycle to every register
 # it reaches and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,11 @@ proc flow_start {stage} {
 
   set_thread_count $::env(THREADS)
   uplevel #0 [list source $::flow_root/flow/$::flow_level/setup.tcl]
+
+  # The speed grade's own settings, 1000 (1.0 GHz) unless the build names
+  # another
+  set ::flow_grade [expr {[info exists ::env(TCAM_GRADE)] ? $::env(TCAM_GRADE) : 1000}]
+  uplevel #0 [list source $::flow_root/flow/$::flow_level/grade_$::flow_grade.tcl]
 }
 
 # -----------------------------------------------------------------------------

@@ -9,7 +9,8 @@ flow_start finish
 
 set corners {ss ff}
 set ::clock_tree_built 1
-flow_read_stage 4_route
+# The routed database, or the timing repair on it where the grade has one
+flow_read_stage [expr {[info exists env(FLOW_FINAL_INPUT)] ? $env(FLOW_FINAL_INPUT) : "4_route"}]
 
 # -----------------------------------------------------------------------------
 # Fill

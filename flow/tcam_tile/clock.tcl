@@ -33,11 +33,10 @@ foreach inst [flow_macros $macro_master] {
 # The tree aims at 50 ps of sink slew at SS, which routed leaves in the
 # crowded pin column raise by up to 10 ps, so that the clock pins of
 # registers, macros and gates stay within 60 ps at SS and well inside the
-# kit's limit at TT. Trunk nets are cut every
-# 80 um: left longer, they reach the early clock gates of the shadow macros
-# with slow edges.
+# kit's limit at TT. Trunk nets are cut every clock_buffer_spacing um, a
+# setting of the grade: left longer, they reach the early clock gates of the
+# shadow macros with slow edges.
 set clock_max_slew       50
-set clock_buffer_spacing 80
 
 clock_tree_synthesis \
   -root_buf                     $clock_root_buffer \

@@ -87,9 +87,6 @@ set scan_chain_limit    400
 set scan_enable_fanout  24
 set scan_buffer         BUFx4_ASAP7_75t_L
 
-set place_density       0.60
-set setup_margin        0.0
-
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

@@ -51,10 +51,10 @@ detailed_placement
 # a small tree of the register port at the south end.
 #
 # The tree aims at 50 ps of sink slew at SS, as in the tile, so that routed
-# leaves stay within the kit's 60 ps. Trunk nets are cut every 80 um on
-# their way up the 226 um spine.
+# leaves stay within the kit's 60 ps. Trunk nets are cut every
+# clock_buffer_spacing um, a setting of the grade, on their way up the
+# 226 um spine.
 set clock_max_slew       50
-set clock_buffer_spacing 80
 
 clock_tree_synthesis \
   -root_buf                     $clock_root_buffer \

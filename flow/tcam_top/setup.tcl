@@ -103,9 +103,6 @@ set scan_chains         [list \
   core_clk [list $tile_scan_ports $spine_core_chains] \
   reg_clk  [list [expr {$tile_scan_ports + $spine_core_chains}] [flow_package_value REG_CHAINS]]]
 
-set place_density       0.60
-set setup_margin        0.0
-
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

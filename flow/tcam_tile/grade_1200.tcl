@@ -1,0 +1,34 @@
+# =============================================================================
+# grade_1200.tcl  Layout settings of the lookup tile for the 1.2 GHz grade
+# =============================================================================
+
+# The settings in which the speed grades differ; setup.tcl holds the rest,
+# and the constraints take the grade's period from constraints/grades.
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density       0.60
+set setup_margin        0.0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# In the first 1.2 GHz tile one trunk net cut at 80 um fed three level-4
+# buffers and three shadow clock gates over 64 um from one BUFx12f, and its
+# far buffer's input slewed 97 ps at SS; that buffer's branch ran 46 ps
+# late against its neighbour inside one collar
+set clock_buffer_spacing 50
+
+# -----------------------------------------------------------------------------
+# Timing repair on the routed database
+# -----------------------------------------------------------------------------
+
+# Hold at FF moved by up to 30 ps between the estimates of global routing
+# and the extracted wires, where one branch of the tree changed its load;
+# the routed database is repaired on its extracted wires. The margin holds
+# the few ps that flat timing across the levels may take.
+set eco_setup_margin    5
+set eco_hold_margin     15

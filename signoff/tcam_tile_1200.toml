@@ -1,0 +1,57 @@
+# ============================================================================
+# tcam_tile_1200.toml  Sign-off configuration of the 1.2 GHz tile
+# ============================================================================
+
+# Release 1.1's tile RTL synthesized and laid out afresh for a 0.833 ns core
+# period; make GRADE=1200 builds it in build/grade_1200
+include = [
+  "signoff/tcam_tile_1200.limits.toml",
+  "signoff/tcam_tile.common.toml",
+]
+name    = "tcam_tile_1200"
+design  = "build/grade_1200/design/tcam_tile.json"
+
+[files]
+synth = "build/grade_1200/tcam_tile/synth.v"
+def   = "build/grade_1200/tcam_tile/5_final.def"
+gds   = "build/grade_1200/tcam_tile/5_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints take the grade's period and budgets from TCAM_GRADE
+[[mode]]
+name = "func"
+sdc  = ["constraints/tcam_tile/func.sdc"]
+vars = { TCAM_GRADE = "1200" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tcam_tile/mbist.sdc"]
+vars = { TCAM_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tcam_tile/shift.sdc"]
+vars = { TCAM_GRADE = "1200" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Spine register to tile register in one 0.833 ns cycle: the tile keeps its
+# inside time of the 1.0 GHz grade and the spine gives up the rest
+# (Mafikeng-TCAM Design Specification, section 13). The same delays stand in
+# shift mode.
+[[timing.port]]
+name     = ["core_rst_n", "key_*"]
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name     = ["cmd_*", "bist_start"]
+input_ns = [0.0, 0.433]
+
+[[timing.port]]
+name      = ["lookup_*", "rsp_*", "bist_done", "bist_fail*"]
+output_ns = [0.0, 0.533]
