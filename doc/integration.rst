@@ -208,3 +208,86 @@ Scan chains  chain 31 holds 359 flops in place of 326 and chain 28 326
              in place of 325 (section 1.5 and the scan description)
 ============ =============================================================
 
+8. Speed grades
+===============
+
+The block is built in two speed grades. Release 1.1 is the 1.0 GHz grade
+and release 1.2 the 1.2 GHz grade, synthesized and laid out afresh from the
+same RTL at a core_clk period of 0.833 ns (Mafikeng-TCAM Design
+Specification, section 13). Either grade fits the same place in the chip.
+
+8.1 What stays the same
+-----------------------
+
+The outline (521.10 x 225.99 um), the pins, their order and the abstract are
+equal in both grades. make compare-abstract-grades builds the views of both
+and fails unless release 1.2's abstract equals release 1.1's in pins, pin
+order, outline and obstructions. The monitor keep-out, the routing layers
+and the power pins are those of section 2 and section 3.
+
+The function and the register map are those of release 1.1, ERROR_COUNT
+included (Mafikeng-TCAM Interface Specification). The latency is 11 cycles,
+the key builder leaves one idle cycle in every 32, and every bound that the
+interface specification gives in cycles holds in cycles in both grades, such
+as the 100-cycle repair, the BIST run of 5,126 cycles and the minimum reset
+of 8 cycles. The 33 scan chains keep their ports and clocks, shift at
+5.0 ns and take at most 400 flops each. The BIST description, the
+Mafikeng-TCAM Memory BIST, is the same.
+
+The port budgets at the block are the same in picoseconds, because the key
+builder, the result's receiver and the register port's requester do not get
+faster. The key input delay stays 400 ps, the result output delay 450 ps,
+the register port's delays 1.8 ns at 250 MHz and the scan ports' 2.0 ns in
+shift. The block's share of the key and result cycles falls from 570
+and 520 ps to 403 and 353 ps. The chip feeds both grades in the same way,
+with the bumps of section 3 and the same drop limits.
+
+8.2 What differs
+----------------
+
+What differs for the chip between the grades is given in the following
+table.
+
+============================= =============================== ===============================
+Item                          Release 1.1, 1.0 GHz            Release 1.2, 1.2 GHz
+============================= =============================== ===============================
+core_clk period               1.0 ns                          0.833 ns
+timing views                  Liberty at SS, TT and FF of     Liberty at SS, TT and FF of
+                              release 1.1                     release 1.2
+clock latency to the port     434 ps at SS, 321 ps at TT,     (figure of run release_1.2)
+registers                     257 ps at FF (run top_closure)
+power, functional workload    108.8 mW (run release_1.1)      (figure of run release_1.2)
+power, BIST workload          131.8 mW (run release_1.1)      (figure of run release_1.2)
+layout, netlists, parasitics  release 1.1's                   a new layout of both levels
+scan chain lengths and order  release 1.1's scan description  release 1.2's scan description
+latency in time               11 ns                           9.17 ns
+BIST run in time              5.13 us                         4.27 us
+============================= =============================== ===============================
+
+Each grade must be timed with its own views, since the arcs of the views
+hold the grade's layout and clock latency. The views of both grades are
+written from the routed top with its extracted parasitics in the same way
+(section 1.3) and carry the same file names. The constraints of release 1.2
+state the 0.833 ns period. The clock latency that the port budgets assume
+changes with the new clock tree, so the chip's clock must reach the block's
+core_clk pin ahead of the neighbours' registers by the figure of that grade
+(section 4).
+
+The dynamic power rises with the clock. As an estimate from the macro power
+of the specification (4.2 mW a macro accessed in every cycle against
+3.5 mW), the power of release 1.2 is about 1.2 times that of release 1.1,
+and its drop is judged against the same limits of 2.0% at the top and 1.0%
+in each tile. Both the estimate and the measured power rest on the
+memories' typical-only Liberty.
+
+The sign-off of release 1.2 is at 0.833 ns only. At a 1.0 ns period each
+setup check would gain 167 ps and no hold check would change, but that use
+is not covered by its sign-off.
+
+8.3 Views of each grade
+-----------------------
+
+make handoff writes the views of release 1.1 into build/handoff/, make
+handoff-1.0 those of release 1.0 into build/handoff_1.0/, and make
+handoff-1200 those of release 1.2 into build/grade_1200/handoff/. Each folder
+holds the files of section 1.

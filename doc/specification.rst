@@ -671,3 +671,297 @@ The frozen check compares the change with the release database: ports,
 pins and their order, the outline, and the place of every cell that the
 change does not remove stay as released. The fill cleared for the new cells
 and the gates that the change removes are listed as its exceptions.
+
+13. 1.2 GHz grade
+=================
+
+Release 1.2 is a 1.2 GHz speed grade of the block, with a core_clk period of
+0.833 ns. It can replace release 1.1 in the chip, because it has the same
+function, ERROR_COUNT included, the same outline, pins and pin order, and the
+same latency of 11 cycles. It is a new implementation, synthesized and laid
+out at the faster clock, and no database of release 1.0 or 1.1 is changed to
+make it. Its limits are those of the sign-off configurations tcam_tile_1200
+and tcam_top_1200.
+
+13.1 Targets
+------------
+
+Every target of the 1.0 GHz grade holds at 0.833 ns. The targets whose
+value is given in time, and the rate and the macro power that follow from
+the clock, are given in the following table.
+
+============================================ ============= =============
+Target                                       1.0 GHz grade 1.2 GHz grade
+============================================ ============= =============
+core_clk period in func and mbist            1.0 ns        0.833 ns
+reg_clk period in func and mbist             4.0 ns        4.0 ns
+period of both clocks in shift               5.0 ns        5.0 ns
+crossings and reset inputs, maximum delay    1.0 ns        0.833 ns
+key input delay                              400 ps        400 ps
+result output delay                          450 ps        450 ps
+register port input and output delay         1.8 ns        1.8 ns
+scan port delay in shift                     2.0 ns        2.0 ns
+lookup rate, 0.96875 lookups a cycle         0.96875 G/s   1.1625 G/s
+latency                                      11 cycles     11 cycles
+macro accessed in every cycle                3.5 mW        4.2 mW
+idle macro                                   0.3 mW        0.36 mW
+============================================ ============= =============
+
+The key builder, the result's receiver and the register port's requester
+do not get faster, so their delays stay as they were. Setup and hold are
+met in func, mbist and shift at SS with 5% OCV and 30 ps of setup and 8 ps
+of hold uncertainty, hold also at FF, and flat timing across spine and
+tiles is met. A fenced bucket is loaded within 100 cycles, and March C- with
+two backgrounds on all 32 macros ends within 6,000 cycles. Each macro read,
+BIST input multiplexer included, completes in one cycle. SLVT cells are at
+most 35% of the cells of each level, collar cells stand within 15 um of
+their macro's pins, and a chain holds at most 400 flops. The mirrored and
+the drawn tiles close alike. The static drop is at most 1.0% in the tile,
+2.0% at the top and 3% in all, on the functional workload and on the BIST
+run.
+
+The outline is that of release 1.1, 230.36 x 104.76 um for a tile and
+521.10 x 225.99 um for the die. The top's abstract must equal release 1.1's
+in pins, pin order, outline and obstructions. With the outline fixed, the
+tile's utilization is an outcome of the grade rather than a target, and it
+is reported beside the 54% from which the outline was made (section 13.6).
+
+The specification's 3.5 mW for a macro accessed in every cycle at 1.0 GHz is
+3.5 pJ an access, which is 4.2 mW at 1.2 GHz. The macro's Liberty gives
+2.82 pJ a cycle, or 3.38 mW at 1.2 GHz, and the sign-off adds 0.82 mW a
+macro for the rest, in place of 0.7 mW at 1.0 GHz. The idle figure of
+0.3 mW is scaled with the clock to 0.36 mW.
+
+13.2 Build
+----------
+
+Both grades are built by one flow. The make variable GRADE, 1000 by default
+or 1200, selects the build folder (build/grade_1200 for this grade) and
+passes the grade to the flow and the constraints. The constraints of every
+mode read the grade's file in constraints/grades, which holds the core
+period and the tile port budgets. Each level has one settings file a grade
+(grade_1200.tcl) that holds the layout settings in which the grades differ.
+
+The grade's RTL is that of release 1.1, which is release 1.0's RTL with the
+error count patch applied to a copy. It is frozen for the grade. A patch of
+this grade alone is allowed only where a report shows a path that threshold
+voltage, sizing, placement and buffering cannot close, and none has been
+needed so far (run grade_closure). The error count's cells are synthesized and
+placed with the rest of the spine, rather than added to a routed database as
+in release 1.1, and its flops are stitched into the spine's chains by
+location like any other.
+
+Synthesis uses the threshold voltages of the 1.0 GHz grade, LVT first, which
+gives the registers and the clock buffers, and RVT for the logic. Timing
+repair in the layout may take LVT, RVT and SLVT cells. The three flavours of
+a cell share one footprint in ASAP7, so a swap of threshold voltage costs no
+area.
+
+The grade adds one stage to the flow, a timing repair on the routed database
+before the final stage. It extracts the routed wires, repairs setup with a
+5 ps margin and then hold with a 15 ps margin, and moves only the cells that
+the repair adds or resizes, while every other cell stays locked. The changed
+nets are then routed again by incremental global and detailed routing. The
+hold margin covers the few ps by which flat timing across the levels can
+differ from the tile's own.
+
+The stage was added after the first tile run, in which hold at FF moved by
+up to 30 ps between the estimate of global routing and the extracted wires.
+The final tile missed hold at FF by 6.6 ps on a shift path between two bits
+of slot 3's active read-data register (g_slot[3].u_active.read_data[111] to
+read_data[109]). One level-4 clock buffer there (clkbuf_4_10__f_core_clk, a
+BUFx8) took 56 ps against 25 ps for its sibling, which left 46 ps of skew
+inside one collar. The hold repair after the clock tree works on estimated
+wires and could not see this skew (run grade_closure).
+
+13.3 Budgets at 0.833 ns
+------------------------
+
+The path budgets at SS are given in the following table.
+
+=========================================================== ==========================
+Path                                                        Budget at SS
+=========================================================== ==========================
+key port to edge-0 register                                 833 - 400 - 30 = 403 ps
+edge-0 register to the farthest tile key register (190 um)  1 cycle
+address register to macro pin, collar mux and 50 ps setup   1 cycle
+macro clock to read-data register (240 ps after derate)     1 cycle
+output register to result port                              833 - 450 - 30 = 353 ps
+spine register to tile register, either way                 1 cycle, split as below
+register port input to register, register to output         4000 - 1800 - 30 = 2170 ps
+crossing between the clocks, reset input to its register    833 ps
+=========================================================== ==========================
+
+Each path between a spine register and a tile register has 803 ps of the
+core cycle after the 30 ps uncertainty. The tile's port paths have the
+least margin of the 1.0 GHz tile, so the tile keeps its inside time of that
+grade on each class of port (833 - 30 - outside), and the spine's side gives
+up the 167 ps of the shorter cycle. The outside needs of section 11 still
+fit, with 273 ps to spare on the key and reset, 233 ps on the commands and
+383 ps on the outputs. The top's worst setup slack at 1.0 GHz was +204.2 ps
+over all paths, those to and from the tile pins included (run
+top_closure), so at 0.833 ns each path of that layout would keep at least
++37 ps before any repair. The change of release 1.1 left its register read
+path across the spine at +110.8 ps (run eco_error_count), and the grade
+places that path afresh (section 13.4). The budgets are given in the
+following table.
+
+====================================== ======== ======== ============ ===========
+Tile ports                             Outside  Inside   Outside need Inside need
+====================================== ======== ======== ============ ===========
+core_rst_n, key\_ (inputs)             533 ps   270 ps   260 ps       50 ps
+cmd\_, bist_start (inputs)             433 ps   370 ps   200 ps       240 ps
+lookup\_, rsp\_, bist\_ (outputs)      533 ps   270 ps   150 ps       100 ps
+scan_in, scan_out (shift, 5.0 ns)      2500 ps  2470 ps  2180 ps      100 ps
+====================================== ======== ======== ============ ===========
+
+The budgets at 1.0 GHz were 700, 600 and 700 ps outside. The scan budget is
+unchanged, because shift runs at 5.0 ns in both grades.
+
+13.4 Closing the paths
+----------------------
+
+The classes of path that limited the 1.0 GHz grade are given in the
+following table, with their setup slack at SS in release 1.0 (placement and
+final), the slack that the same paths would keep at 0.833 ns, and how each
+is closed. Each class loses 167 ps at 0.833 ns unless its budget changes.
+The last row is the read of the register core across the spine, which
+release 1.1's change added to the routed spine.
+
+========================================== ============ =========== ==========================================
+Class                                      1.0 GHz      At 0.833 ns Closed by
+========================================== ============ =========== ==========================================
+write parity, cmd_opcode_q to parity_q     +102 ps      -65 ps      SLVT and larger cells on the opcode
+                                                                    decode, the beat select and the XOR
+                                                                    trees, with the cone beside its flops
+compare, compare_key to slot match         +153 ps      -14 ps      SLVT and sizing on the masked compare and
+                                                                    its reduction, with the key wires
+                                                                    buffered and the cone beside its flops
+BIST select and drain                      +167 ps      0 ps        SLVT and sizing
+tile input ports                           least margin unchanged   the tile's inside time kept (section
+                                                                    13.3)
+macro read data                            about +200   about +33   margin left, SLVT where the repair
+                                                                    needs it
+spine BIST counter and spill merge         +204 to +226 +37 to +59  SLVT and sizing in the spine
+spine register read, error count           +110.8 ps    -56 ps      placed with the spine from synthesis,
+                                                                    then SLVT and sizing
+========================================== ============ =========== ==========================================
+
+Placement is timing-driven in both grades, so it already keeps the parity
+and compare cones near their flops. Synthesis at 0.833 ns found one more
+class, from the slots' rule registers to the priority's result register
+(u_priority.result_rule), whose worst ideal slack was -21.2 ps. After
+placement and its repair no path of the tile had less than +29.9 ps, this
+class included. The top's synthesis gave its worst ideal slack, -6.5 ps,
+at the command unit's opcode register (u_spine.u_command.cmd_opcode), which
+is left to the top's placement repair.
+The synthesized sizes were 8,339 cells with 1,891 flops for the tile and
+10,472 cells with 2,732 flops for the top (run grade_closure).
+
+The tile's worst setup slack at SS after each stage is given in the
+following table (run grade_closure). The final figures are given in section
+13.9.
+
+================================== =========== =========================================
+Stage                              Setup at SS Notes
+================================== =========== =========================================
+synthesis, ideal clocks            -21.2 ps    rule registers to u_priority.result_rule
+placement, after its repair        +29.9 ps    func and mbist, shift +2,254 ps
+clock tree                         +9.9 ps
+routing, before the routed repair  +19.4 ps    hold at FF -6.6 ps (section 13.2)
+================================== =========== =========================================
+
+The worst placed paths were the write parity (cmd_opcode_q[3] to
+parity_q[2], +29.9 ps), the output bist_fail (+45.9 ps) and the compare
+(compare_key[46] to g_slot[3].match, +52.2 ps).
+
+No clock latency is set on any register in either grade to move time from
+one path to the next. Such a latency is set only with a written reason
+beside it in the level's clock settings, naming the paths that it moves.
+The top's clock tree is balanced against the insertion delay that each
+tile's timing view states, as in section 10.
+
+13.5 Macro read
+---------------
+
+Each macro read remains two single-cycle paths with no exception (section
+3.2), and the collar's input multiplexer stays on the first of them, in
+front of the macro pins. The address path runs from the slot's address
+register in the pin column, through the multiplexer, to the macro's address
+pin. The derate applies to the macro's delays only, so its 50 ps setup
+stands as given, and the path has 833 - 30 - 50 = 753 ps. The register takes
+64 ps and a buffered wire of up to 200 um about 140 ps, which leaves about
+550 ps for the multiplexer and for the skew between the pin column's clock
+and the macro's. The read path runs from the macro's clock to the read-data
+register in the collar, less than 15 um from the macro's pins. The
+typical-only Liberty gives 218 ps from clock to output, 240 ps after the 10%
+derate, which leaves 833 - 30 - 240 = 563 ps, or about 550 ps after the
+register's setup. These figures rest on the typical-only Liberty and are
+estimates. The multiplexer therefore fits in the cycle without an added
+stage. The BIST engine's address and data reach the other input of the same
+multiplexer and belong to the BIST select class of section 13.4.
+
+13.6 Hold, threshold voltage and area
+-------------------------------------
+
+Every SLVT cell that the repair puts in a setup path also shortens the hold
+paths through it, and hold is tightest at FF, where it is checked with 8 ps
+of uncertainty. Hold is therefore repaired at FF after the clock tree and
+again on the routed database with its extracted wires (section 13.2).
+
+Area is spent only where timing needs it, in this order: a swap of
+threshold voltage, which costs no area, then a larger cell, then a buffer.
+The 1.0 GHz tile used SLVT for 2.7% of its cells (release 1.0). After
+placement the grade's tile has 9,860 cells, 747 of them SLVT (7.6%),
+against the limit of 35% at each level, and a utilization of 54.48% against
+the 54% from which the outline was made (run grade_closure).
+
+13.7 Power and drop
+-------------------
+
+Dynamic power rises with the clock, so the grade's power and drop are
+higher than release 1.1's. As an estimate, the drops of release 1.0 (run
+top_closure) become those of the following table when the whole current is
+taken at 1.2 times. This leaves out the leakage of the larger SLVT share,
+and it is not a measured figure.
+
+=================== ========== ================ ========= =============== ========= ===============
+Workload            Tile 1.0   Tile 1.2,        Top 1.0   Top 1.2,        Sum 1.0   Sum 1.2,
+                               estimate                   estimate                  estimate
+=================== ========== ================ ========= =============== ========= ===============
+functional          0.43%      0.52%            1.10%     1.32%           1.53%     1.84%
+BIST run            0.49%      0.59%            1.34%     1.61%           1.83%     2.20%
+limit                          1.0%                       2.0%                      3%
+=================== ========== ================ ========= =============== ========= ===============
+
+The measured figures of the grade are given in section 13.9. The power feed
+is the one of release 1.1, 16 um bumps every 50 um along each M9 strap.
+
+13.8 Mirrored tiles
+-------------------
+
+The same tile layout is placed R0 in the east and MY in the west, as in
+section 9, so the paths inside a tile are the same in all four copies. The
+paths that cross a tile's edge differ only by the top's wiring, and the
+flat timing check reports their slack by tile instance. The top's grid is
+centred on each tile's centre line (section 10), so both orientations see
+the same grid, and the drop is also reported by tile instance. Both reports
+judge the grade as they judged release 1.0 (run top_closure).
+
+13.9 Sign-off figures
+---------------------
+
+The grade's final figures are given in the following table. Those of the
+sign-off run of release 1.2 are not yet known, and their places are marked.
+
+============================= ================== =========================== ===========================
+Figure                        Limit              tcam_tile_1200              tcam_top_1200
+============================= ================== =========================== ===========================
+setup slack, worst mode at SS at least 0 ps      (figure of run release_1.2) (figure of run release_1.2)
+hold slack, worst corner      at least 0 ps      (figure of run release_1.2) (figure of run release_1.2)
+SLVT share of the cells       at most 35%        (figure of run release_1.2) (figure of run release_1.2)
+static drop, functional       at most 1.0%, 2.0% (figure of run release_1.2) (figure of run release_1.2)
+static drop, BIST run         at most 1.0%, 2.0% (figure of run release_1.2) (figure of run release_1.2)
+drop sum of both levels       at most 3%         (figure of run release_1.2) \-
+utilization after routing     outcome (54%)      (figure of run release_1.2) \-
+============================= ================== =========================== ===========================
