@@ -105,6 +105,66 @@ foreach {clock leaf} $macro_leaves {
 }
 
 # -----------------------------------------------------------------------------
+# Long nets above the leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder aims at its slew only on the leaves. Where the grade sets
+# clock_split_slew, a net between tree cells whose slowest load is above it
+# at SS gives each load farther than clock_split_distance from the driver a
+# repeater half way, so that no branch drives the whole span alone.
+if {[info exists clock_split_slew]} {
+  estimate_parasitics -placement
+  set split_nets {}
+  foreach net [[flow_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^clkbuf_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set upper 1
+    foreach iterm $loads {
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set upper 0
+      }
+    }
+    if {!$upper} {
+      continue
+    }
+    set pins  [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$worst > $clock_split_slew} {
+      lappend split_nets $net $driver $loads $worst
+    }
+  }
+  foreach {net driver loads worst} $split_nets {
+    lassign [flow_inst_location [$driver getInst]] driver_x driver_y
+    set repeaters 0
+    foreach iterm $loads {
+      lassign [flow_inst_location [$iterm getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= [flow_dbu $clock_split_distance]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      insert_buffer -buffer_cell $clock_root_buffer -load_pins $pin -buffer_name clkbuf_split \
+        -net_name clknet_split -location [list [flow_microns [expr {($x + $driver_x) / 2}]] \
+                                              [flow_microns [expr {($y + $driver_y) / 2}]]]
+      incr repeaters
+    }
+    puts "clock [$net getName] slowest load [format %.1f $worst] ps: $repeaters repeaters"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repair behind the tree
 # -----------------------------------------------------------------------------
 

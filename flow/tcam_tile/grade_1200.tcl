@@ -16,11 +16,15 @@ set setup_margin        0.0
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# In the first 1.2 GHz tile one trunk net cut at 80 um fed three level-4
-# buffers and three shadow clock gates over 64 um from one BUFx12f, and its
-# far buffer's input slewed 97 ps at SS; that buffer's branch ran 46 ps
-# late against its neighbour inside one collar
-set clock_buffer_spacing 50
+# The trunk cut of the 1.0 GHz grade. In the first 1.2 GHz tile one net
+# above the leaves fed three level-4 buffers and three shadow clock gates
+# over 221 um of wire from one BUFx12f; its far buffer's input slewed 97 ps
+# at SS and that branch ran 46 ps late inside one collar. Each load of such
+# a net more than 40 um from its driver gets a repeater. A 50 um cut mended
+# it too, but added 165 ps of insertion delay at SS to every register.
+set clock_buffer_spacing 80
+set clock_split_slew     60
+set clock_split_distance 40
 
 # -----------------------------------------------------------------------------
 # Timing repair on the routed database
