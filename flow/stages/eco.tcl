@@ -69,27 +69,6 @@ detailed_route -output_drc $flow_reports/drc.rpt -verbose 1
 # Timing repair on the routed change
 # -----------------------------------------------------------------------------
 
-# The extracted wires give the timing, read back from their SPEF as the
-# final stage does: taken straight from extraction, the fast corner read
-# 20 ps less hold on paths that the change does not touch. The constraints
-# are read again so that the port budgets count from the clock arrival on
-# the extracted wires.
-proc eco_extract_and_report {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::flow_reports/$name.spef
-  read_spef $::flow_reports/$name.spef
-  foreach mode $::modes {
-    read_sdc -mode $mode [flow_mode_sdc $mode]
-  }
-  set stage_reports $::flow_reports
-  foreach corner $::corners {
-    set ::flow_reports $stage_reports/$name/$corner
-    file mkdir $::flow_reports
-    flow_report_timing $corner
-  }
-  set ::flow_reports $stage_reports
-}
-
 eco_extract_and_report routed
 set ::eco_touched {}
 global_route -start_incremental

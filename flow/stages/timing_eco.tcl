@@ -17,26 +17,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Extracted timing
 # -----------------------------------------------------------------------------
 
-# The extracted wires are read back from their SPEF, as the final stage
-# reads them, and the constraints again so that the port budgets count from
-# the clock arrival on the extracted wires
-proc timing_eco_report {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::flow_reports/$name.spef
-  read_spef $::flow_reports/$name.spef
-  foreach mode $::modes {
-    read_sdc -mode $mode [flow_mode_sdc $mode]
-  }
-  set stage_reports $::flow_reports
-  foreach corner $::corners {
-    set ::flow_reports $stage_reports/$name/$corner
-    file mkdir $::flow_reports
-    flow_report_timing $corner
-  }
-  set ::flow_reports $stage_reports
-}
-
-timing_eco_report routed
+# The extracted wires, read back from their SPEF as the final stage reads
+# them
+eco_extract_and_report routed
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -89,5 +72,5 @@ if {[llength $changed] > 0} {
 }
 check_antennas -report_file $flow_reports/antennas.rpt
 
-timing_eco_report repaired
+eco_extract_and_report repaired
 flow_save 4_eco
