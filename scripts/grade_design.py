@@ -4,9 +4,10 @@
 # =============================================================================
 
 # A grade other than 1000 takes release 1.1's RTL and bench from the patched
-# copy, the core period of its constraints, and runs every bench at that
-# period. The files that the patch adds join the design's own files where
-# the design is the patched top, and the bench's files otherwise.
+# copy and the core period of its constraints, at which the sign-off
+# command runs every bench (+period_ns). The files that the patch adds join
+# the design's own files where the design is the patched top, and the
+# bench's files otherwise.
 
 import json
 import re
@@ -56,7 +57,6 @@ bench["files"] = [moved(path) for path in bench["files"]]
 if design["top"] != patched["top"]:
     first_bench = next(i for i, path in enumerate(bench["files"]) if "/tb/" in path)
     bench["files"][first_bench:first_bench] = [path for path in new_files if path not in bench["files"]]
-bench["plusargs"] = [f"{plusarg} +period_ns={period_ns:g}" for plusarg in bench["plusargs"]]
 design["model"] = moved(design["model"])
 
 core_clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]

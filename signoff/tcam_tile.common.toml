@@ -2,11 +2,6 @@
 # tcam_tile.common.toml  Sign-off settings of the tile in every grade
 # ============================================================================
 
-# The workload for power and drop; the BIST run is the second workload
-# (make signoff-bist-drop)
-[vars]
-workload = "test=workload,seed=1"
-
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

@@ -8,6 +8,11 @@ include = [
 ]
 design  = "designs/tcam_tile.json"
 
+# The workload for power and drop; the BIST run is the second workload
+# (make signoff-bist-drop)
+[vars]
+workload = "test=workload,seed=1"
+
 [files]
 synth = "build/tcam_tile/synth.v"
 def   = "build/tcam_tile/5_final.def"

@@ -11,6 +11,12 @@ include = [
 name    = "tcam_tile_1200"
 design  = "build/grade_1200/design/tcam_tile.json"
 
+# The workload for power and drop; the BIST run is the second workload
+# (make GRADE=1200 signoff-bist-drop). The sign-off command runs the bench at
+# the design's core period, 0.833 ns.
+[vars]
+workload = "test=workload,seed=1"
+
 [files]
 synth = "build/grade_1200/tcam_tile/synth.v"
 def   = "build/grade_1200/tcam_tile/5_final.def"

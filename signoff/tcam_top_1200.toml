@@ -14,7 +14,8 @@ name    = "tcam_top_1200"
 design  = "build/grade_1200/design/tcam_top.json"
 
 # The workload for power and drop; the BIST run is the second workload
-# (make GRADE=1200 signoff-bist-drop)
+# (make GRADE=1200 signoff-bist-drop). The sign-off command runs the bench at
+# the design's core period, 0.833 ns.
 [vars]
 workload = "test=workload,seed=1"
 
@@ -63,10 +64,10 @@ report = "build/grade_1200/signoff/tcam_tile/report.json"
 [[extra_bench]]
 top      = "tcam_tb"
 files    = ["build/grade_1200/eco/error_count/src/tb/tcam_model.sv", "build/grade_1200/eco/error_count/src/tb/tcam_tb.sv"]
-plusargs = ["+test=reset_error +seed=13 +period_ns=0.833"]
+plusargs = ["+test=reset_error +seed=13"]
 
 # ERROR_COUNT by cause, saturation, clears and resets
 [[extra_bench]]
 top      = "tcam_tb"
 files    = ["build/grade_1200/eco/error_count/src/tb/tcam_model.sv", "build/grade_1200/eco/error_count/src/tb/tcam_tb.sv"]
-plusargs = ["+test=error_count +seed=14 +period_ns=0.833"]
+plusargs = ["+test=error_count +seed=14"]
