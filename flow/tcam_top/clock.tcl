@@ -46,8 +46,8 @@ detailed_placement
 # core_clk enters at the south edge and runs up the spine to the spine's
 # registers and the four tile clock pins. Each tile pin counts with the
 # insertion delay that the tile's timing view gives (its clock tree path
-# arcs), so the tile pins are reached about 250 ps ahead of the spine's
-# registers and every register of the block sees one edge. reg_clk stays
+# arcs), so the tile pins are reached ahead of the spine's registers by
+# that delay and every register of the block sees one edge. reg_clk stays
 # a small tree of the register port at the south end.
 #
 # The tree aims at 50 ps of sink slew at SS, as in the tile, so that routed
