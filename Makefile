@@ -460,7 +460,17 @@ doc/images/tile_final_collars.png: $(abspath $(BUILD)/tcam_tile/5_final.def) $(F
 	  QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=1600 \
 	  $(OPENROAD_EXE) -gui -exit -no_splash -threads $(THREADS) flow/stages/unit_image.tcl
 
-doc-images: doc/images/top_place.png doc/images/tile_place.png doc/images/top_final.png doc/images/tile_final.png \
+# The routed tile and top of the 1.2 GHz grade, drawn from its layouts as
+# they stand
+GRADE_1200_BUILD := build/grade_1200
+
+doc/images/%_1200_final.png: $(abspath $(GRADE_1200_BUILD))/tcam_%/5_final.def $(FLOW_LIBRARY) flow/stages/image.tcl
+	mkdir -p doc/images
+	FLOW_LEVEL=tcam_$* FLOW_RESULTS=$(abspath $(GRADE_1200_BUILD)/tcam_$*) FLOW_IMAGE_STAGE=5_final QT_QPA_PLATFORM=offscreen \
+	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
+
+doc-images: doc/images/tile_1200_final.png doc/images/top_1200_final.png doc/images/top_place.png doc/images/tile_place.png doc/images/top_final.png doc/images/tile_final.png \
     doc/images/spine_place.png doc/images/tile_final_collars.png
 
 .PHONY: doc-images

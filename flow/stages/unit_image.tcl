@@ -143,8 +143,6 @@ if {$kind in {spine change}} {
     gui::add_label {*}$point "keep-out" center $note 14
   }
 
-  set y [expr {($die_y0 + $die_y1) / 2}]
-  gui::add_ruler $west $y $east $y
 
   lappend extra_entries #505050 "\u25a0" "register fences"
   set legend_x  [expr {$west - $strip + 2}]
@@ -153,8 +151,7 @@ if {$kind in {spine change}} {
   set legend_dy [expr {-26 * $pixel}]
 }
 
-# Tile and a band below it for the legend in a row, with a ruler across
-# slot 0's channel between the two macros' pin edges
+# Tile and a band below it for the legend in a row
 if {$kind eq "collars"} {
   set band  [expr {0.12 * ($die_y1 - $die_y0)}]
   set area  [list $die_x0 [expr {$die_y0 - $band}] $die_x1 $die_y1]
@@ -166,12 +163,7 @@ if {$kind eq "collars"} {
     set x   [flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set top [flow_microns [$box yMax]]
     gui::add_label $x [expr {$top - 24 * $pixel}] "$copy $slot" center $note 14
-    if {$slot == 0} {
-      set pin_edge($copy) [flow_microns [expr {$copy eq "active" ? [$box xMax] : [$box xMin]}]]
-      set ruler_y         [expr {$top - 3.0}]
-    }
   }
-  gui::add_ruler $pin_edge(active) $ruler_y $pin_edge(shadow) $ruler_y
 
   set legend_x  [expr {$die_x0 + 2}]
   set legend_y  [expr {$die_y0 - $band / 2}]
