@@ -179,3 +179,159 @@ E7   The edge at which a result counts was given    low      Section 3.7 names t
      as the edge at which it is presented, which             registers take the result (n + 10)                 proof
      the interface defines as n + 11
 ==== ============================================== ======== ================================================== ==========================
+
+5. Review of the 1.2 GHz grade
+==============================
+
+The plan of release 1.2 (Mafikeng-TCAM Design Specification, section 13,
+and Mafikeng-TCAM Integration Notes, section 8) was reviewed by a reviewer
+who had no part in it. It was read against its constraints, flow settings
+and sign-off configurations, and against the grade's routed tile and top
+as built. Flat timing was run on the grade's final netlists and parasitics
+with the project's own check, and short timing sessions read the final
+databases of both levels. The findings are given in the following table.
+
+==== ============================================== ======== ================================================== ==========================
+Case Failing case                                   Severity Fix                                                Covered by
+==== ============================================== ======== ================================================== ==========================
+G1   The grade's design descriptions add            high     The plusarg is left out, because the sign-off      sign-off power and ir of
+     +period_ns=0.833 to every bench run, which              command adds the design's period_ns (0.833) to     tcam_tile_1200 and
+     renames the runs                                        every run itself. Naming the workloads with their  tcam_top_1200, make
+     (test=workload,seed=1,period_ns=0.833), while           period also serves, but types the period a second  signoff-bist-drop with
+     the grade's configurations named the workload           time beside the grade's constraints. Power, ir and GRADE=1200
+     test=workload,seed=1 and the BIST drop                  the BIST drop are then run again at both levels
+     test=bist,seed=6. The tile's sign-off run
+     stopped power and ir with an error. Without
+     them the grade has no power or drop figure,
+     the tile cannot pass and the top's levels
+     check fails with it
+G2   Flat timing of the grade fails hold at FF on   high     The result outputs are repaired for hold with a    make check-flat-timing
+     13 result outputs (result_tag[3] at -2.65 ps,           margin that covers the flat reference (about 35    with GRADE=1200, which
+     TNS -19.7 ps) in every mode. The top's own              ps), or the block's clock latency is brought back  fails now
+     timing gives the same path +28.3 ps. The flat           as in G3, and the flat check is run again
+     mean clock arrival counts the tiles' registers
+     (329.3 ps against 317.3 ps), and its reference
+     pin lies in a tile, which leaves 8.9 ps of
+     reconvergence credit in place of 26.5 ps. The
+     routed repair's 15 ps margin is taken against
+     the top's own reference and cannot see this.
+     Release 1.0 kept +14.4 ps there
+G3   The tile's clock insertion delay grew by about medium   The tile's insertion delay is held near release    open: the mean clock
+     165 ps at SS and 95 ps at FF (clock tree path           1.1's, with the 80 um spacing and the one slow     arrival of both grades
+     of the timing view 396 to 434 ps at SS,                 trunk net buffered on its own, now that the routed compared at SS and FF,
+     against 231 to 270 ps), from 237 clock buffers          repair covers hold on the routed wires. Section    with the views' clock tree
+     against 169 at the 50 um buffer spacing. The            13.1 states the block's clock latency as a target  path arcs
+     top delays the spine's registers to match, and          beside release 1.1's, and the note in the top's
+     the block's mean clock arrival, measured alike          clock settings (tile pins about 250 ps ahead, now
+     on both tops, moves from 403 to 543 ps at SS            about 400 ps) follows the grade
+     and from 239 to 317 ps at FF. The chip must
+     clock the grade about 140 ps earlier at SS
+     than release 1.1, so the grade is not a
+     drop-in replacement in the chip's clock tree,
+     and every path across the tile edge carries
+     more OCV
+G4   The BIST workload is the whole BIST bench run  medium   The BIST power is taken over the March window,     open: make
+     rather than the March window. In release 1.0's          which the bench marks with two figures that the    signoff-bist-drop over the
+     tile run the shadow macros drew 2.0 mW of               power check's window reads, at both levels         March window
+     Liberty power against 2.83 mW when clocked in
+     every cycle, so their clocks ran in about 70%
+     of the 22.4 us run, and the tile's BIST power
+     of 31.5 mW is about 3.3 mW under that of the
+     window in which every macro is accessed. At
+     1.2 GHz the March takes 17% less time while
+     the register port's phases at 250 MHz do not,
+     so its share falls further
+G5   The macro power adder of 0.82 mW scales        low      The adder would be 0.84 mW. The locked limits keep sign-off power by instance
+     Liberty's 2.82 mW at 1 GHz with the clock, but          0.82 mW until they are changed, and the shortfall,
+     0.13 mW of that is leakage, which does not              under 0.5% of the block's power, is stated beside
+     scale. An accessed macro then counts 3.37 +             the drop figures
+     0.82 = 4.19 mW at 0.833 ns, and 4.18 mW at the
+     bench's 0.834 ns (G11), under the
+     specification's 4.2 mW
+G6   Three settings do not follow the grade. The    low      The tile powers of the estimate come from the      flow drop report of the
+     top's flow drop estimate takes each tile at 8           grade's settings, and the utilization target is    top, make
+     x 3.5 mW and 11.0 mW, the note of G3 gives the          stated for each grade                              check-floorplan-tcam_tile
+     old tile latency, and the floorplan check                                                                  with GRADE=1200
+     holds the grade's tile to 54 +/- 2% at
+     placement, which section 13.1 calls an
+     outcome. The flow estimate reads 1.92% against
+     the top's 2.0% share (1.59% in release 1.0),
+     and 1.95% with 4.2 mW and 13.2 mW, with its
+     worst point on a spine cell
+G7   The four tile copies keep equal slack inside   low      Section 13.8 gives the spine as the cause and      make check-flat-timing,
+     in flat timing (+53.9 ps setup at SS and +18.1          judges the paths across the tile edge by slack     table by tile instance
+     ps hold at FF in each), but the paths that              alone, or a bound is set on the spread
+     leave the mirrored tiles keep 34.6 ps less
+     setup slack at SS than those of the drawn
+     tiles (+82.7 against +117.3 ps), where release
+     1.0 showed none. The west tiles' responses
+     pass one more gate of the spine's response
+     multiplexer. The check prints the spread and
+     judges nothing, while section 13.8 says that
+     it judges
+G8   The budget table gives the tile 50 ps of       low      Section 13.3 gives the inside time as the layout   path classes far inputs
+     inside need on the key and reset, but the key           spends it. A minimum input delay from the spine's  and near inputs, make
+     path takes 173 ps inside, 142 ps of them in             least launch would free most of the padding, with  check-flat-timing
+     five hold buffers at SS. The minimum input              the flat hold check covering the outside
+     delay of 0 counts from the mean arrival, while
+     the port register is clocked 33 ps after it at
+     FF and 55 ps before it at SS with the derates.
+     The far and near inputs are the tile's two
+     worst classes (+27.5 and +26.0 ps), so any
+     further hold margin there costs setup one for
+     one
+G9   The stage table and the hold miss of section   low      The record of run grade_place gives both builds,   runs table, record
+     13.2 describe an earlier build with 80 um               and the table gives the figures of the database    grade_place
+     clock buffer spacing. The grade's database              that is signed off
+     reads +4.0 ps after the tree (table +9.9 ps)
+     and, routed before the repair, +27.5 ps of
+     setup and +13.8 ps of hold at FF (table +19.4
+     and -6.6 ps). The run grade_place that the
+     plan cites is not among the run records
+G10  Section 13.5 leaves about 550 ps of the        low      Section 13.5 takes its figures from the path-class path classes macro
+     address path for the multiplexer, but the               report and names the BIST select as the tightest   address, BIST select and
+     layout leaves +180.1 ps. The address register           class at the macro pins                            macro read
+     is clocked 41 ps after the macro, net of
+     reconvergence credit, and the address crosses
+     three inverter stages (294 ps) and the
+     multiplexer's AO32 (110 ps). The tightest path
+     to the macro pins is the BIST select's fan-out
+     to every collar (+53.9 ps). The read-data
+     registers share only about 100 ps of clock
+     path with their macros, not the leaf buffers
+     that section 10 gives
+G11  The bench takes +period_ns=0.833 as a half     low      The rate is taken from the simulated time, or the  test=workload, figure
+     period of 416.5 ps, which its 1 ps precision            grade's bench runs at a finer precision            bench_lookup_rate_gps
+     rounds to 417 ps, so the grade's runs clock at
+     0.834 ns (1,000 cycles in 834.4 ns). The
+     lookup rate figure divides by the nominal
+     period and reads 1.16297 G/s against the goal
+     of 1.1625 G/s, while the simulated clock gives
+     1.1616 G/s
+==== ============================================== ======== ================================================== ==========================
+
+G1 and G2 must be fixed before the grade can sign off. G3 causes most of
+G2 and decides whether the chip must rebalance its clock tree for the
+grade, so it is settled with them. G4 bears on the BIST drop figures of
+both grades. The other findings correct the plan's figures and notes.
+
+The following held. Paths into the tiles keep at least +119.5 ps of setup
+at SS and +54.8 ps of hold at FF in flat timing, and paths out of them
++82.7 ps and +60.7 ps. The tiles' registers are clocked 10 to 20 ps after
+the spine's at both corners, so the tile's timing view gave the top the
+insertion delay it needed. Hold inside the tile, with 8.7% of its cells
+SLVT (1,049 of 12,002, against 2.7% in release 1.0), is +18.1 ps at FF in
+the flow and in flat timing alike, and +17.5 ps in the timing of the tile's
+sign-off run. Every path through the collar multiplexers to the macro pins
+closes in one cycle, the least at +53.9 ps at SS, with at least +20.2 ps
+of hold at FF. The figures at the macros rest on their typical-only view
+and are estimates.
+
+The flat timing run took the flow's final files, with one extraction for
+both corners, because the grade's sign-off runs had not ended. The sign-off
+power and drop of the grade could not run (G1), so its power, its drop by
+tile instance and its BIST drop were not measured. The figures of G4 and G5
+come from release 1.0's sign-off runs, and those of G6 from the top's flow
+drop estimate, run again with the grade's tile power. The top's sign-off,
+the scan and reset checks and the mutant runs of the grade were not run in
+this review.
