@@ -15,6 +15,22 @@ tcam_tile,setup_slack_ns,0.04469
 tcam_tile,synth_cells,8327
 tcam_tile,timed_endpoints,14890
 tcam_tile,wire_length_um,213051
+tcam_tile_1200,bench_latency_cycles,11
+tcam_tile_1200,bench_lookup_rate_gps,1.16297
+tcam_tile_1200,bench_mbist_cycles,5126
+tcam_tile_1200,bench_repair_worst_cycles,95
+tcam_tile_1200,cell_area_um2,1552.99
+tcam_tile_1200,core_area_um2,23413.7
+tcam_tile_1200,die_area_um2,24132.9
+tcam_tile_1200,excepted_endpoints,24
+tcam_tile_1200,exceptions,11
+tcam_tile_1200,hold_slack_ns,0.016069
+tcam_tile_1200,period_ns,0.833
+tcam_tile_1200,power_mw,30.0189
+tcam_tile_1200,setup_slack_ns,0.043582
+tcam_tile_1200,synth_cells,8331
+tcam_tile_1200,timed_endpoints,14890
+tcam_tile_1200,wire_length_um,209243
 tcam_top,bench_latency_cycles,11
 tcam_top,bench_lookup_rate_gps,0.96875
 tcam_top,bench_mbist_cycles,5126
@@ -32,6 +48,23 @@ tcam_top,setup_slack_ns,0.204169
 tcam_top,synth_cells,10250
 tcam_top,timed_endpoints,17502
 tcam_top,wire_length_um,114942
+tcam_top_1200,bench_latency_cycles,11
+tcam_top_1200,bench_lookup_rate_gps,1.16297
+tcam_top_1200,bench_mbist_cycles,5126
+tcam_top_1200,bench_repair_worst_cycles,95
+tcam_top_1200,cell_area_um2,2040.3
+tcam_top_1200,core_area_um2,12546.1
+tcam_top_1200,die_area_um2,117763
+tcam_top_1200,excepted_endpoints,684
+tcam_top_1200,exceptions,28
+tcam_top_1200,hold_slack_ns,0.018691
+tcam_top_1200,max_delays_ns,0.833
+tcam_top_1200,period_ns,0.833
+tcam_top_1200,power_mw,127.267
+tcam_top_1200,setup_slack_ns,0.067303
+tcam_top_1200,synth_cells,10468
+tcam_top_1200,timed_endpoints,17706
+tcam_top_1200,wire_length_um,116079
 tcam_top_error_count,bench_latency_cycles,11
 tcam_top_error_count,bench_lookup_rate_gps,0.96875
 tcam_top_error_count,bench_mbist_cycles,5126
