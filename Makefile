@@ -318,7 +318,7 @@ signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-fl
     test-check-reset-x-tcam_top test-check-reset-x-tcam_tile \
     check-flat-timing test-check-flat-timing check-slvt test-check-slvt check-ir-sum test-check-ir-sum \
     test-scan-description check-ram-idle-mutants test-check-ram-idle-mutants \
-    test-check-abstract test-compare-abstract compare-abstract-releases signoff-checks-eco
+    test-check-abstract test-compare-abstract compare-abstract-releases signoff-checks-eco test-path-classes
 
 .PHONY: handoff handoff-1.0 compare-abstract-releases test-scan-description signoff signoff-checks
 

@@ -335,3 +335,23 @@ come from release 1.0's sign-off runs, and those of G6 from the top's flow
 drop estimate, run again with the grade's tile power. The top's sign-off,
 the scan and reset checks and the mutant runs of the grade were not run in
 this review.
+
+The findings were answered as follows before the grade's sign-off (run
+record grade_closure). G1: the design descriptions no longer add the
+period, and the workloads keep their names; power and drop of both levels
+and the BIST drop ran. G2 and G3: the tile's clock tree keeps the 80 um
+trunk cut, and each far load of a slow net above the leaves gets a repeater
+(specification section 13.2), which brings the tile's insertion delay back
+to release 1.1's; flat timing is judged again by make GRADE=1200
+check-flat-timing. G4: open; the bench marks no March window and is
+released as it stands, so the BIST drop of both grades is taken over the
+whole BIST run and is an estimate, given as such in the README. G5: open
+as a statement beside the drop figures; the locked limits keep 0.82 mW.
+G6: the top's flow estimate scales the tile power with the grade's clock,
+and its clock note no longer states a latency; the floorplan check keeps
+its 54% band, which the grade's tile meets at 54.48%. G7: section 13.8
+states the spine's response multiplexer as the cause, and the spread is
+reported, not judged. G8, G9 and G10: sections 13.3, 13.4 and 13.5 take
+their figures from the layout and the report by class. G11: open, a
+weakness of the released bench, listed in the README.
+

@@ -254,10 +254,10 @@ Item                          Release 1.1, 1.0 GHz            Release 1.2, 1.2 G
 core_clk period               1.0 ns                          0.833 ns
 timing views                  Liberty at SS, TT and FF of     Liberty at SS, TT and FF of
                               release 1.1                     release 1.2
-clock latency to the port     434 ps at SS, 321 ps at TT,     (figure of run release_1.2)
-registers                     257 ps at FF (run top_closure)
-power, functional workload    108.8 mW (run release_1.1)      (figure of run release_1.2)
-power, BIST workload          131.8 mW (run release_1.1)      (figure of run release_1.2)
+mean clock arrival at the      412 ps at SS, 305 ps at TT,     373 ps at SS, 275 ps at TT,
+registers                     245 ps at FF (run release_1.1)  218 ps at FF (run grade_closure)
+power, functional workload    108.8 mW (run release_1.1)      127.3 mW (run grade_closure)
+power, BIST workload          131.8 mW (run release_1.1)      154.4 mW (run grade_closure)
 layout, netlists, parasitics  release 1.1's                   a new layout of both levels
 scan chain lengths and order  release 1.1's scan description  release 1.2's scan description
 latency in time               11 ns                           9.17 ns

@@ -763,16 +763,23 @@ before the final stage. It extracts the routed wires, repairs setup with a
 the repair adds or resizes, while every other cell stays locked. The changed
 nets are then routed again by incremental global and detailed routing. The
 hold margin covers the few ps by which flat timing across the levels can
-differ from the tile's own.
+differ from the tile's own. The stage was added after the first tile run, in
+which hold at FF moved by up to 30 ps between the estimate of global
+routing and the extracted wires, and the final tile missed hold at FF by
+6.6 ps on a shift path inside slot 3's active collar (run grade_closure).
 
-The stage was added after the first tile run, in which hold at FF moved by
-up to 30 ps between the estimate of global routing and the extracted wires.
-The final tile missed hold at FF by 6.6 ps on a shift path between two bits
-of slot 3's active read-data register (g_slot[3].u_active.read_data[111] to
-read_data[109]). One level-4 clock buffer there (clkbuf_4_10__f_core_clk, a
-BUFx8) took 56 ps against 25 ps for its sibling, which left 46 ps of skew
-inside one collar. The hold repair after the clock tree works on estimated
-wires and could not see this skew (run grade_closure).
+The tile's clock tree keeps the 80 um trunk cut of the 1.0 GHz grade. The
+tree builder aims its slew only at the leaves, and in the grade's tile one
+net above them fed three level-4 buffers and three shadow clock gates over
+221 um of wire from one BUFx12f, whose far loads slewed 97 ps at SS. Where
+the grade sets it, each load of a net between tree cells whose slowest load
+exceeds 60 ps at SS, and that stands more than 40 um from the net's driver,
+gets a repeater half way. A 50 um trunk cut mended that net too, but added
+about 165 ps of insertion delay at SS to every register of the tile, moved
+the block's mean clock arrival 140 ps later than release 1.1's, and failed
+flat hold at the result outputs (Mafikeng-TCAM Design Review, section 5,
+G2 and G3). The repeaters leave the tile's insertion delay at release
+1.1's.
 
 13.3 Budgets at 0.833 ns
 ------------------------
@@ -816,64 +823,54 @@ scan_in, scan_out (shift, 5.0 ns)      2500 ps  2470 ps  2180 ps      100 ps
 ====================================== ======== ======== ============ ===========
 
 The budgets at 1.0 GHz were 700, 600 and 700 ps outside. The scan budget is
-unchanged, because shift runs at 5.0 ns in both grades.
+unchanged, because shift runs at 5.0 ns in both grades. The inside need is
+that of the logic alone. In the layout the key path also carries hold
+buffers, about 140 ps of them at SS on the worst key bit, because the
+minimum input delay of 0 counts from the mean clock arrival while the port
+register is clocked after it at FF (Mafikeng-TCAM Design Review, section 5,
+G8); the far inputs keep +40.3 ps of setup with them.
 
 13.4 Closing the paths
 ----------------------
 
-The classes of path that limited the 1.0 GHz grade are given in the
-following table, with their setup slack at SS in release 1.0 (placement and
-final), the slack that the same paths would keep at 0.833 ns, and how each
-is closed. Each class loses 167 ps at 0.833 ns unless its budget changes.
-The last row is the read of the register core across the spine, which
-release 1.1's change added to the routed spine.
+The classes of path that limited the 1.0 GHz grade were named in the
+grade's request with their setup slack at SS: the tile's write parity from
+cmd_opcode_q (+102 ps), the compare from compare_key (+153 ps), the BIST
+select and drain paths (+167 ps), the tile's input ports, the macro
+read-data paths (about +200 ps), and in the spine the BIST sequencer's
+counter and the merge from the spill table (+204 to +226 ps). Each loses
+167 ps at 0.833 ns unless its budget changes. Each is closed as given in the
+following table, with no change to the RTL.
 
-========================================== ============ =========== ==========================================
-Class                                      1.0 GHz      At 0.833 ns Closed by
-========================================== ============ =========== ==========================================
-write parity, cmd_opcode_q to parity_q     +102 ps      -65 ps      SLVT and larger cells on the opcode
-                                                                    decode, the beat select and the XOR
-                                                                    trees, with the cone beside its flops
-compare, compare_key to slot match         +153 ps      -14 ps      SLVT and sizing on the masked compare and
-                                                                    its reduction, with the key wires
-                                                                    buffered and the cone beside its flops
-BIST select and drain                      +167 ps      0 ps        SLVT and sizing
-tile input ports                           least margin unchanged   the tile's inside time kept (section
-                                                                    13.3)
-macro read data                            about +200   about +33   margin left, SLVT where the repair
-                                                                    needs it
-spine BIST counter and spill merge         +204 to +226 +37 to +59  SLVT and sizing in the spine
-spine register read, error count           +110.8 ps    -56 ps      placed with the spine from synthesis,
-                                                                    then SLVT and sizing
-========================================== ============ =========== ==========================================
+==================================== ==================================================================
+Class                                Closed by
+==================================== ==================================================================
+write parity, cmd_opcode_q to        threshold voltage and sizing on the opcode decode, the beat select
+parity_q                             and the XOR trees, by the repair after placement, after the tree
+                                     and on the routed database; timing-driven placement keeps the cone
+                                     beside its flops
+compare, compare_key to slot match   threshold voltage and sizing on the masked compare and its
+                                     reduction, as above
+BIST select and drain                threshold voltage and sizing; the select's fan-out to every collar
+                                     is buffered by the repair
+tile input ports                     the tile's inside time of the 1.0 GHz grade kept (section 13.3)
+macro read data                      margin left in the cycle (section 13.5)
+spine BIST counter and spill merge   threshold voltage and sizing in the spine's repair
+register read across the spine       synthesized and placed with the spine, no longer a change
+(error count)
+==================================== ==================================================================
 
-Placement is timing-driven in both grades, so it already keeps the parity
-and compare cones near their flops. Synthesis at 0.833 ns found one more
-class, from the slots' rule registers to the priority's result register
-(u_priority.result_rule), whose worst ideal slack was -21.2 ps. After
-placement and its repair no path of the tile had less than +29.9 ps, this
-class included. The top's synthesis gave its worst ideal slack, -6.5 ps,
-at the command unit's opcode register (u_spine.u_command.cmd_opcode), which
-is left to the top's placement repair.
-The synthesized sizes were 8,339 cells with 1,891 flops for the tile and
-10,472 cells with 2,732 flops for the top (run grade_closure).
-
-The tile's worst setup slack at SS after each stage is given in the
-following table (run grade_closure). The final figures are given in section
-13.9.
-
-================================== =========== =========================================
-Stage                              Setup at SS Notes
-================================== =========== =========================================
-synthesis, ideal clocks            -21.2 ps    rule registers to u_priority.result_rule
-placement, after its repair        +29.9 ps    func and mbist, shift +2,254 ps
-clock tree                         +9.9 ps
-routing, before the routed repair  +19.4 ps    hold at FF -6.6 ps (section 13.2)
-================================== =========== =========================================
-
-The worst placed paths were the write parity (cmd_opcode_q[3] to
-parity_q[2], +29.9 ps), the output bist_fail (+45.9 ps) and the compare
-(compare_key[46] to g_slot[3].match, +52.2 ps).
+Synthesis at 0.833 ns found one more class, from the slots' rule registers
+to the priority's result register (u_priority.result_rule, -21.2 ps on
+ideal clocks), which the placement's repair closed. The report by class
+(make path-classes-LEVEL) gives each class at every stage; the figures of
+the final layouts, against those of release 1.0, are in the run record
+grade_closure. The tightest classes of the final tile are the ports, as at
+1.0 GHz: the far inputs at +40.3 ps and the near inputs at +44.8 ps, then
+the BIST drain outputs at +42.7 ps; the write parity ends at +95.0 ps and
+the compare at +165.1 ps. In the final top the tightest class is the
+register core's target decode into the command unit (+56.0 ps), then the
+spill merge (+150.2 ps); the BIST sequencer's counter keeps +295.8 ps.
 
 No clock latency is set on any register in either grade to move time from
 one path to the next. Such a latency is set only with a written reason
@@ -887,19 +884,20 @@ tile's timing view states, as in section 10.
 Each macro read remains two single-cycle paths with no exception (section
 3.2), and the collar's input multiplexer stays on the first of them, in
 front of the macro pins. The address path runs from the slot's address
-register in the pin column, through the multiplexer, to the macro's address
-pin. The derate applies to the macro's delays only, so its 50 ps setup
-stands as given, and the path has 833 - 30 - 50 = 753 ps. The register takes
-64 ps and a buffered wire of up to 200 um about 140 ps, which leaves about
-550 ps for the multiplexer and for the skew between the pin column's clock
-and the macro's. The read path runs from the macro's clock to the read-data
-register in the collar, less than 15 um from the macro's pins. The
-typical-only Liberty gives 218 ps from clock to output, 240 ps after the 10%
-derate, which leaves 833 - 30 - 240 = 563 ps, or about 550 ps after the
-register's setup. These figures rest on the typical-only Liberty and are
-estimates. The multiplexer therefore fits in the cycle without an added
-stage. The BIST engine's address and data reach the other input of the same
-multiplexer and belong to the BIST select class of section 13.4.
+register, through the multiplexer, to the macro's address pin, which has
+833 - 30 - 50 = 753 ps, since the derate applies to the macro's delays and
+not to its 50 ps setup. The read path runs from the macro's clock to the
+read-data register in the collar. The typical-only Liberty gives 218 ps
+from clock to output, 240 ps after the 10% derate, which leaves 563 ps
+before the register's setup. In the grade's final tile the tightest path
+to the macro pins is the BIST select's fan-out to the write data of every
+collar (+96.0 ps at SS), the address keeps +152.8 ps in func and +412.2 ps
+in mbist, and the read keeps +486.2 ps (run grade_closure). The
+multiplexer therefore fits in the cycle without an added stage. The
+figures at the macro pins rest on its typical-only view and are estimates.
+The read-data registers share the collar's clock branch with their macro,
+not its leaf buffer: the macro hangs on the leaf of the collar's nearest
+BIST register.
 
 13.6 Hold, threshold voltage and area
 -------------------------------------
@@ -912,9 +910,11 @@ again on the routed database with its extracted wires (section 13.2).
 Area is spent only where timing needs it, in this order: a swap of
 threshold voltage, which costs no area, then a larger cell, then a buffer.
 The 1.0 GHz tile used SLVT for 2.7% of its cells (release 1.0). After
-placement the grade's tile has 9,860 cells, 747 of them SLVT (7.6%),
-against the limit of 35% at each level, and a utilization of 54.48% against
-the 54% from which the outline was made (run grade_closure).
+placement the grade's tile has 9,860 cells, 747 of them SLVT (7.6%), and
+after routing 12,002 cells, 1,049 of them SLVT (8.7%), against the limit
+of 35% at each level. Its utilization is 54.48% placed and 55.07% final,
+against the 54% from which the outline was made and 55.1% of the 1.0 GHz
+tile (run grade_closure).
 
 13.7 Power and drop
 -------------------
@@ -934,34 +934,52 @@ BIST run            0.49%      0.59%            1.34%     1.61%           1.83% 
 limit                          1.0%                       2.0%                      3%
 =================== ========== ================ ========= =============== ========= ===============
 
-The measured figures of the grade are given in section 13.9. The power feed
-is the one of release 1.1, 16 um bumps every 50 um along each M9 strap.
+The measured figures of the grade are given in section 13.9: the tile's
+drop came out higher than the estimate (0.64%), because its worst point is
+the clock tree's root cluster beside the pin column, whose current does not
+change with the workload, and the top's lower (1.28% and 1.57%). The power
+feed is the one of release 1.1, 16 um bumps every 50 um along each M9
+strap. The BIST drop is taken over the whole BIST run of the bench, which
+also holds register traffic between its three March runs, so it is an
+estimate of the drop while the March runs (Mafikeng-TCAM Design Review,
+section 5, G4).
 
 13.8 Mirrored tiles
 -------------------
 
 The same tile layout is placed R0 in the east and MY in the west, as in
 section 9, so the paths inside a tile are the same in all four copies. The
-paths that cross a tile's edge differ only by the top's wiring, and the
-flat timing check reports their slack by tile instance. The top's grid is
-centred on each tile's centre line (section 10), so both orientations see
-the same grid, and the drop is also reported by tile instance. Both reports
-judge the grade as they judged release 1.0 (run top_closure).
+paths that cross a tile's edge differ by the top's wiring and by the
+spine's logic between them and their registers: the west tiles' responses
+pass one more gate of the spine's response multiplexer, which took 34.6 ps
+of setup slack from the paths out of the mirrored tiles in the review's
+flat run (Mafikeng-TCAM Design Review, section 5, G7). The flat timing
+check judges every path, and reports the slack by tile instance without a
+bound on the spread between copies. The top's grid is centred on each
+tile's centre line (section 10), so both orientations see the same grid,
+and the drop is reported by tile instance.
 
 13.9 Sign-off figures
 ---------------------
 
-The grade's final figures are given in the following table. Those of the
-sign-off run of release 1.2 are not yet known, and their places are marked.
+The grade's figures from the sign-off runs of run grade_closure are given
+in the following table; the record of the clean run, release_1.2, repeats
+them.
 
-============================= ================== =========================== ===========================
-Figure                        Limit              tcam_tile_1200              tcam_top_1200
-============================= ================== =========================== ===========================
-setup slack, worst mode at SS at least 0 ps      (figure of run release_1.2) (figure of run release_1.2)
-hold slack, worst corner      at least 0 ps      (figure of run release_1.2) (figure of run release_1.2)
-SLVT share of the cells       at most 35%        (figure of run release_1.2) (figure of run release_1.2)
-static drop, functional       at most 1.0%, 2.0% (figure of run release_1.2) (figure of run release_1.2)
-static drop, BIST run         at most 1.0%, 2.0% (figure of run release_1.2) (figure of run release_1.2)
-drop sum of both levels       at most 3%         (figure of run release_1.2) \-
-utilization after routing     outcome (54%)      (figure of run release_1.2) \-
-============================= ================== =========================== ===========================
+============================= ================== =================== ===================
+Figure                        Limit              tcam_tile_1200      tcam_top_1200
+============================= ================== =================== ===================
+setup slack, worst mode at SS at least 0 ps      +43.6 ps            +67.3 ps
+hold slack, worst corner      at least 0 ps      +16.1 ps (FF)       +18.7 ps (FF)
+flat timing, both levels      at least 0 ps      \-                  +67.2 ps setup at
+                                                                     SS, +13.1 ps hold
+                                                                     at FF
+SLVT share of the cells       at most 35%        8.69%               2.49%
+static drop, functional       at most 1.0%, 2.0% 0.64%               1.28%
+static drop, BIST run         at most 1.0%, 2.0% 0.64%               1.57%
+drop sum of both levels       at most 3%         1.92% functional,   \-
+                                                 2.21% BIST
+power                                            30.0 mW functional, 127.3 mW functional,
+                                                 36.8 mW BIST        154.4 mW BIST
+utilization after routing     outcome (54%)      55.07%              \-
+============================= ================== =================== ===================

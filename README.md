@@ -1,7 +1,8 @@
 # Mafikeng-TCAM
 
 Mafikeng-TCAM is the algorithmic TCAM lookup of a switch ASIC, built in
-ASAP7 for a 1.0 GHz core clock. A 52-bit key with a 12-bit tag enters on the
+ASAP7 for a 1.0 GHz core clock (releases 1.0 and 1.1) and as a 1.2 GHz
+speed grade (release 1.2) that the chip can place where release 1.1 stands. A 52-bit key with a 12-bit tag enters on the
 south edge every cycle, is looked up in four tiles of SRAM buckets (4,096
 rules in 32 macros of 256 x 128 bits), and the lowest matching rule ID
 leaves on the north edge exactly 11 cycles later. A parity error fences its
@@ -21,58 +22,72 @@ east of the spine, which no wire enters. `doc/images/spine_place.png` shows
 the placed spine by unit, `doc/images/tile_final_collars.png` the routed
 tile with its BIST collars by slot, and `doc/images/spine_change.png` the
 spine of release 1.1 with the change's cells in colour (the run record
-eco_error_count).
+eco_error_count), and `doc/images/tile_1200_final.png` and
+`doc/images/top_1200_final.png` the routed tile and top of the 1.2 GHz
+grade (the run record grade_closure).
 
 ## Status
 
-The design is not signed off. The tile gives SIGNOFF PASS. The top of
-release 1.0 and the changed top of release 1.1 pass every check of the
+The design is not signed off. Both tiles, tcam_tile and the 1.2 GHz
+tcam_tile_1200, give SIGNOFF PASS. The top of release 1.0, the changed top
+of release 1.1 and the 1.2 GHz top of release 1.2 pass every check of the
 sign-off command but one, the mutant score, which stands in
-`signoff/pending` for both: 24 of 30 mutants are caught against 26. The six
-survivors change nothing at the ports. Four are unreachable from the ports
-(two redundant guards, a memory slot that the register core rejects, and a
-reset that a second clock edge clears), and two are memory enables of the
-command's "set aside" class, which its analysis cannot decide on this design
-within its fixed time, whatever the patience setting (the run record
-top_closure, section 3). The item's reason starts with 'tool:'.
-`make check-ram-idle-mutants` and `make check-ram-idle-mutants-eco` stand in
-for the undecided analysis of the two memory enables.
+`signoff/pending` for all three: 24 of 30 mutants are caught against 26.
+The six survivors, the same in all three, change nothing at the ports. Four
+are unreachable from the ports (two redundant guards, a memory slot that
+the register core rejects, and a reset that a second clock edge clears),
+and two are memory enables of the command's "set aside" class, which its
+analysis cannot decide on this design within its fixed time, whatever the
+patience setting (the run record top_closure, section 3; tried again for
+the grade). The item's reason starts with 'tool:'.
+`make check-ram-idle-mutants`, `make check-ram-idle-mutants-eco` and
+`make GRADE=1200 check-ram-idle-mutants-grade` stand in for the undecided
+analysis of the two memory enables.
+
+Release 1.2 meets every target of the 1.2 GHz grade that its sign-off and
+the project's checks judge, so the design reaches 1.2 GHz in the same
+outline, pins and pin order as release 1.1, with the mutant score open as
+above. Weaknesses that no check fails are listed under Known weaknesses.
 
 RTL freeze is declared at commit 70aa9fd (the tiles' reset taken from R2).
-Release 1.0's RTL is frozen; release 1.1 changes it only through its patch.
-The outline is fixed: the tile is 230.36 x 104.76 um and the die
-521.10 x 225.99 um (117,763 um2), in both releases.
+Release 1.0's RTL is frozen; release 1.1 changes it only through its patch,
+and release 1.2 takes release 1.1's RTL unchanged. The outline is fixed: the
+tile is 230.36 x 104.76 um and the die 521.10 x 225.99 um (117,763 um2), in
+every release.
 
 ## Targets and results
 
 The targets of the specification are compared with the results of the
 clean `make signoff` run of release 1.1 (run record release_1.1), which also
-rebuilt and signed release 1.0, in the following table. Where the releases
-differ, release 1.0's figure stands first and release 1.1's second. Figures
-marked SO come from the sign-off command; each other result names its run
-in `runs/`.
+rebuilt and signed release 1.0, and with those of the 1.2 GHz grade
+(run record grade_closure) in the following table. Where releases 1.0 and
+1.1 differ, release 1.0's figure stands first and release 1.1's second. The
+grade's limits are those of the 1.0 GHz grade at a core period of 0.833 ns,
+except where the limit column names both. Figures marked SO come from the
+sign-off command; each other result names its run in `runs/`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup at SS, 5% OCV, func and mbist | 1.0 ns | tile +44.7 ps; top +204.2 ps (1.0), +110.8 ps (1.1) (SO) | release_1.1 |
-| Setup in shift mode at SS | 5.0 ns | tile +2,110 ps, top +777.8 ps (SO) | release_1.0 |
-| Hold at SS and FF | 0 ps | tile +10.8 ps; top +13.7 ps (1.0), +13.8 ps (1.1), worst corner (SO) | release_1.1 |
-| Flat timing across both levels | 0 ps | setup +102.2 ps at SS, hold +10.4 ps (1.0), +10.7 ps (1.1) at FF | release_1.1 |
-| Mirrored and drawn tiles alike | both close | paths inside a tile equal in all four; drop within 0.03 mV | release_1.1 |
-| Lookup rate | at least 0.96875 G/s | 0.96875 (SO) | bench test=workload |
-| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | bench, every run |
-| Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | bench test=multi |
-| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | bench test=bist |
-| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 1.10% in both releases (SO), 1.53% in all | release_1.1 |
-| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all | tile 0.49%, top 1.34% in both releases with the tiles at 31.5 mW (SO), 1.83% in all | release_1.1 |
-| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30 (open), 19 of 20 in both releases (SO) | release_1.1 |
-| SLVT share | at most 35% of cells | tile 2.7%; top 1.16% (1.0), 1.15% (1.1) of the final netlists | release_1.1 |
-| BIST collar cells from macro pins | at most 15 um | 7.6 um worst | trial_place |
-| Scan chain length | at most 400 flops | tile 316; spine 326 (1.0), 359 (1.1); register port 87 | release_1.1 |
-| Tile utilization | 54% | 55.1% final (SO), 54.6% placed | tile_signoff |
-| Outline | tile 24,140 um2, die 117,770 um2 | 24,133 um2 and 117,763 um2 in both releases (SO) | release_1.1 |
-| Cells, ceiling | 40,000 tile, 24,000 spine | 8,327 tile; 10,250 (1.0), 10,442 (1.1) spine (SO) | release_1.1 |
-| Change: frozen ports, pins, outline, placement | unchanged | unchanged; 627 cells added, 346 removed, 0 moved, 1,721 nets rerouted (SO) | eco_error_count |
+| Target | Limit | Releases 1.0 and 1.1 (1.0 GHz) | Release 1.2 (1.2 GHz) | Run |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, func and mbist | 1.0 ns; 0.833 ns | tile +44.7 ps; top +204.2 ps (1.0), +110.8 ps (1.1) (SO) | tile +43.6 ps; top +67.3 ps (SO) | release_1.1, grade_closure |
+| Setup in shift mode at SS | 5.0 ns | tile +2,110 ps, top +777.8 ps (SO) | tile +2,216 ps, top +603.9 ps (SO) | release_1.0, grade_closure |
+| Hold at SS and FF | 0 ps | tile +10.8 ps; top +13.7 ps (1.0), +13.8 ps (1.1), worst corner (SO) | tile +16.1 ps, top +18.7 ps, worst corner (SO) | release_1.1, grade_closure |
+| Flat timing across both levels | 0 ps | setup +102.2 ps at SS, hold +10.4 ps (1.0), +10.7 ps (1.1) at FF | setup +67.2 ps at SS, hold +13.1 ps at FF | release_1.1, grade_closure |
+| Mirrored and drawn tiles alike | both close | paths inside a tile equal in all four; drop within 0.03 mV | the same | release_1.1, grade_closure |
+| Lookup rate | 0.96875 G/s; 1.1625 G/s | 0.96875 (SO) | 1.16297 (SO; see Known weaknesses) | bench test=workload |
+| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | 11 on every result (SO) | bench, every run |
+| Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | 95 (SO) | bench test=multi |
+| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | 5,126 (SO) | bench test=bist |
+| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 1.10% in both releases (SO), 1.53% in all | tile 0.64%, top 1.28% (SO), 1.92% in all | release_1.1, grade_closure |
+| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all | tile 0.49%, top 1.34% in both releases with the tiles at 31.5 mW (SO), 1.83% in all | tile 0.64%, top 1.57% with the tiles at 36.8 mW (SO), 2.21% in all | release_1.1, grade_closure |
+| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30 (open), 19 of 20 in both releases (SO) | tile passes; top 24 of 30 (open), 19 of 20 (SO) | release_1.1, grade_closure |
+| SLVT share | at most 35% of cells | tile 2.7%; top 1.16% (1.0), 1.15% (1.1) of the final netlists | tile 8.69%, top 2.49% | release_1.1, grade_closure |
+| BIST collar cells from macro pins | at most 15 um | 7.6 um worst | 8.79 um worst, placed | trial_place, grade_closure |
+| Macro read in one cycle, BIST mux included | one cycle | met | met: write data +96.0 ps, address +152.8 ps, read +486.2 ps | grade_closure |
+| Scan chain length | at most 400 flops | tile 316; spine 326 (1.0), 359 (1.1); register port 87 | tile 316; spine 330; register port 87 | release_1.1, grade_closure |
+| Tile utilization | 54% (outcome in the grade) | 55.1% final (SO), 54.6% placed | 55.07% final (SO), 54.48% placed | tile_signoff, grade_closure |
+| Outline | tile 24,140 um2, die 117,770 um2 | 24,133 um2 and 117,763 um2 in both releases (SO) | 24,133 um2 and 117,763 um2 (SO); abstract equal to release 1.1's | release_1.1, grade_closure |
+| Cells, ceiling | 40,000 tile, 24,000 spine | 8,327 tile; 10,250 (1.0), 10,442 (1.1) spine (SO) | 8,331 tile, 10,468 spine (SO) | release_1.1, grade_closure |
+| Change: frozen ports, pins, outline, placement | unchanged | unchanged; 627 cells added, 346 removed, 0 moved, 1,721 nets rerouted (SO) | not a change | eco_error_count |
 
 The cell ceilings are twice the first estimate of 20,000 cells a tile and
 12,000 for the spine, 92,000 in all. The first synthesis counted 8,335 cells
@@ -83,7 +98,8 @@ holds one bucket and a software fence could then never leave room for a
 repair. The planned size is the counted one.
 
 The power and drop figures rest on the memories' typical-only Liberty and
-on the specification's 3.5 mW a macro when clocked, so they are estimates.
+on the specification's 3.5 pJ a macro access (3.5 mW when clocked at
+1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates.
 The fakeram macros have no layout in the kit and are empty cells in the
 GDS.
 
@@ -91,6 +107,26 @@ GDS.
 
 Each release is named by its design commit and by the run record of its
 clean `make signoff`; no tag is kept in the repository.
+
+**Release 1.2** (run record grade_closure; the record of its clean
+`make signoff` follows as release_1.2) is the 1.2 GHz speed grade: release
+1.1's RTL, ERROR_COUNT included, synthesized and laid out afresh at a
+core_clk period of 0.833 ns with the same outline, pins, pin order and
+11-cycle latency. `make GRADE=1200` builds it in `build/grade_1200` by the
+same flow; the grade's period and tile port budgets stand in
+`constraints/grades/1200.sdc` and its layout settings in
+`flow/LEVEL/grade_1200.tcl` (Mafikeng-TCAM Design Specification, section 13).
+Its sign-off configurations are `signoff/tcam_tile_1200.toml` and
+`signoff/tcam_top_1200.toml`, with the grade's locked limits. The grade adds
+a timing repair on the routed database and repeaters on slow clock nets
+above the leaves of the tile's tree. `make handoff-1200` writes its views to
+`build/grade_1200/handoff`, and `make compare-abstract-grades` proves its
+abstract equal to release 1.1's. What differs for the chip between the
+grades is given in the Mafikeng-TCAM Integration Notes, section 8.
+
+Releases 1.0 and 1.1 are unchanged by the grade: their databases rebuilt
+after the grade's flow changes were byte for byte those of their release
+runs (run record grade_closure, section 5).
 
 **Release 1.1** (commit c77a1b0, run record release_1.1) adds the
 register ERROR_COUNT at address 0x0007, which counts the results that leave
@@ -124,7 +160,12 @@ equivalence tools, with their versions and the steps they run, are given in
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 1.0's levels from RTL to GDS and then its change, release 1.1, the hand-off views of both releases, the sign-off command on tcam_tile, tcam_top and tcam_top_error_count and on the BIST workload, and every check of the project's own with its seen-to-fail case |
+| `make signoff` | release 1.0's levels from RTL to GDS and then its change, release 1.1, the hand-off views of both releases, the sign-off command on tcam_tile, tcam_top and tcam_top_error_count and on the BIST workload, and every check of the project's own with its seen-to-fail case; then release 1.2, the 1.2 GHz grade, through GDS and views, the sign-off command on tcam_tile_1200 and tcam_top_1200 and on the BIST workload, the project's checks of the grade, and the comparison of its abstract with release 1.1's |
+| `make GRADE=1200 TARGET` | any level target below for the 1.2 GHz grade, in `build/grade_1200` |
+| `make handoff-1200` | release 1.2's hand-off views in `build/grade_1200/handoff/` |
+| `make compare-abstract-grades` | release 1.2's abstract against release 1.1's in pins, pin order, outline and obstructions |
+| `make GRADE=1200 grade-signoff` | the grade's sign-off runs and its own checks, as `make signoff` runs them |
+| `make path-classes-LEVEL PATH_STAGE=STAGE` | worst setup slack at SS by class of path on a stage's database |
 | `make handoff` | release 1.1's hand-off views in `build/handoff/` |
 | `make handoff-1.0` | release 1.0's hand-off views in `build/handoff_1.0/` |
 | `make final-eco` | the change of release 1.1 on the routed release top, through GDS |
@@ -148,8 +189,35 @@ the drop figures assume and the clock latency that the port budgets assume.
 `make ci`, which `.ci/run` calls, runs the sign-off command's lock, design,
 bench and mutant checks, both levels through placement, the equivalence of
 the placed tile and its seen-to-fail case, the early sign-off of each placed
-level, the floorplan check with its seen-to-fail case, and lock, design and
-bench of release 1.1's patched RTL and testbench.
+level, the floorplan check with its seen-to-fail case, lock, design and
+bench of release 1.1's patched RTL and testbench, and for the 1.2 GHz grade
+lock, design and bench of tcam_top_1200 at 0.833 ns and the grade's tile
+through placement with its early sign-off and floorplan check.
+
+## Known weaknesses
+
+- The bench takes `+period_ns=0.833` as a half period of 416.5 ps, which
+  its 1 ps precision rounds to 417 ps, so the grade's runs clock at
+  0.834 ns. Its lookup rate figure (1.16297 G/s) divides by the nominal
+  period; by the simulated clock the rate is 1.1616 G/s, 0.08% under the
+  1.1625 G/s target. The rate a cycle, 0.96875, is exact. The testbench is
+  released as it stands (Mafikeng-TCAM Design Review, section 5, G11).
+- The BIST drop of both grades averages the whole BIST run of the bench,
+  which holds register traffic between its three March runs, so it is an
+  estimate of the drop while the March runs (design review G4).
+- The grade's locked macro power adder of 0.82 mW scales Liberty's macro
+  leakage with the clock, so an accessed macro counts 4.19 mW against the
+  specification's 4.2 mW, under 0.5% of the block's power (design review
+  G5). The limit was not changed.
+- The testbench's clear-window check of ERROR_COUNT still passes with the
+  window moved 6 edges early; the exact meeting outcome rests on the proof
+  of the count unit.
+- The abstract's cut around each signal pin uses the M5 minimum spacing
+  (0.024 um), not the 0.072 um wide-metal spacing.
+- In the grade's flat timing the paths out of the mirrored tiles keep less
+  setup slack than those of the drawn tiles, because the west tiles'
+  responses pass one more gate of the spine's response multiplexer; the
+  flat check judges every path but sets no bound on the spread.
 
 ## Layout of the repository
 
@@ -158,7 +226,7 @@ bench of release 1.1's patched RTL and testbench.
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `eco/` | release 1.1's patches to the RTL and testbench, and the proof of its count unit |
 | `tb/` | the testbench, the reference model and the memory model |
-| `constraints/` | constraints by level and mode |
+| `constraints/` | constraints by level and mode, and each speed grade's period and budgets |
 | `flow/` | the layout flow library, its stages and each level's settings |
 | `tools/` | the synthesis script and everything that names a tool |
 | `signoff/` | the sign-off configurations, limits, feed points and open items |
