@@ -38,4 +38,6 @@ release_1.1     tcam_top             2026-12-24 sign-off  +204.2 ps 0 ps +13.7 p
 release_1.1     tcam_top_error_count 2026-12-24 sign-off  +110.8 ps 0 ps +13.8 ps \-       0   2,030
 grade_closure   tcam_tile_1200       2026-12-24 sign-off  +43.6 ps  0 ps +16.1 ps \-       0   12,893
 grade_closure   tcam_top_1200        2026-12-24 sign-off  +67.3 ps  0 ps +18.7 ps \-       0   2,040
+release_1.2     tcam_tile_1200       2026-12-24 sign-off  +43.6 ps  0 ps +16.1 ps \-       0   12,893
+release_1.2     tcam_top_1200        2026-12-24 sign-off  +67.3 ps  0 ps +18.7 ps \-       0   2,040
 =============== ==================== ========== ========= ========= ==== ======== ======== === ==========

@@ -59,8 +59,9 @@ every release.
 
 The targets of the specification are compared with the results of the
 clean `make signoff` run of release 1.1 (run record release_1.1), which also
-rebuilt and signed release 1.0, and with those of the 1.2 GHz grade
-(run record grade_closure) in the following table. Where releases 1.0 and
+rebuilt and signed release 1.0, and with those of the 1.2 GHz grade from
+its clean `make signoff` run (run record release_1.2, which repeats the
+figures of its closure, run record grade_closure) in the following table. Where releases 1.0 and
 1.1 differ, release 1.0's figure stands first and release 1.1's second. The
 grade's limits are those of the 1.0 GHz grade at a core period of 0.833 ns,
 except where the limit column names both. Figures marked SO come from the
@@ -108,8 +109,8 @@ GDS.
 Each release is named by its design commit and by the run record of its
 clean `make signoff`; no tag is kept in the repository.
 
-**Release 1.2** (run record grade_closure; the record of its clean
-`make signoff` follows as release_1.2) is the 1.2 GHz speed grade: release
+**Release 1.2** (commit f292b66, run record release_1.2; its closure in
+run record grade_closure) is the 1.2 GHz speed grade: release
 1.1's RTL, ERROR_COUNT included, synthesized and laid out afresh at a
 core_clk period of 0.833 ns with the same outline, pins, pin order and
 11-cycle latency. `make GRADE=1200` builds it in `build/grade_1200` by the
@@ -122,7 +123,8 @@ a timing repair on the routed database and repeaters on slow clock nets
 above the leaves of the tile's tree. `make handoff-1200` writes its views to
 `build/grade_1200/handoff`, and `make compare-abstract-grades` proves its
 abstract equal to release 1.1's. What differs for the chip between the
-grades is given in the Mafikeng-TCAM Integration Notes, section 8.
+grades is given in the Mafikeng-TCAM Integration Notes, section 8. The
+commits after f292b66 change only run records and documents.
 
 Releases 1.0 and 1.1 are unchanged by the grade: their databases rebuilt
 after the grade's flow changes were byte for byte those of their release
