@@ -833,13 +833,16 @@ G8); the far inputs keep +40.3 ps of setup with them.
 13.4 Closing the paths
 ----------------------
 
-The classes of path that limited the 1.0 GHz grade were named in the
-grade's request with their setup slack at SS: the tile's write parity from
-cmd_opcode_q (+102 ps), the compare from compare_key (+153 ps), the BIST
-select and drain paths (+167 ps), the tile's input ports, the macro
+When the grade was planned, the classes of path that limited the 1.0 GHz
+grade were stated with these setup slacks at SS: the tile's write parity
+from cmd_opcode_q (+102 ps), the compare from compare_key (+153 ps), the
+BIST select and drain paths (+167 ps), the tile's input ports, the macro
 read-data paths (about +200 ps), and in the spine the BIST sequencer's
-counter and the merge from the spill table (+204 to +226 ps). Each loses
-167 ps at 0.833 ns unless its budget changes. Each is closed as given in the
+counter and the merge from the spill table (+204 to +226 ps). The report by
+class of release 1.0's final layouts reads +87.7 ps for the write parity,
++136.7 ps for the compare and +199.9 and +205.9 ps for the spine's counter
+and merge (run record grade_closure). Each class loses 167 ps at 0.833 ns
+unless its budget changes. Each is closed as given in the
 following table, with no change to the RTL.
 
 ==================================== ==================================================================
