@@ -206,7 +206,14 @@ through placement with its early sign-off and floorplan check.
   released as it stands (Mafikeng-TCAM Design Review, section 5, G11).
 - The BIST drop of both grades averages the whole BIST run of the bench,
   which holds register traffic between its three March runs, so it is an
-  estimate of the drop while the March runs (design review G4).
+  estimate of the drop while the March runs (design review G4). For the
+  grade, with all eight macros of a tile accessed in every cycle at 4.2 mW
+  (33.6 mW against the run's 29.2 mW), a tile draws about 41.2 mW against
+  36.8 mW, and the top's drop, about proportional to the tiles' current,
+  would be about 1.75% against 1.57%; the tile's worst point is its clock
+  root cluster, whose current does not change. These are estimates by
+  hand, not runs of the sign-off command; both stay inside the 2.0% and 3%
+  limits.
 - The grade's locked macro power adder of 0.82 mW scales Liberty's macro
   leakage with the clock, so an accessed macro counts 4.19 mW against the
   specification's 4.2 mW, under 0.5% of the block's power (design review
