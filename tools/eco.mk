@@ -60,3 +60,20 @@ test-equiv-eco: $(ECO_EQUIV_INPUTS) tests/cases/eco_changed_gate.tcl
 	$(call eco_equiv_run,$(ECO_EQUIV_TEST),$(ECO_RESULTS)/tests/changed_gate.v,1)
 
 .PHONY: equiv-eco test-equiv-eco
+
+# ----------------------------------------------------------------------------
+# Equivalence of a speed grade's top
+# ----------------------------------------------------------------------------
+
+# A grade other than 1000 is release 1.1's RTL laid out afresh, so its final
+# top is proved against the same patched RTL by the same job (make
+# GRADE=1200 equiv-grade-tcam_top)
+GRADE_EQUIV_DIR := $(BUILD)/tcam_top/equiv
+
+$(GRADE_EQUIV_DIR)/passed: $(BUILD)/tcam_top/5_final.v $(ECO_SOURCE)/READY tools/tcam_top_eco.eqcheck.yaml \
+    tools/functional_netlist.tcl tools/eco.mk
+	$(call eco_equiv_run,$(GRADE_EQUIV_DIR),$(BUILD)/tcam_top/5_final.v,0)
+	touch $@
+
+equiv-grade-tcam_top: $(GRADE_EQUIV_DIR)/passed
+.PHONY: equiv-grade-tcam_top
