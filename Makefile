@@ -364,7 +364,8 @@ grade-signoff: grade-design grade-handoff
 
 grade-checks: check-floorplan-tcam_tile check-floorplan-tcam_top check-scan-tcam_tile check-scan-tcam_top \
     check-reset-x-tcam_top check-reset-x-tcam_tile check-reset-x-netlist-tcam_top check-flat-timing check-slvt \
-    check-ir-sum ir-by-instance check-ram-idle-mutants-grade
+    check-ir-sum ir-by-instance check-ram-idle-mutants-grade equiv-tcam_tile equiv-place-tcam_tile \
+    equiv-grade-tcam_top
 
 # The set-aside memory mutants on the grade's RTL and benches
 check-ram-idle-mutants-grade: grade-design

@@ -80,3 +80,16 @@ The bench of the grade reported a lookup rate of 1.16297 G/s, latency 11
 cycles on every result, 95 cycles to a fenced and loaded bucket and 5,126
 cycles of March C-. The rate rests on the nominal period; the bench's
 clock runs at 0.834 ns (README, Known weaknesses).
+
+3. Added after the run
+======================
+
+The grade's own checks were joined afterwards by the equivalence proofs
+that release 1.0 and 1.1 run (commit after f292b66), run on the same grade
+databases on 2026-12-24: the synthesized tile and the placed tile against
+release 1.1's RTL (make GRADE=1200 equiv-tcam_tile equiv-place-tcam_tile),
+and the final top against the patched RTL by the change's job (make
+GRADE=1200 equiv-grade-tcam_top), which test-equiv-eco sees fail on a
+changed gate. All three ended EQUIVALENT (exit 0). The clean run above did
+not run them.
+
