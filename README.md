@@ -124,7 +124,9 @@ above the leaves of the tile's tree. `make handoff-1200` writes its views to
 `build/grade_1200/handoff`, and `make compare-abstract-grades` proves its
 abstract equal to release 1.1's. What differs for the chip between the
 grades is given in the Mafikeng-TCAM Integration Notes, section 8. The
-commits after f292b66 change only run records and documents.
+commits after f292b66 change run records and documents, and add the
+equivalence proofs of the grade's levels to its own checks (run record
+release_1.2, section 3).
 
 Releases 1.0 and 1.1 are unchanged by the grade: their databases rebuilt
 after the grade's flow changes were byte for byte those of their release
@@ -167,6 +169,7 @@ equivalence tools, with their versions and the steps they run, are given in
 | `make handoff-1200` | release 1.2's hand-off views in `build/grade_1200/handoff/` |
 | `make compare-abstract-grades` | release 1.2's abstract against release 1.1's in pins, pin order, outline and obstructions |
 | `make GRADE=1200 grade-signoff` | the grade's sign-off runs and its own checks, as `make signoff` runs them |
+| `make GRADE=1200 equiv-grade-tcam_top` | the grade's final top proved equal to release 1.1's patched RTL |
 | `make path-classes-LEVEL PATH_STAGE=STAGE` | worst setup slack at SS by class of path on a stage's database |
 | `make handoff` | release 1.1's hand-off views in `build/handoff/` |
 | `make handoff-1.0` | release 1.0's hand-off views in `build/handoff_1.0/` |
