@@ -62,17 +62,35 @@ layers only: the cells' threshold-voltage implant layers, which the abstract
 writer lists too (about 12,000 rectangles that change with every placed
 cell), are left out.
 
-Around each signal pin the M5 obstruction is cut back by the M5 minimum
-spacing (0.024 um), from the pin out to the die edge, so that a chip router
-that honours obstructions can reach every pin on M5. Each cut is 0.072 x
-0.408 um, and 0.120 um of obstruction stays between neighbouring cuts at the
-0.192 um pin pitch. make handoff fails when a signal pin's shape touches or
-comes within that spacing of an obstruction of its layer, or when its cut
-does not reach the die edge. The cut uses the minimum spacing, not the 0.072
-um that M5's spacing table asks beside wide shapes, since the abstract does
-not mark its obstruction as wide metal. The abstract delivered with release
-1.0 lacked the cuts: there the writer counted each pin's own shape into the
-M5 obstruction, so the M5 pins lay inside it.
+Around each signal pin the M5 obstruction is cut back from the pin out to
+the die edge, so that a chip router that honours obstructions can reach
+every pin on M5. The technology LEF sets USEMINSPACING OBS OFF, so a router
+spaces a wire from an obstruction by the obstruction's own width, and M5's
+spacing table asks 0.072 um beside a shape 0.025 um wide or wider and
+0.024 um beside narrower ones (LEF/DEF 5.8 Language Reference, LEF Syntax:
+Use Min Spacing, Macro Obstruction Statement and Layer (Routing)). The
+obstruction is therefore written in two parts. The plain M5 obstruction,
+which a router reads as wide metal, is cut back 0.072 um from each pin and
+its path to the edge: each cut is 0.168 x 0.456 um, and 0.024 um of it
+stays between neighbouring cuts at the 0.192 um pin pitch. The strip from
+0.024 to 0.072 um around each cut is an M5 obstruction with DESIGNRULEWIDTH
+0.024, which a router spaces at 0.024 um: the block's own M5 wires beside
+some pins lie in it, all of them 0.024 um wide, so it stays obstructed and
+the pin keeps its clearance to both parts. Together the two parts cover
+exactly what the single obstruction of earlier issues covered. make handoff
+fails when a signal pin comes within 0.072 um of a plain obstruction or
+0.024 um of a DESIGNRULEWIDTH one on its layer, or when its cut does not
+reach the die edge.
+
+Releases 1.0 to 1.2 first delivered the abstract with a single obstruction
+cut back by 0.024 um alone, which a router reading the obstruction as wide
+metal finds 0.048 um short of its spacing beside every pin; the abstracts
+of every release are issued again with the two-part cut and are equal to
+each other (make compare-abstract-releases, compare-abstract-grades and
+compare-abstract-spares). The abstract delivered with release 1.0 at first
+lacked the cuts: there the writer counted each pin's own shape into the M5
+obstruction, so the M5 pins lay inside it. The cut has not been tried with
+a chip-level route.
 
 1.3 Timing views
 ----------------

@@ -24,15 +24,20 @@ check-abstract:
 
 # The pin check must reject a copy with the cut of key_value[3] filled in,
 # one with that pin 1 um in from the edge and its cut still at the edge,
-# one with a polygon in the M5 obstruction and one that ends before OBS
+# one whose M5 obstruction is wide metal up to the cuts, one with a polygon
+# in the M5 obstruction and one that ends before OBS
 test-check-abstract:
 	mkdir -p $(ABSTRACT_TESTS)
 	tclsh tests/cases/abstract_changed.tcl cover $(ABSTRACT_LEF) $(ABSTRACT_TESTS)/pin_covered.lef 'key_value[3]'
 	$(call abstract_pin_check,$(ABSTRACT_TESTS)/pin_covered.lef) > $(ABSTRACT_TESTS)/pin_covered.log 2>&1; \
 	  $(call expect_failure,$(ABSTRACT_TESTS)/pin_covered.log,key_value\[3\] M5 [0-9. ]*: overlaps obstruction)
-	tclsh tests/cases/abstract_changed.tcl lift $(ABSTRACT_LEF) $(ABSTRACT_TESTS)/pin_lifted.lef 'key_value[3]' 1
+	tclsh tests/cases/abstract_changed.tcl lift $(ABSTRACT_LEF) $(ABSTRACT_TESTS)/pin_lifted.lef 'key_value[3]' 1 \
+	  $(ABSTRACT_TECH_LEF)
 	$(call abstract_pin_check,$(ABSTRACT_TESTS)/pin_lifted.lef) > $(ABSTRACT_TESTS)/pin_lifted.log 2>&1; \
 	  $(call expect_failure,$(ABSTRACT_TESTS)/pin_lifted.log,key_value\[3\] M5 [0-9. ]*: cut does not reach the south edge)
+	tclsh tests/cases/abstract_changed.tcl plain $(ABSTRACT_LEF) $(ABSTRACT_TESTS)/plain.lef
+	$(call abstract_pin_check,$(ABSTRACT_TESTS)/plain.lef) > $(ABSTRACT_TESTS)/plain.log 2>&1; \
+	  $(call expect_failure,$(ABSTRACT_TESTS)/plain.log,key_value\[3\] M5 [0-9. ]*: is 0.024 um from obstruction [0-9. ]*$(comma) spacing 0.072 um)
 	tclsh tests/cases/abstract_changed.tcl polygon $(ABSTRACT_LEF) $(ABSTRACT_TESTS)/polygon.lef 'key_value[3]'
 	$(call abstract_pin_check,$(ABSTRACT_TESTS)/polygon.lef) > $(ABSTRACT_TESTS)/polygon.log 2>&1; \
 	  $(call expect_failure,$(ABSTRACT_TESTS)/polygon.log,cannot read the abstract: .* line [0-9]*: .POLYGON .* is not read)

@@ -7,7 +7,8 @@
 # -----------------------------------------------------------------------------
 
 # The abstract as a dictionary of its lines, units, macro, size, pins and
-# obstructions by layer, with coordinates in database units. A line that is
+# obstructions by layer, with coordinates in database units. Obstructions
+# given a DESIGNRULEWIDTH are kept apart, under "LAYER DESIGNRULEWIDTH WIDTH". A line that is
 # none of the statements below is an error, because a shape that the reader
 # passes over would go unchecked.
 proc lef_read {file} {
@@ -106,7 +107,8 @@ proc lef_read {file} {
         }
       }
       port - obs {
-        if {[regexp {^LAYER (\S+) ;$} $text -> layer]} {
+        if {[regexp {^LAYER (\S+) ;$} $text -> layer]
+            || ($state eq "obs" && [regexp "^LAYER (\\S+ DESIGNRULEWIDTH $number) ;$" $text -> layer])} {
           if {$state eq "obs"} {
             lappend groups [dict create layer $layer line $index rects {}]
           }
@@ -204,16 +206,20 @@ proc lef_signal_pins {abstract} {
 # Technology
 # -----------------------------------------------------------------------------
 
-# Minimum spacing by layer. SPACING lines inside quoted LEF58 properties
-# are skipped, because they hold conditional rules.
-proc lef_layer_spacing {file} {
+# Default width and spacing table of each routing layer, as rows of
+# {width spacing} with the largest spacing of the row over every parallel
+# run length. A layer with no table gets one row from its SPACING. Lines
+# inside quoted LEF58 properties are skipped, because they hold conditional
+# rules.
+proc lef_layer_rules {file} {
   set stream [open $file]
   set lines  [split [read $stream] "\n"]
   close $stream
 
-  set spacing [dict create]
-  set layer   ""
-  set quoted  0
+  set rules  [dict create]
+  set layer  ""
+  set quoted 0
+  set table  ""
   foreach line $lines {
     set text [string trim $line]
     set quotes [regexp -all {"} $text]
@@ -223,18 +229,58 @@ proc lef_layer_spacing {file} {
     }
     if {[regexp {^LAYER (\S+)$} $text -> name]} {
       set layer $name
+      dict set rules $layer [dict create routing 0 width "" spacing "" rows {}]
     } elseif {$layer ne "" && $text eq "END $layer"} {
       set layer ""
+    } elseif {$layer ne "" && $text eq "TYPE ROUTING ;"} {
+      dict set rules $layer routing 1
+    } elseif {$layer ne "" && [regexp {^WIDTH ([0-9.]+) ;$} $text -> value]} {
+      dict set rules $layer width $value
     } elseif {$layer ne "" && [regexp {^SPACING ([0-9.]+) ;$} $text -> value]} {
-      if {[dict exists $spacing $layer] && [dict get $spacing $layer] != $value} {
-        error "$file gives $layer two spacings"
+      dict set rules $layer spacing $value
+    } elseif {$layer ne "" && [regexp {^SPACINGTABLE$} $text]} {
+      set table $layer
+    } elseif {$table ne "" && [regexp {^WIDTH ([0-9.]+)((?: [0-9.]+)+)( ;)?$} $text -> width values end]} {
+      set rows [dict get $rules $table rows]
+      lappend rows [list $width [tcl::mathfunc::max {*}$values]]
+      dict set rules $table rows $rows
+      if {$end ne ""} {
+        set table ""
       }
-      dict set spacing $layer $value
+    } elseif {$table ne "" && ![regexp {^PARALLELRUNLENGTH} $text]} {
+      set table ""
     }
     set quoted [expr {$quotes % 2}]
   }
-  if {![dict size $spacing]} {
-    error "$file gives no layer a SPACING"
+
+  dict for {layer rule} $rules {
+    if {![dict get $rule routing] || [dict get $rule width] eq ""} {
+      dict unset rules $layer
+    } elseif {![llength [dict get $rule rows]]} {
+      if {[dict get $rule spacing] eq ""} {
+        error "$file gives $layer neither SPACING nor SPACINGTABLE"
+      }
+      dict set rules $layer rows [list [list 0 [dict get $rule spacing]]]
+    }
+  }
+  if {![dict size $rules]} {
+    error "$file gives no routing layer a WIDTH"
+  }
+  return $rules
+}
+
+# Spacing in um that the layer's table asks of two shapes, the wider of which
+# is WIDTH um wide. Wide is the last row.
+proc lef_rule_spacing {rules layer width} {
+  if {![dict exists $rules $layer]} {
+    error "the technology gives pin layer $layer no spacing table"
+  }
+  set spacing ""
+  foreach row [dict get $rules $layer rows] {
+    lassign $row from value
+    if {$width eq "wide" || $width >= $from} {
+      set spacing $value
+    }
   }
   return $spacing
 }
@@ -267,7 +313,7 @@ proc lef_wiring_layers {file} {
 proc lef_other_layers {abstract wiring} {
   set dropped [dict create]
   dict for {layer boxes} [dict get $abstract obstructions] {
-    if {$layer ni $wiring} {
+    if {[lindex $layer 0] ni $wiring} {
       dict set dropped $layer {}
     }
   }
@@ -429,31 +475,58 @@ proc lef_pin_channel {box size spacing} {
     [expr {min($width, $x2 + $spacing)}] [expr {min($height, $y2 + $spacing)}]
 }
 
-# Layer spacing in database units
-proc lef_spacing_units {abstract spacings layer} {
-  if {![dict exists $spacings $layer]} {
-    error "the technology gives pin layer $layer no SPACING"
-  }
-  lef_units [dict get $spacings $layer] [dict get $abstract units] "spacing of $layer"
+# Spacing in database units between a pin shape and an obstruction of its
+# layer. An obstruction without DESIGNRULEWIDTH is wide metal, because the
+# router measures it merged with the rest of the layer's obstruction.
+proc lef_pin_spacing {abstract rules layer pin_box rule_width} {
+  lassign $pin_box x1 y1 x2 y2
+  set pin_width [lef_microns [expr {min($x2 - $x1, $y2 - $y1)}] [dict get $abstract units]]
+  set width [expr {$rule_width eq "" ? "wide" : max($pin_width, $rule_width)}]
+  lef_units [lef_rule_spacing $rules $layer $width] [dict get $abstract units] "spacing of $layer"
 }
 
-# Pin layer obstructions less the pin channels
-proc lef_open_pins {abstract spacings} {
+# Obstruction keys of one layer, each with its DESIGNRULEWIDTH or nothing
+proc lef_layer_keys {abstract layer} {
+  set keys {}
+  foreach key [dict keys [dict get $abstract obstructions]] {
+    if {[lindex $key 0] eq $layer} {
+      lappend keys $key [expr {[llength $key] == 3 ? [lindex $key 2] : ""}]
+    }
+  }
+  return $keys
+}
+
+# Pin layer obstructions cut back around each signal pin and its path to the
+# die edge. The layer's own obstruction stays the wide spacing away. Between
+# the minimum and the wide spacing it is kept under DESIGNRULEWIDTH of the
+# layer's wire width, since the block's own wires there are of that width.
+proc lef_open_pins {abstract rules} {
+  set units    [dict get $abstract units]
   set size     [dict get $abstract size]
-  set channels [dict create]
+  set narrow   [dict create]
+  set wide     [dict create]
   foreach name [lef_signal_pins $abstract] {
     foreach shape [dict get $abstract pins $name shapes] {
-      set layer   [lindex $shape 0]
-      set spacing [lef_spacing_units $abstract $spacings $layer]
-      dict lappend channels $layer [lef_pin_channel [lrange $shape 1 end] $size $spacing]
+      set layer [lindex $shape 0]
+      set box   [lrange $shape 1 end]
+      set width [dict get $rules $layer width]
+      set near  [lef_pin_spacing $abstract $rules $layer $box $width]
+      set far   [lef_pin_spacing $abstract $rules $layer $box ""]
+      dict lappend narrow $layer [lef_pin_channel $box $size $near]
+      dict lappend wide   $layer [lef_pin_channel $box $size $far]
     }
   }
 
   set cut [dict create]
-  dict for {layer boxes} $channels {
-    if {[dict exists $abstract obstructions $layer]} {
-      dict set cut $layer [region_fewest minus [dict get $abstract obstructions $layer] $boxes]
+  dict for {layer boxes} $wide {
+    if {![dict exists $abstract obstructions $layer]} {
+      continue
     }
+    set cover [dict get $abstract obstructions $layer]
+    set plain [region_fewest minus $cover $boxes]
+    set close [region_fewest minus [region_fewest minus $cover $plain] [dict get $narrow $layer]]
+    dict set cut $layer $plain
+    dict set cut [list $layer DESIGNRULEWIDTH [dict get $rules $layer width]] $close
   }
   return $cut
 }
@@ -463,13 +536,15 @@ proc lef_open_pins {abstract spacings} {
 # -----------------------------------------------------------------------------
 
 # Abstract text with obstructions replaced by layer; a layer replaced by
-# no rectangle is left out
+# no rectangle is left out. A DESIGNRULEWIDTH key that the text lacks is
+# written after the first group of its layer.
 proc lef_text {abstract replaced} {
   set lines  [dict get $abstract lines]
   set units  [dict get $abstract units]
   set drop   [dict create]
   set insert [dict create]
   set done   {}
+  set keys   [lmap group [dict get $abstract groups] {dict get $group layer}]
   foreach group [dict get $abstract groups] {
     set layer [dict get $group layer]
     if {![dict exists $replaced $layer]} {
@@ -478,18 +553,31 @@ proc lef_text {abstract replaced} {
     foreach index [dict get $group rects] {
       dict set drop $index 1
     }
-    if {$layer in $done || [llength [dict get $replaced $layer]] == 0} {
-      dict set drop [dict get $group line] 1
-      continue
-    }
-    lappend done $layer
+    set line [dict get $group line]
     set indent "     "
     if {[llength [dict get $group rects]]} {
       regexp {^(\s*)} [lindex $lines [lindex [dict get $group rects] 0]] -> indent
     }
-    dict set insert [dict get $group line] [lmap box [dict get $replaced $layer] {
+    set added {}
+    if {$layer ni $done} {
+      regexp {^(\s*)} [lindex $lines $line] -> group_indent
+      foreach key [dict keys $replaced] {
+        if {[lindex $key 0] eq $layer && $key ne $layer && $key ni $keys && [llength [dict get $replaced $key]]} {
+          lappend added "${group_indent}LAYER $key ;" {*}[lmap box [dict get $replaced $key] {
+            string cat $indent "RECT  " [lef_rect_text $box $units] " ;"
+          }]
+        }
+      }
+    }
+    if {$layer in $done || [llength [dict get $replaced $layer]] == 0} {
+      dict set drop $line 1
+      dict set insert $line $added
+      continue
+    }
+    lappend done $layer
+    dict set insert $line [concat [lmap box [dict get $replaced $layer] {
       string cat $indent "RECT  " [lef_rect_text $box $units] " ;"
-    }]
+    }] $added]
   }
 
   set output {}

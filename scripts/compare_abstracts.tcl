@@ -104,7 +104,7 @@ foreach layer $layers {
 # -----------------------------------------------------------------------------
 
 set summary "outline [dict get $differences outline], pins [dict get $differences pins],\
-  obstruction layers [expr {[llength [dict get $differences obstructions]] ? [join [dict get $differences obstructions] { }] : {none}}]"
+  obstruction layers [expr {[llength [dict get $differences obstructions]] ? [join [dict get $differences obstructions] {, }] : {none}}]"
 if {[dict get $differences outline] || [dict get $differences pins] || [llength [dict get $differences obstructions]]} {
   check_fail "$candidate differs from $reference: $summary"
 }

@@ -75,16 +75,21 @@ if {[info exists env(FLOW_WRITE_LEF)] && $env(FLOW_WRITE_LEF)} {
 
   # The writer counts each pin's own shape into the obstruction of its
   # layer, and a cut made here in the database does not survive it. The
-  # written text is therefore cut back afterwards, by the layer's minimum
-  # spacing around each signal pin and out to the die edge.
+  # written text is therefore cut back afterwards around each signal pin and
+  # out to the die edge (abstract_lef.tcl).
   set written $flow_reports/${design}_written.lef
   write_abstract_lef $written
   puts "abstract: keep-out [join [lmap value $keepout {flow_microns $value}] { }] um open on $monitor_layers"
 
+  # The technology sets USEMINSPACING OBS OFF, so the chip's router spaces an
+  # obstruction as metal of its own width, and the layer's table asks 0.072 um
+  # on M5. The block's own M5 wires run on the tracks beside some pins, 0.024
+  # um away, so the obstruction must stay there. It is kept under
+  # DESIGNRULEWIDTH 0.024 up to the wide spacing, and cut at 0.024 um.
   source $flow_root/scripts/abstract_lef.tcl
   set abstract [lef_read $written]
-  set spacings [lef_layer_spacing $platform/lef/asap7_tech_1x_201209.lef]
-  set opened   [lef_open_pins $abstract $spacings]
+  set rules    [lef_layer_rules $platform/lef/asap7_tech_1x_201209.lef]
+  set opened   [lef_open_pins $abstract $rules]
 
   # The writer also lists the cells' threshold-voltage implant layers as
   # obstructions, about 12,000 rectangles that no chip router reads and
@@ -92,8 +97,9 @@ if {[info exists env(FLOW_WRITE_LEF)] && $env(FLOW_WRITE_LEF)} {
   set other    [lef_other_layers $abstract [lef_wiring_layers $platform/lef/asap7_tech_1x_201209.lef]]
   lef_write $handoff/$design.lef [lef_text $abstract [dict merge $other $opened]]
   puts "abstract: obstructions on [join [dict keys $other] {, }] left out"
-  dict for {layer rects} $opened {
-    puts "abstract: $layer obstruction from [llength [dict get $abstract obstructions $layer]] to [llength $rects]\
-      rectangles, open [dict get $spacings $layer] um around [llength [lef_signal_pins $abstract]] signal pins"
+  dict for {key rects} $opened {
+    set layer [lindex $key 0]
+    puts "abstract: $key obstruction of [llength $rects] rectangles, from [llength [dict get $abstract obstructions $layer]]\
+      written, around [llength [lef_signal_pins $abstract]] signal pins"
   }
 }
