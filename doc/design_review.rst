@@ -320,7 +320,9 @@ at SS and +54.8 ps of hold at FF in flat timing, and paths out of them
 +82.7 ps and +60.7 ps. The tiles' registers are clocked 10 to 20 ps after
 the spine's at both corners, so the tile's timing view gave the top the
 insertion delay it needed. Hold inside the tile, with 8.7% of its cells
-SLVT (1,049 of 12,002, against 2.7% in release 1.0), is +18.1 ps at FF in
+SLVT (991 of 11,406 in the final netlist, counted as make check-slvt
+counts; the review first read 1,049 of 12,002 from a trial database, against
+2.7% in release 1.0), is +18.1 ps at FF in
 the flow and in flat timing alike, and +17.5 ps in the timing of the tile's
 sign-off run. Every path through the collar multiplexers to the macro pins
 closes in one cycle, the least at +53.9 ps at SS, with at least +20.2 ps

@@ -914,8 +914,10 @@ Area is spent only where timing needs it, in this order: a swap of
 threshold voltage, which costs no area, then a larger cell, then a buffer.
 The 1.0 GHz tile used SLVT for 2.7% of its cells (release 1.0). After
 placement the grade's tile has 9,860 cells, 747 of them SLVT (7.6%), and
-after routing 12,002 cells, 1,049 of them SLVT (8.7%), against the limit
-of 35% at each level. Its utilization is 54.48% placed and 55.07% final,
+in its final netlist 11,406 cells, 991 of them SLVT (8.69%), against the
+limit of 35% at each level. A share counts the kit's standard cells of the
+level's netlist by flavour, with tap, fill and decap cells left out, as
+make check-slvt and the flow's utilization reports count them. Its utilization is 54.48% placed and 55.07% final,
 against the 54% from which the outline was made and 55.1% of the 1.0 GHz
 tile (run grade_closure).
 

@@ -119,8 +119,14 @@ all                +38.6 ps       +29.9 ps     +40.3 ps     core_rst_n to rst_n_
 ================== ============== ============ ============ =======================================
 
 Every class closed by threshold voltage and sizing in the flow's repair,
-with no RTL change: the final tile holds 1,049 SLVT cells of 12,002
-(8.7%) against 2.7% at 1.0 GHz. The write parity and the compare, the
+with no RTL change: the final tile holds 991 SLVT cells of 11,406
+(8.69%) against 2.7% at 1.0 GHz. Every SLVT share in these records counts
+the kit's standard cells of the level's netlist by flavour, with tap, fill
+and decap cells left out, as make check-slvt and the flow's utilization
+reports count them: 747 of 9,860 placed, 844 of 10,618 after the tree,
+994 of 11,282 routed, 991 of 11,406 final. An earlier text gave 1,049 of
+12,002 for the routed tile, a count of a trial database that no longer
+exists; the figures above are recounted from the grade's databases. The write parity and the compare, the
 tightest classes at placement, gain most after the tree, where the repair
 works on their cones with propagated clocks. The ports keep their inside
 time (section 13.3 of the specification): the far and near inputs end at
