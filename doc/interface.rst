@@ -171,8 +171,9 @@ Address Name                Access Contents
 0x0002  REPAIR_COUNT        RW     [15:0] repairs that fenced a bucket, [31:16] loads
                                    that found a shadow parity error; saturating; any
                                    write clears both
-0x0003  SHADOW_ERROR        RW     [16] valid, [9:8] tile, [7:0] bucket of the last load
-                                   that found a shadow parity error; any write clears
+0x0003  SHADOW_ERROR        RW     [23:20] SLOTS (from release 1.3.1), [16] valid,
+                                   [9:8] tile, [7:0] bucket of the last load that found
+                                   a shadow parity error; any write clears. Section 3.8
 0x0004  BIST_CONTROL        RW     Write [0] = 1 starts the BIST. Read: [0] running
 0x0005  BIST_RESULT         RO     Fail bit per macro of the last run, section 3.5
 0x0006  BIST_CYCLES         RO     [15:0] core_clk cycles of the last run
@@ -267,7 +268,8 @@ bit. A write to a bucket that software has fenced goes ahead at once and
 updates both copies, and lookups keep using the spill table until the
 unfence.
 
-A rule write to the bucket recorded in SHADOW_ERROR clears SHADOW_ERROR.
+A rule write to the bucket recorded in SHADOW_ERROR clears SHADOW_ERROR
+(section 3.8).
 
 READBACK_COMMAND reads the 128-bit shadow word of one slot into READBACK_0
 to READBACK_3 and is acknowledged when they hold it.
@@ -381,6 +383,50 @@ Core reset clears both fields. While the core logic is held in reset,
 result_valid is 0 and nothing is counted. reg_rst_n leaves both fields
 unchanged.
 
+3.8 SHADOW_ERROR
+----------------
+
+SHADOW_ERROR records the last load that found a shadow entry with a parity
+error. A load copies the shadow words of every slot of one bucket into a
+spill slot, for a repair or for a software fence (section 3.4), and checks
+the parity of each word. The fields are given in the following table.
+
+======== ====== ================================================================
+Bits     Field  Meaning
+======== ====== ================================================================
+[7:0]    bucket Bucket of the load
+[9:8]    tile   Tile of the load, coded as in the command registers
+[16]     valid  1 while the register holds a record
+[23:20]  SLOTS  Bit 20 + s is 1 when the shadow word of slot s failed parity in
+                the load
+======== ====== ================================================================
+
+The SLOTS field exists from release 1.3.1. In earlier releases, bits [23:20]
+read 0.
+
+Each load that finds a parity error writes the whole record, so a later one
+replaces tile, bucket and SLOTS together and keeps no bit of the earlier
+record. The reset value is 0. The record is cleared to 0 by a write of
+SHADOW_ERROR with any value, by a rule write to the recorded tile and bucket
+in any slot, and by core reset. SLOTS reads 0 whenever valid reads 0. A rule
+command that is acknowledged without effect (UNSTAGED or COMMAND_REJECTED)
+leaves the record, and neither the BIST nor reg_rst_n changes it.
+
+A write of SHADOW_ERROR or a rule write clears the record at one core_clk
+edge between its request and its acknowledge, and a read returns the
+register as it stood at one core_clk edge in that window. The outcomes
+where a load that finds a parity error ends at the same edge as another
+event are given in the following table.
+
+=================================== ==================================================
+Event at the same edge              SHADOW_ERROR after the edge
+=================================== ==================================================
+Write of SHADOW_ERROR               The load's record: valid 1 with the load's tile,
+                                    bucket and SLOTS
+Rule write to the recorded bucket   The load's record
+Core reset                          0, because the reset wins
+=================================== ==================================================
+
 4. Ordering rules
 =================
 
@@ -396,8 +442,8 @@ Rule write and lookups into the same bucket         Lookups sampled after reg_ac
                                                     the new entry every later one does.
 Rule write to a bucket under software fence         Both copies written, lookups still served from
                                                     the spill slot until the unfence
-Rule write to a bucket being loaded or with a       The write waits for the load or the repair's
-repair fence                                        copy (section 3.3)
+Rule write to a loading or repair-fenced bucket     The write waits for the load or the repair's
+                                                    copy (section 3.3)
 Parity error and repair on one bucket               Lookups that read the bad entry before the fence
                                                     carry result_error. From the fence on, lookups
                                                     are served from the spill slot with no error.
@@ -409,10 +455,10 @@ Parity error in a bucket with a shadow error        The load fails, the bucket s
                                                     has been rewritten, SHADOW_ERROR is written or
                                                     the BIST has run.
 Repair and software fence on one bucket             Each owner clears only its own fence bit
-Flagged result and ERROR_COUNT write at one         The result is counted after the clear: its
-core_clk edge                                       field reads 1, the other 0 (section 3.7)
-Flagged result with its ERROR_COUNT field at        The field stays 0xFFFF
-0xFFFF
+Flagged result at an ERROR_COUNT write's edge       The result is counted after the clear: its
+                                                    field reads 1, the other 0 (section 3.7)
+Flagged result, its ERROR_COUNT field 0xFFFF        The field stays 0xFFFF
+Failing load and a clear of SHADOW_ERROR            Section 3.8
 BIST start with traffic or a repair in progress     Section 3.5
 Core reset during an access                         Section 2.1
 Register port reset during an access                Section 2.2
