@@ -113,7 +113,22 @@ test-check-error-count-proof: $(ECO_SOURCE)/READY $(ECO_DIR)/error_count.sby $(E
 	tclsh tests/cases/error_count_clear_wins.tcl $(ECO_SOURCE)/rtl/tcam_error_count.sv $(ECO_TESTS)/clear_wins/tcam_error_count.sv
 	$(call eco_proof_run,$(ECO_TESTS)/proof_clear_wins,$(ECO_TESTS)/clear_wins/tcam_error_count.sv,2,failed assertion tcam_error_count_check)
 
-.PHONY: check-error-count-proof test-check-error-count-proof
+# The bench must reject its own model with the clear of ERROR_COUNT moved six
+# core edges early, in the meeting case of the error_count run
+ECO_WINDOW_TESTS := $(ECO_TESTS)/clear_window
+ECO_BENCH_FILES   = $(ECO_RTL_FILES) $(addprefix $(ECO_SOURCE)/tb/,models/tcam_sram_fault.sv \
+  models/fakeram_256x128.sv models/ICGx1_ASAP7_75t_R.sv tcam_model.sv)
+
+test-bench-clear-window: $(ECO_SOURCE)/READY tests/cases/error_count_window_early.tcl
+	tclsh tests/cases/error_count_window_early.tcl $(ECO_SOURCE)/tb/tcam_tb.sv $(ECO_WINDOW_TESTS)/tcam_tb.sv 6
+	printf '%s\n' $(abspath $(ECO_BENCH_FILES) $(ECO_WINDOW_TESTS)/tcam_tb.sv) > $(ECO_WINDOW_TESTS)/sources.f
+	cd $(ECO_WINDOW_TESTS) && $(subst @TOP@,tcam_tb,$(subst @SOURCES@,sources.f,$(SIM_RTL_COMMAND))) \
+	  +test=error_count +seed=14 > simulation.log 2>&1; \
+	  grep -m 3 'BENCH ERROR' simulation.log; \
+	  grep -q '^BENCH FAIL' simulation.log && grep -q 'of the meeting case: ERROR_COUNT read' simulation.log \
+	  && echo "seen to fail: $(ECO_WINDOW_TESTS)/simulation.log"
+
+.PHONY: check-error-count-proof test-check-error-count-proof test-bench-clear-window
 
 # -----------------------------------------------------------------------------
 # Checks of the changed top
@@ -156,10 +171,11 @@ ECO_BIST_OUT    := $(SIGNOFF_OUT)/$(ECO_LEVEL).bist
 ECO_BIST_CONFIG := $(SIGNOFF_OUT)/$(ECO_LEVEL)_bist.toml
 
 signoff-bist-drop-eco:
-	python3 scripts/bist_power_config.py $(BIST_TILE_OUT)/report.json signoff/$(ECO_LEVEL).toml $(ECO_LEVEL) \
+	python3 scripts/bist_power_config.py config signoff/$(ECO_LEVEL).toml $(ECO_LEVEL) $(BIST_TILE_OUT)/report.json \
 	  > $(ECO_BIST_CONFIG)
 	$(SIGNOFF_EXE) run $(ECO_BIST_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(ECO_BIST_OUT)
+	python3 scripts/bist_power_config.py window $(ECO_BIST_OUT)
 	$(call ir_sum_check,$(BIST_TILE_OUT),$(ECO_BIST_OUT))
 
 # The set-aside memory mutants, on the patched RTL and its benches
@@ -170,8 +186,8 @@ check-ram-idle-mutants-eco: $(ECO_SOURCE)/READY
 	  status=$$?; cat $(ECO_CHECKS)/ram_idle.log; exit $$status
 
 signoff-checks-eco: check-scan-eco check-reset-x-eco check-reset-x-netlist-eco check-flat-timing-eco check-slvt-eco \
-    check-ir-sum-eco ir-by-instance-eco check-error-count-proof test-check-error-count-proof equiv-eco test-equiv-eco \
-    check-ram-idle-mutants-eco
+    check-ir-sum-eco ir-by-instance-eco check-error-count-proof test-check-error-count-proof test-bench-clear-window \
+    equiv-eco test-equiv-eco check-ram-idle-mutants-eco
 
 .PHONY: check-scan-eco check-reset-x-eco check-reset-x-netlist-eco check-flat-timing-eco check-slvt-eco \
   check-ir-sum-eco ir-by-instance-eco signoff-bist-drop-eco check-ram-idle-mutants-eco signoff-checks-eco

@@ -146,24 +146,51 @@ test-check-ir-sum:
 # Drop on the BIST workload
 # -----------------------------------------------------------------------------
 
-# The BIST run draws more than the functional workload. The top takes each
-# tile at the power of the tile's own BIST run, which its configuration
-# gives the sign-off command as the tile's macro power.
-BIST_WORKLOAD   := test=bist,seed=6
-BIST_TILE_OUT   := $(SIGNOFF_OUT)/tcam_tile.bist
-BIST_TOP_OUT    := $(SIGNOFF_OUT)/tcam_top.bist
-BIST_TOP_CONFIG := $(SIGNOFF_OUT)/tcam_top_bist.toml
+# The BIST run draws more than the functional workload. Both levels take
+# power over the March window, which the bench prints as two figures that
+# the generated configurations name. The top takes each tile at the power of
+# the tile's own BIST run, which its configuration gives the sign-off
+# command as the tile's macro power. Each run is then held to the window.
+BIST_WORKLOAD    := test=bist,seed=6
+BIST_TILE_OUT    := $(SIGNOFF_OUT)/tcam_tile.bist
+BIST_TOP_OUT     := $(SIGNOFF_OUT)/tcam_top.bist
+BIST_TILE_CONFIG := $(SIGNOFF_OUT)/tcam_tile_bist.toml
+BIST_TOP_CONFIG  := $(SIGNOFF_OUT)/tcam_top_bist.toml
 
 signoff-bist-drop:
-	$(SIGNOFF_EXE) run signoff/$(CONFIG_tcam_tile).toml -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
+	mkdir -p $(SIGNOFF_OUT)
+	python3 scripts/bist_power_config.py config signoff/$(CONFIG_tcam_tile).toml $(CONFIG_tcam_tile) \
+	  > $(BIST_TILE_CONFIG)
+	$(SIGNOFF_EXE) run $(BIST_TILE_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(BIST_TILE_OUT)
-	python3 scripts/bist_power_config.py $(BIST_TILE_OUT)/report.json signoff/$(CONFIG_tcam_top).toml $(CONFIG_tcam_top) \
-	  > $(BIST_TOP_CONFIG)
+	python3 scripts/bist_power_config.py window $(BIST_TILE_OUT)
+	python3 scripts/bist_power_config.py config signoff/$(CONFIG_tcam_top).toml $(CONFIG_tcam_top) \
+	  $(BIST_TILE_OUT)/report.json > $(BIST_TOP_CONFIG)
 	$(SIGNOFF_EXE) run $(BIST_TOP_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(BIST_TOP_OUT)
+	python3 scripts/bist_power_config.py window $(BIST_TOP_OUT)
 	$(call ir_sum_check,$(BIST_TILE_OUT),$(BIST_TOP_OUT))
 
-.PHONY: signoff-bist-drop
+# The window check must reject the tile's BIST run with the bench's window
+# figures taken out of its log, and with them moved off the span that the
+# power check simulated
+BIST_WINDOW_TESTS := $(SIGNOFF_TESTS)/bist_window
+
+test-bist-window:
+	tclsh tests/cases/bist_window_changed.tcl $(BIST_TILE_OUT) $(BIST_WINDOW_TESTS)/removed removed
+	python3 scripts/bist_power_config.py window $(BIST_WINDOW_TESTS)/removed > $(BIST_WINDOW_TESTS)/removed.log 2>&1; \
+	  status=$$?; cat $(BIST_WINDOW_TESTS)/removed.log; \
+	  test $$status -ne 0 && grep -q 'gives 0 march_start_ns figures, expected one: no March window' \
+	  $(BIST_WINDOW_TESTS)/removed.log && echo "seen to fail: $(BIST_WINDOW_TESTS)/removed.log"
+	tclsh tests/cases/bist_window_changed.tcl $(BIST_TILE_OUT) $(BIST_WINDOW_TESTS)/moved moved
+	python3 scripts/bist_power_config.py window $(BIST_WINDOW_TESTS)/moved > $(BIST_WINDOW_TESTS)/moved.log 2>&1; \
+	  status=$$?; cat $(BIST_WINDOW_TESTS)/moved.log; \
+	  test $$status -ne 0 && grep -q 'not the March window' $(BIST_WINDOW_TESTS)/moved.log \
+	  && echo "seen to fail: $(BIST_WINDOW_TESTS)/moved.log"
+
+signoff-checks: test-bist-window
+
+.PHONY: signoff-bist-drop test-bist-window
 
 # -----------------------------------------------------------------------------
 # IR drop by tile

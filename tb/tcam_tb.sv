@@ -94,7 +94,11 @@ module tcam_tb;
     string test_name;
     int    seed;
     real   core_period;
+    real   core_low;
+    real   core_high;
     real   reg_period;
+    real   reg_high;
+    real   reg_low;
     real   reg_phase;
     real   reg_drift;
     real   reg_shift;
@@ -148,6 +152,8 @@ module tcam_tb;
     int          latency_max;
     int          measure_from_edge;
     int          measure_to_edge;
+    real         measure_from_time;
+    real         measure_to_time;
     int          measured_results;
     int          repair_worst;
     int          repair_bounds;
@@ -159,6 +165,7 @@ module tcam_tb;
     int          reg_withdrawn_until;
     bit          reg_ack_seen_last;
     bit          reg_abort;
+    real         reg_request_time;
     real         reg_ack_time;
     int          reg_ack_core_edge;
     logic [31:0] status_dontcare;
@@ -408,6 +415,12 @@ module tcam_tb;
       int last;
       core_edges = core_edges + 1;
       last       = core_falls.size() - 1;
+      if (core_edges == measure_from_edge) begin
+        measure_from_time = $realtime;
+      end
+      if (core_edges == measure_to_edge) begin
+        measure_to_time = $realtime;
+      end
       if (last >= 0) begin
         if (core_edges == core_falls[last] + 5) begin
           core_held_from[last] = $realtime;
@@ -420,6 +433,29 @@ module tcam_tb;
 
     function void reg_posedge();
       reg_edges = reg_edges + 1;
+    endfunction
+
+    // Each clock toggles after whole picoseconds, the bench's time
+    // precision. A half period rounded on its own would stretch 0.833 ns to
+    // 0.834 ns, so the two halves are rounded to add up to the period.
+    function int whole_ps(real period, string clock);
+      int period_ps;
+      period_ps = int'(period * 1000.0);
+      if (period_ps < 2 || period * 1000.0 - period_ps > 1.0e-6 || period_ps - period * 1000.0 > 1.0e-6) begin
+        fail($sformatf("%s period %0.6f ns is not a whole number of picoseconds", clock, period));
+      end
+      return period_ps;
+    endfunction
+
+    function void set_half_periods();
+      int core_ps;
+      int reg_ps;
+      core_ps   = whole_ps(core_period, "core_clk");
+      reg_ps    = whole_ps(reg_period + reg_drift, "reg_clk");
+      core_low  = ((core_ps + 1) / 2) / 1000.0;
+      core_high = (core_ps / 2) / 1000.0;
+      reg_high  = ((reg_ps + 1) / 2) / 1000.0;
+      reg_low   = (reg_ps / 2) / 1000.0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -648,6 +684,7 @@ module tcam_tb;
       bus.reg_wdata        = write ? data : $urandom;
       bus.reg_req          = 1'b1;
       reg_request_edge = reg_edges + 1;
+      reg_request_time = $realtime;
       reg_outstanding  = 1'b1;
     endtask
 
@@ -1159,6 +1196,7 @@ module tcam_tb;
       real         start_time;
       real         previous_ack;
       real         done_time;
+      real         running_time;
       int          polls;
       bit          done;
 
@@ -1177,6 +1215,7 @@ module tcam_tb;
       polls        = 0;
       previous_ack = start_time;
       done_time    = start_time;
+      running_time = -1.0;
       while (!done) begin
         if (post < 0 && core_edges - start_edge >= 5000) begin
           post = state.push_global(G_POST);
@@ -1190,6 +1229,9 @@ module tcam_tb;
         end
         else if (!data[ST_BIST_RUNNING]) begin
           fail($sformatf("%s: STATUS %h during the BIST shows neither BIST_RUNNING nor BIST_DONE", label, data));
+        end
+        else begin
+          running_time = reg_request_time;
         end
         if (core_edges - start_edge > 8000) begin
           fail($sformatf("%s: BIST not done after 8000 cycles", label));
@@ -1237,11 +1279,27 @@ module tcam_tb;
         end
         if (report_figure) begin
           $display("FIGURE mbist_cycles %0d", data[15:0]);
+          march_window(start_time, running_time, label);
         end
       end
       check_read(REG_BIST_CONTROL, {label, " BIST_CONTROL"});
       check_read(REG_FENCE, {label, " FENCE after BIST"});
     endtask
+
+    // The March runs from before the start's acknowledge until after the
+    // request of the last STATUS read that showed BIST_RUNNING, so the time
+    // between them lies inside the March. Power and drop of the BIST
+    // workload are taken over this window.
+    function void march_window(real start_time, real running_time, string label);
+      if (running_time <= start_time) begin
+        fail($sformatf("%s: no STATUS read showed BIST_RUNNING, so the March window is not known", label));
+        return;
+      end
+      $display("FIGURE march_start_ns %0.3f", start_time);
+      $display("FIGURE march_end_ns %0.3f", running_time);
+      $display("NOTE %s: March window %0.3f ns to %0.3f ns, %0d core_clk cycles", label, start_time, running_time,
+               int'((running_time - start_time) / core_period));
+    endfunction
 
     // Commands while the BIST runs are acknowledged without effect
     task bist_side_checks(string label);
@@ -1385,8 +1443,12 @@ module tcam_tb;
       end
       core_cycles(2 * FRAME);
       drain();
-      rate = measured_results / (frames * FRAME * core_period);
+      // The rate is taken over simulated time, so a clock that runs slower
+      // than the period asked for shows in the figure and fails below
+      rate = measured_results / (measure_to_time - measure_from_time);
       $display("FIGURE lookup_rate_gps %0.5f", rate);
+      $display("NOTE workload: %0d core_clk cycles in %0.3f ns, a period of %0.4f ns", frames * FRAME,
+               measure_to_time - measure_from_time, (measure_to_time - measure_from_time) / (frames * FRAME));
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("NOTE workload: %0d results over %0d frames of %0d cycles", measured_results, frames, FRAME);
       if (rate < 0.96875 / core_period - 1.0e-9) begin
@@ -2882,6 +2944,8 @@ module tcam_tb;
       latency_max       = 0;
       measure_from_edge = 0;
       measure_to_edge   = 0;
+      measure_from_time = 0.0;
+      measure_to_time   = 0.0;
       measured_results  = 0;
       repair_worst      = 0;
       repair_bounds     = 0;
@@ -2891,6 +2955,7 @@ module tcam_tb;
       reg_withdrawn_until = -1;
       reg_ack_seen_last = 1'b0;
       reg_abort         = 1'b0;
+      reg_request_time  = 0.0;
       reg_ack_time      = 0.0;
       reg_ack_core_edge = 0;
       reg_shift         = 0.0;
@@ -2937,6 +3002,7 @@ module tcam_tb;
       else begin
         reg_drift = urange(1, 9) / 1000.0;
       end
+      set_half_periods();
       watchdog_us = 400;
       trace       = $test$plusargs("trace");
       state       = new();
@@ -2988,8 +3054,10 @@ module tcam_tb;
   initial begin
     wait (clocks_running);
     forever begin
-      #(bench.core_period / 2.0);
-      bus.core_clk = ~bus.core_clk;
+      #(bench.core_low);
+      bus.core_clk = 1'b1;
+      #(bench.core_high);
+      bus.core_clk = 1'b0;
     end
   end
 
@@ -2998,9 +3066,9 @@ module tcam_tb;
     #(bench.reg_phase);
     forever begin
       bus.reg_clk = 1'b1;
-      #(bench.reg_period / 2.0 + bench.reg_drift / 2.0);
+      #(bench.reg_high);
       bus.reg_clk = 1'b0;
-      #(bench.reg_period / 2.0 + bench.reg_drift / 2.0 + bench.reg_shift);
+      #(bench.reg_low + bench.reg_shift);
       bench.reg_shift = 0.0;
     end
   end

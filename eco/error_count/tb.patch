@@ -165,7 +165,7 @@
  
 --- a/tb/tcam_tb.sv
 +++ b/tb/tcam_tb.sv
-@@ -110,8 +110,9 @@
+@@ -114,8 +114,9 @@
      // Model and scoreboard state
      // --------------------------------------------------------------------------
  
@@ -177,7 +177,7 @@
  
      lookup_c     pending [$];
      int          core_edges;
-@@ -163,6 +164,12 @@
+@@ -170,6 +171,21 @@
      int          reg_ack_core_edge;
      logic [31:0] status_dontcare;
  
@@ -187,10 +187,19 @@
 +    int          reg_posedge_core_edge;
 +    int          reg_ack_edge_bound;
 +
++    // Core edges counted at the last four reg_clk edges, and the last core
++    // edge at which an access can act before its acknowledge came through
++    // the two-flop synchronizer (Mafikeng-TCAM Design Specification, section
++    // 4.4): its acknowledge level rose before the first of those flops
++    // sampled it, two reg_clk edges before reg_ack, and it acts at most one
++    // edge after that level rose
++    int          reg_edge_core_edges [4];
++    int          reg_ack_act_bound;
++
      // --------------------------------------------------------------------------
      // Failure reporting
      // --------------------------------------------------------------------------
-@@ -348,6 +355,7 @@
+@@ -355,6 +371,7 @@
            end
            state.core_reset();
            regs.reset();
@@ -198,17 +207,18 @@
          end
        join_none
      endtask
-@@ -419,7 +427,8 @@
+@@ -432,7 +449,9 @@
      endfunction
  
      function void reg_posedge();
 -      reg_edges = reg_edges + 1;
 +      reg_edges             = reg_edges + 1;
 +      reg_posedge_core_edge = core_edges;
++      reg_edge_core_edges[reg_edges % 4] = core_edges;
      endfunction
  
-     // --------------------------------------------------------------------------
-@@ -534,6 +543,9 @@
+     // Each clock toggles after whole picoseconds, the bench's time
+@@ -570,6 +589,9 @@
          int      latency;
          if (pending.size() == 0) begin
            fail($sformatf("edge %0d: result (tag %0d) with no lookup outstanding", e, bus.result_tag));
@@ -218,7 +228,7 @@
            return;
          end
          record  = pending.pop_front();
-@@ -553,6 +565,21 @@
+@@ -589,6 +611,21 @@
          if (!state.check(record, seen, allowed)) begin
            fail($sformatf("edge %0d: lookup of edge %0d key %h tag %0d gave %s, allowed: %s%s",
                           e, record.edge_number, record.key, record.tag, outcome_text(seen), allowed, state.describe(record)));
@@ -240,19 +250,21 @@
          end
          results_seen++;
          if (record.edge_number == first_key_edge) begin
-@@ -647,8 +674,9 @@
+@@ -683,9 +720,10 @@
        bus.reg_addr         = address;
        bus.reg_wdata        = write ? data : $urandom;
        bus.reg_req          = 1'b1;
 -      reg_request_edge = reg_edges + 1;
+-      reg_request_time = $realtime;
 -      reg_outstanding  = 1'b1;
 +      reg_request_edge      = reg_edges + 1;
++      reg_request_time      = $realtime;
 +      reg_outstanding       = 1'b1;
 +      reg_request_core_edge = core_edges;
      endtask
  
      // Wait for reg_ack, then drop the request for exactly one edge before the next
-@@ -662,8 +690,9 @@
+@@ -699,8 +737,10 @@
          if (bus.reg_ack === 1'b1 && reg_check_en) begin
            acked             = 1'b1;
            data              = bus.reg_rdata;
@@ -261,10 +273,11 @@
 +          reg_ack_time       = $realtime;
 +          reg_ack_core_edge  = core_edges;
 +          reg_ack_edge_bound = reg_posedge_core_edge;
++          reg_ack_act_bound  = reg_edge_core_edges[(reg_edges + 2) % 4] + 1;
          end
          else if (reg_abort) begin
            break;
-@@ -779,6 +808,11 @@
+@@ -816,6 +856,11 @@
        logic [31:0] data;
        logic [31:0] value;
        logic [31:0] care;
@@ -276,7 +289,7 @@
        reg_read(address, data);
        expected_read(address, value, care);
        if ((data & care) != (value & care)) begin
-@@ -786,6 +820,36 @@
+@@ -823,6 +868,39 @@
        end
      endtask
  
@@ -304,16 +317,19 @@
 +               expected);
 +    endtask
 +
-+    // Any value clears both fields at one core edge from the request to the acknowledge
++    // Any value clears both fields at one core edge from the request to the
++    // last edge at which the write can act. The bench files a result under
++    // the edge at which it samples it, one after the edge that counts it,
++    // so the window's last edge is one later in the bench's numbering.
 +    task clear_error_count(logic [31:0] value);
 +      reg_store(REG_ERROR_COUNT, value);
-+      error_counts.clear(reg_request_core_edge + 1, reg_ack_edge_bound);
++      error_counts.clear(reg_request_core_edge + 1, reg_ack_act_bound + 1);
 +    endtask
 +
      task check_status(string label);
        check_read(REG_STATUS, label);
      endtask
-@@ -1150,7 +1214,8 @@
+@@ -1187,7 +1265,8 @@
      // BIST
      // --------------------------------------------------------------------------
  
@@ -323,7 +339,7 @@
        logic [31:0] data;
        bit          acked;
        int          marked;
-@@ -1198,6 +1263,9 @@
+@@ -1240,6 +1319,9 @@
          if (traffic_checks && polls == 3) begin
            bist_side_checks(label);
          end
@@ -333,7 +349,7 @@
        end
        if (post < 0) begin
          fail($sformatf("%s: BIST_DONE after %0d cycles, before the 5,120 operation cycles", label, core_edges - start_edge));
-@@ -1274,7 +1342,8 @@
+@@ -1332,7 +1414,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -343,7 +359,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -1310,6 +1379,7 @@
+@@ -1368,6 +1451,7 @@
        if (pending.size() != 0) begin
          fail($sformatf("%0d lookups without a result at the end", pending.size()));
        end
@@ -351,7 +367,7 @@
      endtask
  
      // --------------------------------------------------------------------------
-@@ -2065,6 +2135,7 @@
+@@ -2127,6 +2211,7 @@
        run_bist(expected, "BIST under traffic", 1'b1, 1'b1);
        status_dontcare = 32'h1 << ST_REPAIR_ACTIVE;
        tcam_sram_fault::clear_stuck();
@@ -359,7 +375,7 @@
        regs.repairs = -1;
        begin
          logic [31:0] data;
-@@ -2094,6 +2165,7 @@
+@@ -2156,6 +2241,7 @@
        key_mode = KEY_RANDOM;
        run_bist('0, "second BIST", 1'b0, 1'b0);
        expect_status_idle("after the second BIST");
@@ -367,7 +383,7 @@
        core_cycles(100);
        drain();
      endtask
-@@ -2106,7 +2178,8 @@
+@@ -2168,7 +2254,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -377,7 +393,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -2199,9 +2272,18 @@
+@@ -2261,9 +2348,18 @@
        check_read(REG_BIST_CONTROL, "BIST_CONTROL after a write without bit 0");
        expect_status_idle("STATUS after the BIST_CONTROL write without bit 0");
  
@@ -397,7 +413,7 @@
                (a >= 16'h30 && a <= 16'h37))) begin
            unmapped.push_back(a);
          end
-@@ -2210,6 +2292,7 @@
+@@ -2272,6 +2368,7 @@
          unmapped.push_back(REG_SELECT_BASE ^ (16'h1 << k));
          unmapped.push_back(REG_ENTRY_1 ^ (16'h1 << k));
          unmapped.push_back(REG_STATUS ^ (16'h1 << k));
@@ -405,7 +421,7 @@
        end
        unmapped.push_back(16'hffff);
        unmapped.push_back(16'h8020);
-@@ -2831,6 +2914,7 @@
+@@ -2893,6 +2990,7 @@
          // Counters, shadow error, sticky bits and the fence read as after
          // reset, and the memories keep their words
          check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
@@ -413,7 +429,7 @@
          check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR"});
          expect_status_idle({label, ": STATUS"});
          check_read(REG_FENCE, {label, ": FENCE"});
-@@ -2846,6 +2930,193 @@
+@@ -2908,6 +3006,195 @@
        drain();
      endtask
  
@@ -502,8 +518,10 @@
 +      // the clear's edge falls in a different place of the frame and meets a
 +      // counted result in all rounds but those where it falls on the idle
 +      // cycle. The value after the clear lies between the flagged results
-+      // presented after the acknowledge and those presented from the request
-+      // on. That the result at the clear's edge reads 1 cannot be seen at the
++      // presented after the last edge at which the write can act and those
++      // presented from the request on. That window ends at most five edges
++      // after the clear, so a model whose clear came six edges early fails
++      // here. That the result at the clear's edge reads 1 cannot be seen at the
 +      // ports: the edge of the clear is not visible, and a design that lost
 +      // that result would read the same as a correct one that cleared one
 +      // edge later. A property proof of the counting unit covers it.
@@ -607,18 +625,20 @@
      task run();
        int phase_ps;
        int drift_ps;
-@@ -2894,6 +3165,9 @@
+@@ -2959,6 +3246,11 @@
        reg_ack_time      = 0.0;
        reg_ack_core_edge = 0;
        reg_shift         = 0.0;
 +      reg_request_core_edge = 0;
 +      reg_posedge_core_edge = 0;
 +      reg_ack_edge_bound    = 0;
++      reg_ack_act_bound     = 0;
++      reg_edge_core_edges   = '{default: 0};
        workload_stop     = 1'b0;
        run_fields_drawn  = 1'b0;
        status_dontcare   = 32'h1 << ST_REPAIR_ACTIVE;
-@@ -2939,8 +3213,9 @@
-       end
+@@ -3005,8 +3297,9 @@
+       set_half_periods();
        watchdog_us = 400;
        trace       = $test$plusargs("trace");
 -      state       = new();
@@ -629,7 +649,7 @@
        $display("NOTE %s: seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
                 test_name, seed, core_period, reg_period + reg_drift, reg_phase);
  
-@@ -2968,6 +3243,7 @@
+@@ -3034,6 +3327,7 @@
          "random_start": test_random_start();
          "test_mode":    test_test_mode();
          "reset_error":  test_reset_error();
