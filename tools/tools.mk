@@ -123,9 +123,13 @@ equiv-tcam_tile: $(EQUIV_DIR)/passed
 # repair adds SLVT cells, so the job reads all three flavours.
 PLACE_EQUIV_DIR     := $(BUILD)/tcam_tile/equiv_place
 PLACE_EQUIV_TEST    := $(BUILD)/tcam_tile/equiv_place_changed_gate
-PLACE_NETLIST       := $(BUILD)/tcam_tile/2_place.v
+PLACE_NETLIST       := $(BUILD)/tcam_tile/$(CTS_INPUT).v
 PLACE_SCAN_OUTPUTS  := scan_out
 PLACE_PHYSICAL      := TAPCELL_* FILLER* DECAP*
+
+# With spare cells the placed tile is the one with its spares, whose idle
+# flops the netlist copy drops: nothing in functional mode shows them
+EQUIV_SPARES := $(if $(filter 1,$(SPARES)),spare_*)
 
 PLACE_EQUIV_VT   := LVT RVT SLVT
 PLACE_EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip \
@@ -137,7 +141,7 @@ PLACE_EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(MACRO_LIBS)))
 
-PLACE_EQUIV_INPUTS := $(BUILD)/tcam_tile/2_place.odb tools/tcam_tile_place.eqcheck.yaml \
+PLACE_EQUIV_INPUTS := $(BUILD)/tcam_tile/$(CTS_INPUT).odb tools/tcam_tile_place.eqcheck.yaml \
   tools/functional_netlist.tcl tools/tools.mk $(RTL_FILES)
 
 # $(1): run folder, $(2): placed netlist, $(3): exit status expected
@@ -149,7 +153,7 @@ define place_equiv_run
 	  -o $(1)/in/reference.v --findings $(1)/in/reference.findings $(RTL_FILES) > $(1)/reference.log 2>&1 \
 	  || (tail -20 $(1)/reference.log; exit 1)
 	tclsh tools/functional_netlist.tcl $(2) $(1)/in/2_place.v tcam_tile \
-	  "$(PLACE_SCAN_OUTPUTS)" "$(PLACE_PHYSICAL)"
+	  "$(PLACE_SCAN_OUTPUTS)" "$(PLACE_PHYSICAL)" "$(EQUIV_SPARES)"
 	sed -e 's|@LIBERTY_FILES@|$(PLACE_EQUIV_LIBS)|' \
 	  -e 's|@THREADS@|$(THREADS)|' tools/tcam_tile_place.eqcheck.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
