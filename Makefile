@@ -6,12 +6,26 @@
 # 1200 for release 1.2. A grade other than 1000 builds in a folder of its
 # own from release 1.1's RTL.
 GRADE ?= 1000
+
+# Release 1.3 is the 1.2 GHz grade with spare cells: SPARES=1 adds the
+# spare stage between placement and the clock tree, in a folder of its own
+SPARES ?= 0
+ifeq ($(SPARES),1)
+ifneq ($(GRADE),1200)
+$(error SPARES=1 builds the 1.2 GHz grade only: give GRADE=1200)
+endif
+BUILD ?= build/spares_$(GRADE)
+GRADE_SUFFIX := _spares
+CTS_INPUT    := 2_spares
+endif
 ifneq ($(GRADE),1000)
 BUILD ?= build/grade_$(GRADE)
-GRADE_SUFFIX := _$(GRADE)
+GRADE_SUFFIX ?= _$(GRADE)
 endif
 BUILD ?= build
+CTS_INPUT ?= 2_place
 export TCAM_GRADE := $(GRADE)
+export FLOW_CTS_INPUT := $(CTS_INPUT)
 
 # Sign-off configuration of each level in the grade
 CONFIG_tcam_tile := tcam_tile$(GRADE_SUFFIX)
@@ -53,6 +67,7 @@ include scripts/eco.mk
 -include tools/eco.mk
 include scripts/abstract_checks.mk
 -include scripts/path_classes.mk
+include scripts/spares.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -102,7 +117,13 @@ $(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb $(FLOW_LIBRARY) flow/stages/p
     $(BUILD)/%/settings/place.txt
 	$(call run_stage,$*,place)
 
-$(BUILD)/%/3_cts.odb: $(BUILD)/%/2_place.odb $(FLOW_LIBRARY) flow/stages/cts.tcl flow/%/clock.tcl \
+# Spare cells in clusters, tied, clocked and on the scan chains, placed
+# among the placed logic (release 1.3); the plan of each level stands in
+# its own file
+$(BUILD)/%/2_spares.odb: $(BUILD)/%/2_place.odb $(FLOW_LIBRARY) flow/stages/spares.tcl flow/%/spares.tcl
+	$(call run_stage,$*,spares)
+
+$(BUILD)/%/3_cts.odb: $(BUILD)/%/$(CTS_INPUT).odb $(FLOW_LIBRARY) flow/stages/cts.tcl flow/%/clock.tcl \
     $(BUILD)/%/settings/cts.txt $$(wildcard constraints/$$*/*.sdc) $(GRADE_SDC)
 	$(call run_stage,$*,cts)
 
@@ -198,6 +219,7 @@ $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 define level_targets
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/2_place.odb
+spares-$(1): $(BUILD)/$(1)/2_spares.odb
 $(1): place-$(1) image-$(1)
 cts-$(1): $(BUILD)/$(1)/3_cts.odb
 global-route-$(1): $(BUILD)/$(1)/4_global.odb
@@ -212,7 +234,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/2_place.odb
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)) \
 	  $(PNR_EXE) -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-.PHONY: $(1) floorplan-$(1) place-$(1) image-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) \
+.PHONY: $(1) floorplan-$(1) place-$(1) spares-$(1) image-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) \
   early-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
@@ -298,11 +320,12 @@ test-scan-description: $(BUILD)/tcam_top/5_final.odb $(BUILD)/tcam_tile/5_final.
 	  $(call expect_failure,$(HANDOFF_TESTS)/scan_swapped.log,tcam_tile chain 1: scan_out\[1\] is reached from scan_in\[2\])
 
 # Every level from its RTL to GDS, the sign-off command on each, and the
-# project's own checks with their seen-to-fail cases
-# Release 1.0 and then its change, release 1.1, with the hand-off views of
-# both, and then release 1.2, the 1.2 GHz grade; one sign-off run at a time,
-# since each takes most of the memory
-signoff: handoff handoff-1.0
+# project's own checks with their seen-to-fail cases, for every release:
+# 1.0 and its change 1.1, 1.2 (the 1.2 GHz grade), 1.3 (the grade with spare
+# cells) and its metal-only change 1.3.1. The layouts run in two chains side
+# by side, each at the pinned thread count; the sign-off runs follow one at
+# a time, since each takes most of the memory.
+signoff: layouts
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(ECO_LEVEL).toml
@@ -311,6 +334,22 @@ signoff: handoff handoff-1.0
 	$(MAKE) signoff-checks
 	$(GRADE_1200) grade-signoff
 	$(MAKE) compare-abstract-grades
+	$(SPARES_1200) grade-signoff slots-signoff
+	$(MAKE) compare-abstract-spares
+
+# Hand-off views of every release: releases 1.0, 1.1 and 1.2 in one chain,
+# release 1.3 and its change in the other
+layouts:
+	$(MAKE) -j2 layouts-1.2 layouts-1.3.1
+
+layouts-1.2:
+	$(MAKE) handoff handoff-1.0
+	$(GRADE_1200) grade-handoff
+
+layouts-1.3.1:
+	$(SPARES_1200) grade-handoff slots-handoff
+
+.PHONY: layouts layouts-1.2 layouts-1.3.1
 
 signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floorplan \
     check-scan-tcam_tile check-scan-tcam_top test-check-scan-tcam_tile test-check-scan-tcam_top \
@@ -387,7 +426,8 @@ grade-ci: grade-design place-tcam_tile check-floorplan-tcam_tile
 endif
 
 # The 1.2 GHz grade's views and its abstract against release 1.1's, which
-# must be equal in pins, pin order, outline and obstructions
+# must be equal in pin shapes (which fix the pin order along each edge),
+# outline and obstructions
 handoff-1200:
 	$(GRADE_1200) grade-handoff
 
@@ -395,6 +435,43 @@ compare-abstract-grades: handoff handoff-1200
 	$(call abstract_compare,$(HANDOFF)/tcam_top.lef,build/grade_1200/handoff/tcam_top.lef)
 
 .PHONY: handoff-1200 compare-abstract-grades
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Release 1.3 is the 1.2 GHz grade with spare cells in both levels, built by
+# the same flow with SPARES=1 in build/spares_1200. Its sign-off runs write
+# to build/spares_1200/signoff.
+SPARES_1200 := $(MAKE) GRADE=1200 SPARES=1 BUILD=build/spares_1200
+
+ifeq ($(SPARES),1)
+grade-checks: report-spares-tcam_tile report-spares-tcam_top test-report-spares
+
+# Release 1.3's tile with its spares, judged early and by the floorplan and
+# spare checks, and release 1.3.1's lock, design and bench at the period
+spares-ci: grade-design spares-tcam_tile slots-source
+	FLOW_LEVEL=tcam_tile FLOW_RESULTS=$(abspath $(BUILD)/tcam_tile) \
+	  FLOW_CHECK_INPUT=$(abspath $(BUILD)/tcam_tile/2_spares.odb) \
+	  $(PNR_EXE) -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	$(MAKE) report-spares-tcam_tile FLOW_CHECK_INPUT=$(BUILD)/tcam_tile/2_spares.odb
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_tile).toml --early $(BUILD)/tcam_tile/2_spares.def \
+	  --out $(CI_OUT)/tcam_tile_early
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(SLOTS_LEVEL).toml --only lock,design,bench \
+	  --out $(CI_OUT)/$(SLOTS_LEVEL)_function
+
+.PHONY: spares-ci
+endif
+
+handoff-1.3:
+	$(SPARES_1200) grade-handoff
+
+# Release 1.3's abstract against release 1.2's: the spares stay inside the
+# outline and under the obstructions
+compare-abstract-spares: handoff-1200 handoff-1.3
+	$(call abstract_compare,build/grade_1200/handoff/tcam_top.lef,build/spares_1200/handoff/tcam_top.lef)
+
+.PHONY: handoff-1.3 compare-abstract-spares
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -423,9 +500,13 @@ ci-floorplan: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-floo
 ci-grade:
 	$(GRADE_1200) grade-ci
 
-ci: ci-layout ci-floorplan ci-function ci-eco ci-grade
+# Release 1.3's placed tile with its spares, and release 1.3.1's function
+ci-spares:
+	$(SPARES_1200) spares-ci
 
-.PHONY: ci ci-function ci-layout ci-floorplan ci-eco ci-grade
+ci: ci-layout ci-floorplan ci-function ci-eco ci-grade ci-spares
+
+.PHONY: ci ci-function ci-layout ci-floorplan ci-eco ci-grade ci-spares
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents

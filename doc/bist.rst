@@ -153,3 +153,16 @@ buckets whose shadow load failed is emptied. Every macro then holds
 all-zero words, which are empty entries with correct parity, so lookups
 miss without error until rules are written again. The rules held before the
 run are lost and must be written again by software.
+
+8. Spare cells
+==============
+
+From release 1.3 on, both levels hold spare cells for metal-only changes
+(Mafikeng-TCAM Design Specification, section 14). They take no part in the
+BIST: the BIST tests the 32 macros alone, and the spare flops are tested by
+scan, on whose chains they stand. An unused spare gate has its inputs tied
+low and its output open, so it changes none of the BIST's paths, and the
+memory collars, the BIST engine and the sequencer are those of release 1.2.
+Release 1.3.1's change uses spares of the spine's repair unit and register
+core only; it leaves the BIST's sequence, results and run time as they are,
+and the BIST runs on its final netlist in sign-off.

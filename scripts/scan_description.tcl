@@ -375,6 +375,15 @@ dict for {chain record} $chains {
   incr total [llength [dict get $record flops]]
 }
 
+set spares 0
+dict for {chain record} $chains {
+  foreach flop [dict get $record flops] {
+    if {[string match spare_* [lindex [split [lindex $flop 0] /] end]]} {
+      incr spares
+    }
+  }
+}
+
 file mkdir [file dirname $output]
 set stream [open $output w]
 puts $stream "# Scan chains of $design
@@ -407,7 +416,12 @@ puts $stream "# Scan chains of $design
 #   end INDEX
 #       Last line of chain INDEX.
 #
-# [dict size $chains] chains, $total flops.
+# Spare flops, from release 1.3 on, are named spare_CLUSTER_flopN at either
+# level and shift like every other flop. An unused one captures 0 in
+# functional mode, since its D input is tied low; a metal-only change that
+# uses one keeps its place in its chain.
+#
+# [dict size $chains] chains, $total flops, $spares of them spare flops.
 "
 foreach port [lsort [dict keys $shift]] {
   puts $stream [format "shift %-10s %s" $port [dict get $shift $port]]
@@ -433,4 +447,4 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $stream
 
-puts "scan description: [dict size $chains] chains, $total flops, written to $output"
+puts "scan description: [dict size $chains] chains, $total flops ($spares spare flops), written to $output"

@@ -9,7 +9,8 @@ flow_start cts
 
 # Setup is judged at SS and hold at FF from here on
 set corners {ss ff}
-flow_read_stage 2_place
+# The placed database, or the one with spare cells where the build has them
+flow_read_stage [expr {[info exists env(FLOW_CTS_INPUT)] ? $env(FLOW_CTS_INPUT) : "2_place"}]
 
 # -----------------------------------------------------------------------------
 # Port buffers and limits
