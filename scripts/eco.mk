@@ -208,3 +208,179 @@ $(ECO_RESULTS)/reports/eco_paths/change_paths.rpt: $(ECO_RESULTS)/5_final.odb $(
 
 eco-paths: $(ECO_RESULTS)/reports/eco_paths/change_paths.rpt
 .PHONY: eco-paths
+
+# =============================================================================
+# Release 1.3.1: SHADOW_ERROR slots as a metal-only change
+# =============================================================================
+
+# The change runs on release 1.3's routed top (make GRADE=1200 SPARES=1). Its
+# RTL is release 1.1's patched copy with the slots patch on top.
+SLOTS_NAME    := shadow_slots
+SLOTS_LEVEL   := tcam_top_$(SLOTS_NAME)
+SLOTS_DIR     := eco/$(SLOTS_NAME)
+SLOTS_SOURCE  := $(BUILD)/eco/$(SLOTS_NAME)/src
+SLOTS_RESULTS := $(BUILD)/$(SLOTS_LEVEL)
+SLOTS_START   := $(BUILD)/tcam_top
+SLOTS_PATCHES := $(SLOTS_DIR)/rtl.patch $(wildcard $(SLOTS_DIR)/tb.patch)
+
+# -----------------------------------------------------------------------------
+# Patched copy of the RTL and testbench
+# -----------------------------------------------------------------------------
+
+$(SLOTS_SOURCE)/READY: $(SLOTS_PATCHES) $(ECO_SOURCE)/READY
+	rm -rf $(SLOTS_SOURCE)
+	mkdir -p $(SLOTS_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(SLOTS_SOURCE)/
+	for patch in $(SLOTS_PATCHES); do \
+	  patch -d $(SLOTS_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i -e 's|"$(ECO_SOURCE)/|"$(SLOTS_SOURCE)/|' $(SLOTS_SOURCE)/design.json
+	touch $@
+
+# The sign-off design of the change, at the grade's core period
+SLOTS_DESIGN := $(BUILD)/design/$(SLOTS_LEVEL).json
+
+$(SLOTS_DESIGN): design.json $(SLOTS_SOURCE)/READY scripts/grade_design.py constraints/grades/$(GRADE).sdc
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(SLOTS_SOURCE)/design.json $(SLOTS_SOURCE) \
+	  constraints/grades/$(GRADE).sdc $@
+
+slots-source: $(SLOTS_SOURCE)/READY $(SLOTS_DESIGN)
+.PHONY: slots-source
+
+# -----------------------------------------------------------------------------
+# Spare masters
+# -----------------------------------------------------------------------------
+
+# The masters of the release's spare gates, ties and flops aside, are the
+# only cells that the change's logic may take
+SLOTS_SPARE_MASTERS := $(SLOTS_RESULTS)/spare_masters.txt
+
+$(SLOTS_SPARE_MASTERS): $(SLOTS_START)/5_final.def
+	mkdir -p $(@D)
+	awk '/^COMPONENTS/, /^END COMPONENTS/ { if ($$1 == "-" && $$2 ~ /^spare_/ && $$3 !~ /^(TIE|SDF|DFF)/) print $$3 }' \
+	  $< | sort -u > $@
+	test -s $@ || (echo "no spare gate in $<"; exit 1)
+
+# -----------------------------------------------------------------------------
+# Layout of the change
+# -----------------------------------------------------------------------------
+
+# Spares take the change's gates and flops, only their nets are routed, and
+# the final netlist, parasitics and GDS are written from the result
+SLOTS_FLOW := $(FLOW_LIBRARY) flow/stages/metal_eco.tcl flow/tcam_top/shadow_slots.tcl flow/tcam_top/setup.tcl \
+  $(wildcard constraints/tcam_top/*.sdc) $(GRADE_SDC)
+
+slots_stage = mkdir -p $(SLOTS_RESULTS)/logs && FLOW_LEVEL=tcam_top FLOW_RESULTS=$(abspath $(SLOTS_RESULTS)) \
+  FLOW_ECO=$(SLOTS_NAME) FLOW_ECO_START=$(abspath $(SLOTS_START)) \
+  FLOW_ECO_DELTA=$(abspath $(SLOTS_RESULTS)/delta/delta.v)
+
+$(SLOTS_RESULTS)/5_final.odb $(SLOTS_RESULTS)/5_final.def $(SLOTS_RESULTS)/5_final.v $(SLOTS_RESULTS)/5_final.spef &: \
+    $(SLOTS_RESULTS)/delta/delta.v $(SLOTS_START)/5_final.odb $(SLOTS_FLOW)
+	$(slots_stage) $(PNR_EXE) -exit -threads $(THREADS) -log $(SLOTS_RESULTS)/logs/metal_eco.log \
+	  flow/stages/metal_eco.tcl
+
+$(SLOTS_RESULTS)/5_final.gds: $(SLOTS_RESULTS)/5_final.def $(BUILD)/tcam_tile/5_final.gds flow/stages/gds.py
+	$(KLAYOUT_EXE) -zz -r flow/stages/gds.py -rd design=tcam_top -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd "lef_files=$(stream_lefs_tcam_top)" \
+	  -rd "cell_layouts=$(stream_gds_tcam_top)" -rd "allow_empty=fakeram.*" > $(SLOTS_RESULTS)/logs/gds.log 2>&1 \
+	  || (tail -20 $(SLOTS_RESULTS)/logs/gds.log; exit 1)
+
+final-slots: $(SLOTS_RESULTS)/5_final.odb $(SLOTS_RESULTS)/5_final.gds
+.PHONY: final-slots
+
+$(SLOTS_RESULTS)/views/views.done: $(SLOTS_RESULTS)/5_final.odb $(SLOTS_RESULTS)/5_final.spef $(FLOW_LIBRARY) \
+    flow/stages/views.tcl $(wildcard constraints/tcam_top/*.sdc) $(GRADE_SDC)
+	lef=1; for corner in $(VIEW_CORNERS); do \
+	  $(slots_stage) FLOW_CORNER=$$corner FLOW_WRITE_LEF=$$lef \
+	    $(PNR_EXE) -exit -threads $(THREADS) -log $(SLOTS_RESULTS)/logs/views_$$corner.log flow/stages/views.tcl \
+	    || exit 1; \
+	  lef=0; \
+	done
+	touch $@
+
+views-slots: $(SLOTS_RESULTS)/views/views.done
+.PHONY: views-slots
+
+# -----------------------------------------------------------------------------
+# Hand-off and sign-off of the change
+# -----------------------------------------------------------------------------
+
+# The views that the chip takes of release 1.3.1, as make handoff writes
+# release 1.1's: the changed top with release 1.3's tile
+SLOTS_HANDOFF := $(BUILD)/handoff_1.3.1
+SLOTS_CHECKS  := $(CHECK_DIR)/$(SLOTS_LEVEL)
+SLOTS_SIGNOFF := $(SIGNOFF_OUT)/$(SLOTS_LEVEL)
+
+slots-handoff: final-slots views-slots final-tcam_tile views-tcam_tile slots-source
+	$(call handoff_views,$(SLOTS_RESULTS),$(SLOTS_HANDOFF))
+
+# The sign-off command on the changed top, its BIST workload, and the
+# release's own checks on it
+slots-signoff: slots-handoff
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(SLOTS_LEVEL).toml --out $(SLOTS_SIGNOFF)
+	$(MAKE) signoff-bist-drop-slots
+	$(MAKE) slots-checks
+
+SLOTS_BIST_OUT    := $(SIGNOFF_OUT)/$(SLOTS_LEVEL).bist
+SLOTS_BIST_CONFIG := $(SIGNOFF_OUT)/$(SLOTS_LEVEL)_bist.toml
+
+signoff-bist-drop-slots:
+	python3 scripts/bist_power_config.py config signoff/$(SLOTS_LEVEL).toml $(SLOTS_LEVEL) $(BIST_TILE_OUT)/report.json \
+	  > $(SLOTS_BIST_CONFIG)
+	$(SIGNOFF_EXE) run $(SLOTS_BIST_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
+	  --out $(SLOTS_BIST_OUT)
+	python3 scripts/bist_power_config.py window $(SLOTS_BIST_OUT)
+	$(call ir_sum_check,$(BIST_TILE_OUT),$(SLOTS_BIST_OUT))
+
+# Scan shift through every chain with release 1.3's chains, which the change
+# keeps; known outputs after reset on the patched RTL and the final netlist;
+# flat timing with the tiles; the SLVT share; the drop sums and the drop by
+# tile; the equivalence proof and its failing case; the set-aside memory
+# mutants; the spares with the change's own named as used
+SLOTS_RTL_FILES = $(SLOTS_SOURCE)/rtl/tcam_pkg.sv $(filter-out %/tcam_pkg.sv,$(sort $(wildcard $(SLOTS_SOURCE)/rtl/*.sv)))
+
+check-scan-slots: $(SLOTS_SOURCE)/READY
+	$(call scan_check,tcam_top,$(SLOTS_RESULTS)/5_final.v $(TILE_NETLIST),$(SLOTS_CHECKS)/scan,$(TOP_SCAN_ARGUMENTS) \
+	  report=$(TOP_CHAIN_REPORT) package=$(SLOTS_SOURCE)/rtl/tcam_pkg.sv "sources=$(SLOTS_SOURCE)/rtl/tcam_pkg.sv $(MEMORY_MODELS) scripts/scan_shift_tb.sv")
+
+check-reset-x-slots: $(SLOTS_SOURCE)/READY
+	$(call reset_check,tcam_top,reset_x_top_tb,$(call TOP_RESET_SOURCES,$(SLOTS_RTL_FILES)),,$(CLOCK_GATE_MODEL),$(SIM_RTL_COMMAND),$(SLOTS_CHECKS)/reset_x)
+
+check-reset-x-netlist-slots: $(SLOTS_SOURCE)/READY
+	$(call reset_check,tcam_top,reset_x_top_tb,$(call TOP_RESET_SOURCES,$(SLOTS_SOURCE)/rtl/tcam_pkg.sv),$(SLOTS_RESULTS)/5_final.v $(TILE_NETLIST),$(CELL_MODELS),$(SIM_NETLIST_COMMAND),$(SLOTS_CHECKS)/reset_x_netlist)
+
+check-flat-timing-slots:
+	$(MAKE) check-flat-timing FLAT_TOP_RUN=$(SLOTS_LEVEL) FLAT_TIMING_DIR=$(SLOTS_CHECKS)/flat_timing
+
+check-slvt-slots:
+	$(call slvt_check,signoff_tcam_top=$(SLOTS_SIGNOFF) flow_tcam_top=$(SLOTS_RESULTS))
+
+check-ir-sum-slots:
+	$(call ir_sum_check,$(IR_REPORT_tcam_tile),$(SLOTS_SIGNOFF))
+
+ir-by-instance-slots:
+	$(call ir_by_instance,$(SLOTS_SIGNOFF),$(SLOTS_CHECKS)/ir_by_instance.txt)
+
+check-ram-idle-mutants-slots: $(SLOTS_DESIGN)
+	mkdir -p $(SLOTS_CHECKS)
+	$(call ram_idle_check,scripts/ram_idle_mutants.tcl,$(SLOTS_CHECKS)/ram_idle) design=$(SLOTS_DESIGN) \
+	  config=signoff/$(SLOTS_LEVEL).toml > $(SLOTS_CHECKS)/ram_idle.log 2>&1; \
+	  status=$$?; cat $(SLOTS_CHECKS)/ram_idle.log; exit $$status
+
+report-spares-slots: $(SLOTS_RESULTS)/5_final.odb
+	$(MAKE) report-spares-tcam_top FLOW_CHECK_INPUT=$(SLOTS_RESULTS)/5_final.odb \
+	  SPARES_USED="$$(cat $(SLOTS_RESULTS)/reports/metal_eco/spares_used.txt)"
+
+# The change's abstract against release 1.3's: a metal-only change keeps
+# pins, outline and obstructions
+compare-abstract-slots: slots-handoff
+	$(call abstract_compare,$(HANDOFF)/tcam_top.lef,$(SLOTS_HANDOFF)/tcam_top.lef)
+
+slots-checks: check-scan-slots check-reset-x-slots check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots \
+    check-ir-sum-slots ir-by-instance-slots equiv-slots test-equiv-slots check-ram-idle-mutants-slots report-spares-slots \
+    compare-abstract-slots
+
+.PHONY: slots-handoff slots-signoff signoff-bist-drop-slots check-scan-slots check-reset-x-slots \
+  check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots check-ir-sum-slots ir-by-instance-slots \
+  check-ram-idle-mutants-slots report-spares-slots compare-abstract-slots slots-checks
