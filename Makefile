@@ -466,12 +466,17 @@ endif
 handoff-1.3:
 	$(SPARES_1200) grade-handoff
 
+# Release 1.3.1's views: the changed top with release 1.3's tile, in
+# build/spares_1200/handoff_1.3.1
+handoff-1.3.1:
+	$(SPARES_1200) slots-handoff
+
 # Release 1.3's abstract against release 1.2's: the spares stay inside the
 # outline and under the obstructions
 compare-abstract-spares: handoff-1200 handoff-1.3
 	$(call abstract_compare,build/grade_1200/handoff/tcam_top.lef,build/spares_1200/handoff/tcam_top.lef)
 
-.PHONY: handoff-1.3 compare-abstract-spares
+.PHONY: handoff-1.3 handoff-1.3.1 compare-abstract-spares
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -552,7 +557,19 @@ doc/images/%_1200_final.png: $(abspath $(GRADE_1200_BUILD))/tcam_%/5_final.def $
 	  FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) flow/stages/image.tcl
 
-doc-images: doc/images/tile_1200_final.png doc/images/top_1200_final.png doc/images/top_place.png doc/images/tile_place.png doc/images/top_final.png doc/images/tile_final.png \
+# The spine of release 1.3.1 with release 1.3's spare clusters and the
+# spares that the change took in colour, drawn from the layout as it stands
+SPARES_1200_BUILD := build/spares_1200
+
+doc/images/spine_spares.png: $(abspath $(SPARES_1200_BUILD)/tcam_top_shadow_slots/5_final.def \
+    $(SPARES_1200_BUILD)/tcam_tile/views/tcam_tile.lef) $(FLOW_LIBRARY) flow/stages/unit_image.tcl
+	mkdir -p doc/images
+	FLOW_LEVEL=tcam_top FLOW_RESULTS=$(abspath $(SPARES_1200_BUILD)/tcam_top_shadow_slots) FLOW_IMAGE_STAGE=5_final \
+	  FLOW_IMAGE_KIND=spares FLOW_IMAGE_USED=$(abspath $(SPARES_1200_BUILD)/tcam_top_shadow_slots/reports/metal_eco/spares_used.txt) \
+	  QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=1400 \
+	  $(OPENROAD_EXE) -gui -exit -no_splash -threads $(THREADS) flow/stages/unit_image.tcl
+
+doc-images: doc/images/spine_spares.png doc/images/tile_1200_final.png doc/images/top_1200_final.png doc/images/top_place.png doc/images/tile_place.png doc/images/top_final.png doc/images/tile_final.png \
     doc/images/spine_place.png doc/images/tile_final_collars.png
 
 .PHONY: doc-images

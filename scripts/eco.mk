@@ -377,10 +377,17 @@ report-spares-slots: $(SLOTS_RESULTS)/5_final.odb
 compare-abstract-slots: slots-handoff
 	$(call abstract_compare,$(HANDOFF)/tcam_top.lef,$(SLOTS_HANDOFF)/tcam_top.lef)
 
-slots-checks: check-scan-slots check-reset-x-slots check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots \
+# The masks that the change touched: each routing layer on which a net's
+# wiring differs from release 1.3's, with the count of such nets
+changed-masks-slots: $(SLOTS_RESULTS)/5_final.def scripts/changed_masks.py
+	python3 scripts/changed_masks.py $(SLOTS_START)/5_final.def $(SLOTS_RESULTS)/5_final.def \
+	  > $(SLOTS_RESULTS)/reports/metal_eco/changed_masks.txt
+	cat $(SLOTS_RESULTS)/reports/metal_eco/changed_masks.txt
+
+slots-checks: changed-masks-slots check-scan-slots check-reset-x-slots check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots \
     check-ir-sum-slots ir-by-instance-slots equiv-slots test-equiv-slots check-ram-idle-mutants-slots report-spares-slots \
     compare-abstract-slots
 
 .PHONY: slots-handoff slots-signoff signoff-bist-drop-slots check-scan-slots check-reset-x-slots \
   check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots check-ir-sum-slots ir-by-instance-slots \
-  check-ram-idle-mutants-slots report-spares-slots compare-abstract-slots slots-checks
+  check-ram-idle-mutants-slots report-spares-slots compare-abstract-slots changed-masks-slots slots-checks

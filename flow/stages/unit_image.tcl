@@ -50,6 +50,17 @@ switch $kind {
       "edge-9 flag and clear"  {u_spine.u_merge.bist_edge9_q* u_spine.u_reg_core.error_clear*}
     }
   }
+  spares {
+    # The spares that a change took are listed in a file, and come first so
+    # that the other spares of their clusters take the second colour
+    set used {}
+    if {[info exists ::env(FLOW_IMAGE_USED)]} {
+      set stream [open $::env(FLOW_IMAGE_USED)]
+      set used   [split [string trim [read $stream]]]
+      close $stream
+    }
+    set unit_names [list "spares taken by the change" $used "other spare cells" {spare_*}]
+  }
   collars {
     set unit_names {}
     set slots [expr {[llength [flow_macros $macro_master]] / 2}]
@@ -77,14 +88,20 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  # A cell takes the colour of the first unit that names it
   set plain_name [flow_plain_name $inst]
+  set found      0
   foreach {group colour name prefixes} $units {
     foreach prefix $prefixes {
       if {[string first * $prefix] >= 0 ? [string match $prefix $plain_name] : [string first $prefix $plain_name] == 0} {
         gui::highlight_inst [$inst getName] $group
         incr cells($name)
+        set found 1
         break
       }
+    }
+    if {$found} {
+      break
     }
   }
 }
@@ -108,7 +125,7 @@ set extra_entries {}
 
 # Spine channel and a strip of each tile column as wide as the channel,
 # with the legend in a column in the north-west strip
-if {$kind in {spine change}} {
+if {$kind in {spine change spares}} {
   set centre [expr {($die_x0 + $die_x1) / 2}]
   set west   $die_x0
   set east   $die_x1
@@ -143,6 +160,26 @@ if {$kind in {spine change}} {
     gui::add_label {*}$point "keep-out" center $note 14
   }
 
+
+  # Each spare cluster is named at its centre, and each spare that the
+  # change took is marked, since a single cell is small at this scale
+  if {$kind eq "spares"} {
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_(.+)_[a-z]+\d+$} [$inst getName] -> cluster]} {
+        continue
+      }
+      lassign [flow_inst_location $inst] x y
+      dict lappend places $cluster [list [flow_microns $x] [flow_microns $y]]
+      if {[$inst getName] in $used} {
+        gui::add_label [flow_microns $x] [flow_microns $y] "\u25cf" center #00ff00 14
+      }
+    }
+    dict for {cluster points} $places {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      gui::add_label [expr {$x + 4}] $y $cluster "left center" $note 13
+    }
+  }
 
   lappend extra_entries #505050 "\u25a0" "register fences"
   set legend_x  [expr {$west - $strip + 2}]
