@@ -230,7 +230,7 @@ G3   The tile's clock insertion delay grew by about medium   The tile's insertio
      drop-in replacement in the chip's clock tree,
      and every path across the tile edge carries
      more OCV
-G4   The BIST workload is the whole BIST bench run  medium   The BIST power is taken over the March window,     open: make
+G4   The BIST workload is the whole BIST bench run  medium   The BIST power is taken over the March window,     make
      rather than the March window. In release 1.0's          which the bench marks with two figures that the    signoff-bist-drop over the
      tile run the shadow macros drew 2.0 mW of               power check's window reads, at both levels         March window
      Liberty power against 2.83 mW when clocked in
@@ -357,3 +357,94 @@ reported, not judged. G8, G9 and G10: sections 13.3, 13.4 and 13.5 take
 their figures from the layout and the report by class. G11: open, a
 weakness of the released bench, listed in the README.
 
+Both open findings were closed in release 1.3, once the bench was no
+longer locked. G4: the bench's BIST test prints the March window as two
+figures (from the acknowledge of the BIST start to the request of the last
+STATUS read that showed BIST_RUNNING, both inside the March), the BIST
+runs of both levels take power and drop over that window through
+generated configurations, and a check after each run fails when the
+figures are missing or the power run covered another span (make
+test-bist-window); it applies to every release that runs the BIST
+workload. G11: the bench's half periods add up to the period in whole
+picoseconds, so the grade's runs clock at 0.833 ns, and the lookup rate is
+taken over simulated time (1.16297 G/s at 0.833 ns).
+
+
+6. Review of the spare cells and the metal-only change
+======================================================
+
+The spare-cell plan of release 1.3 (Mafikeng-TCAM Design Specification,
+section 14, with its stage, plans and check) and the plan of release
+1.3.1's metal-only change (section 15, Mafikeng-TCAM Interface
+Specification, section 3.8, the RTL patch, the change's delta module, stage,
+settings and sign-off configuration) were reviewed together by a reviewer
+who had no part in either. The review read the plans against a development
+build of release 1.3 and against a first run of the change, which had been
+made on a scratch copy of release 1.2's top with four clusters placed
+beside the change's registers. It ran no layout, timing session, proof or
+sign-off. The findings are given in the following table.
+
+==== ============================================== ======== ================================================== ==========================
+Case Failing case                                   Severity Fix                                                Covered by
+==== ============================================== ======== ================================================== ==========================
+S1   The spare check accepts a free spare flop      high     The check follows buffers and inverters from a     make test-report-spares,
+     whose output drives logic through a buffer or           free spare flop's output and fails unless they     case flop drives logic
+     an inverter, or a flop output on a port                 reach only scan inputs and scan_out ports
+S2   Rules that section 14 states are not judged:   medium   The check judges dont_touch (gates, buffer, ties   make test-report-spares,
+     dont_touch, the spread of a cluster, TIELO on           and tie nets on, flops off), a spread of 7.2 um,   cases hold cleared, cell
+     every free input, a flop on a chain of its own          TIELO on every free input, the planned clock of    moved, input high, chain
+     domain; only one rule was seen to fail from             each spare flop and a chain of its own domain;     broken, flop domain,
+     make                                                    seven cases fail from make                         cluster removed
+S3   The proof's netlist copy keeps idle spare      high     An idle spare flop is followed through the hold    make GRADE=1200 SPARES=1
+     flops whose output reaches the chain through            buffers of its scan step; the copies of release    equiv-grade-tcam_top and
+     hold buffers (27 of 28 in the top), so no               1.3 drop every spare flop of both levels and the   equiv-slots
+     proof of a level with spares can pair its               proofs pass
+     registers
+S4   The cluster mix is not worked against the      medium   The first run of the change on release 1.3 missed  make final-slots, change
+     general fixes: a field added to a read word             setup by 5.7 ps at the read data register, whose   paths at SS; section 14.1
+     needs one qualified OR a bit at the read data           four ORs came from clusters up to 35 um away.      gives the cells of each
+     register, and one AO21 stands in each cluster;          The plan was revised for the general case: each    kind of fix
+     a counter's saturation takes about three                cluster of the spine holds two AO21, and the read
+     clusters' gates                                         data register has a cluster of its own. Counter
+                                                             and state fixes are given as spanning clusters
+S5   No spare flop in the register clock domain     medium   The pair of flops of the grid cluster nearest the  make report-spares-tcam_top
+                                                             register port is clocked from reg_clk and joins    (planned clock and own
+                                                             its chain                                          domain rules)
+S6   The 30 um reach has no timing basis and is     low      Section 14.3 states the reach as a straight line   section 14.3
+     measured unlike the change's 40 um                      to the cluster centre and gives the cost of a
+                                                             spare 25 to 35 um away measured on the change
+S7   Scan joins ignore balance and distance         low      A flop with no chain flop within 10 um joins the   open in part: the step
+                                                             nearest one; the longest join is reported          into a spare flop is not
+                                                                                                                limited
+S8   Section 14 misstates the hold buffers behind   low      Section 14 is revised: hold buffers, the cause of  section 14
+     the spare flops, the leakage change and the             the leakage figures, the rules as checked and the
+     check's rules                                           proofs' treatment of spare flops
+M1   The change's only run used clusters shaped     high     The change was run on release 1.3's routed top     make GRADE=1200 SPARES=1
+     to it on a scratch copy of release 1.2                  as placed; its figures in section 15 and in the    final-slots
+                                                             change's record come from that run
+M2   The read-data path is likely to miss, and no   high     Met after the plan's revision (S4); a miss on the  make final-slots, change
+     spare can mend a setup miss in the flow                 change's paths stops the stage. An AO22 with one   paths; open: setup repair
+                                                             input on TIEHI as an AO21 is not taken by the      with spares
+                                                             mapping
+M3   The change's proof rests on steps that do not  high     S3, and the copy gives each spare flop that the    make equiv-slots,
+     work on release 1.3                                     change took its register's name from the stage's   test-equiv-slots
+                                                             record
+M4   The changed nets are not routed alone, and     medium   The stage unroutes and routes the touched nets     sign-off frozen with the
+     the frozen table cannot see moved clock wires           only; the router's incremental run moved no other  nets_rerouted goal
+                                                             net (50 rerouted, 50 touched), and the goal is set
+                                                             at 50 so that a moved neighbour fails
+M5   The word_fail trace rests on the synthesized   low      Section 15.1 states that the trace finds the net   make test-equiv-slots
+     structure, not the function                             by structure and that the proof decides; a wrong
+                                                             tap fails the proof
+M6   The change's report leaves out the other       low      The full sign-off's slack check judges every path  sign-off slack of
+     endpoints of the tapped nets                            of the changed top in every mode and corner        tcam_top_shadow_slots
+M7   Section 15, the interface and the              low      Corrected                                          section 15, interface 3.8
+     configuration misstate figures and terms
+==== ============================================== ======== ================================================== ==========================
+
+The review also proposed a bench case that reads SHADOW_ERROR after a clear
+that followed a record with SLOTS set; the shadow_slots run of the bench
+reads the register after every kind of clear of such a record. The tie
+polarity, the chains' length and parity with used spare flops, the delta's
+decode and hold logic, the choice to give SLOTS no reset or clear, and hold
+on the new flops were checked without a finding.

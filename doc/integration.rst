@@ -309,3 +309,55 @@ make handoff writes the views of release 1.1 into build/handoff/, make
 handoff-1.0 those of release 1.0 into build/handoff_1.0/, and make
 handoff-1200 those of release 1.2 into build/grade_1200/handoff/. Each folder
 holds the files of section 1.
+
+9. Spare cells and release 1.3.1
+================================
+
+Release 1.3 is the 1.2 GHz grade with spare cells in both levels, so that a
+logic fault found after the first silicon can be corrected by a change of
+the metal and via masks alone (Mafikeng-TCAM Design Specification, section
+14). Release 1.3.1 is the first such change: it adds the SLOTS field to
+SHADOW_ERROR (Mafikeng-TCAM Interface Specification, section 3.8) from
+release 1.3's spares, with every base layer kept (specification section 15).
+
+9.1 What the chip sees
+----------------------
+
+The outline, the pins, their order and the abstract of releases 1.3 and
+1.3.1 equal those of releases 1.1 and 1.2 (make compare-abstract-spares and
+the change's own comparison in make slots-checks). The spares stand inside
+the outline under the block's obstructions and take no routing resource of
+the chip. The port budgets, the clocks, the power feed and the drop limits
+are those of the 1.2 GHz grade (section 8).
+
+The spares are named spare_CLUSTER_KIND followed by a number, at both
+levels: 17 clusters in each tile and 15 in the spine, each of 20 cells
+(21 in the spine, which holds a second AO21). An unused spare has its
+inputs on its cluster's TIELO cell and its output open; its function is a
+constant and it draws leakage only. The spare flops are scan flops on the
+chains: the tile's chains hold 317 to 325 flops in release 1.3 in place of
+315 and 316, the spine's core_clk chains up to 344, and the register port's
+chain 89 in place of 87, each within the limit of 400. The scan
+description of each release lists every flop, spares included, and counts
+them in its header. The spare flops take no part in the BIST.
+
+9.2 What a metal-only change keeps
+----------------------------------
+
+A change built on release 1.3 adds, removes, moves and resizes no cell and
+keeps the fill, so the base layers, the placement and the clock tree's
+cells, places and sinks are those of release 1.3, together with the M8 and
+M9 power grid and the V7 and V8 vias. It rewires spare cells and the nets
+that it touches on M1 to M7 and V1 to V6 only. Release 1.3.1 touched and
+routed again 50 nets and no other (its sign-off configuration's frozen
+table holds it to that). For the chip, a metal-only change therefore keeps
+the block's base layers and the abstract, and brings new netlists,
+parasitics and timing views of the top, which must be used in place of
+release 1.3's. The tiles of releases 1.3 and 1.3.1 are the same.
+
+9.3 Views
+---------
+
+make handoff-1.3 writes the views of release 1.3 into
+build/spares_1200/handoff/ and make handoff-1.3.1 those of release 1.3.1
+into build/spares_1200/handoff_1.3.1/, each with the files of section 1.

@@ -944,10 +944,13 @@ drop came out higher than the estimate (0.64%), because its worst point is
 the clock tree's root cluster beside the pin column, whose current does not
 change with the workload, and the top's lower (1.28% and 1.57%). The power
 feed is the one of release 1.1, 16 um bumps every 50 um along each M9
-strap. The BIST drop is taken over the whole BIST run of the bench, which
-also holds register traffic between its three March runs, so it is an
-estimate of the drop while the March runs (Mafikeng-TCAM Design Review,
-section 5, G4).
+strap. The BIST power and drop are taken over the March window, which the
+bench's BIST test prints as two figures: from the acknowledge of the BIST
+start to the request of the last STATUS read that showed BIST_RUNNING,
+both inside the March (Mafikeng-TCAM Design Review, section 5, G4). The
+grade's BIST figures in section 13.9 were taken over the whole BIST run,
+which also holds register traffic between three March runs; the records of
+release 1.3 give the figures over the window for every release.
 
 13.8 Mirrored tiles
 -------------------
@@ -988,3 +991,431 @@ power                                            30.0 mW functional, 127.3 mW fu
                                                  36.8 mW BIST        154.4 mW BIST
 utilization after routing     outcome (54%)      55.07%              \-
 ============================= ================== =================== ===================
+
+14. Spare cells
+===============
+
+Release 1.3 is release 1.2 with spare cells in both levels, so that a logic
+fault found in silicon can be corrected by a change of the metal layers
+alone. The spares stand in clusters spread over the logic of each level.
+They are added after placement and before the clock tree, in a stage of
+their own, and are built by the same flow with the make variable SPARES=1.
+The figures below are from run spare_cells, against release 1.2's run
+grade_closure. The plan was revised once after its design review and the
+first run of release 1.3.1's change (Mafikeng-TCAM Design Review, section
+6, S4 and S5); this section gives the revised plan.
+
+14.1 Kinds of fix
+-----------------
+
+The spares are sized for the kinds of fault that a block of this kind shows
+after silicon. Each needs a few gates near the logic that it corrects, and
+some need a register. The kinds and the cells they take are given in the
+following table.
+
+================================ =========================================================
+Fix                              Cells it takes
+================================ =========================================================
+register decode                  an address term added or corrected: NAND, NOR, AND, OR,
+                                 AOI22 and OAI22 on the decoded address bits
+read multiplexing                a field added to a read word: 2:1 multiplexers, AO22 for
+                                 the qualified OR of two sources
+control state machines           a next-state term corrected or an extra state bit: AOI22,
+                                 OAI22, AO21, inverters and a flop
+counters                         a bit added or a wrap corrected: XOR, XNOR, AND for the
+                                 carry, and a flop for each bit
+repair and merge control         a qualifier added to a request, flag or select: AND, OR,
+                                 AO21 and inverters
+tile control and BIST engine     a command decode, a March step or a compare corrected:
+                                 NAND, NOR, XOR, multiplexers and a flop
+any of the above                 a signal brought from a distant cell: a stronger buffer
+================================ =========================================================
+
+A fix of one kind may need more than one cluster. A field of N bits added
+to a read word needs N qualified ORs at the read data register; a counter
+bit needs an XOR, an AND for its carry and a flop, so a cluster extends a
+counter by one or two bits, and a saturation or wrap of a 16-bit counter
+takes the two-input gates of about three clusters; a state bit with its
+reset takes a flop and an AND. The plan counts on neighbouring clusters for
+such fixes, 25 to 45 um apart.
+
+14.2 Cluster contents
+---------------------
+
+Every cluster of the tile holds the 20 cells of the following table, 18
+usable and two tie cells. Every cluster of the spine holds a second AO21,
+21 cells in all, since the spine holds the register decode and read
+multiplexing, where a fix takes one qualified OR a bit of a field, and the
+repair unit's qualifiers. Gates are RVT, since they only leak
+until they are used. The flops are LVT like every other register, so that a
+used spare has the clock-to-output of its neighbours, and the buffer is LVT
+like the clock buffers.
+
+========= ========== ===== ================================================
+Kind      Cell       Count Use
+========= ========== ===== ================================================
+inv       INVx2      2     inversion, select of a multiplexer, Q from QN
+buf       BUFx4      1     a long wire to a new load
+nand      NAND2x1    2     decode
+nor       NOR2x1     2     decode
+and       AND2x2     1     qualifier
+or        OR2x2      1     merge of two conditions
+xor       XOR2x1     1     counter bit, compare
+xnor      XNOR2x1    1     counter bit, compare
+aoi       AOI22x1    1     inverting 2:1 multiplexer, next-state term
+oai       OAI22x1    1     next-state term
+mux       AO22x1     2     2:1 multiplexer
+ao        AO21x1     1, 2  qualified OR (two in the spine's clusters)
+flop      SDFHx1     2     state bit, counter bit, pipeline register
+tielo     TIELOx1    1     constant 0, the rest state of every input
+tiehi     TIEHIx1    1     constant 1 for a change
+========= ========== ===== ================================================
+
+The kit has no 2:1 multiplexer cell. The mux kind is an AO22, whose output
+is A1·A2 + B1·B2: the select drives A1 and, through one of the cluster's
+inverters, B1, and the data inputs drive A2 and B2. Where the inverted
+output serves, the AOI22 is a multiplexer without the inverter. SDFHx1 has
+only an inverted output, so a change that needs the true output takes an
+inverter as well.
+
+Every input of every spare gate, and the D input of both flops, is tied low
+to the cluster's TIELO. Each output is then a defined constant and no input
+floats, and a change moves a spare's inputs off the tie net and onto its own
+signals. An input that a change leaves unused stays on the tie net where low
+lets the gate pass its other inputs, and moves to the cluster's TIEHI where
+it must be high, for example the second input of a NAND used as an
+inverter. Gate outputs are left open. The gates, the buffer, the tie cells
+and the tie nets are dont_touch, so that timing repair in the clock tree,
+routing and routed-repair stages neither resizes, buffers nor removes them.
+A change clears dont_touch on the cells and the tie net that it uses before
+it rewires them.
+
+The flops are not dont_touch, because the clock tree builder stops on a
+dont_touch sink. Their D input is constant and their only paths are scan
+shift paths, so repair keeps their cells, but hold repair puts buffers on
+the scan step behind nearly every spare flop's output (the change's record
+shadow_slots). A change that uses a spare flop takes its new loads from QN
+ahead of those buffers. Every spare of both levels kept its cell and its
+master through to the final layout in run spare_cells.
+
+14.3 Clusters
+-------------
+
+Clusters stand on a grid over the logic area of each level, with extra
+clusters beside the units that the fixes of section 14.1 most often touch.
+The cells of a cluster are legalized about its place while every other cell
+is locked, and every spare stands within 7.2 um of its cluster's centre.
+Where a register of the flops' own clock lies within 10 um of the
+cluster's place, the pair of flops stands beside the nearest one, so that
+the clock tree reaches them on a leaf that it builds anyway (section
+14.5).
+
+The tile has 17 clusters, placed by the floorplan of section 9 as given in
+the following table.
+
+============== ========= ===================== ===============================================
+Clusters       Count     Place (um)            By the data flow
+============== ========= ===================== ===============================================
+slot channels  8         x 41.8, 95.4, 149.0,  middle of each slot channel, between the two
+                         202.5; y 40.4, 82.4   collar fences, a quarter and three quarters up
+                                               the macros: slot compare, copy path, collars
+south band     5         y 10.3; x 36.1, 79.0, evenly along the band that carries the key,
+                         121.9, 164.9, 207.8   write data and BIST buses to the channels
+pin column     2         x 7.8; y 26.7, 78.0   inside the pin column's fence: key and index
+                                               registers, priority, tile control
+control        1         10.8, 57.0            centre of the tile control's registers, in the
+                                               pin column's fence
+bist           1         42.4, 59.1            centre of the BIST engine's registers, in slot
+                                               0's channel
+============== ========= ===================== ===============================================
+
+The top has 15 clusters in the 56 um spine channel, as given in the
+following table. The north-east grid place falls on the monitor's keep-out
+and is moved 1 um south of it. The flops of the grid cluster nearest the
+register port (west0) are clocked from reg_clk; all other spare flops are
+on core_clk.
+
+============== ========= ===================== ===============================================
+Clusters       Count     Place (um)            By the data flow
+============== ========= ===================== ===============================================
+spine grid     10        x 246.5, 274.6;       two columns a quarter and three quarters
+                         y 23.5, 68.2, 113.0,  across the spine, five rows evenly from the
+                         157.8, 202.5 (200.0   key and register port inputs at the south end
+                         east)                 to the output registers at the north end
+reg_core       1         250.2, 34.1           register decode, staging and control
+read_data      1         centre of the read    a field added to a read word, one qualified OR
+                         data register's flops a bit in front of the register
+repair         1         243.5, 56.7           parity repair and software fence control
+spill          1         270.1, 61.2           spill table and its compare
+merge          1         253.7, 104.1          merge of tile and spill results
+============== ========= ===================== ===============================================
+
+The distance from every standard logic cell's origin to the nearest
+cluster centre, the mean place of the cluster's spares, taken in a straight
+line, is at most 30 um. Fill, decaps, taps, tie cells and the spares
+themselves are not counted. In run spare_cells the furthest cell stood
+25.9 um from a cluster centre in the tile and 26.9 um in the top. A spare
+25 to 35 um from the logic that it joins costs a change about 70 ps at SS
+on a path through it, most of it in the wires there and back: in the first
+run of release 1.3.1's change, an AO21 29 um from the read data register
+took 73 ps of that path's slack (section 15.2), so a fix at the furthest
+cell needs that much slack on its path.
+
+The count of each kind, and the spares' share of the level's final cells,
+are given in the following table.
+
+=========================== ============ ============
+Kind                        tcam_tile    tcam_top
+=========================== ============ ============
+inv, nand, nor, mux, flop   34 each      30 each
+ao                          17           30
+buf, and, or, xor, xnor,    17 each      15 each
+aoi, oai, tielo, tiehi
+all spares                  340          315
+cells of the level          11,943       14,856
+share of the cells          2.85%        2.12%
+spare flops                 34 on        28 on core_clk,
+                            core_clk     2 on reg_clk
+=========================== ============ ============
+
+14.4 Scan
+---------
+
+Each spare flop joins a scan chain of its own clock domain at the spare
+stage, so that a later change that uses it keeps it on its chain. It is
+inserted in front of the nearest flop of the chain that passes nearest, or
+of a shorter chain whose nearest flop is at most 10 um farther; where no
+chain flop stands within 10 um it joins the nearest one. Its SI takes that
+flop's scan input and its QN drives that flop's SI. Its SE joins the
+scan-enable leaf of that flop, its CLK its clock net, and its D the tie
+net. A change then connects D to its own logic and takes new loads from
+QN, while CLK, SE and SI stay as they are, so the chains keep their length
+and order and the scan description stays valid. An insertion reverses the
+inversion parity of the rest of its chain, and the chain report and the
+scan description are written from the layout with the spares in place.
+
+Chain lengths after the spare stage are given in the following table.
+
+====================== ============== ==============
+Chains                 Release 1.2    Release 1.3
+====================== ============== ==============
+tile, core_clk, 6      315 to 316     317 to 327
+spine, core_clk, 8     329 to 330     331 to 344
+spine, reg_clk, 1      87             89
+====================== ============== ==============
+
+Every chain stays within the limit of 400 flops, and the scan shift
+simulation passes through every chain of both final netlists with the
+chain report of the spare stage. The longest join of a spare flop to the
+flop after it is 22.4 um in the tile and 35.1 um in the top; the step into
+a spare flop from the flop before it is not chosen and reaches 87.8 um in
+the top (section 14.6 reports it).
+
+14.5 Cost
+---------
+
+The spares' cost in run spare_cells, against release 1.2's run
+grade_closure, is given in the following table. Slacks are the flow's
+final timing on the extracted layout, setup at SS and hold at FF in func
+mode; the sign-off figures stand in the run's record.
+
+=============================== ================ ================ ================ ================
+Figure                          tile, 1.2        tile, 1.3        top, 1.2         top, 1.3
+=============================== ================ ================ ================ ================
+spare area                      \-               43.4 um2         \-               39.6 um2
+utilization of the core         55.07%           55.34%           84.92%           84.96%
+setup slack, SS                 +40.3 ps         +21.2 ps         +56.0 ps         +60.7 ps
+hold slack, FF                  +17.0 ps         +17.8 ps         +19.2 ps         +18.9 ps
+setup slack in shift, SS        +2,212.6 ps      +2,234.5 ps      +596.0 ps        +594.1 ps
+=============================== ================ ================ ================ ================
+
+The spares take 0.19 points of the tile's utilization and 0.03 points of
+the top's. Their leakage, read in a development build of the first plan
+(run spare_cells, section 2), is 0.16 uW in the tile and 0.13 uW in the top
+at TT, about 1% of the standard cells'. Each spare flop adds 0.49 fF to its
+clock net and, at TT, about 2 uW of clock-pin power at 1.2 GHz.
+
+The spare gates cost no timing: a tile built with the gates alone had the
+clock tree of release 1.2 and its slack within 0.3 ps. The flops change the
+tree, since each is a sink, and the tile and the top are placed and their
+trees built around them. The tile's worst setup path in release 1.3 is the
+near input cmd_valid into the tile control's read_slot_q[0], whose capture
+register is clocked 46.7 ps before the mean arrival and whose data path
+carries two hold buffers, at +21.2 ps against +40.3 ps in release 1.2. The
+top reads the tile's new timing views and is placed again; its worst path
+is at +60.7 ps against +56.0 ps.
+
+14.6 Check
+----------
+
+make report-spares-tcam_tile and report-spares-tcam_top hold a level's
+final layout to this section. They report the spares by kind and by
+cluster, the furthest logic cell from a cluster centre, the utilization
+cost and the longest scan step at a spare flop, and fail on a missing kind,
+a cluster short of its cells, a spare of another cell than planned, a spare
+more than 7.2 um from its cluster's centre, a free spare input that is not
+on its cluster's TIELO, a free gate output that is not open, a free flop
+output that reaches, through buffers and inverters, anything but scan
+inputs and scan_out ports, a free gate, buffer, tie cell or tie net without
+dont_touch, a spare flop with dont_touch, a spare flop not clocked from its
+planned clock port through the tree, not on the scan-enable tree or not on
+a chain of its own clock domain, a broken chain or one over 400 flops, and
+a logic cell more than 30 um from every cluster centre. Spares that a
+change has used are named to the check, which then counts them in the mix
+without the tie and open-output rules. make test-report-spares runs seven
+edited copies of the routed levels (a cluster removed, a free flop driving
+logic, dont_touch swapped, a spare moved, a free input tied high, a chain
+broken, and a flop moved to the other clock) and shows each fail on its
+rule.
+
+14.7 Equivalence
+----------------
+
+The sign-off command's equivalence check takes the spares as they stand.
+The project's own proofs of a final netlist against the RTL read a copy of
+the netlist from which each idle spare flop is dropped: one whose D input
+is tied and whose output reaches, through the buffers and inverters of its
+scan step, only scan inputs. In functional mode nothing shows such a flop,
+and the proof would find no partner for it. The copies of release 1.3 drop
+all 30 spare flops of the top and 34 of the tile, and the top's proof
+passes (make GRADE=1200 SPARES=1 equiv-grade-tcam_top), as does the tile's
+with its spares placed (equiv-place-tcam_tile).
+
+15. Release 1.3.1 change
+========================
+
+
+Release 1.3.1 adds SLOTS to SHADOW_ERROR (bits 23 to 20) as a change of
+release 1.3's routed top that alters metal and via masks only. Every gate
+and flop of the change is a spare cell of release 1.3, so the base layers,
+the placement, the fill and the clock tree are those of release 1.3.
+
+15.1 Function
+-------------
+
+Bit 20 + s of SHADOW_ERROR is 1 where slot s's shadow word failed parity in
+the load that last set the record. The four slot flops are loaded with the
+spill's failed-word vector at every load error, in the branch that sets
+shadow_valid, and are kept otherwise. They have no reset and no clear. The
+read multiplexer gives SLOTS only while shadow_valid is 1, so SLOTS is
+cleared and kept exactly as valid, tile and bucket are. The interface
+specification gives the register's reset value, clears and meetings.
+
+In the routed top the change is the following logic between existing nets.
+The kit's flops give QN only, so register outputs are taken inverted.
+
+============================ ====================================================
+Signal                       Taken from
+============================ ====================================================
+record load                  D of shadow_parity (rst_n and load_error)
+failed words 0 to 2          QN of the spill's failed_q[0..2]
+failed word 3 (word_fail)    net traced by structure: the nearest net that
+                             every failed_q D input reads and the record load's
+                             gates do not; the proof decides that it is right
+access state, write, target  QN of the register core's state_q, write_q, target_q
+record valid                 QN of shadow_valid
+present read-data inputs     D nets of read_data[20..23], which move to the new
+                             OR outputs
+============================ ====================================================
+
+The slot flops take load ? failed words : their own value. Each read-data
+bit 20 + s becomes its present D input ORed with (state_q = ACCESS_EXECUTE,
+not write_q, target_q = TARGET_SHADOW_ERROR, shadow_valid and slot s).
+
+15.2 Gates on spare masters
+---------------------------
+
+The change's logic is written as a module whose ports are these nets and
+the slot flops' pins, and synthesized with only the spare gates' masters
+allowed. The gate list is given in the following table.
+
+=============== ======= =================================================
+Master          Count   Use
+=============== ======= =================================================
+OAI22x1 (RVT)   3       hold multiplexers of slots 0 to 2 (inverting)
+AO22x1 (RVT)    1       hold multiplexer of slot 3
+INVx2 (RVT)     7       load select, slot outputs, decode terms
+NAND2x1 (RVT)   4       access and target decode
+NOR2x1 (RVT)    2       access and target decode
+AND2x2 (RVT)    1       target decode
+OR2x2 (RVT)     1       write and valid terms
+AO21x1 (RVT)    4       OR into read_data[20..23]
+SDFHx1 (LVT)    4       slot flops, from spare flops
+=============== ======= =================================================
+
+A spare flop keeps its clock, scan input and scan enable, so the scan
+chains keep their length and order. Only its D input moves from the tie to
+the hold multiplexer, and its QN gains the read logic as loads.
+
+Each gate takes the free spare of its master nearest to its aim, the mean
+place of the other members of its nets. Spares are then moved or swapped
+while that shortens the change's wires, with the read-data nets weighted
+eight times, since the present read-data logic is among the spine's
+slowest paths. No spare may lie more than 40 um from its aim, measured
+along x plus y. A spare flop serves only in the clock domain of the
+register that it becomes (core_clk here).
+
+The first run of the change on release 1.3 as first built took its four
+ORs from clusters up to 35 um from the read data register, and missed
+setup there by 5.7 ps at SS. That was a finding about the spare plan, not
+about the change: a field added to a read word takes one qualified OR a
+bit in front of the read data register. The plan was revised for that
+general case (section 14.2): every cluster of the spine holds two AO21 and
+the read data register has a cluster of its own, and release 1.3 was built
+again with it. The figures of this section come from the change on that
+build: it took 27 spares from five clusters, read_data (10), reg_core (6),
+repair (5), west1 (4) and west0 (2, gates), each at most 28.1 um from its
+aim (make final-slots, reports/metal_eco/spares.txt).
+
+15.3 Masks
+----------
+
+The top's signal nets are routed on M1 to M7 (vias V1 to V6), and M8 and
+M9 carry only the power grid. The change unroutes and routes again only
+the nets whose pins change: its new nets, the tapped nets, the moved
+read-data inputs and the tie nets that lose loads, 50 nets on release 1.3.
+The router's incremental run moved no other net. The masks that may change
+are therefore M1 to M7 and V1 to V6; the change's wiring differs from
+release 1.3's on M1, M2 and M3 (50 nets each), M4 (35), M5 (15), M6 (8)
+and M7 (7) (make changed-masks-slots). The base layers, V7, M8, V8 and M9
+stay as release 1.3 has them, and the sign-off configuration holds them in
+its frozen table with no cell added, removed, moved or resized and at most
+50 nets rerouted.
+
+15.4 Timing
+-----------
+
+The changed top is extracted and timed in the functional, MBIST and shift
+modes at SS and FF with the grade's constraints, and the stage stops on a
+miss at the change's endpoints. On release 1.3 the read data register's
+bits 20 to 23 keep +83.5 ps of setup at SS and +44.4 ps of hold at FF, and
+the slot flops +82.3 ps and +30.6 ps. The sign-off command's slack check
+then judges every path of the changed top, the tapped nets' other endpoints
+among them. A miss on the change's paths would have to be mended with
+spares alone: a hold miss with a spare buffer or a pair of spare inverters
+as delay, a setup miss with spares nearer the path. The flow does not do
+either by itself.
+
+15.5 Test
+---------
+
+The testbench runs with the slots bench patch on the patched RTL and on
+the final netlist. The scan shift simulation runs through every chain of
+the final netlist with the traced chain lengths, which the change leaves
+as they are, and the BIST runs on the final netlist.
+
+15.6 Proof
+----------
+
+The sign-off equivalence check compares the final netlist with the
+patched RTL's own synthesis (files.synth). The project's equivalence job
+of release 1.1 proves the final netlist against the patched RTL, with the
+tiles as boxes and scan_en and test_mode held low (make equiv-slots). Its
+copy of the netlist drops the idle spare flops (section 14.7) and gives
+each spare flop that the change took the name of its register in the
+patched RTL, from the stage's record of them, since a metal-only change
+cannot rename a cell and the proof found no relation for them under their
+spare names. That proof also decides that the traced word_fail net is the
+right one: the same job rejects a copy of the final netlist in which slot
+3 reads a partial term of the parity OR in place of word_fail (make
+test-equiv-slots).
