@@ -1,6 +1,8 @@
 name,figure,value
 tcam_tile,bench_latency_cycles,11
 tcam_tile,bench_lookup_rate_gps,0.96875
+tcam_tile,bench_march_end_ns,15697.1
+tcam_tile,bench_march_start_ns,10614.7
 tcam_tile,bench_mbist_cycles,5126
 tcam_tile,bench_repair_worst_cycles,95
 tcam_tile,cell_area_um2,1565.7
@@ -17,6 +19,8 @@ tcam_tile,timed_endpoints,14890
 tcam_tile,wire_length_um,213051
 tcam_tile_1200,bench_latency_cycles,11
 tcam_tile_1200,bench_lookup_rate_gps,1.16297
+tcam_tile_1200,bench_march_end_ns,13386.2
+tcam_tile_1200,bench_march_start_ns,9136.89
 tcam_tile_1200,bench_mbist_cycles,5126
 tcam_tile_1200,bench_repair_worst_cycles,95
 tcam_tile_1200,cell_area_um2,1552.99
@@ -31,8 +35,28 @@ tcam_tile_1200,setup_slack_ns,0.043582
 tcam_tile_1200,synth_cells,8331
 tcam_tile_1200,timed_endpoints,14890
 tcam_tile_1200,wire_length_um,209243
+tcam_tile_spares,bench_latency_cycles,11
+tcam_tile_spares,bench_lookup_rate_gps,1.16297
+tcam_tile_spares,bench_march_end_ns,13386.2
+tcam_tile_spares,bench_march_start_ns,9136.89
+tcam_tile_spares,bench_mbist_cycles,5126
+tcam_tile_spares,bench_repair_worst_cycles,95
+tcam_tile_spares,cell_area_um2,1617.01
+tcam_tile_spares,core_area_um2,23413.7
+tcam_tile_spares,die_area_um2,24132.9
+tcam_tile_spares,excepted_endpoints,24
+tcam_tile_spares,exceptions,11
+tcam_tile_spares,hold_slack_ns,0.01676
+tcam_tile_spares,period_ns,0.833
+tcam_tile_spares,power_mw,30.1731
+tcam_tile_spares,setup_slack_ns,0.027924
+tcam_tile_spares,synth_cells,8331
+tcam_tile_spares,timed_endpoints,14992
+tcam_tile_spares,wire_length_um,209688
 tcam_top,bench_latency_cycles,11
 tcam_top,bench_lookup_rate_gps,0.96875
+tcam_top,bench_march_end_ns,15697.1
+tcam_top,bench_march_start_ns,10614.7
 tcam_top,bench_mbist_cycles,5126
 tcam_top,bench_repair_worst_cycles,95
 tcam_top,cell_area_um2,1996.25
@@ -50,6 +74,8 @@ tcam_top,timed_endpoints,17502
 tcam_top,wire_length_um,114942
 tcam_top_1200,bench_latency_cycles,11
 tcam_top_1200,bench_lookup_rate_gps,1.16297
+tcam_top_1200,bench_march_end_ns,13386.2
+tcam_top_1200,bench_march_start_ns,9136.89
 tcam_top_1200,bench_mbist_cycles,5126
 tcam_top_1200,bench_repair_worst_cycles,95
 tcam_top_1200,cell_area_um2,2040.3
@@ -67,6 +93,8 @@ tcam_top_1200,timed_endpoints,17706
 tcam_top_1200,wire_length_um,116079
 tcam_top_error_count,bench_latency_cycles,11
 tcam_top_error_count,bench_lookup_rate_gps,0.96875
+tcam_top_error_count,bench_march_end_ns,15697.1
+tcam_top_error_count,bench_march_start_ns,10614.7
 tcam_top_error_count,bench_mbist_cycles,5126
 tcam_top_error_count,bench_repair_worst_cycles,95
 tcam_top_error_count,cell_area_um2,2029.55
@@ -82,3 +110,41 @@ tcam_top_error_count,setup_slack_ns,0.110747
 tcam_top_error_count,synth_cells,10442
 tcam_top_error_count,timed_endpoints,17706
 tcam_top_error_count,wire_length_um,129250
+tcam_top_shadow_slots,bench_latency_cycles,11
+tcam_top_shadow_slots,bench_lookup_rate_gps,1.16297
+tcam_top_shadow_slots,bench_march_end_ns,13386.2
+tcam_top_shadow_slots,bench_march_start_ns,9136.89
+tcam_top_shadow_slots,bench_mbist_cycles,5126
+tcam_top_shadow_slots,bench_repair_worst_cycles,95
+tcam_top_shadow_slots,cell_area_um2,2080.11
+tcam_top_shadow_slots,core_area_um2,12546.1
+tcam_top_shadow_slots,die_area_um2,117763
+tcam_top_shadow_slots,excepted_endpoints,684
+tcam_top_shadow_slots,exceptions,28
+tcam_top_shadow_slots,hold_slack_ns,0.018575
+tcam_top_shadow_slots,max_delays_ns,0.833
+tcam_top_shadow_slots,period_ns,0.833
+tcam_top_shadow_slots,power_mw,128.093
+tcam_top_shadow_slots,setup_slack_ns,0.074675
+tcam_top_shadow_slots,synth_cells,10527
+tcam_top_shadow_slots,timed_endpoints,17808
+tcam_top_shadow_slots,wire_length_um,116805
+tcam_top_spares,bench_latency_cycles,11
+tcam_top_spares,bench_lookup_rate_gps,1.16297
+tcam_top_spares,bench_march_end_ns,13386.2
+tcam_top_spares,bench_march_start_ns,9136.89
+tcam_top_spares,bench_mbist_cycles,5126
+tcam_top_spares,bench_repair_worst_cycles,95
+tcam_top_spares,cell_area_um2,2080.11
+tcam_top_spares,core_area_um2,12546.1
+tcam_top_spares,die_area_um2,117763
+tcam_top_spares,excepted_endpoints,684
+tcam_top_spares,exceptions,28
+tcam_top_spares,hold_slack_ns,0.018575
+tcam_top_spares,max_delays_ns,0.833
+tcam_top_spares,period_ns,0.833
+tcam_top_spares,power_mw,128.092
+tcam_top_spares,setup_slack_ns,0.076956
+tcam_top_spares,synth_cells,10468
+tcam_top_spares,timed_endpoints,17796
+tcam_top_spares,wire_length_um,116427

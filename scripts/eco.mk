@@ -312,7 +312,7 @@ SLOTS_HANDOFF := $(BUILD)/handoff_1.3.1
 SLOTS_CHECKS  := $(CHECK_DIR)/$(SLOTS_LEVEL)
 SLOTS_SIGNOFF := $(SIGNOFF_OUT)/$(SLOTS_LEVEL)
 
-slots-handoff: final-slots views-slots final-tcam_tile views-tcam_tile slots-source
+slots-handoff: final-slots views-slots final-tcam_tile views-tcam_tile slots-source synth-slots
 	$(call handoff_views,$(SLOTS_RESULTS),$(SLOTS_HANDOFF))
 
 # The sign-off command on the changed top, its BIST workload, and the
