@@ -2,7 +2,9 @@
 
 Mafikeng-TCAM is the algorithmic TCAM lookup of a switch ASIC, built in
 ASAP7 for a 1.0 GHz core clock (releases 1.0 and 1.1) and as a 1.2 GHz
-speed grade (release 1.2) that the chip can place where release 1.1 stands. A 52-bit key with a 12-bit tag enters on the
+speed grade (release 1.2) that the chip can place where release 1.1 stands;
+release 1.3 is that grade with spare cells for metal-only changes, and
+release 1.3.1 the first such change. A 52-bit key with a 12-bit tag enters on the
 south edge every cycle, is looked up in four tiles of SRAM buckets (4,096
 rules in 32 macros of 256 x 128 bits), and the lowest matching rule ID
 leaves on the north edge exactly 11 cycles later. A parity error fences its
@@ -24,36 +26,44 @@ tile with its BIST collars by slot, and `doc/images/spine_change.png` the
 spine of release 1.1 with the change's cells in colour (the run record
 eco_error_count), and `doc/images/tile_1200_final.png` and
 `doc/images/top_1200_final.png` the routed tile and top of the 1.2 GHz
-grade (the run record grade_closure).
+grade (the run record grade_closure), and `doc/images/spine_spares.png`
+the spine of release 1.3.1 with release 1.3's spare clusters named and the
+27 spares that the change took marked (the run record shadow_slots).
 
 ## Status
 
-The design is not signed off. Both tiles, tcam_tile and the 1.2 GHz
-tcam_tile_1200, give SIGNOFF PASS. The top of release 1.0, the changed top
-of release 1.1 and the 1.2 GHz top of release 1.2 pass every check of the
-sign-off command but one, the mutant score, which stands in
-`signoff/pending` for all three: 24 of 30 mutants are caught against 26.
-The six survivors, the same in all three, change nothing at the ports. Four
-are unreachable from the ports (two redundant guards, a memory slot that
-the register core rejects, and a reset that a second clock edge clears),
-and two are memory enables of the command's "set aside" class, which its
-analysis cannot decide on this design within its fixed time, whatever the
-patience setting (the run record top_closure, section 3; tried again for
-the grade). The item's reason starts with 'tool:'.
-`make check-ram-idle-mutants`, `make check-ram-idle-mutants-eco` and
-`make GRADE=1200 check-ram-idle-mutants-grade` stand in for the undecided
-analysis of the two memory enables.
+The design is not signed off. The tiles of every release, tcam_tile, the
+1.2 GHz tcam_tile_1200 and release 1.3's tcam_tile_spares, give SIGNOFF
+PASS. The tops of releases 1.0, 1.1, 1.2, 1.3 and 1.3.1 (tcam_top,
+tcam_top_error_count, tcam_top_1200, tcam_top_spares and
+tcam_top_shadow_slots) pass every check of the sign-off command but one,
+the mutant score, which stands in `signoff/pending` for all five: 24 of 30
+mutants are caught against 26. The six survivors, the same in all five,
+change nothing at the ports. Four are unreachable from the ports (two
+redundant guards, a memory slot that the register core rejects, and a
+reset that a second clock edge clears), and two are memory enables of the
+command's "set aside" class, which its analysis cannot decide on this
+design within its fixed time, whatever the patience setting (the run
+record top_closure, section 3; tried again for every release, last on
+2026-12-24 for the grade). The item's reason starts with 'tool:'.
+`make check-ram-idle-mutants`, `make check-ram-idle-mutants-eco`,
+`make GRADE=1200 check-ram-idle-mutants-grade` (also with `SPARES=1`) and
+`make GRADE=1200 SPARES=1 check-ram-idle-mutants-slots` stand in for the
+undecided analysis of the two memory enables.
 
 Release 1.2 meets every target of the 1.2 GHz grade that its sign-off and
-the project's checks judge, so the design reaches 1.2 GHz in the same
-outline, pins and pin order as release 1.1, with the mutant score open as
-above. Weaknesses that no check fails are listed under Known weaknesses.
+the project's checks judge, in the same outline, pins and pin order as
+release 1.1. Release 1.3 meets them with its spare cells, and release 1.3.1
+adds SHADOW_ERROR[23:20] from those spares with no cell added, removed,
+moved or resized and only M1 to M7 and their vias changed; the frozen
+check of the change passes. The mutant score stays open as above.
+Weaknesses that no check fails are listed under Known weaknesses.
 
 RTL freeze is declared at commit 70aa9fd (the tiles' reset taken from R2).
 Release 1.0's RTL is frozen; release 1.1 changes it only through its patch,
-and release 1.2 takes release 1.1's RTL unchanged. The outline is fixed: the
-tile is 230.36 x 104.76 um and the die 521.10 x 225.99 um (117,763 um2), in
-every release.
+releases 1.2 and 1.3 take release 1.1's RTL unchanged, and release 1.3.1
+adds its own patch. The outline is fixed: the tile is 230.36 x 104.76 um
+and the die 521.10 x 225.99 um (117,763 um2), in every release.
 
 ## Targets and results
 
@@ -61,34 +71,38 @@ The targets of the specification are compared with the results of the
 clean `make signoff` run of release 1.1 (run record release_1.1), which also
 rebuilt and signed release 1.0, and with those of the 1.2 GHz grade from
 its clean `make signoff` run (run record release_1.2, which repeats the
-figures of its closure, run record grade_closure) in the following table. Where releases 1.0 and
+figures of its closure, run record grade_closure), and with those of
+releases 1.3 and 1.3.1 from their sign-off runs (run records spare_cells and
+shadow_slots; the clean run of all releases is run record release_1.3) in
+the following table. Where releases 1.0 and
 1.1 differ, release 1.0's figure stands first and release 1.1's second. The
 grade's limits are those of the 1.0 GHz grade at a core period of 0.833 ns,
 except where the limit column names both. Figures marked SO come from the
 sign-off command; each other result names its run in `runs/`.
 
-| Target | Limit | Releases 1.0 and 1.1 (1.0 GHz) | Release 1.2 (1.2 GHz) | Run |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, func and mbist | 1.0 ns; 0.833 ns | tile +44.7 ps; top +204.2 ps (1.0), +110.8 ps (1.1) (SO) | tile +43.6 ps; top +67.3 ps (SO) | release_1.1, grade_closure |
-| Setup in shift mode at SS | 5.0 ns | tile +2,110 ps, top +777.8 ps (SO) | tile +2,216 ps, top +603.9 ps (SO) | release_1.0, grade_closure |
-| Hold at SS and FF | 0 ps | tile +10.8 ps; top +13.7 ps (1.0), +13.8 ps (1.1), worst corner (SO) | tile +16.1 ps, top +18.7 ps, worst corner (SO) | release_1.1, grade_closure |
-| Flat timing across both levels | 0 ps | setup +102.2 ps at SS, hold +10.4 ps (1.0), +10.7 ps (1.1) at FF | setup +67.2 ps at SS, hold +13.1 ps at FF | release_1.1, grade_closure |
-| Mirrored and drawn tiles alike | both close | paths inside a tile equal in all four; drop within 0.03 mV | the same | release_1.1, grade_closure |
-| Lookup rate | 0.96875 G/s; 1.1625 G/s | 0.96875 (SO) | 1.16297 (SO; see Known weaknesses) | bench test=workload |
-| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | 11 on every result (SO) | bench, every run |
-| Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | 95 (SO) | bench test=multi |
-| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | 5,126 (SO) | bench test=bist |
-| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 1.10% in both releases (SO), 1.53% in all | tile 0.64%, top 1.28% (SO), 1.92% in all | release_1.1, grade_closure |
-| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all | tile 0.49%, top 1.34% in both releases with the tiles at 31.5 mW (SO), 1.83% in all | tile 0.64%, top 1.57% with the tiles at 36.8 mW (SO), 2.21% in all | release_1.1, grade_closure |
-| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30 (open), 19 of 20 in both releases (SO) | tile passes; top 24 of 30 (open), 19 of 20 (SO) | release_1.1, grade_closure |
-| SLVT share | at most 35% of cells | tile 2.7%; top 1.16% (1.0), 1.15% (1.1) of the final netlists | tile 8.69%, top 2.49% | release_1.1, grade_closure |
-| BIST collar cells from macro pins | at most 15 um | 7.6 um worst | 8.79 um worst, placed | trial_place, grade_closure |
-| Macro read in one cycle, BIST mux included | one cycle | met | met: write data +96.0 ps, address +152.8 ps, read +486.2 ps | grade_closure |
-| Scan chain length | at most 400 flops | tile 316; spine 326 (1.0), 359 (1.1); register port 87 | tile 316; spine 330; register port 87 | release_1.1, grade_closure |
-| Tile utilization | 54% (outcome in the grade) | 55.1% final (SO), 54.6% placed | 55.07% final (SO), 54.48% placed | tile_signoff, grade_closure |
-| Outline | tile 24,140 um2, die 117,770 um2 | 24,133 um2 and 117,763 um2 in both releases (SO) | 24,133 um2 and 117,763 um2 (SO); abstract equal to release 1.1's | release_1.1, grade_closure |
-| Cells, ceiling | 40,000 tile, 24,000 spine | 8,327 tile; 10,250 (1.0), 10,442 (1.1) spine (SO) | 8,331 tile, 10,468 spine (SO) | release_1.1, grade_closure |
-| Change: frozen ports, pins, outline, placement | unchanged | unchanged; 627 cells added, 346 removed, 0 moved, 1,721 nets rerouted (SO) | not a change | eco_error_count |
+| Target | Limit | Releases 1.0 and 1.1 (1.0 GHz) | Release 1.2 (1.2 GHz) | Releases 1.3 and 1.3.1 (1.2 GHz, spare cells) | Run |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, func and mbist | 1.0 ns; 0.833 ns | tile +44.7 ps; top +204.2 ps (1.0), +110.8 ps (1.1) (SO) | tile +43.6 ps; top +67.3 ps (SO) | tile +27.9 ps; top +77.0 ps (1.3), +74.7 ps (1.3.1) (SO) | release_1.1, grade_closure, spare_cells, shadow_slots |
+| Setup in shift mode at SS | 5.0 ns | tile +2,110 ps, top +777.8 ps (SO) | tile +2,216 ps, top +603.9 ps (SO) | tile +2,253 ps, top +602.1 ps in both (SO) | release_1.0, grade_closure, spare_cells |
+| Hold at SS and FF | 0 ps | tile +10.8 ps; top +13.7 ps (1.0), +13.8 ps (1.1), worst corner (SO) | tile +16.1 ps, top +18.7 ps, worst corner (SO) | tile +16.8 ps, top +18.6 ps in both, worst corner (SO) | release_1.1, grade_closure, spare_cells, shadow_slots |
+| Flat timing across both levels | 0 ps | setup +102.2 ps at SS, hold +10.4 ps (1.0), +10.7 ps (1.1) at FF | setup +67.2 ps at SS, hold +13.1 ps at FF | setup +76.8 ps (1.3), +74.6 ps (1.3.1) at SS, hold +12.2 ps (1.3), +11.7 ps (1.3.1) at FF | release_1.1, grade_closure, spare_cells, shadow_slots |
+| Mirrored and drawn tiles alike | both close | paths inside a tile equal in all four; drop within 0.03 mV | the same | paths inside a tile equal in all four | release_1.1, grade_closure, spare_cells |
+| Lookup rate | 0.96875 G/s; 1.1625 G/s | 0.96875 (SO) | 1.16297 (SO; in the run of release 1.2 the bench clocked at 0.834 ns, Mafikeng-TCAM Design Review, section 5, G11) | 1.16297 over simulated time at 0.833 ns (SO) | bench test=workload, spare_cells |
+| Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | 11 on every result (SO) | 11 on every result (SO) | bench, every run, spare_cells |
+| Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | 95 (SO) | 95 (SO) | bench test=multi, spare_cells |
+| March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | 5,126 (SO) | 5,126 (SO) | bench test=bist, spare_cells |
+| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all | tile 0.43%, top 1.10% in both releases (SO), 1.53% in all | tile 0.64%, top 1.28% (SO), 1.92% in all | tile 0.50%, top 1.29% in both (SO), 1.79% in all | release_1.1, grade_closure, spare_cells |
+| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all | tile 0.49%, top 1.34% in both releases with the tiles at 31.5 mW (SO), 1.83% in all | tile 0.64%, top 1.57% with the tiles at 36.8 mW (SO), 2.21% in all | over the March window: tile 0.60%, top 1.83% in both (SO), 2.43% in all | release_1.1, grade_closure, spare_cells |
+| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30 (open), 19 of 20 in both releases (SO) | tile passes; top 24 of 30 (open), 19 of 20 (SO) | tile passes; top 24 of 30 (open), 19 of 20 in both (SO) | release_1.1, grade_closure, spare_cells |
+| SLVT share | at most 35% of cells | tile 2.7%; top 1.16% (1.0), 1.15% (1.1) of the final netlists | tile 8.69%, top 2.49% | tile 5.13%, top 2.18% (1.3) | release_1.1, grade_closure, spare_cells |
+| BIST collar cells from macro pins | at most 15 um | 7.6 um worst | 8.79 um worst, placed | 8.79 um worst, placed | trial_place, grade_closure, spare_cells |
+| Macro read in one cycle, BIST mux included | one cycle | met | met: write data +96.0 ps, address +152.8 ps, read +486.2 ps | met: write data +79.3 ps, read +474.1 ps | grade_closure, spare_cells |
+| Scan chain length | at most 400 flops | tile 316; spine 326 (1.0), 359 (1.1); register port 87 | tile 316; spine 330; register port 87 | tile 327; spine 344; register port 89 | release_1.1, grade_closure, spare_cells |
+| Tile utilization | 54% (outcome in the grade) | 55.1% final (SO), 54.6% placed | 55.07% final (SO), 54.48% placed | 55.34% final (SO) | tile_signoff, grade_closure, spare_cells |
+| Outline | tile 24,140 um2, die 117,770 um2 | 24,133 um2 and 117,763 um2 in both releases (SO) | 24,133 um2 and 117,763 um2 (SO); abstract equal to release 1.1's | 24,133 um2 and 117,763 um2 (SO); abstract compared with release 1.2's | release_1.1, grade_closure, spare_cells |
+| Cells, ceiling | 40,000 tile, 24,000 spine | 8,327 tile; 10,250 (1.0), 10,442 (1.1) spine (SO) | 8,331 tile, 10,468 spine (SO) | 8,324 tile, 10,457 (1.3), 10,516 (1.3.1) spine (SO) | release_1.1, grade_closure, spare_cells, shadow_slots |
+| Change: frozen ports, pins, outline, placement | unchanged | unchanged; 627 cells added, 346 removed, 0 moved, 1,721 nets rerouted (SO) | not a change | 1.3.1 on 1.3: 0 cells added, removed, moved and resized, 50 nets rerouted, base layers and V7 to M9 unchanged (SO) | eco_error_count, shadow_slots |
+| Spare cells, plan of specification section 14 | every kind in every cluster, every logic cell within 30 um | \- | \- | tile 340 (2.85% of cells), top 315 (2.12%); furthest logic cell 25.9 um (tile), 26.9 um (top) | spare_cells |
 
 The cell ceilings are twice the first estimate of 20,000 cells a tile and
 12,000 for the spine, 92,000 in all. The first synthesis counted 8,335 cells
@@ -108,6 +122,39 @@ GDS.
 
 Each release is named by its design commit and by the run record of its
 clean `make signoff`; no tag is kept in the repository.
+
+**Release 1.3.1** (commit ef67f56, run record release_1.3; the change in
+run record shadow_slots) adds SHADOW_ERROR[23:20] SLOTS, the entry slots
+whose shadow word failed parity in the load that set the record
+(Mafikeng-TCAM Interface Specification, section 3.8). It is a metal-only
+change of release 1.3's routed top: the RTL and bench changes stand as
+patches in `eco/shadow_slots/`, applied after the error count's; the
+change's logic (`eco/shadow_slots/delta.sv`) is synthesized onto the spare
+masters, and the stage `flow/stages/metal_eco.tcl` (settings in
+`flow/tcam_top/shadow_slots.tcl`) gives each gate and flop a free spare of
+release 1.3, rewires it and routes the 50 nets that it touches alone. Its
+configuration `signoff/tcam_top_shadow_slots.toml` holds the grade's limits
+and a frozen table against release 1.3's top (ports, pins, pin order,
+outline, clock tree, base layers, V7 to M9; no cell added, removed, moved
+or resized). `make handoff-1.3.1` writes its views to
+`build/spares_1200/handoff_1.3.1` (Mafikeng-TCAM Integration Notes,
+section 9).
+
+**Release 1.3** (commit ef67f56, run record release_1.3; its plan and build
+in run record spare_cells) is the 1.2 GHz grade with spare cells in both
+levels: release 1.1's RTL at 0.833 ns, built by the same flow with the
+spare stage between placement and the clock tree (`make GRADE=1200
+SPARES=1`, in `build/spares_1200`; plan in Mafikeng-TCAM Design
+Specification, section 14). Its configurations are
+`signoff/tcam_tile_spares.toml` and `signoff/tcam_top_spares.toml`, with
+the grade's locked limits. `make handoff-1.3` writes its views, and `make
+compare-abstract-spares` compares its abstract with release 1.2's.
+
+Releases 1.0, 1.1 and 1.2 keep their RTL, flow and layouts; the clean run
+of release 1.3 rebuilt them with the flow of release 1.3 (run record
+release_1.3). Their hand-off views are issued again with the abstract's
+two-part M5 cut (Mafikeng-TCAM Integration Notes, section 1.2), and their
+BIST drop is now taken over the March window.
 
 **Release 1.2** (commit f292b66, run record release_1.2; its closure in
 run record grade_closure) is the 1.2 GHz speed grade: release
@@ -164,7 +211,13 @@ equivalence tools, with their versions and the steps they run, are given in
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 1.0's levels from RTL to GDS and then its change, release 1.1, the hand-off views of both releases, the sign-off command on tcam_tile, tcam_top and tcam_top_error_count and on the BIST workload, and every check of the project's own with its seen-to-fail case; then release 1.2, the 1.2 GHz grade, through GDS and views, the sign-off command on tcam_tile_1200 and tcam_top_1200 and on the BIST workload, the project's checks of the grade, and the comparison of its abstract with release 1.1's |
+| `make signoff` | the layouts and hand-off views of every release in two chains side by side (releases 1.0, 1.1 and 1.2; releases 1.3 and 1.3.1), then the sign-off command on tcam_tile, tcam_top and tcam_top_error_count, tcam_tile_1200 and tcam_top_1200, tcam_tile_spares and tcam_top_spares, and tcam_top_shadow_slots, one at a time, each release's BIST workload and every check of the project's own with its seen-to-fail case, and the comparisons of the abstracts |
+| `make GRADE=1200 SPARES=1 TARGET` | any level target for release 1.3, in `build/spares_1200` |
+| `make handoff-1.3`, `make handoff-1.3.1` | the hand-off views of releases 1.3 and 1.3.1 |
+| `make GRADE=1200 SPARES=1 report-spares-LEVEL` | a level's spares held to the plan; `test-report-spares` shows seven rules fail |
+| `make GRADE=1200 SPARES=1 final-slots` | release 1.3.1's metal-only change on release 1.3's routed top, through GDS |
+| `make GRADE=1200 SPARES=1 slots-signoff` | the change's sign-off run, BIST drop and own checks (frozen masks, proof and its failing case among them) |
+| `make compare-abstract-spares` | release 1.3's abstract against release 1.2's |
 | `make GRADE=1200 TARGET` | any level target below for the 1.2 GHz grade, in `build/grade_1200` |
 | `make handoff-1200` | release 1.2's hand-off views in `build/grade_1200/handoff/` |
 | `make compare-abstract-grades` | release 1.2's abstract against release 1.1's in pins, pin order, outline and obstructions |
@@ -197,46 +250,56 @@ the placed tile and its seen-to-fail case, the early sign-off of each placed
 level, the floorplan check with its seen-to-fail case, lock, design and
 bench of release 1.1's patched RTL and testbench, and for the 1.2 GHz grade
 lock, design and bench of tcam_top_1200 at 0.833 ns and the grade's tile
-through placement with its early sign-off and floorplan check.
+through placement with its early sign-off and floorplan check, and release
+1.3's tile through its spare stage with its early sign-off, floorplan and
+spare checks and lock, design and bench of tcam_top_shadow_slots.
 
 ## Known weaknesses
 
-- The bench takes `+period_ns=0.833` as a half period of 416.5 ps, which
-  its 1 ps precision rounds to 417 ps, so the grade's runs clock at
-  0.834 ns. Its lookup rate figure (1.16297 G/s) divides by the nominal
-  period; by the simulated clock the rate is 1.1616 G/s, 0.08% under the
-  1.1625 G/s target. The rate a cycle, 0.96875, is exact. The testbench is
-  released as it stands (Mafikeng-TCAM Design Review, section 5, G11).
-- The BIST drop of both grades averages the whole BIST run of the bench,
-  which holds register traffic between its three March runs, so it is an
-  estimate of the drop while the March runs (design review G4). For the
-  grade, with all eight macros of a tile accessed in every cycle at 4.2 mW
-  (33.6 mW against the run's 29.2 mW), a tile draws about 41.2 mW against
-  36.8 mW, and the top's drop, about proportional to the tiles' current,
-  would be about 1.75% against 1.57%; the tile's worst point is its clock
-  root cluster, whose current does not change. These are estimates by
-  hand, not runs of the sign-off command; both stay inside the 2.0% and 3%
-  limits.
+- Closed in release 1.3: the bench clocks at the period asked for and takes
+  the rate from simulated time (review G11); the BIST power and drop are
+  taken over the March window (review G4); the ERROR_COUNT clear window
+  fails when moved six edges early; the abstract's M5 cut meets the
+  wide-metal spacing with a DESIGNRULEWIDTH strip; every record counts the
+  SLVT share one way.
+- The clear-window check still passes with the window moved three edges
+  early or fewer at 1.0 ns, and two at 0.833 ns; the exact meeting outcome
+  rests on the proof of the count unit.
+- The abstract's two-part cut has not been tried with a chip-level route.
+- The top's BIST drop over the March window is 1.83% against the 2.0% limit
+  in release 1.3 (2.43% of 3% in all).
 - The grade's locked macro power adder of 0.82 mW scales Liberty's macro
   leakage with the clock, so an accessed macro counts 4.19 mW against the
   specification's 4.2 mW, under 0.5% of the block's power (design review
   G5). The limit was not changed.
-- The testbench's clear-window check of ERROR_COUNT still passes with the
-  window moved 6 edges early; the exact meeting outcome rests on the proof
-  of the count unit.
-- The abstract's cut around each signal pin uses the M5 minimum spacing
-  (0.024 um), not the 0.072 um wide-metal spacing.
 - In the grade's flat timing the paths out of the mirrored tiles keep less
   setup slack than those of the drawn tiles, because the west tiles'
   responses pass one more gate of the spine's response multiplexer; the
   flat check judges every path but sets no bound on the spread.
+- Release 1.3's tile keeps +27.9 ps of setup against +43.6 ps in release
+  1.2: its worst path, the near input cmd_valid into the tile control, has
+  a capture register clocked 46.7 ps before the mean in the tree rebuilt
+  around the spare flops.
+- A metal-only change's setup miss is not mended by the flow: its stage
+  stops on a miss at the change's endpoints, and its mapping does not take
+  an AO22 with a TIEHI input as an AO21 (design review M2). A hold miss
+  would need a spare buffer or inverter pair placed by hand.
+- The step from a chain flop into a spare flop is not chosen and reaches
+  87.8 um in the top (design review S7); the spare check reports it.
+- The spare check has no seen-to-fail case for a missing kind alone or for
+  the 400-flop chain limit.
+- The change's word_fail tap is found by structure; the proof decides that
+  it is right (design review M5).
+- Code that repeats: the spare mix table stands in both levels' plans, and
+  the metal-only stage repeats the final stage's extraction and timing
+  steps; both were left as they are to keep the released stages unchanged.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/` | release 1.1's patches to the RTL and testbench, and the proof of its count unit |
+| `eco/` | the patches to the RTL and testbench of releases 1.1 and 1.3.1, the proof of the count unit and the 1.3.1 change's logic on spares |
 | `tb/` | the testbench, the reference model and the memory model |
 | `constraints/` | constraints by level and mode, and each speed grade's period and budgets |
 | `flow/` | the layout flow library, its stages and each level's settings |
