@@ -43,4 +43,7 @@ release_1.2     tcam_top_1200         2026-12-24 sign-off  +67.3 ps  0 ps +18.7 
 spare_cells     tcam_tile_spares      2026-12-24 sign-off  +27.9 ps  0 ps +16.8 ps \-       0   12,853
 spare_cells     tcam_top_spares       2026-12-24 sign-off  +77.0 ps  0 ps +18.6 ps \-       0   2,080
 shadow_slots    tcam_top_shadow_slots 2026-12-24 sign-off  +74.7 ps  0 ps +18.6 ps \-       0   2,080
+release_1.3     tcam_tile_spares      2026-12-25 sign-off  +27.9 ps  0 ps +16.8 ps \-       0   12,853
+release_1.3     tcam_top_spares       2026-12-25 sign-off  +77.0 ps  0 ps +18.6 ps \-       0   2,080
+release_1.3     tcam_top_shadow_slots 2026-12-25 sign-off  +74.7 ps  0 ps +18.6 ps \-       0   2,080
 =============== ===================== ========== ========= ========= ==== ======== ======== === ==========

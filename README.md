@@ -150,6 +150,10 @@ Specification, section 14). Its configurations are
 the grade's locked limits. `make handoff-1.3` writes its views, and `make
 compare-abstract-spares` compares its abstract with release 1.2's.
 
+The clean `make signoff` of commit ef67f56 took 144 minutes at 8 threads
+and ended with exit 0 (run record release_1.3); the commits after it change
+documents and run records only.
+
 Releases 1.0, 1.1 and 1.2 keep their RTL, flow and layouts; the clean run
 of release 1.3 rebuilt them with the flow of release 1.3 (run record
 release_1.3). Their hand-off views are issued again with the abstract's
