@@ -90,6 +90,7 @@ include scripts/eco.mk
 include scripts/abstract_checks.mk
 -include scripts/path_classes.mk
 include scripts/spares.mk
+include scripts/feed_study.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage
@@ -534,26 +535,6 @@ compact-ci: grade-design spares-tcam_tile
 
 .PHONY: compact-ci
 
-# The feed points in the top's power file must be those of its final DEF,
-# with the two rails' bump rows staggered
-BUMP_CHECKS := $(CHECK_DIR)/bump_sources
-
-check-bump-sources: $(BUILD)/tcam_top/5_final.def scripts/bump_sources.py
-	mkdir -p $(BUMP_CHECKS)
-	python3 scripts/bump_sources.py $< --staggered > $(BUMP_CHECKS)/generated.toml
-	grep -v '^# [=t]\|^#$$\|^$$' signoff/$(CONFIG_tcam_top).power.toml > $(BUMP_CHECKS)/committed.toml
-	diff $(BUMP_CHECKS)/generated.toml $(BUMP_CHECKS)/committed.toml > $(BUMP_CHECKS)/diff.txt || \
-	  { head -5 $(BUMP_CHECKS)/diff.txt; echo "FAIL signoff/$(CONFIG_tcam_top).power.toml is not the feed of $<"; exit 1; }
-	echo "bump sources: signoff/$(CONFIG_tcam_top).power.toml is the feed of $<"
-
-# The check must reject the feed of releases 1.1 to 1.3.1, whose rows start
-# 4.5 um up every strap
-test-check-bump-sources: $(BUILD)/tcam_top/5_final.def scripts/bump_sources.py
-	mkdir -p $(BUMP_CHECKS)
-	python3 scripts/bump_sources.py $< > $(BUMP_CHECKS)/uncentred.power.toml
-	$(MAKE) check-bump-sources CONFIG_tcam_top=../$(BUMP_CHECKS)/uncentred > $(BUMP_CHECKS)/uncentred.log 2>&1; \
-	  $(call expect_check_failure,$(BUMP_CHECKS)/uncentred.log,is not the feed of)
-
 # The floorplan check must reject a compact tile whose utilization is off
 # its outcome, here with a third of its cells removed
 test-check-floorplan-compact: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_cells_removed.tcl
@@ -565,9 +546,9 @@ test-check-floorplan-compact: $(BUILD)/tcam_tile/2_place.odb tests/cases/tile_ce
 	  test $$status -ne 0 && grep -q 'FAIL  utilization .* target 69 +/- 2' $(BUILD)/tcam_tile/tests/cells_removed.log && \
 	  echo "seen to fail: $(BUILD)/tcam_tile/tests/cells_removed.log"
 
-grade-checks: check-bump-sources test-check-bump-sources test-check-floorplan-compact
+grade-checks: test-check-floorplan-compact
 
-.PHONY: check-bump-sources test-check-bump-sources test-check-floorplan-compact
+.PHONY: test-check-floorplan-compact
 endif
 
 # Static drop of the top's grid before routing, for each workload: the

@@ -157,13 +157,18 @@ BIST_TOP_OUT     := $(SIGNOFF_OUT)/tcam_top.bist
 BIST_TILE_CONFIG := $(SIGNOFF_OUT)/tcam_tile_bist.toml
 BIST_TOP_CONFIG  := $(SIGNOFF_OUT)/tcam_top_bist.toml
 
-signoff-bist-drop:
+# The tile's BIST run, which the tops take as their tiles' power
+define bist_tile_run
 	mkdir -p $(SIGNOFF_OUT)
 	python3 scripts/bist_power_config.py config signoff/$(CONFIG_tcam_tile).toml $(CONFIG_tcam_tile) \
 	  > $(BIST_TILE_CONFIG)
 	$(SIGNOFF_EXE) run $(BIST_TILE_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
 	  --out $(BIST_TILE_OUT)
 	python3 scripts/bist_power_config.py window $(BIST_TILE_OUT)
+endef
+
+signoff-bist-drop:
+	$(bist_tile_run)
 	python3 scripts/bist_power_config.py config signoff/$(CONFIG_tcam_top).toml $(CONFIG_tcam_top) \
 	  $(BIST_TILE_OUT)/report.json > $(BIST_TOP_CONFIG)
 	$(SIGNOFF_EXE) run $(BIST_TOP_CONFIG) -D workload=$(BIST_WORKLOAD) --only power,ir -j $(THREADS) \
