@@ -84,7 +84,7 @@ FLOW_LIBRARY := $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl))
 
 include scripts/checks.mk
 include scripts/signoff_checks.mk
-include scripts/mutants_checks.mk
+include scripts/bench_checks.mk
 include scripts/eco.mk
 -include tools/eco.mk
 include scripts/abstract_checks.mk
@@ -386,7 +386,7 @@ signoff-checks: check-floorplan-tcam_tile check-floorplan-tcam_top test-check-fl
     check-reset-x-tcam_top check-reset-x-tcam_tile check-reset-x-netlist-tcam_top \
     test-check-reset-x-tcam_top test-check-reset-x-tcam_tile \
     check-flat-timing test-check-flat-timing check-slvt test-check-slvt check-ir-sum test-check-ir-sum \
-    test-scan-description check-ram-idle-mutants test-check-ram-idle-mutants \
+    test-scan-description test-bench-ram-enables \
     test-check-abstract test-compare-abstract compare-abstract-releases signoff-checks-eco test-path-classes
 
 .PHONY: handoff handoff-1.0 compare-abstract-releases test-scan-description signoff signoff-checks
@@ -433,15 +433,13 @@ grade-signoff: grade-design grade-handoff
 
 grade-checks: check-floorplan-tcam_tile check-floorplan-tcam_top check-scan-tcam_tile check-scan-tcam_top \
     check-reset-x-tcam_top check-reset-x-tcam_tile check-reset-x-netlist-tcam_top check-flat-timing check-slvt \
-    check-ir-sum ir-by-instance check-ram-idle-mutants-grade equiv-tcam_tile equiv-place-tcam_tile \
+    check-ir-sum ir-by-instance test-bench-ram-enables-grade equiv-tcam_tile equiv-place-tcam_tile \
     equiv-grade-tcam_top
 
-# The set-aside memory mutants on the grade's RTL and benches
-check-ram-idle-mutants-grade: grade-design
-	mkdir -p $(CHECK_DIR)
-	$(call ram_idle_check,scripts/ram_idle_mutants.tcl,$(CHECK_DIR)/ram_idle) design=$(GRADE_DESIGN)/tcam_top.json \
-	  config=signoff/$(CONFIG_tcam_top).toml > $(CHECK_DIR)/ram_idle.log 2>&1; \
-	  status=$$?; cat $(CHECK_DIR)/ram_idle.log; exit $$status
+# The memory pin checks of the bench fail on the memory enable mutants of
+# the grade's RTL
+test-bench-ram-enables-grade: grade-design
+	$(call bench_enables_check,$(GRADE_DESIGN)/tcam_top.json,signoff/$(CONFIG_tcam_top).toml,$(BENCH_CHECK_DIR)/ram_enables)
 
 # Lock, design and bench of the grade's top at its period, and its tile
 # through placement with the early sign-off and the floorplan check
@@ -451,7 +449,7 @@ grade-ci: grade-design place-tcam_tile check-floorplan-tcam_tile
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_tile).toml --early $(BUILD)/tcam_tile/2_place.def \
 	  --out $(CI_OUT)/tcam_tile_early
 
-.PHONY: grade-design grade-handoff grade-signoff grade-checks check-ram-idle-mutants-grade grade-ci
+.PHONY: grade-design grade-handoff grade-signoff grade-checks test-bench-ram-enables-grade grade-ci
 
 endif
 
@@ -582,10 +580,12 @@ handoff-2.0:
 
 CI_OUT := $(BUILD)/ci
 
-# Bench, coverage and mutants on the RTL; the tile is tested where it stands
+# Bench, coverage and mutants on the RTL, the tile tested where it stands,
+# and the bench seen to fail on the memory enable mutants
 ci-function:
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tcam_top_function
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tcam_tile.toml --only lock,design,bench --out $(CI_OUT)/tcam_tile_function
+	$(MAKE) test-bench-ram-enables
 
 # Release 1.1's patched RTL and bench
 ci-eco: $(ECO_SOURCE)/READY

@@ -178,19 +178,17 @@ signoff-bist-drop-eco:
 	python3 scripts/bist_power_config.py window $(ECO_BIST_OUT)
 	$(call ir_sum_check,$(BIST_TILE_OUT),$(ECO_BIST_OUT))
 
-# The set-aside memory mutants, on the patched RTL and its benches
-check-ram-idle-mutants-eco: $(ECO_SOURCE)/READY
-	mkdir -p $(ECO_CHECKS)
-	$(call ram_idle_check,scripts/ram_idle_mutants.tcl,$(ECO_CHECKS)/ram_idle) design=$(ECO_SOURCE)/design.json \
-	  config=signoff/$(ECO_LEVEL).toml > $(ECO_CHECKS)/ram_idle.log 2>&1; \
-	  status=$$?; cat $(ECO_CHECKS)/ram_idle.log; exit $$status
+# The memory pin checks of the bench fail on the memory enable mutants of
+# the patched RTL
+test-bench-ram-enables-eco: $(ECO_SOURCE)/READY
+	$(call bench_enables_check,$(ECO_SOURCE)/design.json,signoff/$(ECO_LEVEL).toml,$(ECO_CHECKS)/ram_enables)
 
 signoff-checks-eco: check-scan-eco check-reset-x-eco check-reset-x-netlist-eco check-flat-timing-eco check-slvt-eco \
     check-ir-sum-eco ir-by-instance-eco check-error-count-proof test-check-error-count-proof test-bench-clear-window \
-    equiv-eco test-equiv-eco check-ram-idle-mutants-eco
+    equiv-eco test-equiv-eco test-bench-ram-enables-eco
 
 .PHONY: check-scan-eco check-reset-x-eco check-reset-x-netlist-eco check-flat-timing-eco check-slvt-eco \
-  check-ir-sum-eco ir-by-instance-eco signoff-bist-drop-eco check-ram-idle-mutants-eco signoff-checks-eco
+  check-ir-sum-eco ir-by-instance-eco signoff-bist-drop-eco test-bench-ram-enables-eco signoff-checks-eco
 
 # The spine of release 1.1 with the change's cells in colour, drawn from the
 # layout as it stands
@@ -336,8 +334,8 @@ signoff-bist-drop-slots:
 # Scan shift through every chain with release 1.3's chains, which the change
 # keeps; known outputs after reset on the patched RTL and the final netlist;
 # flat timing with the tiles; the SLVT share; the drop sums and the drop by
-# tile; the equivalence proof and its failing case; the set-aside memory
-# mutants; the spares with the change's own named as used
+# tile; the equivalence proof and its failing case; the bench's failure on the memory
+# enable mutants; the spares with the change's own named as used
 SLOTS_RTL_FILES = $(SLOTS_SOURCE)/rtl/tcam_pkg.sv $(filter-out %/tcam_pkg.sv,$(sort $(wildcard $(SLOTS_SOURCE)/rtl/*.sv)))
 
 check-scan-slots: $(SLOTS_SOURCE)/READY
@@ -362,11 +360,10 @@ check-ir-sum-slots:
 ir-by-instance-slots:
 	$(call ir_by_instance,$(SLOTS_SIGNOFF),$(SLOTS_CHECKS)/ir_by_instance.txt)
 
-check-ram-idle-mutants-slots: $(SLOTS_DESIGN)
-	mkdir -p $(SLOTS_CHECKS)
-	$(call ram_idle_check,scripts/ram_idle_mutants.tcl,$(SLOTS_CHECKS)/ram_idle) design=$(SLOTS_DESIGN) \
-	  config=signoff/$(SLOTS_LEVEL).toml > $(SLOTS_CHECKS)/ram_idle.log 2>&1; \
-	  status=$$?; cat $(SLOTS_CHECKS)/ram_idle.log; exit $$status
+# The memory pin checks of the bench fail on the memory enable mutants of
+# the patched RTL
+test-bench-ram-enables-slots: $(SLOTS_DESIGN)
+	$(call bench_enables_check,$(SLOTS_DESIGN),signoff/$(SLOTS_LEVEL).toml,$(SLOTS_CHECKS)/ram_enables)
 
 report-spares-slots: $(SLOTS_RESULTS)/5_final.odb
 	$(MAKE) report-spares-tcam_top FLOW_CHECK_INPUT=$(SLOTS_RESULTS)/5_final.odb \
@@ -385,9 +382,9 @@ changed-masks-slots: $(SLOTS_RESULTS)/5_final.def scripts/changed_masks.py
 	cat $(SLOTS_RESULTS)/reports/metal_eco/changed_masks.txt
 
 slots-checks: changed-masks-slots check-scan-slots check-reset-x-slots check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots \
-    check-ir-sum-slots ir-by-instance-slots equiv-slots test-equiv-slots check-ram-idle-mutants-slots report-spares-slots \
+    check-ir-sum-slots ir-by-instance-slots equiv-slots test-equiv-slots test-bench-ram-enables-slots report-spares-slots \
     compare-abstract-slots
 
 .PHONY: slots-handoff slots-signoff signoff-bist-drop-slots check-scan-slots check-reset-x-slots \
   check-reset-x-netlist-slots check-flat-timing-slots check-slvt-slots check-ir-sum-slots ir-by-instance-slots \
-  check-ram-idle-mutants-slots report-spares-slots compare-abstract-slots changed-masks-slots slots-checks
+  test-bench-ram-enables-slots report-spares-slots compare-abstract-slots changed-masks-slots slots-checks

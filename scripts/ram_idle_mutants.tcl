@@ -1,5 +1,5 @@
 # ============================================================================
-# ram_idle_mutants.tcl  Memory mutants set aside by the sign-off
+# ram_idle_mutants.tcl  Memory enable mutants, the bench's failing cases
 # ============================================================================
 
 # Each edit replaces text that must occur exactly once in the file. Every
@@ -12,7 +12,6 @@ lappend mutants {
   name    active_enable
   site    "u_tile_ne.g_slot[2].u_active.u_sram.enable stuck at 1 at pin ce_in"
   macro   active
-  allowed idle_read
   edits {
     {rtl/tcam_sram.sv
      "  fakeram_256x128 u_macro ("
@@ -31,7 +30,6 @@ lappend mutants {
   name    shadow_clock
   site    "u_tile_sw.g_slot[2].u_shadow.g_gated.u_macro_gate.enable stuck at 1 at pin ENA"
   macro   shadow
-  allowed idle_clock
   edits {
     {rtl/tcam_clock_gate.sv
      "  ICGx1_ASAP7_75t_R u_cell ("

@@ -190,6 +190,7 @@ module tcam_tb;
         return;
       end
       finished = 1'b1;
+      memory_summary();
       $display("SUMMARY %s: %0d results checked (%0d hits, %0d with result_error), %0d errors", test_name,
                results_seen, results_hit, results_error, errors);
       if (errors == 0) begin
@@ -415,6 +416,7 @@ module tcam_tb;
       int last;
       core_edges = core_edges + 1;
       last       = core_falls.size() - 1;
+      memory_posedge();
       if (core_edges == measure_from_edge) begin
         measure_from_time = $realtime;
       end
@@ -613,6 +615,7 @@ module tcam_tb;
 
     function void core_negedge();
       int e;
+      check_memories();
       e = core_edges + 1;
       if (core_in_reset(e - 1)) begin
         core_check_en = 1'b1;
@@ -868,6 +871,7 @@ module tcam_tb;
       command = (t << 12) | (s << 8) | b;
       effect  = regs.all_staged() && !regs.bist_running && s < SLOTS;
       entry   = {regs.entry[3][23:0], regs.entry[2], regs.entry[1], regs.entry[0]};
+      mark_counts();
       reg_begin(1'b1, REG_RULE_COMMAND, command);
       index = -1;
       line  = null;
@@ -882,6 +886,12 @@ module tcam_tb;
       reg_end(data, acked, timeout);
       if (acked && data != '0) begin
         fail($sformatf("reg_rdata %h with the acknowledge of RULE_COMMAND", data));
+      end
+      if (acked) begin
+        check_rule_counts(t, s, effect, $sformatf("RULE_COMMAND tile %0d slot %0d bucket %0d", t, s, b));
+        if (effect) begin
+          rule_written(t, s, b);
+        end
       end
       if (index >= 0) begin
         line.commit(index);
@@ -937,8 +947,12 @@ module tcam_tb;
       logic [31:0] command;
       logic [31:0] data;
       word_t       word;
+      bit          effect;
       command = (t << 12) | (s << 8) | b;
+      effect  = s < SLOTS && !regs.bist_running;
+      mark_counts();
       reg_store(REG_READBACK_COMMAND, command);
+      check_readback_counts(t, s, effect, $sformatf("READBACK_COMMAND tile %0d slot %0d bucket %0d", t, s, b));
       regs.readback_command = command & COMMAND_READ_MASK;
       if (s >= SLOTS || regs.bist_running) begin
         regs.sticky[ST_COMMAND_REJECTED] = 1'b1;
@@ -961,10 +975,16 @@ module tcam_tb;
       timeline_c   line;
       int          index;
       bit          acked;
+      bit          effect;
+      effect = !regs.fence_held;
+      mark_counts();
       reg_begin(1'b1, REG_FENCE, (1 << 16) | (t << 12) | b);
       line  = state.line(t, b);
       index = state.fence_bucket(t, b);
       reg_end(data, acked, timeout);
+      if (acked) begin
+        check_fence_counts(t, effect, 1'b0, $sformatf("fence of tile %0d bucket %0d", t, b));
+      end
       line.commit(index);
       regs.fence_held   = 1'b1;
       regs.fence_tile   = t;
@@ -976,10 +996,16 @@ module tcam_tb;
       timeline_c   line;
       int          index;
       bit          acked;
+      bit          effect;
+      effect = regs.fence_held && regs.fence_tile == t && regs.fence_bucket == b;
+      mark_counts();
       reg_begin(1'b1, REG_FENCE, (t << 12) | b);
       line  = state.line(t, b);
       index = state.unfence_bucket(t, b);
       reg_end(data, acked, timeout);
+      if (acked) begin
+        check_fence_counts(t, effect, 1'b1, $sformatf("unfence of tile %0d bucket %0d", t, b));
+      end
       line.commit(index);
       regs.fence_held = 1'b0;
     endtask
@@ -1323,6 +1349,747 @@ module tcam_tb;
       clear_sticky(32'h1 << ST_COMMAND_REJECTED);
       check_status({label, " STATUS after clearing COMMAND_REJECTED"});
     endtask
+
+    // --------------------------------------------------------------------------
+    // Memory pins
+    // --------------------------------------------------------------------------
+
+    // The memory models count their own clock edges, enables and writes.
+    // Each core_clk edge is judged at the falling edge after it, against
+    // the lookups, commands and BIST runs that the bench itself sent.
+    localparam int EDGE_RING         = 64;
+    localparam int MARCH_ACCESSES    = 2 * 10 * BUCKETS;
+    localparam int COMMAND_MARGIN    = 0;
+    localparam int QUIET_EDGES       = 16;
+
+    // Repair window of a tile, restarted by every lookup that can report a
+    // parity error there: report at edge 9, the 91-cycle worst case to a
+    // fenced and loaded bucket, then that repair's own copy, which waits up
+    // to 33 cycles for an idle cycle and takes one more.
+    localparam int REPORT_EDGES      = 10;
+    localparam int REPAIR_BUDGET     = 91;
+    localparam int COPY_WAIT         = 33;
+    localparam int REPAIR_MARGIN     = 8;
+    localparam int REPAIR_SETTLE     = REPORT_EDGES + REPAIR_BUDGET + COPY_WAIT + 1 + REPAIR_MARGIN;
+
+    // A request withdrawn by a register port reset is still carried out by
+    // the core. At worst it waits behind a repair, then for its own idle
+    // cycle after the repair's copy, and the core sees the request fall
+    // through two synchronizer flops.
+    localparam int WITHDRAWN_MARGIN  = REPAIR_SETTLE + COPY_WAIT + 3;
+
+    // Register commands by kind
+    localparam int KIND_OTHER        = 0;
+    localparam int KIND_RULE         = 1;
+    localparam int KIND_READBACK     = 2;
+    localparam int KIND_FENCE        = 3;
+    localparam int KIND_UNFENCE      = 4;
+
+    // Models, macros and counts seen at the last edge
+    bit          memories_mapped;
+    bit          memories_usable;
+    int          macro_model [MACROS];
+    int          seen_clock  [MACROS];
+    int          seen_enable [MACROS];
+    int          seen_write  [MACROS];
+
+    // What the bench drove at each rising edge
+    bit          key_ring     [EDGE_RING];
+    bit          test_ring    [EDGE_RING];
+    bit          request_ring [EDGE_RING];
+
+    // Register command that accesses the memories, seen at the pins, and
+    // the last edge of each kind of access that a command allows
+    bit          command_open;
+    int          command_kind;
+    int          command_tile;
+    int          command_slot;
+    bit          command_acked;
+    int          command_until;
+    int          rule_until     [TILES][SLOTS];
+    int          readback_until [TILES][SLOTS];
+    int          load_until     [TILES];
+    int          copy_until     [TILES];
+
+    // Active words with a planted flip, by macro and address, with the edge
+    // at which the flip was noted, and the last edge at which a repair may
+    // still act in each tile
+    int          suspect [int];
+    int          flips_noted;
+    int          repair_until [TILES];
+
+    // Memory pins X or Z after the first reset
+    int          seen_unknown [MACROS];
+    int          unknown_edges;
+
+    // BIST window, from the start's request to the model's end of the run
+    bit          bist_open;
+    bit          bist_seen_running;
+    bit          bist_keys;
+    int          bist_from;
+    int          bist_enable_from [MACROS];
+    int          bist_write_from  [MACROS];
+    int          bist_windows;
+    int          bist_counted;
+
+    // Accesses by kind since the start
+    int          lookup_edges;
+    int          rule_writes    [MACROS];
+    int          slot_reads     [MACROS];
+    int          bucket_reads   [TILES];
+    int          bucket_copies  [TILES];
+
+    // Exact counts made and quiet stretches seen
+    int          commands_counted;
+    int          judged_edges;
+    int          test_clock_edges;
+    int          quiet_length;
+    int          quiet_longest;
+    int          quiet_stretches;
+
+    function void memory_reset();
+      memories_mapped   = 1'b0;
+      memories_usable   = 1'b0;
+      command_open      = 1'b0;
+      command_kind      = KIND_OTHER;
+      command_tile      = 0;
+      command_slot      = 0;
+      command_acked     = 1'b0;
+      command_until     = -1;
+      flips_noted       = 0;
+      unknown_edges     = 0;
+      bist_open         = 1'b0;
+      bist_seen_running = 1'b0;
+      bist_keys         = 1'b0;
+      bist_from         = 0;
+      bist_windows      = 0;
+      bist_counted      = 0;
+      lookup_edges      = 0;
+      commands_counted  = 0;
+      judged_edges      = 0;
+      test_clock_edges  = 0;
+      quiet_length      = 0;
+      quiet_longest     = 0;
+      quiet_stretches   = 0;
+      suspect.delete();
+      for (int m = 0; m < MACROS; m++) begin
+        macro_model[m]      = -1;
+        seen_clock[m]       = 0;
+        seen_enable[m]      = 0;
+        seen_write[m]       = 0;
+        bist_enable_from[m] = 0;
+        bist_write_from[m]  = 0;
+        rule_writes[m]      = 0;
+        slot_reads[m]       = 0;
+        seen_unknown[m]     = 0;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        bucket_reads[t]  = 0;
+        bucket_copies[t] = 0;
+        load_until[t]    = -1;
+        copy_until[t]    = -1;
+        repair_until[t]  = -1;
+        for (int s = 0; s < SLOTS; s++) begin
+          rule_until[t][s]     = -1;
+          readback_until[t][s] = -1;
+        end
+      end
+      for (int i = 0; i < EDGE_RING; i++) begin
+        key_ring[i]     = 1'b0;
+        test_ring[i]    = 1'b0;
+        request_ring[i] = 1'b0;
+      end
+    endfunction
+
+    // Macro m is BIST_RESULT bit m: tile, then copy, then slot
+    function string macro_name(int m);
+      return macro_pattern(m / MACROS_PER_TILE, m % SLOTS, (m / SLOTS) % 2 != 0);
+    endfunction
+
+    function int macro_of(int t, bit shadow_copy, int s);
+      return t * MACROS_PER_TILE + shadow_copy * SLOTS + s;
+    endfunction
+
+    // Every model must stand for exactly one macro and every macro have one
+    function void map_memories();
+      int models;
+      memories_mapped = 1'b1;
+      models          = tcam_sram_fault::activity_key.size();
+      if (models != MACROS) begin
+        fail($sformatf("memory pins: %0d memory models started, expected %0d", models, MACROS));
+        return;
+      end
+      for (int i = 0; i < models; i++) begin
+        int found;
+        found = -1;
+        for (int m = 0; m < MACROS; m++) begin
+          if (tcam_sram_fault::path_matches(tcam_sram_fault::activity_key[i], macro_name(m))) begin
+            if (found >= 0 || macro_model[m] >= 0) begin
+              fail($sformatf("memory pins: model %s does not name one macro alone", tcam_sram_fault::activity_key[i]));
+              return;
+            end
+            found          = m;
+            macro_model[m] = i;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("memory pins: model %s matches no macro", tcam_sram_fault::activity_key[i]));
+          return;
+        end
+      end
+      for (int m = 0; m < MACROS; m++) begin
+        seen_clock[m]  = tcam_sram_fault::activity_clock[macro_model[m]];
+        seen_enable[m] = tcam_sram_fault::activity_enable[macro_model[m]];
+        seen_write[m]  = tcam_sram_fault::activity_write[macro_model[m]];
+        seen_unknown[m] = tcam_sram_fault::activity_unknown[macro_model[m]];
+      end
+      memories_usable = 1'b1;
+    endfunction
+
+    // Tile logic in reset: edge 6 after the fall to edge 7 after the rise
+    function bit tile_in_reset(int e);
+      for (int i = core_falls.size() - 1; i >= 0; i--) begin
+        if (e >= core_falls[i] + 6 && (core_rises[i] < 0 || e <= core_rises[i] + 7)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Stimulus at each rising edge
+    // --------------------------------------------------------------------------
+
+    // Lookups read only the active macros, so a flip in a shadow macro can
+    // start no repair and is not noted
+    function void note_flips();
+      while (flips_noted < tcam_sram_fault::flip_pattern.size()) begin
+        for (int m = 0; m < MACROS; m++) begin
+          if ((m / SLOTS) % 2 == 0 && tcam_sram_fault::flip_pattern[flips_noted] == macro_name(m)) begin
+            suspect[m * BUCKETS + tcam_sram_fault::flip_address[flips_noted]] = core_edges;
+          end
+        end
+        flips_noted++;
+      end
+    endfunction
+
+    // A rule write rewrites both copies of its word, so a flip noted before
+    // its request is gone once it is acknowledged
+    function void rule_written(int t, int s, int b);
+      int key;
+      key = macro_of(t, 1'b0, s) * BUCKETS + b;
+      if (suspect.exists(key) && suspect[key] <= mark_edge) begin
+        suspect.delete(key);
+      end
+    endfunction
+
+    // Tiles in which a lookup can report a parity error, and so start a
+    // repair: it reads a flipped word under any select still possible
+    function bit [TILES-1:0] key_suspect(key_t key);
+      bit [TILES-1:0] tiles;
+      tiles = '0;
+      for (int t = 0; t < TILES; t++) begin
+        select_history_c history;
+        if (tcam_sram_fault::stuck_active) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (tcam_sram_fault::stuck_pattern == macro_pattern(t, s, 1'b0)) begin
+              tiles[t] = 1'b1;
+            end
+          end
+        end
+        if (tiles[t] || suspect.size() == 0) begin
+          continue;
+        end
+        history = state.selects[t];
+        for (int i = history.floor; i < history.values.size(); i++) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (suspect.exists(macro_of(t, 1'b0, s) * BUCKETS + int'(bucket_of(history.values[i], key)))) begin
+              tiles[t] = 1'b1;
+            end
+          end
+        end
+      end
+      return tiles;
+    endfunction
+
+    function bit memory_request();
+      logic [15:0] address;
+      address = bus.reg_addr;
+      if (bus.reg_req !== 1'b1 || bus.reg_write !== 1'b1) begin
+        return 1'b0;
+      end
+      return address == REG_RULE_COMMAND || address == REG_READBACK_COMMAND || address == REG_FENCE ||
+             (address == REG_BIST_CONTROL && bus.reg_wdata[0] === 1'b1);
+    endfunction
+
+    // Kind, tile and slot of a command, from the request on the bus
+    function void command_decode();
+      logic [15:0] address;
+      logic [31:0] data;
+      address      = bus.reg_addr;
+      data         = bus.reg_wdata;
+      command_tile = int'(data[13:12]) % TILES;
+      command_slot = int'(data[10:8]);
+      if (address == REG_RULE_COMMAND) begin
+        command_kind = KIND_RULE;
+      end
+      else if (address == REG_READBACK_COMMAND) begin
+        command_kind = KIND_READBACK;
+      end
+      else if (address == REG_FENCE) begin
+        command_kind = data[16] ? KIND_FENCE : KIND_UNFENCE;
+      end
+      else begin
+        command_kind = KIND_OTHER;
+      end
+      if ($isunknown(data[13:8]) || command_slot >= SLOTS) begin
+        command_slot = SLOTS;
+      end
+    endfunction
+
+    // The windows that the command in flight opens, up to edge last
+    function void command_window(int last);
+      int t;
+      int s;
+      t = command_tile;
+      s = command_slot;
+      case (command_kind)
+        KIND_RULE:     if (s < SLOTS) rule_until[t][s] = last;
+        KIND_READBACK: if (s < SLOTS) readback_until[t][s] = last;
+        KIND_FENCE:    load_until[t] = last;
+        KIND_UNFENCE: begin
+          load_until[t] = last;
+          copy_until[t] = last;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function int last_repair_edge();
+      int last;
+      last = -1;
+      for (int t = 0; t < TILES; t++) begin
+        if (repair_until[t] > last) begin
+          last = repair_until[t];
+        end
+      end
+      return last;
+    endfunction
+
+    function void memory_posedge();
+      int             x;
+      bit             key;
+      bit [TILES-1:0] tiles;
+      x   = core_edges;
+      key = bus.key_valid === 1'b1;
+      key_ring[x % EDGE_RING]     = key;
+      test_ring[x % EDGE_RING]    = bus.test_mode === 1'b1;
+      request_ring[x % EDGE_RING] = bus.reg_req === 1'b1;
+      note_flips();
+      tiles = key ? key_suspect(bus.key_value) : '0;
+      for (int t = 0; t < TILES; t++) begin
+        if (tiles[t] && repair_until[t] < x + REPAIR_SETTLE) begin
+          repair_until[t] = x + REPAIR_SETTLE;
+        end
+      end
+
+      // Commands that access the memories
+      if (memory_request()) begin
+        if (!command_open) begin
+          command_open  = 1'b1;
+          command_acked = 1'b0;
+          command_decode();
+          if (bus.reg_addr == REG_BIST_CONTROL && !bist_open) begin
+            bist_open         = 1'b1;
+            bist_seen_running = 1'b0;
+            bist_from         = x;
+            bist_keys         = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+              bist_keys = bist_keys | key_ring[(x - i + EDGE_RING) % EDGE_RING];
+            end
+            for (int m = 0; m < MACROS; m++) begin
+              bist_enable_from[m] = seen_enable[m];
+              bist_write_from[m]  = seen_write[m];
+            end
+          end
+        end
+        command_window(x);
+        if (bus.reg_ack === 1'b1) begin
+          command_acked = 1'b1;
+        end
+      end
+      else if (command_open) begin
+        command_open  = 1'b0;
+        command_until = x + (command_acked ? COMMAND_MARGIN : WITHDRAWN_MARGIN);
+        command_window(command_until);
+      end
+
+      // A command that goes ahead of a waiting repair delays it
+      for (int t = 0; t < TILES; t++) begin
+        if ((command_open || x <= command_until) && x <= repair_until[t]) begin
+          repair_until[t] = x + REPAIR_SETTLE;
+        end
+      end
+
+      if (bist_open) begin
+        bist_keys = bist_keys | key;
+        if (regs.bist_running) begin
+          bist_seen_running = 1'b1;
+        end
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Judgement at each falling edge
+    // --------------------------------------------------------------------------
+
+    // A March C- run makes 5,120 accesses to every macro, half of them
+    // writes. Lookups read the active macros before and after the run, and a
+    // repair may read and copy before it, so the counts are exact only
+    // without them.
+    function void close_bist(int x);
+      bist_open = 1'b0;
+      bist_windows++;
+      suspect.delete();
+      if (last_repair_edge() >= bist_from) begin
+        return;
+      end
+      bist_counted++;
+      for (int m = 0; m < MACROS; m++) begin
+        int  enables;
+        int  writes;
+        bit  active_copy;
+        enables     = seen_enable[m] - bist_enable_from[m];
+        writes      = seen_write[m] - bist_write_from[m];
+        active_copy = (m / SLOTS) % 2 == 0;
+        if (writes != MARCH_ACCESSES / 2 || (!(active_copy && bist_keys) && enables != MARCH_ACCESSES)) begin
+          fail($sformatf("memory enable: %s made %0d accesses, %0d of them writes, from edge %0d to edge %0d around a BIST run, expected the March's %0d and %0d%s",
+                         macro_name(m), enables, writes, bist_from, x, MARCH_ACCESSES, MARCH_ACCESSES / 2,
+                         (active_copy && bist_keys) ? " (accesses not counted: lookups ran)" : ""));
+        end
+      end
+    endfunction
+
+    function void check_memories();
+      int x;
+      bit sent;
+      bit expected;
+      bit uncertain;
+      bit command;
+      bit test;
+      bit quiet;
+      int clocks   [MACROS];
+      int enables  [MACROS];
+      int writes   [MACROS];
+      int unknowns [MACROS];
+
+      x = core_edges;
+      if (!memories_mapped) begin
+        map_memories();
+      end
+      if (!memories_usable) begin
+        return;
+      end
+      for (int m = 0; m < MACROS; m++) begin
+        int i;
+        i              = macro_model[m];
+        clocks[m]      = tcam_sram_fault::activity_clock[i] - seen_clock[m];
+        enables[m]     = tcam_sram_fault::activity_enable[i] - seen_enable[m];
+        writes[m]      = tcam_sram_fault::activity_write[i] - seen_write[m];
+        seen_clock[m]  = tcam_sram_fault::activity_clock[i];
+        seen_enable[m] = tcam_sram_fault::activity_enable[i];
+        seen_write[m]  = tcam_sram_fault::activity_write[i];
+        unknowns[m]    = tcam_sram_fault::activity_unknown[i] - seen_unknown[m];
+        seen_unknown[m] = tcam_sram_fault::activity_unknown[i];
+      end
+
+      // Nothing is judged before the first reset has acted
+      if (core_falls.size() == 0 || x < core_falls[0] + 8) begin
+        return;
+      end
+
+      // Enables known at every edge, BIST runs included
+      for (int m = 0; m < MACROS; m++) begin
+        if (unknowns[m] > 0) begin
+          unknown_edges++;
+          fail($sformatf("memory pins: %s has ce_in, or we_in with ce_in not 0, at X or Z at edge %0d", macro_name(m), x));
+        end
+      end
+      if (bist_open) begin
+        if (bist_seen_running && !regs.bist_running) begin
+          close_bist(x);
+        end
+        quiet_length = 0;
+        return;
+      end
+      judged_edges++;
+
+      sent      = key_ring[(x - 3) % EDGE_RING];
+      expected  = sent && !core_in_reset(x - 3) && !tile_in_reset(x - 2) && !tile_in_reset(x - 1);
+      uncertain = sent && !expected;
+      command   = command_open || x <= command_until;
+      test      = test_ring[x % EDGE_RING];
+      if (expected) begin
+        lookup_edges++;
+      end
+
+      for (int t = 0; t < TILES; t++) begin
+        bit [SLOTS-1:0] active_read;
+        bit [SLOTS-1:0] active_write;
+        bit [SLOTS-1:0] shadow_read;
+        bit [SLOTS-1:0] shadow_write;
+        active_read  = '0;
+        active_write = '0;
+        shadow_read  = '0;
+        shadow_write = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          int a;
+          int h;
+          a = macro_of(t, 1'b0, s);
+          h = macro_of(t, 1'b1, s);
+          active_read[s]  = enables[a] > writes[a];
+          active_write[s] = writes[a] > 0;
+          shadow_read[s]  = enables[h] > writes[h];
+          shadow_write[s] = writes[h] > 0;
+          if (enables[a] > 1 || enables[h] > 1 || clocks[h] > 1) begin
+            fail($sformatf("memory clock: %s or %s clocked more than once at edge %0d", macro_name(a), macro_name(h), x));
+          end
+
+          // Shadow clock gate, held open in test mode
+          if (clocks[h] > 0 && enables[h] == 0) begin
+            if (test) begin
+              test_clock_edges++;
+            end
+            else begin
+              fail($sformatf("memory clock: %s clocked at edge %0d without a shadow access or a BIST run", macro_name(h), x));
+            end
+          end
+        end
+
+        // Active copy: read at edge 3 of every lookup, written only at an
+        // edge 3 without one
+        if (expected) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (!active_read[s]) begin
+              string access;
+              access = active_write[s] ? string'("written") : string'("not read");
+              fail($sformatf("memory enable: %s %s at edge %0d, which carries the lookup sampled at edge %0d",
+                             macro_name(macro_of(t, 1'b0, s)), access, x, x - 3));
+            end
+          end
+        end
+        else if (!uncertain) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (active_read[s]) begin
+              fail($sformatf("memory enable: %s read at edge %0d, which carries no lookup", macro_name(macro_of(t, 1'b0, s)), x));
+            end
+          end
+          if (active_write != '0) begin
+            if (active_write == '1) begin
+              if (x > copy_until[t] && x > repair_until[t]) begin
+                fail($sformatf("memory enable: active macros of %s written together at edge %0d with no unfence of the tile or repair in it under way",
+                               tile_names[t], x));
+              end
+              bucket_copies[t]++;
+            end
+            else if ($countones(active_write) == 1) begin
+              if (x > rule_until[t][$clog2(active_write)]) begin
+                fail($sformatf("memory enable: %s written at edge %0d with no rule write to its slot under way",
+                               macro_name(macro_of(t, 1'b0, $clog2(active_write))), x));
+              end
+              rule_writes[macro_of(t, 1'b0, $clog2(active_write))]++;
+            end
+            else begin
+              fail($sformatf("memory enable: active macros of %s written together as slots %b at edge %0d; a rule write writes one slot and a copy all",
+                             tile_names[t], active_write, x));
+            end
+          end
+        end
+
+        // Shadow copy: one slot written by a rule write, one slot read by a
+        // readback, every slot read by a load or a copy
+        if (shadow_read != '0 || shadow_write != '0) begin
+          if (shadow_write != '0) begin
+            if ($countones(shadow_write) == 1 && x > rule_until[t][$clog2(shadow_write)]) begin
+              fail($sformatf("memory enable: %s written at edge %0d with no rule write to its slot under way",
+                             macro_name(macro_of(t, 1'b1, $clog2(shadow_write))), x));
+            end
+            if ($countones(shadow_write) != 1 || shadow_read != '0) begin
+              fail($sformatf("memory enable: shadow macros of %s written as slots %b and read as slots %b at edge %0d; a rule write writes one slot",
+                             tile_names[t], shadow_write, shadow_read, x));
+            end
+            else begin
+              rule_writes[macro_of(t, 1'b1, $clog2(shadow_write))]++;
+            end
+          end
+          else if ($countones(shadow_read) == 1) begin
+            if (x > readback_until[t][$clog2(shadow_read)]) begin
+              fail($sformatf("memory enable: %s read alone at edge %0d with no readback of its slot under way",
+                             macro_name(macro_of(t, 1'b1, $clog2(shadow_read))), x));
+            end
+            slot_reads[macro_of(t, 1'b1, $clog2(shadow_read))]++;
+          end
+          else if (shadow_read == '1) begin
+            if (x > load_until[t] && x > repair_until[t]) begin
+              fail($sformatf("memory enable: shadow macros of %s read together at edge %0d with no fence, unfence or repair of the tile under way",
+                             tile_names[t], x));
+            end
+            bucket_reads[t]++;
+          end
+          else begin
+            fail($sformatf("memory enable: shadow macros of %s read together as slots %b at edge %0d; a command reads one slot or all",
+                           tile_names[t], shadow_read, x));
+          end
+        end
+      end
+
+      // Quiet stretch: no key, register access, BIST or repair, tiles running
+      quiet = !test && !command && x > last_repair_edge() && !tile_in_reset(x) && !tile_in_reset(x - 1);
+      for (int i = 0; i < 8; i++) begin
+        quiet = quiet && !key_ring[(x - i) % EDGE_RING] && !request_ring[(x - i) % EDGE_RING];
+      end
+      if (quiet) begin
+        quiet_length++;
+        if (quiet_length == QUIET_EDGES) begin
+          quiet_stretches++;
+        end
+        if (quiet_length > quiet_longest) begin
+          quiet_longest = quiet_length;
+        end
+      end
+      else begin
+        quiet_length = 0;
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Exact counts of one command
+    // --------------------------------------------------------------------------
+
+    // Counts at the request of the command being counted
+    int          mark_edge;
+    int          mark_resets;
+    bit          mark_bist;
+    int          mark_rule_writes  [MACROS];
+    int          mark_slot_reads   [MACROS];
+    int          mark_bucket_reads [TILES];
+    int          mark_copies       [TILES];
+
+    function void mark_counts();
+      mark_edge         = core_edges;
+      mark_resets       = core_falls.size();
+      mark_bist         = bist_open || regs.bist_running;
+      mark_rule_writes  = rule_writes;
+      mark_slot_reads   = slot_reads;
+      mark_bucket_reads = bucket_reads;
+      mark_copies       = bucket_copies;
+    endfunction
+
+    // A count is exact when the command ran alone: no BIST, no repair and no
+    // core reset from its request to its acknowledge
+    function bit counts_apply();
+      return memories_usable && !mark_bist && !bist_open && !regs.bist_running && mark_resets == core_falls.size() &&
+             last_repair_edge() < mark_edge && !reg_abort;
+    endfunction
+
+    function void expect_count(string what, string name, int seen, int wanted, string label);
+      if (seen != wanted) begin
+        fail($sformatf("memory enable: %s: %s made %0d %s, expected %0d", label, name, seen, what, wanted));
+      end
+    endfunction
+
+    // No access of the kinds that the command does not make
+    function void expect_none(bit rule, bit readback, bit load, bit copy, string label);
+      for (int m = 0; m < MACROS; m++) begin
+        if (rule) begin
+          expect_count("one-slot writes", macro_name(m), rule_writes[m] - mark_rule_writes[m], 0, label);
+        end
+        if (readback) begin
+          expect_count("one-slot reads", macro_name(m), slot_reads[m] - mark_slot_reads[m], 0, label);
+        end
+      end
+      for (int u = 0; u < TILES; u++) begin
+        if (load) begin
+          expect_count("reads of the whole bucket", tile_names[u], bucket_reads[u] - mark_bucket_reads[u], 0, label);
+        end
+        if (copy) begin
+          expect_count("copies", tile_names[u], bucket_copies[u] - mark_copies[u], 0, label);
+        end
+      end
+    endfunction
+
+    // Rule write: the slot's shadow macro at once and its active macro in
+    // an idle cycle, and no other macro written alone
+    function void check_rule_counts(int t, int s, bit effect, string label);
+      if (!counts_apply()) begin
+        return;
+      end
+      commands_counted++;
+      for (int m = 0; m < MACROS; m++) begin
+        bit target;
+        target = effect && m / MACROS_PER_TILE == t && m % SLOTS == s;
+        expect_count("one-slot writes", macro_name(m), rule_writes[m] - mark_rule_writes[m], int'(target), label);
+      end
+      expect_none(1'b0, 1'b1, 1'b1, 1'b1, label);
+    endfunction
+
+    // Readback (READ_SLOT): one read of the slot's shadow macro
+    function void check_readback_counts(int t, int s, bit effect, string label);
+      if (!counts_apply()) begin
+        return;
+      end
+      commands_counted++;
+      for (int m = 0; m < MACROS; m++) begin
+        bit target;
+        target = effect && m == macro_of(t, 1'b1, s);
+        expect_count("one-slot reads", macro_name(m), slot_reads[m] - mark_slot_reads[m], int'(target), label);
+      end
+      expect_none(1'b1, 1'b0, 1'b1, 1'b1, label);
+    endfunction
+
+    // Fence (READ_BUCKET) and unfence (COPY_CLEAR): one read of every shadow
+    // macro of the tile, and for the unfence one write of every active macro
+    function void check_fence_counts(int t, bit effect, bit copy, string label);
+      if (!counts_apply()) begin
+        return;
+      end
+      commands_counted++;
+      for (int u = 0; u < TILES; u++) begin
+        expect_count("reads of the whole bucket", tile_names[u], bucket_reads[u] - mark_bucket_reads[u],
+                     int'(effect && u == t), label);
+        expect_count("copies", tile_names[u], bucket_copies[u] - mark_copies[u], int'(effect && copy && u == t), label);
+      end
+      expect_none(1'b1, 1'b1, 1'b0, 1'b0, label);
+    endfunction
+
+    // Closing stretch: once the register port and any repair are done,
+    // 40 cycles with no key and no register access
+    task quiet_end();
+      key_mode = KEY_OFF;
+      while (reg_busy) begin
+        @(negedge bus.reg_clk);
+      end
+      while (core_edges <= last_repair_edge() || core_edges <= command_until || bist_open) begin
+        @(negedge bus.core_clk);
+      end
+      core_cycles(40);
+      if (memories_usable && quiet_length < QUIET_EDGES) begin
+        fail($sformatf("memory pins: the closing stretch held only %0d quiet edges", quiet_length));
+      end
+    endtask
+
+    function void memory_summary();
+      if (!memories_usable) begin
+        return;
+      end
+      $display("NOTE memory pins: %0d edges judged, %0d lookups read every active macro at their edge 3, %0d commands and %0d of %0d BIST runs counted exactly, %0d macro edges with unknown enables",
+               judged_edges, lookup_edges, commands_counted, bist_counted, bist_windows, unknown_edges);
+      $display("NOTE memory pins: longest quiet stretch %0d edges, %0d stretches of %0d or more; shadow clocks ran without an access at %0d macro edges in test mode",
+               quiet_longest, quiet_stretches, QUIET_EDGES, test_clock_edges);
+      if (quiet_stretches == 0) begin
+        fail($sformatf("memory pins: no quiet stretch of %0d edges, with no key, register access, BIST or repair, was checked", QUIET_EDGES));
+      end
+    endfunction
 
     // --------------------------------------------------------------------------
     // Start of every run
@@ -2974,6 +3741,7 @@ module tcam_tb;
       excluded.delete();
       locations.delete();
       located.delete();
+      memory_reset();
 
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
@@ -3036,6 +3804,12 @@ module tcam_tb;
         "reset_error":  test_reset_error();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
+
+      // The workload's power is taken over the whole run, so it keeps its
+      // stimulus and its one quiet stretch, after reset
+      if (test_name != "workload") begin
+        quiet_end();
+      end
       finish_bench();
     endtask
 

@@ -199,7 +199,7 @@
      // --------------------------------------------------------------------------
      // Failure reporting
      // --------------------------------------------------------------------------
-@@ -355,6 +371,7 @@
+@@ -356,6 +372,7 @@
            end
            state.core_reset();
            regs.reset();
@@ -207,7 +207,7 @@
          end
        join_none
      endtask
-@@ -432,7 +449,9 @@
+@@ -434,7 +451,9 @@
      endfunction
  
      function void reg_posedge();
@@ -218,7 +218,7 @@
      endfunction
  
      // Each clock toggles after whole picoseconds, the bench's time
-@@ -570,6 +589,9 @@
+@@ -572,6 +591,9 @@
          int      latency;
          if (pending.size() == 0) begin
            fail($sformatf("edge %0d: result (tag %0d) with no lookup outstanding", e, bus.result_tag));
@@ -228,7 +228,7 @@
            return;
          end
          record  = pending.pop_front();
-@@ -589,6 +611,21 @@
+@@ -591,6 +613,21 @@
          if (!state.check(record, seen, allowed)) begin
            fail($sformatf("edge %0d: lookup of edge %0d key %h tag %0d gave %s, allowed: %s%s",
                           e, record.edge_number, record.key, record.tag, outcome_text(seen), allowed, state.describe(record)));
@@ -250,7 +250,7 @@
          end
          results_seen++;
          if (record.edge_number == first_key_edge) begin
-@@ -683,9 +720,10 @@
+@@ -686,9 +723,10 @@
        bus.reg_addr         = address;
        bus.reg_wdata        = write ? data : $urandom;
        bus.reg_req          = 1'b1;
@@ -264,7 +264,7 @@
      endtask
  
      // Wait for reg_ack, then drop the request for exactly one edge before the next
-@@ -699,8 +737,10 @@
+@@ -702,8 +740,10 @@
          if (bus.reg_ack === 1'b1 && reg_check_en) begin
            acked             = 1'b1;
            data              = bus.reg_rdata;
@@ -277,7 +277,7 @@
          end
          else if (reg_abort) begin
            break;
-@@ -816,6 +856,11 @@
+@@ -819,6 +859,11 @@
        logic [31:0] data;
        logic [31:0] value;
        logic [31:0] care;
@@ -289,7 +289,7 @@
        reg_read(address, data);
        expected_read(address, value, care);
        if ((data & care) != (value & care)) begin
-@@ -823,6 +868,39 @@
+@@ -826,6 +871,39 @@
        end
      endtask
  
@@ -329,7 +329,7 @@
      task check_status(string label);
        check_read(REG_STATUS, label);
      endtask
-@@ -1187,7 +1265,8 @@
+@@ -1210,7 +1288,8 @@
      // BIST
      // --------------------------------------------------------------------------
  
@@ -339,7 +339,7 @@
        logic [31:0] data;
        bit          acked;
        int          marked;
-@@ -1240,6 +1319,9 @@
+@@ -1263,6 +1342,9 @@
          if (traffic_checks && polls == 3) begin
            bist_side_checks(label);
          end
@@ -349,7 +349,7 @@
        end
        if (post < 0) begin
          fail($sformatf("%s: BIST_DONE after %0d cycles, before the 5,120 operation cycles", label, core_edges - start_edge));
-@@ -1332,7 +1414,8 @@
+@@ -1944,7 +2026,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -359,7 +359,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -1368,6 +1451,7 @@
+@@ -1980,6 +2063,7 @@
        if (pending.size() != 0) begin
          fail($sformatf("%0d lookups without a result at the end", pending.size()));
        end
@@ -367,7 +367,7 @@
      endtask
  
      // --------------------------------------------------------------------------
-@@ -2127,6 +2211,7 @@
+@@ -2739,6 +2823,7 @@
        run_bist(expected, "BIST under traffic", 1'b1, 1'b1);
        status_dontcare = 32'h1 << ST_REPAIR_ACTIVE;
        tcam_sram_fault::clear_stuck();
@@ -375,7 +375,7 @@
        regs.repairs = -1;
        begin
          logic [31:0] data;
-@@ -2156,6 +2241,7 @@
+@@ -2768,6 +2853,7 @@
        key_mode = KEY_RANDOM;
        run_bist('0, "second BIST", 1'b0, 1'b0);
        expect_status_idle("after the second BIST");
@@ -383,7 +383,7 @@
        core_cycles(100);
        drain();
      endtask
-@@ -2168,7 +2254,8 @@
+@@ -2780,7 +2866,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -393,7 +393,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -2261,9 +2348,18 @@
+@@ -2873,9 +2960,18 @@
        check_read(REG_BIST_CONTROL, "BIST_CONTROL after a write without bit 0");
        expect_status_idle("STATUS after the BIST_CONTROL write without bit 0");
  
@@ -413,7 +413,7 @@
                (a >= 16'h30 && a <= 16'h37))) begin
            unmapped.push_back(a);
          end
-@@ -2272,6 +2368,7 @@
+@@ -2884,6 +2980,7 @@
          unmapped.push_back(REG_SELECT_BASE ^ (16'h1 << k));
          unmapped.push_back(REG_ENTRY_1 ^ (16'h1 << k));
          unmapped.push_back(REG_STATUS ^ (16'h1 << k));
@@ -421,7 +421,7 @@
        end
        unmapped.push_back(16'hffff);
        unmapped.push_back(16'h8020);
-@@ -2893,6 +2990,7 @@
+@@ -3505,6 +3602,7 @@
          // Counters, shadow error, sticky bits and the fence read as after
          // reset, and the memories keep their words
          check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
@@ -429,7 +429,7 @@
          check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR"});
          expect_status_idle({label, ": STATUS"});
          check_read(REG_FENCE, {label, ": FENCE"});
-@@ -2908,6 +3006,195 @@
+@@ -3520,6 +3618,195 @@
        drain();
      endtask
  
@@ -625,7 +625,7 @@
      task run();
        int phase_ps;
        int drift_ps;
-@@ -2959,6 +3246,11 @@
+@@ -3571,6 +3858,11 @@
        reg_ack_time      = 0.0;
        reg_ack_core_edge = 0;
        reg_shift         = 0.0;
@@ -637,7 +637,7 @@
        workload_stop     = 1'b0;
        run_fields_drawn  = 1'b0;
        status_dontcare   = 32'h1 << ST_REPAIR_ACTIVE;
-@@ -3005,8 +3297,9 @@
+@@ -3618,8 +3910,9 @@
        set_half_periods();
        watchdog_us = 400;
        trace       = $test$plusargs("trace");
@@ -649,11 +649,11 @@
        $display("NOTE %s: seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
                 test_name, seed, core_period, reg_period + reg_drift, reg_phase);
  
-@@ -3034,6 +3327,7 @@
+@@ -3647,6 +3940,7 @@
          "random_start": test_random_start();
          "test_mode":    test_test_mode();
          "reset_error":  test_reset_error();
 +        "error_count":  test_error_count();
          default:        fail($sformatf("unknown test %s", test_name));
        endcase
-       finish_bench();
+ 

@@ -14,12 +14,14 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
 
   string        memory_key;
+  int           memory_index;
   int           stuck_seen;
   bit           stuck_here;
   int           flips_seen;
 
   initial begin
-    memory_key = tcam_sram_fault::path_key($sformatf("%m"));
+    memory_key   = tcam_sram_fault::path_key($sformatf("%m"));
+    memory_index = tcam_sram_fault::add_memory(memory_key);
     stuck_seen = 0;
     stuck_here = 1'b0;
     flips_seen = 0;
@@ -54,6 +56,7 @@ module fakeram_256x128 (
   // cycle returns the old word, as in the kit's model.
   always @(posedge clk) begin
     apply_flips();
+    tcam_sram_fault::note_edge(memory_index, ce_in, we_in);
     if (ce_in) begin
       rd_out <= read_word(mem[addr_in]);
       if (we_in) begin

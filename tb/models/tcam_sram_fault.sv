@@ -1,5 +1,5 @@
 // ============================================================================
-// tcam_sram_fault.sv  Faults that a testbench plants in the memory model
+// tcam_sram_fault.sv  Planted faults and pin activity of the memory model
 // ============================================================================
 
 package tcam_sram_fault;
@@ -24,6 +24,45 @@ package tcam_sram_fault;
   string flip_pattern [$];
   int    flip_address [$];
   int    flip_index   [$];
+
+  // --------------------------------------------------------------------------
+  // Pin activity
+  // --------------------------------------------------------------------------
+
+  // One entry per memory model in the order the models start: its path key,
+  // and its rising clock edges counted in all, with ce_in, with ce_in and
+  // we_in, and with ce_in, or we_in while ce_in is not 0, at X or Z. The
+  // testbench takes the differences at each core_clk cycle.
+  string activity_key     [$];
+  int    activity_clock   [$];
+  int    activity_enable  [$];
+  int    activity_write   [$];
+  int    activity_unknown [$];
+
+  function automatic int add_memory(string memory_key);
+    activity_key.push_back(memory_key);
+    activity_clock.push_back(0);
+    activity_enable.push_back(0);
+    activity_write.push_back(0);
+    activity_unknown.push_back(0);
+    return activity_key.size() - 1;
+  endfunction
+
+  function automatic void note_edge(int memory, logic enable, logic write);
+    if (memory < 0 || memory >= activity_clock.size()) begin
+      return;
+    end
+    activity_clock[memory] = activity_clock[memory] + 1;
+    if ($isunknown(enable) || (enable !== 1'b0 && $isunknown(write))) begin
+      activity_unknown[memory] = activity_unknown[memory] + 1;
+    end
+    if (enable === 1'b1) begin
+      activity_enable[memory] = activity_enable[memory] + 1;
+      if (write === 1'b1) begin
+        activity_write[memory] = activity_write[memory] + 1;
+      end
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Path matching

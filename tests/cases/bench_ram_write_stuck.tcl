@@ -1,16 +1,14 @@
 # ============================================================================
-# ram_write_stuck.tcl  Memory mutant that writes on every lookup
+# bench_ram_write_stuck.tcl  Active write enable stuck at 1 for the bench
 # ============================================================================
 
-# The write enable of the north-east tile's slot 2 active macro stuck at 1,
-# judged as an idle read, so that every lookup also writes the macro. The
-# check must reject it at pin we_in and, once a corrupted entry is looked
-# up, at a result port.
+# Every lookup then writes the north-east tile's slot 2 active macro, so the
+# bench must report that macro written at a lookup's edge 3.
 lappend mutants {
   name    active_write
   site    "u_tile_ne.g_slot[2].u_active.u_sram.write stuck at 1 at pin we_in"
   macro   active
-  allowed idle_read
+  expect  "memory enable: u_tile_ne.g_slot[2].u_active written at edge"
   edits {
     {rtl/tcam_sram.sv
      "  fakeram_256x128 u_macro ("
