@@ -603,3 +603,68 @@ pitches (10.43 um on M7 and 41.73 um on M9, 11 straps a rail), the tile's
 sign-off drop (0.48% functional and 0.61% BIST, against 1.0%), the distances
 of section 16.5 (27 um across and 105 to 128 um up), and the scan joins
 (chains of 319 to 344 flops, at most 48.5 um of wire added).
+
+8. Review of the release 2.0.1 testbench
+========================================
+
+The testbench of release 2.0.1, with its new checks of the 32 macros'
+pins, was compared with release 2.0's (commit 2d77e10) by a reviewer who
+had no part in either. The review read the whole difference of tb/ and of
+both releases' testbench patches, applied both generations of the patches
+to copies and compared them, and ran the thirteen runs of the top and the
+44 runs of the patched testbenches under both simulators, with the logs of
+both testbenches compared line by line. It also counted the checks'
+windows in debug copies and injected a one-cycle shadow read at 1,800
+points in time. It did not read tb/tcam_model.sv or most test bodies, ran
+no gate-level simulation and no make target of the project's own but the
+seen-to-fail script.
+
+The testbench lost no run, check, seed or assertion: the only lines removed
+are a realigned assignment and a banner text, and both testbenches print
+the same lines apart from the new ones. The findings are given in the
+following table.
+
+==== ============================================== ======== ================================================== ==========================
+Case Failing case                                   Severity Fix                                                Covered by
+==== ============================================== ======== ================================================== ==========================
+B1   The repair window (256 edges) opened on every  high     The window is held to the suspect tile and to the  run memory_enables,
+     lookup that meets a planted fault, in every             repair's whole-bucket read and copy, for 143 edges section 1; no mutant of
+     tile and for every kind of access. Shadow-only          derived from section 4.3 of the specification.     the repair window
+     flips counted too. An injected shadow read was          Shadow-only flips are left out, and a word's
+     missed at 73 to 86% of the times tried in the           suspicion ends with a rule write to it. It does
+     repair, multi, fence and shadow runs                    not end when its repair is served (open)
+B2   One window served every register command, so a high     Each command opens a window for its own accesses   the whole-bucket
+     one-slot active write passed under any command          in its own tile, and each exact count requires     readback case of make
+     and the exact counts compared one counter each          none of the other kinds                            test-bench-ram-enables
+B3   8 edges after each acknowledge were judged by  medium   The margin is 0: every access of a command comes   every run, RTL and both
+     neither a window nor a count                            before its acknowledge                             netlists
+B4   A withdrawn request kept a window of 256 edges low      179 edges, a repair, a copy's idle wait and the    every run
+     with no basis in the specification                      synchronizer
+B5   The seen-to-fail cases were two stuck enables  medium   The script runs the configuration's extra runs     make test-bench-ram-
+     caught at edge 8, the extra runs were not run,          again and reads the models from it. The write      enables: four cases
+     and release 2.0's write-enable case was gone            enable stuck at 1 and a whole-bucket readback
+                                                             were added
+B6   The check-ram-idle-mutants targets were        medium   Recorded as a decision: they showed that the two   run memory_enables,
+     removed, and signoff/pending still named them           mutants change no output, which the testbench now  section 4
+                                                             catches. The pending rows went with the score
+B7   In the sign-off's simulator test_mode does not medium   Not mended. Listed in the README                   \-
+     reach the tiles' test enable, so test mode's
+     clock rule is never exercised there
+B8   An enable at X or Z passed unseen              medium   The model counts it, and the testbench fails on it four-state simulator
+                                                             from the first reset on                            only
+B9   The rule that an active macro is read at no    medium   Section 3.2 of the specification now states it,    specification, section 3.2
+     edge without a lookup is not in the                     with its reason
+     specification
+B10  Judgement stops over a BIST run until the      low      Not mended                                         \-
+     status read sees its end, and the BIST counts
+     are skipped where keys or a repair overlap
+B11  The workload's only quiet stretch (19 to 20    low      Not mended. Listed in the README                   \-
+     edges after reset) barely exceeds the 16
+     needed, and no idle after activity is judged
+==== ============================================== ======== ================================================== ==========================
+
+The identification of the 32 macros by instance path on the synthesized
+and final netlists, and the absence of any reference into the design, were
+checked without a finding. The review took check-bump-sources to be dropped
+from the grades' checks; it moved to the feed study's make file and runs
+in every release's checks.

@@ -145,17 +145,46 @@ carry its power grid and may be crossed by the chip's M8 and M9 straps.
 3. Power
 ========
 
-The block is fed on its M9 straps, which are its VDD and VSS pins. Each
-rail has 11 straps, 47.74 um apart, in pairs of a VSS and a VDD strap
-centred on each tile's centre line, on the spine's and between them. The
-static drop figures of the sign-off run take a 16 um bump every 50 um along
-each M9 strap, 55 bumps a rail, so the chip must place its bumps on the
-straps at that pitch or closer. A sparser feed will raise the drop, of which
-2.0% is allowed at the top and 1.0% in each tile, on each rail. With that
-feed run top_closure measured a top drop of 1.10% (VDD) on the functional
-workload and 1.34% (VDD) on the BIST run, and a tile drop of 0.43% (VSS)
-and 0.49% (VSS). These figures rest on the memories' typical-only Liberty
-and are estimates.
+The block is fed on its M9 straps, which are its VDD and VSS pins. In
+releases 1.0 to 1.3.1 each rail has 11 straps, 47.74 um apart, in pairs of
+a VSS and a VDD strap centred on each tile's centre line, on the spine's
+and between them. The chip must feed each strap from 16 um bumps every
+50 um, with the two rails' rows staggered by 25 um so that the bumps of a
+pair's two straps, 2.6 um apart, never touch. The rows are centred on the
+straps, so the feed of each release is the one given in the following
+table, with heights above the block's south edge. Release 2.0 has its own
+outline and grid (section 10).
+
+=============== ============================== ============================== ==============
+Releases        VDD bump rows                  VSS bump rows                  Bumps a rail
+=============== ============================== ============================== ==============
+1.0 to 1.3.1    4 a strap, from 17.5 um        4 a strap, from 42.5 um        44
+2.0             4 a strap, from 11.0 um        4 a strap, from 36.0 um        44
+=============== ============================== ============================== ==============
+
+The static drop allowed is 2.0% at the top and 1.0% in each tile, and 3% in
+all, on each rail. The drops of every top on this feed are given in the
+following table, each for the worse rail, from the feed study (run record
+bump_feed) and for release 2.0 from run compact_closure. They rest on the memories' typical-only Liberty and are
+estimates.
+
+=============== ================== ================== ===================
+Release         Functional, top    BIST run, top      BIST run, in all
+=============== ================== ================== ===================
+1.0, 1.1        0.71% (VSS)        1.67% (VSS)        2.36% (VSS)
+1.2             0.77% (VSS)        1.98% (VSS)        2.66% (VSS)
+1.3, 1.3.1      0.72% (VSS)        1.98% (VSS)        2.63% (VSS)
+2.0             0.93% (VDD)        1.33% (VDD)        1.94% (VDD)
+=============== ================== ================== ===================
+
+A chip whose bump grid does not line up with the block's rows moves them.
+With both rails' rows moved up by half the pitch (25 um), the BIST drop of
+the 1.0 GHz top rose to 2.02% (VDD) and that of the 1.2 GHz tops to 2.39%
+(VDD), 3.03% in all for release 1.2, over the limits. At a quarter and
+three quarters of the pitch, a quarter either way, every top stayed within
+them. A chip must therefore place the bumps of releases 1.0 to 1.3.1 at the
+heights given above, and no further than a quarter of the pitch from them.
+Release 2.0 stays within its limits at every offset tried.
 
 4. Clocks and resets
 ====================
@@ -368,11 +397,12 @@ into build/spares_1200/handoff_1.3.1/, each with the files of section 1.
 
 Release 2.0 is release 1.3.1's function in a smaller outline, for a chip
 that carries the block sixteen times (Mafikeng-TCAM Design Specification,
-section 16). It is the 1.2 GHz grade with spare cells, and its ports,
-their order along each edge, the clocks, resets, modes, the register map
-and the latency of 11 cycles are those of release 1.3.1. What differs for
-the chip is given in the following table, with release 1.3.1's figures
-from run release_1.3 and release 2.0's from run compact_closure.
+section 16). It is the 1.2 GHz grade with spare cells, and its ports, their
+order along each edge, the clocks, resets, modes, the register map and the
+latency of 11 cycles are those of release 1.3.1. What differs for the chip
+is given in the following table, with release 1.3.1's figures from run
+release_1.3, its drops from run bump_feed, and release 2.0's from run
+compact_closure.
 
 ============================= ================================ ================================
 Item                          Release 1.3.1                    Release 2.0
@@ -388,14 +418,14 @@ monitor keep-out              1 to 26 um east of the centre    the same, x = 226
 M9 supply straps              11 a rail, 47.74 um apart        11 a rail, 41.73 um apart,
                                                                M7 and M8 pitches halved
 bump feed assumed             16 um bumps every 50 um along    16 um bumps every 50 um along
-                              each strap, from 4.5 um up on    each strap, four a strap, VDD
-                              both straps of a pair            rows from 11.0 um and VSS rows
-                                                               from 36.0 um up
+                              each strap, four a strap, VDD    each strap, four a strap, VDD
+                              rows from 17.5 um and VSS rows   rows from 11.0 um and VSS rows
+                              from 42.5 um up (section 3)      from 36.0 um up
 mean clock arrival at the     382 ps at SS (run spare_cells)   407.0 ps at SS (run compact_closure)
 registers (core_clk)
 power, functional workload    128.1 mW                         129.9 mW
-static drop, functional       top 1.29% (VDD)                  top 0.93% (VDD)
-static drop, BIST, March      top 1.83% (VDD)                  top 1.33% (VDD)
+static drop, functional       top 0.72% (VSS) (run bump_feed)  top 0.93% (VDD)
+static drop, BIST, March      top 1.98% (VSS) (run bump_feed)  top 1.33% (VDD)
 ============================= ================================ ================================
 
 The pin positions are given from the die's south-west corner. The chip's

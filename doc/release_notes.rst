@@ -22,7 +22,54 @@ Liberty and on the specification's 3.5 pJ a macro access (3.5 mW when
 clocked at 1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates. The fakeram
 macros have no layout in the kit and are empty cells in the GDS.
 
-1. Release 2.0
+1. Release 2.0.1
+================
+
+Release 2.0.1 changes the testbench and the sign-off inputs of releases 1.0
+to 2.0, and no layout: every final DEF is byte for byte that of run
+release_2.0. Its testbench and its checks are recorded in run record
+memory_enables and the feed of releases 1.0 to 1.3.1 in run record
+bump_feed.
+
+1.1 Changes
+-----------
+
+The testbench checks the pins of the 32 macros in every run, as the
+Mafikeng-TCAM Design Specification, section 3.2, states their use: every
+active macro read at edge 3 of every lookup and at no other edge, written
+only by a rule write or a copy, and every shadow macro clocked only for its
+own accesses, each register command giving exactly its own accesses in its
+own tile, and a BIST run giving each macro its March accesses. Every run
+holds a quiet stretch in which no macro may be enabled. Eleven runs gained
+a closing stretch of 40 idle cycles, and no run, check, seed or assertion
+of release 2.0's testbench was removed or loosened (Mafikeng-TCAM Design
+Review, section 8). The specification's section 3.2 now states that the
+shadow macros' clocks run in every cycle in test mode, and that an active
+macro is enabled at no edge but those it names. make
+test-bench-ram-enables shows the testbench failing on four memory pin
+mutants, in every release. The earlier check-ram-idle-mutants targets were
+removed.
+
+The feed file of releases 1.0 to 1.3.1, signoff/tcam_top.power.toml, put a
+VDD and a VSS bump at the same heights on straps 2.6 um apart. It now holds
+the staggered feed of release 2.0's rule, four bumps a strap, the VDD rows
+from 17.5 um and the VSS rows from 42.5 um (Mafikeng-TCAM Integration
+Notes, section 3). make check-bump-sources compares it with each top's
+final DEF in every release, and make feed-study gives each top's drop with
+the rows moved by a quarter, a half and three quarters of the pitch.
+
+1.2 Sign-off
+------------
+
+The mutant check of every top catches 26 of 30 mutants and 19 of 20 in
+control logic, so the mutant rows of signoff/pending were removed. On the
+staggered feed the tops of releases 1.0 to 1.3.1 drop at most 0.77% (VSS)
+on the functional workload and 1.98% (VSS) on the BIST workload, 2.66%
+(VSS) in all, within the limits. With the rows moved by half the pitch the
+BIST drop exceeds 2.0% at every top of releases 1.0 to 1.3.1, so the chip
+must place the bumps as the Integration Notes give them.
+
+2. Release 2.0
 ==============
 
 Release 2.0 (commit 2d77e10, run record release_2.0) is the compact
@@ -32,7 +79,7 @@ chip that carries the block sixteen times (Mafikeng-TCAM Design
 Specification, section 16). Its floorplan iterations are recorded in run
 record compact_floorplan and its sign-off in run record compact_closure.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 make GRADE=1200 SPARES=1 OUTLINE=compact builds the derivative in
@@ -55,18 +102,18 @@ show the routed tile and top, and tile_compact_congestion.png and
 top_compact_congestion.png the congestion of their global routes (run
 record compact_floorplan for the tile, compact_closure for the top).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_compact.toml and
 signoff/tcam_top_compact.toml hold the 1.2 GHz grade's limits with the die
 at most 20,000 and 100,000 um2. tcam_tile_compact gives SIGNOFF PASS. The
 top passes every check of the sign-off command but the mutant score
-(section 6.2), with release 1.3.1's six survivors, and make GRADE=1200
+(section 7.2), with release 1.3.1's six survivors, and make GRADE=1200
 SPARES=1 OUTLINE=compact check-ram-idle-mutants-grade stands in for the two
 memory enables. Every check of the project's own passes.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The release's figures are given in the following table.
@@ -93,7 +140,7 @@ Bench at 0.833 ns                      latency 11, 1.1625     latency 11, 1.1629
                                        cycles
 ====================================== ====================== ========================================== ========================
 
-2. Release 1.3.1
+3. Release 1.3.1
 ================
 
 Release 1.3.1 (commit ef67f56, run record release_1.3) adds the field
@@ -102,7 +149,7 @@ in the load that set the record (Mafikeng-TCAM Interface Specification,
 section 3.8). It is the first metal-only change of release 1.3's routed
 top, and the change itself is recorded in run record shadow_slots.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The RTL and bench changes stand as patches in eco/shadow_slots/, which
@@ -121,7 +168,7 @@ The picture doc/images/spine_spares.png shows the spine of release 1.3.1
 with release 1.3's spare clusters named and the 27 spares that the change
 took marked (run record shadow_slots).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_shadow_slots.toml holds the grade's
@@ -131,15 +178,15 @@ removed, moved or resized). make GRADE=1200 SPARES=1 slots-signoff runs the
 change's sign-off run, its BIST drop and its own checks, among them the
 frozen masks and the proof with its failing case. The frozen check of the
 change passes. The top tcam_top_shadow_slots passes every check of the
-sign-off command but the mutant score (section 6.2), and make GRADE=1200
+sign-off command but the mutant score (section 7.2), and make GRADE=1200
 SPARES=1 check-ram-idle-mutants-slots stands in for the undecided analysis
 of the two memory enables. The tile is that of release 1.3.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures in which release 1.3.1 differs from release 1.3 are given in
-the following table. Every other figure of section 3.3 holds for both
+the following table. Every other figure of section 4.3 holds for both
 releases, the SLVT share having been counted on release 1.3. The abstract
 of release 1.3.1 equals release 1.3's in 252 pins, the outline and
 obstructions on 10 layers (run record release_1.3, section 4).
@@ -161,14 +208,14 @@ Frozen ports, pins, outline, placement unchanged              1.3.1 on 1.3: 0 ce
                                                               layers and V7 to M9 unchanged (SO)
 ====================================== ====================== ========================================== ========================
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 (commit ef67f56, run record release_1.3) is the 1.2 GHz grade
 with spare cells in both levels for metal-only changes. Its plan and build
 are recorded in run record spare_cells.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.1's RTL is built at 0.833 ns by the same flow as release 1.2,
@@ -196,7 +243,7 @@ The following weaknesses of earlier releases were closed in release 1.3:
   DESIGNRULEWIDTH strip.
 - Every record counts the SLVT share one way.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The clean make signoff of commit ef67f56 took 144 minutes at 8 threads
@@ -208,10 +255,10 @@ signoff/tcam_top_spares.toml hold the grade's locked limits. Release 1.3
 meets every target of the grade that its sign-off and the project's checks
 judge, with its spare cells. The tile tcam_tile_spares gives SIGNOFF PASS,
 and the top tcam_top_spares passes every check of the sign-off command but
-the mutant score (section 6.2), for which make GRADE=1200 SPARES=1
+the mutant score (section 7.2), for which make GRADE=1200 SPARES=1
 check-ram-idle-mutants-grade stands in.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of release 1.3 are given in the following table. The drops
@@ -254,14 +301,14 @@ Spare cells, specification section 14      every kind in every    tile 340 (2.85
                                            cell within 30 um      (tile), 26.9 um (top)
 ========================================== ====================== ========================================== ========================
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 (commit f292b66, run record release_1.2) is the 1.2 GHz speed
 grade, which the chip can place where release 1.1 stands. Its closure is
 recorded in run record grade_closure.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1's RTL, ERROR_COUNT included, is synthesized and laid out
@@ -285,7 +332,7 @@ The pictures doc/images/tile_1200_final.png and
 doc/images/top_1200_final.png show the routed tile and top of the grade
 (run record grade_closure).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_1200.toml and
@@ -296,13 +343,13 @@ grade's final top equal to release 1.1's patched RTL. Release 1.2 meets
 every target of the grade that its sign-off and the project's checks
 judge, in the same outline, pins and pin order as release 1.1. The tile
 tcam_tile_1200 gives SIGNOFF PASS, and the top tcam_top_1200 passes every
-check of the sign-off command but the mutant score (section 6.2), for which
+check of the sign-off command but the mutant score (section 7.2), for which
 make GRADE=1200 check-ram-idle-mutants-grade stands in. The commits after
 f292b66 change run records and documents, and add the equivalence proofs
 of the grade's levels to its own checks (run record release_1.2, section
 3).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of release 1.2 are given in the following table. Its BIST drop
@@ -350,7 +397,7 @@ BIST drop over the March window, release 1.2 drops 0.68% (VSS) at the tile,
 1.83% (VDD) at the top and 2.51% (VSS) in all on the BIST workload. Its
 functional drops there are those of the table.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 (commit c77a1b0, run record release_1.1) adds the register
@@ -359,7 +406,7 @@ result_error 1 by cause, a parity error or the BIST (Mafikeng-TCAM
 Interface Specification, section 3.7). It runs at the 1.0 GHz core clock of
 release 1.0.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1 is built as a change on the routed release 1.0 database of
@@ -386,7 +433,7 @@ make compare-abstract-releases compares the abstracts of releases 1.0 and
 The picture doc/images/spine_change.png shows the spine of release 1.1 with
 the change's cells in colour (run record eco_error_count).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_error_count.toml holds the top's
@@ -394,10 +441,10 @@ limits, a frozen table against the release database and the change's own
 goals. make equiv-eco proves the changed top equal to the patched RTL, and
 make check-error-count-proof runs the proof of the count unit. The tile is
 release 1.0's and gives SIGNOFF PASS. The top tcam_top_error_count passes
-every check of the sign-off command but the mutant score (section 6.2), for
+every check of the sign-off command but the mutant score (section 7.2), for
 which make check-ram-idle-mutants-eco stands in.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of release 1.1 from its clean run, which also rebuilt and
@@ -443,13 +490,13 @@ BIST drop over the March window, release 1.1 drops 0.69% (VSS) at the tile,
 1.55% (VDD) at the top and 2.23% (VSS) in all on the BIST workload, and
 0.43% (VSS), 1.10% (VDD) and 1.52% (VSS) in all on the functional workload.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 (commit c3be22d, run record release_1.0) is the frozen design,
 run at a 1.0 GHz core clock.
 
-6.1 Design
+7.1 Design
 ----------
 
 RTL freeze is declared at commit 70aa9fd, with the tiles' reset taken from
@@ -472,7 +519,7 @@ function and no added logic. SLOTS = 5 was excluded, because its 8-entry
 spill table holds one bucket and a software fence could then never leave
 room for a repair. The planned size is the counted one.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The tile tcam_tile gives SIGNOFF PASS. The top tcam_top passes every check
@@ -489,7 +536,7 @@ tried again for every release, last on 2026-12-24 for the grade. make
 check-ram-idle-mutants stands in for the undecided analysis of the two
 memory enables.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of release 1.0 are given in the following table, from the

@@ -175,9 +175,15 @@ expected data and a sticky fail bit. Every collar cell is placed within
 read-data register are single-cycle paths with no exception.
 
 The active macro is enabled at every edge 3 that carries a lookup, and is
-written only at an edge 3 that carries none (an idle cycle). The shadow
-macro's clock is gated by tcam_clock_gate and runs only in cycles with a
-shadow access or a BIST run. The shadow collar's read-data register holds its
+written only at an edge 3 that carries none (an idle cycle), by a rule write
+or a copy. It is enabled at no other edge outside a BIST run, because a
+needless access costs about 3.2 mW. The shadow macro's clock is gated by
+tcam_clock_gate and runs only in cycles with a shadow access or a BIST run,
+except while scan_en or test_mode is high. The gate's test enable then holds
+it open in every cycle, as it holds every clock gate of the block (section
+8), and the macro sees clock edges with its chip enable low. The testbench
+checks these rules at each of the 32 macros in every run, with test mode
+left out of the clock rule. The shadow collar's read-data register holds its
 word until the next shadow read, and it feeds the active macro's write data
 for copies, so the 128-bit buses never leave the slot channel.
 
@@ -562,8 +568,9 @@ hardened tile's current at the centres of its M6 supply pins, which lie on
 that line. With the earlier 43.2 um M9 pitch from the west edge, the west
 tiles' centres lay 19 um from the nearest VDD strap and the east tiles'
 3 um, and the west tiles dropped 2.23% against 1.26%. The wider M9 pitch
-leaves 11 straps a rail in place of 12, so the feed model holds 55 bumps a
-rail in place of 60 and is harsher than before, never kinder.
+leaves 11 straps a rail in place of 12. The chip feeds each strap with a
+bump every 50 um, the two rails' rows staggered by 25 um and centred on the
+straps, four bumps a strap and 44 a rail (section 16.6 gives the rule).
 
 The top's core_clk tree starts at the south edge, runs up the spine and
 drives the spine's flops and the four tile clock pins, balanced against the
@@ -1674,13 +1681,16 @@ so the core grid keeps 1.62 um from the outer edges of the tiles.
 
 The feed is modelled as a chip can build it. Each M9 pair holds a VDD and a
 VSS strap 2.6 um apart, so bumps at the same heights on both, as releases
-1.1 to 1.3.1 assume, would overlap. In the compact top the two rails' rows
-alternate every 25 um: each strap holds a 16 um bump every 50 um, four a
-strap in the 213 um die, and the eight rows of a pair stand centred on it,
-the VDD rows from 11.0 um and the VSS rows from 36.0 um up
-(signoff/tcam_top_compact.power.toml, written by scripts/bump_sources.py
---staggered and compared with the final DEF by make check-bump-sources).
-The chip must place the block on its bump grid with these rows.
+1.0 to 1.3.1 assumed until release 2.0.1, would overlap. In every top the
+two rails' rows alternate every 25 um: each strap holds a 16 um bump every
+50 um, and the rows of a pair stand centred on it. In the compact top that
+gives four bumps a strap in the 213 um die, the VDD rows from 11.0 um and
+the VSS rows from 36.0 um up (signoff/tcam_top_compact.power.toml), and in
+the 226 um die of releases 1.0 to 1.3.1 four a strap, from 17.5 um and 42.5
+um (signoff/tcam_top.power.toml). Both files are written by
+scripts/bump_sources.py --staggered and compared with the final DEF by make
+check-bump-sources. The chip must place the block on its bump grid with
+these rows.
 
 The top's drop on the BIST workload over the March window, from the
 sign-off command's runs on routed layouts, is given in the following
@@ -1829,12 +1839,14 @@ die                           at most 20,000 and 19,302 um2          96,101 um2
 utilization after routing     outcome            69.41%              \-
 cells after synthesis         at most 40,000 and 8,331               10,527
                               24,000
-mutants caught                26 of 30, 14 of 20 passes              24 of 30 (open),
-                                                                     19 of 20
+mutants caught                26 of 30, 14 of 20 passes              26 of 30, 19 of 20
+                                                                     (release 2.0.1)
 ============================= ================== =================== ===================
 
 Both levels also meet the bench's targets at 0.833 ns: latency 11 on every
 result, a lookup rate of 1.16297 per ns, a fenced bucket loaded in 95
-cycles and the March in 5,126 cycles. The tile gives SIGNOFF PASS, and the
-top passes every check but the mutant score, which stays open with
-release 1.3.1's six survivors and reasons (Mafikeng-TCAM Release Notes).
+cycles and the March in 5,126 cycles. The tile gives SIGNOFF PASS. At
+release 2.0 the top passed every check but the mutant score, 24 of 30 with
+release 1.3.1's six survivors. Release 2.0.1's testbench checks the macros'
+enables (section 3.2), which catches two of them, and the top's score is
+26 of 30 (Mafikeng-TCAM Release Notes).

@@ -52,4 +52,6 @@ compact_closure   tcam_tile_compact     2026-12-25 sign-off  +29.7 ps  0 ps +15.
 compact_closure   tcam_top_compact      2026-12-25 sign-off  +40.1 ps  0 ps +18.2 ps \-       0   2,063
 release_2.0       tcam_tile_compact     2026-12-25 sign-off  +29.7 ps  0 ps +15.9 ps \-       0   12,860
 release_2.0       tcam_top_compact      2026-12-25 sign-off  +40.1 ps  0 ps +18.2 ps \-       0   2,063
+memory_enables    six tops              2026-12-25 mutants   \-        \-   \-       \-       \-  \-
+bump_feed         five tops, 1.0-1.3.1  2026-12-25 drop      \-        \-   \-       \-       \-  \-
 ================= ===================== ========== ========= ========= ==== ======== ======== === ==========

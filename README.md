@@ -16,21 +16,22 @@ edge east of the spine, which no wire enters. The other pictures are named in th
 
 ## Status
 
-The design is not signed off. The tiles of every release (tcam_tile, tcam_tile_1200, tcam_tile_spares,
-tcam_tile_compact) give SIGNOFF PASS. The tops of every release (tcam_top, tcam_top_error_count, tcam_top_1200,
-tcam_top_spares, tcam_top_shadow_slots, tcam_top_compact) pass every check of the sign-off command but the mutant
-score (Known weaknesses). Releases 1.0 to 1.3.1 share one outline, the tile of 230.36 x 104.76 um and the die of 521.10
-x 225.99 um (117,763 um2). Release 2.0, the compact derivative, lays out release 1.3.1's function at 1.2 GHz in a tile
-of 196.40 x 98.28 um (19,302 um2) and a die of 451.12 x 213.03 um (96,101 um2), and meets every other target of the
-grade that its sign-off and the project's checks judge, apart from the requirements' 54% tile utilization, which its
-outline cannot hold (Known weaknesses). Release 1.0's RTL, frozen at commit 70aa9fd, is changed only by the patches of
-releases 1.1 and 1.3.1.
+Release 2.0.1 changes the testbench and the sign-off inputs of every release, not the layouts. The testbench now
+checks the 32 macros' enables, which lifts the mutant score of every top from 24 to 26 of 30 in the sign-off command's
+own runs (run memory_enables), so no item stays in `signoff/pending`. Releases 1.0 to 1.3.1 are judged on a bump feed
+that a chip can build, on which every top stays within its drop limits (run bump_feed). Releases 1.0 to 1.3.1 share
+one outline, the tile of 230.36 x 104.76 um and the die of 521.10 x 225.99 um (117,763 um2). Release 2.0, the compact
+derivative, lays out release 1.3.1's function at 1.2 GHz in a tile of 196.40 x 98.28 um (19,302 um2) and a die of
+451.12 x 213.03 um (96,101 um2), and meets every target of the grade that its sign-off and the project's checks judge,
+apart from the requirements' 54% tile utilization, which its outline cannot hold (Known weaknesses). Release 1.0's
+RTL, frozen at commit 70aa9fd, is changed only by the patches of releases 1.1 and 1.3.1.
 
 ## Targets and results
 
 The following table compares the specification's targets with the latest release of each outline. Release 1.3.1's
-figures come from runs shadow_slots and spare_cells (where it keeps release 1.3's) and its drops from the clean run
-release_1.3. Release 2.0's figures come from run compact_closure, which the clean run release_2.0 repeats. SO marks the sign-off
+figures come from runs shadow_slots and spare_cells (where it keeps release 1.3's) and its drops from run bump_feed on
+the staggered feed. Release 2.0's figures come from run compact_closure, which the clean runs release_2.0 and
+release_2.0.1 repeat. SO marks the sign-off
 command's figures. Each drop is the worse rail's, named, and the sum is taken per rail, as the limit. Power and drop
 rest on the memories' typical-only Liberty and 3.5 pJ a macro access, so they are estimates. The fakeram macros have
 no layout in the kit and are empty in the GDS.
@@ -45,9 +46,9 @@ no layout in the kit and are empty in the GDS.
 | Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | 11 on every result (SO) | bench, every run, spare_cells, compact_closure |
 | Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | 95 (SO) | bench test=multi, spare_cells, compact_closure |
 | March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | 5,126 (SO) | bench test=bist, spare_cells, compact_closure |
-| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all, per rail | tile 0.50% (VSS), top 1.29% (VDD) (SO), 1.79% (VSS) in all | tile 0.48% (VDD), top 0.93% (VDD) (SO), 1.41% (VDD) in all | release_1.3, compact_closure |
-| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all, per rail | over the March window: tile 0.65% (VSS), top 1.83% (VDD) (SO), 2.48% (VSS) in all | over the March window: tile 0.61% (VDD), top 1.33% (VDD) (SO), 1.94% (VDD) in all | release_1.3, compact_closure |
-| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 24 of 30 (open), 19 of 20 (SO) | tile passes; top 24 of 30 (open), 19 of 20 (SO) | spare_cells, shadow_slots, compact_closure |
+| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all, per rail | tile 0.50% (VSS), top 0.72% (VSS) (SO), 1.22% (VSS) in all | tile 0.48% (VDD), top 0.93% (VDD) (SO), 1.41% (VDD) in all | bump_feed, compact_closure |
+| Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all, per rail | over the March window: tile 0.65% (VSS), top 1.98% (VSS) (SO), 2.63% (VSS) in all | over the March window: tile 0.61% (VDD), top 1.33% (VDD) (SO), 1.94% (VDD) in all | bump_feed, compact_closure |
+| Mutants caught | 26 of 30, 14 of 20 | tile passes; top 26 of 30, 19 of 20 (SO) | tile passes; top 26 of 30, 19 of 20 (SO) | memory_enables, release_2.0.1 |
 | SLVT share | at most 35% of cells | tile 5.13%, top 2.18% (counted on release 1.3) | tile 5.35%, top 0.53% | spare_cells, compact_closure |
 | BIST collar cells from macro pins | at most 15 um | 8.79 um worst, placed | 7.26 um worst, placed | spare_cells, compact_closure |
 | Macro read in one cycle, BIST mux included | one cycle | met: write data +79.3 ps, read +474.1 ps | met: write data +83.2 ps, read +485.3 ps | spare_cells, compact_closure |
@@ -87,10 +88,13 @@ document in `tools/`, which holds all that names a tool. OpenROAD draws the pict
 | `make check-flat-timing` | flat timing of both levels, with the slack by tile instance |
 | `make check-scan-tcam_top` | shifts patterns through every chain of the top's final netlist |
 | `make path-classes-LEVEL PATH_STAGE=STAGE` | worst setup slack at SS by class of path on a stage's database |
-| `make GRADE=1200 SPARES=1 OUTLINE=compact ir-estimate`, `check-bump-sources` | release 2.0's drop estimate on the placed top for both workloads, and the check that its feed file is the final DEF's |
+| `make GRADE=1200 SPARES=1 OUTLINE=compact ir-estimate` | release 2.0's drop estimate on the placed top for both workloads |
+| `make feed-study`, `make check-bump-sources` (with a release's GRADE, SPARES and OUTLINE) | the drop of each top of the release with the bump rows moved by a quarter, a half and three quarters of the pitch, on both workloads; the check that the feed file is the final DEF's |
+| `make test-bench-ram-enables` | the testbench seen to fail on four memory pin mutants, and to pass on the design |
 
 The test command is `make ci THREADS=8`, which `.ci/run` calls once make, python3, python3-docutils and git are
-installed. It runs the sign-off command's lock, design, bench and mutant checks, both levels through placement, the
+installed. It runs the sign-off command's lock, design, bench and mutant checks, the testbench's memory pin checks
+seen to fail, both levels through placement, the
 equivalence of the placed tile and the floorplan check, each with its seen-to-fail case, the early sign-off of each
 placed level, and lock, design and bench of release 1.1's patched RTL and testbench. For the 1.2 GHz grade it runs
 lock, design and bench of tcam_top_1200 at 0.833 ns and the grade's tile through placement with its early sign-off and
@@ -100,19 +104,23 @@ with its early sign-off, floorplan and spare checks and lock, design and bench o
 
 ## Known weaknesses
 
-- The mutant score of the six tops is open in `signoff/pending` (reason 'tool:'), 24 of 30 caught against 26. Of the
-  six survivors, the same in all six and none seen at the ports, four are unreachable and two are memory enables of
-  the "set aside" class that the command cannot decide in its fixed time at any patience (run record top_closure,
-  section 3; tried again for every release, release 2.0 included). Each release's `check-ram-idle-mutants` target
-  stands in.
+- Four mutants of every top survive, as the bar allows: three are unreachable from the ports and one is redundant
+  (run record top_closure, section 3). The testbench's memory pin checks leave open what the Design Review, section 8,
+  lists: a bucket's repair window reopens with every lookup that can meet its planted error (B1), judgement pauses
+  over a BIST run until its end is read (B10), and the workload's only quiet stretch is 19 to 20 edges against the
+  16 required (B11). The check of enables at X or Z can only fire in a four-state simulator, not in the sign-off's.
+- In the sign-off's simulator test_mode does not reach the tiles' test enable, so test=test_mode does not exercise
+  the clock gates' test enable there (Design Review, section 8, B7); it was not pursued.
 - Release 2.0's tile holds 69.41% of its core, against the requirements' 54%, which would need about 24,000 um2 of
   tile core within the 20,000 um2 tile. The floorplan check holds it to 69 +/- 2% (design review C1).
 - Release 2.0's drop estimate (`make ir-estimate`) found about 40% of the drop that the sign-off reads at the tiles,
   because it spreads a tile's current over all its supply pins; the grid was chosen from the sign-off's own runs on
   routed layouts (run compact_floorplan, design review C4).
-- Releases 1.1 to 1.3.1 assume VDD and VSS bumps at the same heights on M9 straps 2.6 um apart, which overlap; their
-  drops rest on that feed. Release 2.0 staggers the rails' rows and holds its 2.0% at four offsets over one pitch, at
-  most 1.76% at the top, but its drop on a chip's own bump map is not known (design review C5).
+- Releases 1.0 to 1.3.1 meet their drop limits only with the bump rows where the Integration Notes, section 3, put
+  them: with both rails' rows moved by half the pitch the BIST drop reached 2.02% (VDD) at the 1.0 GHz top and 2.39%
+  (VDD) at the 1.2 GHz tops, and 3.03% in all for release 1.2 (run bump_feed). At their own rows the 1.2 GHz tops
+  drop 1.98% (VSS) on the BIST workload, 0.02% below the limit. Release 2.0 holds its 2.0% at four offsets, at most
+  1.76%. No drop on a chip's own bump map is known (design review C5).
 - Release 2.0's tile keeps the grade's port budgets although its port registers stand up to about 60 um from their
   pins; the ports are its tightest paths (+26.3 ps), while the spine keeps +79.7 ps and more on its side. Evening the
   split was not done (design review C6).
@@ -127,7 +135,6 @@ with its early sign-off, floorplan and spare checks and lock, design and bench o
 - The clear-window check still passes with the window moved up to three edges early at 1.0 ns and two at 0.833 ns; the
   exact meeting outcome rests on the proof of the count unit.
 - The abstract's two-part cut has not been tried with a chip-level route.
-- The top's BIST drop over the March window is 1.83% (VDD) of the 2.0% limit in release 1.3, 2.48% (VSS) of 3% in all.
 - The grade's locked macro power adder of 0.82 mW scales Liberty's leakage with the clock, so an accessed macro counts
   4.19 mW against 4.2 mW, under 0.5% of the block's power (design review G5); the limit was not changed.
 - In the grade's flat timing the paths out of the mirrored tiles keep less setup slack than the drawn tiles', because
