@@ -51,8 +51,10 @@ $(FEED_DIR)/$(1)_$(2).toml: signoff/$(1).toml $(FEED_DIR)/$(1)_$(2).power.toml
 	  sed -e 's|"$(call feed_power,$(1))"|"$(FEED_DIR)/$(1)_$(2).power.toml"|' $$<; } > $$@
 	grep -q '"$(FEED_DIR)/$(1)_$(2).power.toml"' $$@ || { echo "FAIL $$< includes no feed file"; exit 1; }
 
-$(FEED_DIR)/$(1)_$(2)/func/report.json: $(FEED_DIR)/$(1)_$(2).toml | $(FEED_DESIGN) $(FEED_TILE_OUT)/report.json
-	$(SIGNOFF_EXE) run $$< --only power,ir -j $(THREADS) --out $$(@D) || python3 scripts/feed_table.py judged $$(@D)
+$(FEED_DIR)/$(1)_$(2)/func/report.json: $(FEED_DIR)/$(1)_$(2).toml $(FEED_TILE_OUT)/report.json | $(FEED_DESIGN)
+	python3 scripts/feed_table.py func-config $$< $(1) $(FEED_TILE_OUT) > $(FEED_DIR)/$(1)_$(2)_func.toml
+	$(SIGNOFF_EXE) run $(FEED_DIR)/$(1)_$(2)_func.toml --only power,ir -j $(THREADS) --out $$(@D) || \
+	  python3 scripts/feed_table.py judged $$(@D)
 
 $(FEED_DIR)/$(1)_$(2)/bist/report.json: $(FEED_DIR)/$(1)_$(2).toml $(BIST_TILE_OUT)/report.json | $(FEED_DESIGN) \
     $(FEED_TILE_OUT)/report.json
