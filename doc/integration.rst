@@ -171,9 +171,9 @@ estimates.
 =============== ================== ================== ===================
 Release         Functional, top    BIST run, top      BIST run, in all
 =============== ================== ================== ===================
-1.0, 1.1        0.71% (VSS)        1.67% (VSS)        2.36% (VSS)
-1.2             0.77% (VSS)        1.98% (VSS)        2.66% (VSS)
-1.3, 1.3.1      0.72% (VSS)        1.98% (VSS)        2.63% (VSS)
+1.0, 1.1        1.19% (VSS)        1.67% (VSS)        2.36% (VSS)
+1.2             1.39% (VSS)        1.98% (VSS)        2.66% (VSS)
+1.3, 1.3.1      1.39% (VSS)        1.98% (VSS)        2.63% (VSS)
 2.0             0.93% (VDD)        1.33% (VDD)        1.94% (VDD)
 =============== ================== ================== ===================
 
@@ -182,7 +182,7 @@ With both rails' rows moved up by half the pitch (25 um), the BIST drop of
 the 1.0 GHz top rose to 2.02% (VDD) and that of the 1.2 GHz tops to 2.39%
 (VDD), 3.03% in all for release 1.2, over the limits. At a quarter and
 three quarters of the pitch, a quarter either way, every top stayed within
-them. A chip must therefore place the bumps of releases 1.0 to 1.3.1 at the
+them, and the functional drops stayed within their limits at every offset. A chip must therefore place the bumps of releases 1.0 to 1.3.1 at the
 heights given above, and no further than a quarter of the pitch from them.
 Release 2.0 stays within its limits at every offset tried.
 
@@ -424,7 +424,7 @@ bump feed assumed             16 um bumps every 50 um along    16 um bumps every
 mean clock arrival at the     382 ps at SS (run spare_cells)   407.0 ps at SS (run compact_closure)
 registers (core_clk)
 power, functional workload    128.1 mW                         129.9 mW
-static drop, functional       top 0.72% (VSS) (run bump_feed)  top 0.93% (VDD)
+static drop, functional       top 1.39% (VSS) (run bump_feed)  top 0.93% (VDD)
 static drop, BIST, March      top 1.98% (VSS) (run bump_feed)  top 1.33% (VDD)
 ============================= ================================ ================================
 
