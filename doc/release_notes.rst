@@ -61,9 +61,14 @@ the rows moved by a quarter, a half and three quarters of the pitch.
 1.2 Sign-off
 ------------
 
-The mutant check of every top catches 26 of 30 mutants and 19 of 20 in
+The clean make signoff from a fresh clone of commit 37d098e (run record
+release_2.0.1) gave SIGNOFF PASS for all ten configurations of releases
+1.0 to 2.0 with signoff/pending empty, and every check of the project's
+own passed with its seen-to-fail case. signoff run --release gave SIGNOFF
+PASS for tcam_tile_compact and tcam_top_compact. Every final DEF was byte
+for byte that of run release_2.0. The mutant check of every top catches 26 of 30 mutants and 19 of 20 in
 control logic, so the mutant rows of signoff/pending were removed. On the
-staggered feed the tops of releases 1.0 to 1.3.1 drop at most 0.77% (VSS)
+staggered feed the tops of releases 1.0 to 1.3.1 drop at most 1.39% (VSS)
 on the functional workload and 1.98% (VSS) on the BIST workload, 2.66%
 (VSS) in all, within the limits. With the rows moved by half the pitch the
 BIST drop exceeds 2.0% at every top of releases 1.0 to 1.3.1, so the chip

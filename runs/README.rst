@@ -54,4 +54,14 @@ release_2.0       tcam_tile_compact     2026-12-25 sign-off  +29.7 ps  0 ps +15.
 release_2.0       tcam_top_compact      2026-12-25 sign-off  +40.1 ps  0 ps +18.2 ps \-       0   2,063
 memory_enables    six tops              2026-12-25 mutants   \-        \-   \-       \-       \-  \-
 bump_feed         five tops, 1.0-1.3.1  2026-12-25 drop      \-        \-   \-       \-       \-  \-
+release_2.0.1     tcam_tile             2026-12-25 sign-off  +44.7 ps  0 ps +10.8 ps \-       0   12,906
+release_2.0.1     tcam_top              2026-12-25 sign-off  +204.2 ps 0 ps +13.7 ps \-       0   1,996
+release_2.0.1     tcam_top_error_count  2026-12-25 sign-off  +110.7 ps 0 ps +13.8 ps \-       0   2,030
+release_2.0.1     tcam_tile_1200        2026-12-25 sign-off  +43.6 ps  0 ps +16.1 ps \-       0   12,893
+release_2.0.1     tcam_top_1200         2026-12-25 sign-off  +67.3 ps  0 ps +18.7 ps \-       0   2,040
+release_2.0.1     tcam_tile_spares      2026-12-25 sign-off  +27.9 ps  0 ps +16.8 ps \-       0   12,853
+release_2.0.1     tcam_top_spares       2026-12-25 sign-off  +77.0 ps  0 ps +18.6 ps \-       0   2,080
+release_2.0.1     tcam_top_shadow_slots 2026-12-25 sign-off  +74.7 ps  0 ps +18.6 ps \-       0   2,080
+release_2.0.1     tcam_tile_compact     2026-12-25 sign-off  +29.7 ps  0 ps +15.9 ps \-       0   12,860
+release_2.0.1     tcam_top_compact      2026-12-25 sign-off  +40.1 ps  0 ps +18.2 ps \-       0   2,063
 ================= ===================== ========== ========= ========= ==== ======== ======== === ==========

@@ -16,15 +16,18 @@ edge east of the spine, which no wire enters. The other pictures are named in th
 
 ## Status
 
-Release 2.0.1 changes the testbench and the sign-off inputs of every release, not the layouts. The testbench now
-checks the 32 macros' enables, which lifts the mutant score of every top from 24 to 26 of 30 in the sign-off command's
-own runs (run memory_enables), so no item stays in `signoff/pending`. Releases 1.0 to 1.3.1 are judged on a bump feed
-that a chip can build, on which every top stays within its drop limits (run bump_feed). Releases 1.0 to 1.3.1 share
-one outline, the tile of 230.36 x 104.76 um and the die of 521.10 x 225.99 um (117,763 um2). Release 2.0, the compact
-derivative, lays out release 1.3.1's function at 1.2 GHz in a tile of 196.40 x 98.28 um (19,302 um2) and a die of
-451.12 x 213.03 um (96,101 um2), and meets every target of the grade that its sign-off and the project's checks judge,
-apart from the requirements' 54% tile utilization, which its outline cannot hold (Known weaknesses). Release 1.0's
-RTL, frozen at commit 70aa9fd, is changed only by the patches of releases 1.1 and 1.3.1.
+Every level of every release is signed off. The clean `make signoff` of release 2.0.1 from a fresh clone of commit
+37d098e (run record release_2.0.1) gave SIGNOFF PASS for all ten configurations, the tiles (tcam_tile, tcam_tile_1200,
+tcam_tile_spares, tcam_tile_compact) and the tops (tcam_top, tcam_top_error_count, tcam_top_1200, tcam_top_spares,
+tcam_top_shadow_slots, tcam_top_compact), with `signoff/pending` empty, and `signoff run --release` gave SIGNOFF PASS
+for tcam_tile_compact and tcam_top_compact. Release 2.0.1 changed the testbench and the sign-off inputs, not the
+layouts: the testbench checks the 32 macros' enables, which lifts the mutant score of every top from 24 to 26 of 30
+(run memory_enables), and releases 1.0 to 1.3.1 are judged on a bump feed that a chip can build (run bump_feed).
+Releases 1.0 to 1.3.1 share one outline, the tile of 230.36 x 104.76 um and the die of 521.10 x 225.99 um (117,763
+um2). Release 2.0, the compact derivative, lays out release 1.3.1's function at 1.2 GHz in a tile of 196.40 x 98.28 um
+(19,302 um2) and a die of 451.12 x 213.03 um (96,101 um2), and meets every target of the grade that its sign-off and
+the project's checks judge, apart from the requirements' 54% tile utilization, which its outline cannot hold (Known
+weaknesses). Release 1.0's RTL, frozen at commit 70aa9fd, is changed only by the patches of releases 1.1 and 1.3.1.
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ no layout in the kit and are empty in the GDS.
 | Latency, key to result | at most 11 cycles, equal for all | 11 on every result (SO) | 11 on every result (SO) | bench, every run, spare_cells, compact_closure |
 | Parity error to fenced, loaded bucket | at most 100 cycles | 95 (SO) | 95 (SO) | bench test=multi, spare_cells, compact_closure |
 | March C-, 32 macros, two backgrounds | at most 6,000 cycles | 5,126 (SO) | 5,126 (SO) | bench test=bist, spare_cells, compact_closure |
-| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all, per rail | tile 0.50% (VSS), top 0.72% (VSS) (SO), 1.22% (VSS) in all | tile 0.48% (VDD), top 0.93% (VDD) (SO), 1.41% (VDD) in all | bump_feed, compact_closure |
+| Static IR drop, functional workload | 1.0% tile, 2.0% top, 3% in all, per rail | tile 0.50% (VSS), top 1.39% (VSS) (SO), 1.89% (VSS) in all | tile 0.48% (VDD), top 0.93% (VDD) (SO), 1.41% (VDD) in all | bump_feed, compact_closure |
 | Static IR drop, BIST workload | 1.0% tile, 2.0% top, 3% in all, per rail | over the March window: tile 0.65% (VSS), top 1.98% (VSS) (SO), 2.63% (VSS) in all | over the March window: tile 0.61% (VDD), top 1.33% (VDD) (SO), 1.94% (VDD) in all | bump_feed, compact_closure |
 | Mutants caught | 26 of 30, 14 of 20 | tile passes; top 26 of 30, 19 of 20 (SO) | tile passes; top 26 of 30, 19 of 20 (SO) | memory_enables, release_2.0.1 |
 | SLVT share | at most 35% of cells | tile 5.13%, top 2.18% (counted on release 1.3) | tile 5.35%, top 0.53% | spare_cells, compact_closure |
@@ -65,6 +68,7 @@ The following table names each release by its design commit and the run record o
 
 | Release | Commit | Run record | Make target |
 |---|---|---|---|
+| 2.0.1, macro enable checks and a buildable feed; the layouts of 1.0 to 2.0 unchanged | 37d098e | release_2.0.1 (testbench: memory_enables, feed: bump_feed) | as for each release below |
 | 2.0, the compact derivative | 2d77e10 | release_2.0 (floorplan: compact_floorplan, closure: compact_closure) | `make GRADE=1200 SPARES=1 OUTLINE=compact TARGET`, `make handoff-2.0` |
 | 1.3.1, SHADOW_ERROR SLOTS as a metal-only change | ef67f56 | release_1.3 (change: shadow_slots) | `make GRADE=1200 SPARES=1 final-slots`, `make handoff-1.3.1` |
 | 1.3, the 1.2 GHz grade with spare cells | ef67f56 | release_1.3 (plan and build: spare_cells) | `make GRADE=1200 SPARES=1 TARGET`, `make handoff-1.3` |
