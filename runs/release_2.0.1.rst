@@ -16,7 +16,9 @@ configurations one at a time, the BIST workload of every release and every
 check of the project's own. `signoff run --release` then ran on
 tcam_tile_compact and tcam_top_compact in the same build. The continuous
 integration (``.ci/run``) passed from fresh clones of commits cf30034 and
-37d098e in 11.9 and 13.1 minutes (712 s and 784 s), each beside other runs.
+37d098e in 11.9 and 13.1 minutes (712 s and 784 s), each beside other runs,
+and from a fresh clone of a6a8f1d, which holds this record, in 10.6
+minutes (634 s).
 
 1. Verdicts
 ===========
