@@ -487,3 +487,34 @@ flops. Each chain has at most 400 flops, and the reset synchronizer stages
 are not on any chain. In shift mode (scan_en and test_mode high) data moves
 one flop per clock. The chain contents and lengths are listed with the
 hand-off views.
+
+7. Five-slot derivative
+=======================
+
+Release 3.0 is built with SLOTS = 5: 5,120 rules in 40 macros, ten in each
+tile, and a spill table of 10 entries, which holds two buckets as before.
+Everything in the sections above holds for it with SLOTS = 5, apart from
+the changes given in the following table.
+
+=================== ==================================================================
+Item                Release 3.0
+=================== ==================================================================
+CONFIG              [3:0] reads 5, [15:8] reads 10
+BIST_RESULT         fail bits 0 to 31 of the 40 macros
+BIST_RESULT_HIGH    new register at 0x0008, RO: fail bits 32 to 39 in [7:0], other
+                    bits read 0
+SHADOW_ERROR        failing slots in [24:20], bit 20 + s for slot s
+RULE_COMMAND,       slot field [10:8] takes 0 to 4; a slot of 5 or more is rejected
+READBACK_COMMAND    with COMMAND_REJECTED
+Rule ID             15 bits as before, covering rule IDs of 5,120 rules and more
+=================== ==================================================================
+
+The fail bit of tile t, copy c and slot s stands at bit t x 10 + c x 5 + s of
+the 40-bit fail vector, BIST_RESULT holding its bits 0 to 31 and
+BIST_RESULT_HIGH its bits 32 to 39. A BIST run on 40 macros takes as many
+cycles as on 32, since the tiles' macros are tested together. From the first
+report of a parity error to a fenced bucket with a loaded spill slot takes
+at most 100 core_clk cycles in every case of the Mafikeng-TCAM Design
+Specification, section 17.5, a software fence command arriving just ahead of
+the reports included. The ports and their timing are those of section 1,
+with the scan chain count that section 6 gives for the derivative's tiles.

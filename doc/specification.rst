@@ -34,10 +34,11 @@ tcam_top  tcam_top   spine logic (tcam_spine, placed flat) and the tiles u_tile_
 ========= ========== =============================================================
 
 SLOTS, the entry slots per bucket, is 4. The first synthesis counted the
-cells (section 11). SLOTS = 5 is excluded, because its spill table would hold
-only one bucket and a software fence could then never leave room for a
-repair (Mafikeng-TCAM Design Review, case S2). Every size follows from
-tcam_pkg.
+cells (section 11). SLOTS = 5 is excluded with this 8-entry spill table,
+because the table would hold only one bucket and a software fence could then
+never leave room for a repair (Mafikeng-TCAM Design Review, case S2). The
+five-slot derivative of section 17 has a 10-entry table. Every size follows
+from tcam_pkg.
 
 ========================= ===================== ==========
 Quantity                  Rule                  SLOTS = 4
@@ -1850,3 +1851,231 @@ release 2.0 the top passed every check but the mutant score, 24 of 30 with
 release 1.3.1's six survivors. Release 2.0.1's testbench checks the macros'
 enables (section 3.2), which catches two of them, and the top's score is
 26 of 30 (Mafikeng-TCAM Release Notes).
+
+17. Five-slot derivative
+========================
+
+Release 3.0 is a derivative for a switch that needs 5,120 rules in each
+block, 25% more than releases 1.0 to 2.0. It has release 2.0's function
+(release 1.0's RTL with the patches of releases 1.1 and 1.3.1) at
+SLOTS = 5, with 40 macros, at the 1.2 GHz grade's 0.833 ns with spare
+cells, in an outline of its own. Its limits are those of the sign-off
+configurations tcam_tile_slots5 and tcam_top_slots5: the 1.2 GHz grade's
+limits with cell ceilings of 50,000 (tile) and 26,000 (spine) and at most
+30,200 um2 for the tile and 147,200 um2 for the die, 1.25 times those of
+releases 1.0 to 1.3. Releases 1.0 to 2.0 are built as before and keep
+their figures.
+
+17.1 Function and build
+-----------------------
+
+The RTL is release 1.3.1's patched copy with the derivative's patch set
+(eco/slots5) applied on top, so that release 1.0's RTL stays frozen. Module,
+clock, mode and port names stay as they are, and so do the top's ports,
+their edges and their order along each edge, the latency of 11 cycles and
+the targets of section 13.1. The derivative changes the sizes of section
+1.1, the response transfer between a tile and the spine (section 17.3), the
+register map (section 17.4) and the tile's pins.
+
+make GRADE=1200 SPARES=1 SLOTS=5 builds the derivative in build/slots5_1200
+with the stages of release 2.0, spare stage included. Its outline's
+settings stand in flow/tcam_tile/outline_slots5.tcl and
+flow/tcam_top/outline_slots5.tcl, and the level's scripts derive every
+position from them and from the macros by query, as in section 16.1.
+
+17.2 Sizes
+----------
+
+The sizes that follow from tcam_pkg are given in the following table.
+
+========================= ========================== ========== ==========
+Quantity                  Rule                       SLOTS = 4  SLOTS = 5
+========================= ========================== ========== ==========
+Rules                     4 x 256 x SLOTS            4,096      5,120
+Macros                    8 x SLOTS                  32         40
+Spill table entries       SPILL_ENTRIES              8          10
+Spill table buckets       SPILL_ENTRIES / SLOTS      2          2
+Priority pairs a bucket   SLOTS x (SLOTS - 1) / 2    6          10
+Compare slots on the key  4 x SLOTS                  16         20
+Response beats of a load  SLOTS x 128 / rsp width    16         10
+Tile signal pins          section 17.7               179        213
+========================= ========================== ========== ==========
+
+Section 1 excludes SLOTS = 5 with an 8-entry spill table, which would hold
+one bucket, so that a software fence would leave no room for a repair
+(Mafikeng-TCAM Design Review, case S2). The derivative's table holds two
+buckets of five entries, so a software fence still leaves one slot for a
+repair, as at four slots. A rule ID has 15 bits and can name 32,768 rules,
+so it covers 5,120 rules without change.
+
+17.3 Response transfer
+----------------------
+
+The tile's response bus (rsp_data) is 64 bits wide in the derivative, so a
+128-bit shadow word takes two beats, low half first. READ_BUCKET returns
+2 x SLOTS beats (slot 0 bits [63:0] and [127:64], then slot 1 and so on),
+READ_SLOT two beats, and SELECT_READ one beat with the select half in bits
+[31:0] and zeros above. The beats of one read still follow each other in
+consecutive cycles, starting at most four cycles after the command beat.
+The spine's loader and readback take two beats a word, and a load's
+parity check covers each word when its second beat arrives.
+
+The wider bus keeps the repair within its 100 cycles (section 17.5). It
+adds 32 tile pins on the spine edge and 32 wires from each tile to the
+spine's command unit.
+
+17.4 Register map
+-----------------
+
+CONFIG reads SLOTS = 5 and 10 spill entries. The BIST result of the 40
+macros takes two registers: BIST_RESULT holds bits 0 to 31 of the fail
+vector and BIST_RESULT_HIGH (0x0008) bits 32 to 39 in [7:0], with the bit
+of tile t, copy c and slot s at t x 2 x SLOTS + c x SLOTS + s as before.
+SHADOW_ERROR gives its failing slots in [24:20]. RULE_COMMAND and
+READBACK_COMMAND take slots 0 to 4. The Mafikeng-TCAM Interface
+Specification gives the changes in full.
+
+17.5 Repair at five slots
+-------------------------
+
+A repair is delayed when something else takes the loader or the command
+bus first. At four slots section 4.3 covers a rule write ahead of the
+first repair. A software fence can also take the loader first, because a
+fence command that is waiting goes ahead of a new repair and a software
+fence's load is chosen ahead of a repair load. A fence that reaches the
+core just before two parity reports, for buckets X and Y in two tiles,
+then loads first, and Y waits for the fence's load, X's load, X's copy,
+the slot's release and its own load.
+
+The cases at SLOTS = 5 are given in the following table for 32-bit and
+64-bit responses. A load takes the report to READ_BUCKET, the beats and
+the FENCE_SET, which is 6 cycles and one a beat. A copy waits up to 33
+cycles for the idle cycle that the key builder leaves in every 32, and a
+slot is released 8 cycles after its copy. A rule write costs the repair
+at most the 6 cycles of section 4.3, and a copy, a fence mark or an
+unfence command a single beat, which the load's 6 cycles include.
+
+========================================== ================================ ======= =======
+Taken first                                Steps                            32-bit  64-bit
+========================================== ================================ ======= =======
+rule write (section 4.3, software holding  write, X load, X copy, release,  99      79
+the other slot)                            Y load
+software fence load                        fence load, X load, X copy,      119     89
+                                           release, Y load
+software fence load, then a rule write     fence load, X load, X copy,      125     95
+ahead of Y's load                          release, write, Y load
+software unfence and a new fence, with X   X load, X copy, release, the     118     88
+in the other slot                          rest of the fence's load, Y load
+BIST start                                 the repair ends: the run clears  \-      \-
+                                           every slot, fence and report
+========================================== ================================ ======= =======
+
+In the row of an unfence and a new fence, the new fence takes the software
+slot when it comes free, and Y takes X's slot, which frees 16 + 33 + 8 = 57
+cycles after X's load starts. Y's load then waits at most for the rest of
+the fence's load, 15 cycles at 64 bits. A BIST start waits until no repair
+or command is in progress (section 4.5), and the run clears the spill table,
+the fence tables and the failed-load table, so no repair spans a run.
+
+At 32 bits the fence cases exceed the 100 cycles, and so does section 4.3's
+case as measured, since the testbench reads about 4 cycles more than the
+steps (95 against 91 at four slots). With 64-bit responses the worst case
+is 95 cycles by the steps. The testbench measures the fence case, and its
+repair window is derived from this table. At four slots the fence case is
+22 + 22 + 33 + 8 + 22 = 107 cycles by the same steps.
+
+17.6 Pipeline at 0.833 ns
+-------------------------
+
+The ranks of section 2 stay as they are. The key now fans out to 20
+compare slots, and the farthest slot channel stands about 210 um from the
+pin column, against 165 um in release 2.0, so the paths from the bucket
+index (edge 2) to the macro address latch (edge 3) and from the slot
+result (edge 5) to the tile result (edge 6) grow by about 45 um, or 32 ps
+of buffered wire at SS. The tile result's priority picks the lowest of five
+rule IDs in place of four, one more comparator level. The spill compare at
+edge 7 covers 10 entries, and the edge-8 order takes 10 pairs a bucket.
+
+The trial placement (run slots5_floorplan) measures these paths before
+the layout is fixed. Where one of them keeps less than the grade's margin,
+the first remedies are placement (the index copies of the far slots beside
+their channels, as the collars are fenced) and then the RTL: the edge-2
+copy of the far slots' address can be taken from the edge-1 key register
+in a register of its own beside the channel, and the priority can compare
+pairs of slots at edge 5 in the channel, both without a new rank.
+
+17.7 Outline
+------------
+
+The sizes follow from the macros and the data flow as given in the
+following table. The slot channel, collar, pin column and pin pitch are
+release 2.0's (section 16.2), and the south band is set by the
+requirements' 54% tile utilization. Ten macros in one row at release 1.0's
+channel widths would give a die 2.78 times as wide as tall, beyond the
+floorplan check's 1.6 to 2.4, so the derivative keeps the single row with
+release 2.0's narrower channels and takes the area in the south band.
+
+============================ ========================================== ===========
+Size                         Rule                                       Value
+============================ ========================================== ===========
+collar, slot channel,        release 2.0's (section 16.2)               4.5, 12.0,
+pin column                                                              12.0 um
+tile core width              12 um pin column, five slot pairs of       239.81 um
+                             16.72 + 12 + 16.72 um on the site grid,
+                             0.128 um between pairs
+macros                       10 x 16.72 x 84.0 um                       14,044.8 um2
+tile core height             macros and a south band that holds the     122.04 um
+                             cells and taps at 54% (about 1,780 um2
+                             from the trial synthesis), as the fewest
+                             rows that are 4 more than a multiple of 8
+                             (452 rows, a south band of 38.0 um)
+tile outline                 core and 1.08 um on each side              241.97 x
+                                                                        124.20 um
+                                                                        (30,053 um2)
+tile pin column              213 signal pins at 0.288 um in 7 groups    2.0 to about
+                             0.96 um apart, south to north as in         69 um
+                             section 9; the top pin stands about 55 um
+                             below the north edge, clear of the 27 um
+                             beside the keep-out
+spine channel                the monitor's keep-out from 1 to 26 um     54.0 um
+                             east of the centre line, mirrored, as in
+                             release 2.0
+channel between the tiles    no cells and no signals, M7 straps only    12.0 um
+die width                    two tiles, the spine channel and 2.16 um   542.27 um
+                             margins
+die height                   two tiles, the 12 um channel less the      about
+                             step onto the M4 pitch, 2.16 um below and  264.7 um
+                             whole rows above
+die                          about 143,500 um2 of 147,200, 2.05 times
+                             as wide as tall
+============================ ========================================== ===========
+
+The south band of 38 um is three times release 2.0's. It carries the same
+buses to five channels in place of four, so its tracks are not the limit;
+the placer spreads the band's cells and the slot compare over it.
+
+17.8 Power and drop
+-------------------
+
+At 1.2 GHz an accessed macro counts 4.2 mW and an idle one 0.36 mW. In the
+functional workload each lookup reads the five active macros of every
+tile, and in the BIST run all 40 macros are accessed in every cycle, so a
+tile's power grows by about a quarter over release 2.0's (30.7 mW
+functional and 43.7 mW BIST), to about 38 mW and 55 mW. The die grows by a
+half over release 2.0's, so the power a unit of area falls. The top keeps
+release 2.0's grid rules (section 16.6): M7 and M9 pairs centred on the
+tiles' and the spine's centre lines, M7 at 48 pitches across the centre
+lines and M8 every 5.4 um, with the rails' bump rows staggered. The drop is
+judged on both workloads and both rails at the centred feed and with the
+rows moved by a quarter, a half and three quarters of the pitch.
+
+17.9 Port registers and budgets
+-------------------------------
+
+The tile's port-input capture registers were clocked 30 to 47 ps before
+the tile's mean sink arrival at SS in every build (section 16.8). The
+derivative's tree is built so that the port registers are clocked at the
+tile's median sink arrival, and the port budgets are derived again from
+the derivative's distances. The run record slots5_clock gives the arrival
+of the port registers against the median, from make
+report-port-arrival, before and after.
