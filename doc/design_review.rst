@@ -668,3 +668,69 @@ and final netlists, and the absence of any reference into the design, were
 checked without a finding. The review took check-bump-sources to be dropped
 from the grades' checks; it moved to the feed study's make file and runs
 in every release's checks.
+
+9. Review of the five-slot derivative
+=====================================
+
+The plan of the five-slot derivative (Mafikeng-TCAM Design Specification,
+section 17, and Mafikeng-TCAM Interface Specification, section 7) was
+reviewed before its RTL was changed, by a reviewer who had no part in it
+and read only the requirements, both specifications and the locked limits.
+The review worked the repair cases of section 17.5 step by step, counted
+area, pins and tracks, estimated the drop and the port budgets, and
+checked the register map. The findings are given in the following table.
+The covering tests and runs named are those that the derivative's build
+is to show; each is marked open until it has been run.
+
+==== ============================================== ======== ================================================== ==========================
+Case Failing case                                   Severity Fix                                                Covered by
+==== ============================================== ======== ================================================== ==========================
+R1   A software unfence that arrives while a second high     A new repair load no longer waits for a fence or   testbench, unfence case
+     repair waits for a slot holds off its load and          unfence in progress, and an unfence sends no       (open)
+     locks its tile until the unfence's copy: 97             COPY_CLEAR to a tile whose repair report waits
+     cycles at five slots by the steps, 113 with a           (section 17.5). The four-slot releases keep
+     fence loaded first, 109 at four slots                   their order and miss the bound (listed)
+R2   Section 4.3's case is not the worst: a         high     The derivative chooses a repair load ahead of a    testbench, fence-ahead
+     software fence loaded just before two reports           fence's load; a fence load already granted stays   case, at four and five
+     gives 107 cycles at four slots and 119 at five          the worst case, 89 cycles at five slots with       slots (open)
+                                                             64-bit responses. The four-slot releases keep
+                                                             their order and miss the bound (listed)
+R3   The plan's worst row, 95 cycles, left one      medium   A repair load goes ahead of a waiting rule write,  testbench, fence-ahead
+     cycle against the testbench's measure                   so the worst case is 89 by the steps               case (open)
+R4   The BIST row left the waiting repair without   medium   The start waits for the repair in progress, the    specification, section
+     an end to its measure                                   run drops the waiting report, and the testbench    17.5
+                                                             leaves it out of the measure
+R5   With five or more buckets with bad shadow      medium   Stated as a condition of the bound: software       specification, section
+     words the failed-load table is pushed round             writes every bucket that lookups reach, or runs    17.5
+     and their loads repeat without end                      the BIST, first. Not changed in the design
+R6   Ten collars give at least 2,147 tile flops,    medium   Decided on the trial synthesis's flop count        run slots5_floorplan
+     which the chain rule of section 8 would put             (section 17.7)                                     (open)
+     on seven chains, and the plan kept six
+R7   452 rows hold 54.07% and the next row count    medium   The outline is fixed at 452 rows; the floorplan    check-floorplan (open)
+     exceeds the 30,200 um2 limit, so the tile               check holds 54 +/- 2%, and 444 rows (55%) remain
+     cannot grow                                             within it
+R8   Nets between the pin column and the slots      medium   Judged on the trial's global route                 run slots5_floorplan
+     would raise M6 over slot 0's active macro to                                                               (open)
+     about 88% of its tracks
+R9   Spare clusters along a 38 um band leave band   medium   The spare plan places clusters in the band's       check-spares (open)
+     cells about 31 um from the nearest centre,              depth as well as along it
+     beyond the 30 um of section 14
+R10  The interface's section 7 kept the 1.0 GHz     medium   Section 7 gives 0.833 ns and 1.1625 G lookups/s    interface, section 7
+     clock and rate
+R11  48 M7 pitches across the wider tiles give      low      The pitch is given in um                           specification, section
+     6.17 um, not release 2.0's 5.22 um                                                                         17.8
+R12  Port registers aimed at the median arrival,    low      The tree aims at the mean, and the report gives    specification, section
+     while the budgets count from the mean                   both                                               17.9
+R13  A rule write that meets a repair can wait      low      The bound is given in the interface, section 7     interface, section 7
+     about 81 cycles, against the 32 that the
+     interface states
+==== ============================================== ======== ================================================== ==========================
+
+The review found no fault in the arithmetic of the plan's table, the
+effect of the 64-bit response on the ordering rules of section 3.3, the
+tile and die sizes (30,053 um2 and about 143,600 um2, 2.05 times as wide
+as tall), the 213 tile pins (2.0 to 67.1 um, 57 um below the north edge),
+the tracks of the south band, the slot channels and the spine channel, the
+port and pipeline budgets at 0.833 ns (the key needs about 252 of its
+533 ps outside), a drop estimate of about 0.6% in the tile and 1.6% at the
+top, and the register map against both limits files.

@@ -493,8 +493,10 @@ hand-off views.
 
 Release 3.0 is built with SLOTS = 5: 5,120 rules in 40 macros, ten in each
 tile, and a spill table of 10 entries, which holds two buckets as before.
-Everything in the sections above holds for it with SLOTS = 5, apart from
-the changes given in the following table.
+Its core clock is 1.2 GHz (0.833 ns), so the key builder's one idle cycle
+in 32 gives 1.1625 G lookups/s. Everything in the sections above holds for
+it with SLOTS = 5 and that clock, apart from the changes given in the
+following table.
 
 =================== ==================================================================
 Item                Release 3.0
@@ -512,9 +514,18 @@ Rule ID             15 bits as before, covering rule IDs of 5,120 rules and more
 The fail bit of tile t, copy c and slot s stands at bit t x 10 + c x 5 + s of
 the 40-bit fail vector, BIST_RESULT holding its bits 0 to 31 and
 BIST_RESULT_HIGH its bits 32 to 39. A BIST run on 40 macros takes as many
-cycles as on 32, since the tiles' macros are tested together. From the first
-report of a parity error to a fenced bucket with a loaded spill slot takes
-at most 100 core_clk cycles in every case of the Mafikeng-TCAM Design
-Specification, section 17.5, a software fence command arriving just ahead of
-the reports included. The ports and their timing are those of section 1,
-with the scan chain count that section 6 gives for the derivative's tiles.
+cycles as on 32, since the tiles' macros are tested together.
+
+From the first report of a parity error to a fenced bucket with a loaded
+spill slot takes at most 100 core_clk cycles in every case of the
+Mafikeng-TCAM Design Specification, section 17.5, a software fence or
+unfence arriving just ahead of the reports included, as long as at most
+four buckets have bad shadow words. A report that is waiting when a BIST
+run starts is dropped, since the run rewrites every bucket. A repair load
+goes ahead of a waiting fence, unfence, rule write or select write, so these
+can wait longer than section 1.3 states: a rule write to a bucket that a
+repair is loading waits for the load, the repair's copy and its own idle
+cycle, up to 16 + 33 + 32 = 81 core cycles, and a fence or unfence waits up
+to 100 core cycles for a slot and the repairs ahead of it. The ports and
+their timing are those of section 1, with the scan chain count of section
+6.

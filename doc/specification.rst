@@ -1938,51 +1938,97 @@ Specification gives the changes in full.
 17.5 Repair at five slots
 -------------------------
 
-A repair is delayed when something else takes the loader or the command
-bus first. At four slots section 4.3 covers a rule write ahead of the
-first repair. A software fence can also take the loader first, because a
-fence command that is waiting goes ahead of a new repair and a software
-fence's load is chosen ahead of a repair load. A fence that reaches the
-core just before two parity reports, for buckets X and Y in two tiles,
-then loads first, and Y waits for the fence's load, X's load, X's copy,
-the slot's release and its own load.
+A repair is delayed when something else takes the loader, the command bus
+or the tile first. At four slots three such cases exceed the 100 cycles of
+the requirements, and section 4.3's table misses them (Mafikeng-TCAM Design
+Review, section 9, R1 and R2):
 
-The cases at SLOTS = 5 are given in the following table for 32-bit and
-64-bit responses. A load takes the report to READ_BUCKET, the beats and
-the FENCE_SET, which is 6 cycles and one a beat. A copy waits up to 33
-cycles for the idle cycle that the key builder leaves in every 32, and a
-slot is released 8 cycles after its copy. A rule write costs the repair
-at most the 6 cycles of section 4.3, and a copy, a fence mark or an
-unfence command a single beat, which the load's 6 cycles include.
+* A software fence command that reaches the core just before two parity
+  reports, for buckets X and Y in two tiles, takes the loader first, because
+  a fence in progress holds off every new repair load. Y then waits for the
+  fence's load, X's load, X's copy, the slot's release and its own load,
+  22 + 22 + 33 + 8 + 22 = 107 cycles.
+* A software unfence that reaches the core while Y waits for X's slot holds
+  off Y's load until the unfence's copy has taken its idle cycle, and its
+  COPY_CLEAR keeps Y's tile from taking a READ_BUCKET meanwhile. After X's
+  load and copy the unfence's copy can wait up to 32 cycles more for the
+  next idle cycle, 22 + 33 + 32 + 22 = 109 cycles.
+* Both together, with the unfence of the fence that was loaded first,
+  22 + 22 + 33 + 32 + 22 = 131 cycles.
 
-========================================== ================================ ======= =======
-Taken first                                Steps                            32-bit  64-bit
-========================================== ================================ ======= =======
-rule write (section 4.3, software holding  write, X load, X copy, release,  99      79
-the other slot)                            Y load
-software fence load                        fence load, X load, X copy,      119     89
-                                           release, Y load
-software fence load, then a rule write     fence load, X load, X copy,      125     95
-ahead of Y's load                          release, write, Y load
-software unfence and a new fence, with X   X load, X copy, release, the     118     88
-in the other slot                          rest of the fence's load, Y load
-BIST start                                 the repair ends: the run clears  \-      \-
-                                           every slot, fence and report
-========================================== ================================ ======= =======
+The derivative keeps the 100 cycles by two changes. The response bus is 64
+bits wide (section 17.3), so a load takes 16 cycles in place of 26 at five
+slots. And a new repair load is chosen ahead of everything but a clean
+load's FENCE_SET and a repair's COPY_CLEAR: it no longer waits for a
+software fence or unfence in progress, nor for a waiting rule or select
+write, and a software unfence sends no COPY_CLEAR to a tile while a repair
+report for that tile waits for a slot or for the loader. The order in which
+the spine's command unit takes its jobs is then given in the following
+table.
 
-In the row of an unfence and a new fence, the new fence takes the software
-slot when it comes free, and Y takes X's slot, which frees 16 + 33 + 8 = 57
-cycles after X's load starts. Y's load then waits at most for the rest of
-the fence's load, 15 cycles at 64 bits. A BIST start waits until no repair
-or command is in progress (section 4.5), and the run clears the spill table,
-the fence tables and the failed-load table, so no repair spans a run.
+===== ================================================= ==========================
+Order Job                                               Waits for
+===== ================================================= ==========================
+1     FENCE_SET of a clean load                         nothing
+2     a repair's COPY_CLEAR                             its tile's earlier copy
+3     a new repair load                                 a free slot, the loader
+4     a software fence: FENCE_SET on a loaded slot, or  a free slot, the loader
+      a load
+5     a software unfence's COPY_CLEAR                   no repair report of its
+                                                        tile waiting
+6     rule, select and readback commands                section 3.3
+===== ================================================= ==========================
 
-At 32 bits the fence cases exceed the 100 cycles, and so does section 4.3's
-case as measured, since the testbench reads about 4 cycles more than the
-steps (95 against 91 at four slots). With 64-bit responses the worst case
-is 95 cycles by the steps. The testbench measures the fence case, and its
-repair window is derived from this table. At four slots the fence case is
-22 + 22 + 33 + 8 + 22 = 107 cycles by the same steps.
+A software fence or unfence still keeps the register port busy until it is
+acknowledged, so software never has two of them in progress. A load that
+has been granted is never stopped.
+
+The cases at SLOTS = 5 are given in the following table for the order of
+section 4.3 with 32-bit responses and for the derivative. A load takes the
+report to READ_BUCKET, the beats and the FENCE_SET, which is 6 cycles and
+one a beat. A copy waits up to 33 cycles for the idle cycle that the key
+builder leaves in every 32, and a slot is released 8 cycles after its copy.
+
+=========================================== ============================== ======== ============
+Taken first                                 Steps                          Section  Derivative
+                                                                           4.3,
+                                                                           32-bit
+=========================================== ============================== ======== ============
+rule write, software holding the other      write, X load, X copy,         99       1 + 16 + 33
+slot (section 4.3)                          release, Y load                         + 8 + 16 =
+                                                                                    74
+software fence load granted just before     fence load, X load, X copy,    119      89
+the reports                                 release, Y load
+software fence load, then a rule write      as above, write before Y       125      89, the
+ahead of Y's load                                                                   write waits
+software unfence while Y waits for X's      X load, X copy, the unfence's  117      73, the
+slot                                        copy, Y load                            unfence
+                                                                                    waits
+software fence load, then the unfence of    fence load, X load, X copy,    143      89
+that fence while Y waits                    the unfence's copy, Y load
+software fence held, second repair waits    X load, X copy, release,       93       73
+for the first                               Y load
+BIST start while X loads and Y waits        X load, copy and release       \-       \-
+                                            (57), then the run
+=========================================== ============================== ======== ============
+
+The worst case of the derivative is 89 cycles by the steps, a fence load
+that was granted before the reports arrived. It leaves 11 cycles against
+the testbench's measure, which reads about 4 cycles more than the steps
+(95 against 91 at four slots).
+
+A BIST start waits for the repair in progress and holds off the waiting
+one (section 4.5). The run clears the spill table, the fence tables and the
+failed-load table, so the waiting report is dropped, and its bucket, which
+the run rewrites, is never fenced. The testbench leaves such a report out
+of the 100-cycle measure.
+
+The bound assumes at most four buckets with bad shadow words, the size of
+the failed-load table. With five or more, each failed load can push another
+bucket out of the table, the loads of those buckets repeat, and a real
+repair waits about 16 cycles for each of them. Software therefore writes
+every bucket that lookups reach, or runs the BIST, before it relies on the
+repair, as at four slots.
 
 17.6 Pipeline at 0.833 ns
 -------------------------
@@ -2064,8 +2110,9 @@ tile's power grows by about a quarter over release 2.0's (30.7 mW
 functional and 43.7 mW BIST), to about 38 mW and 55 mW. The die grows by a
 half over release 2.0's, so the power a unit of area falls. The top keeps
 release 2.0's grid rules (section 16.6): M7 and M9 pairs centred on the
-tiles' and the spine's centre lines, M7 at 48 pitches across the centre
-lines and M8 every 5.4 um, with the rails' bump rows staggered. The drop is
+tiles' and the spine's centre lines, the M7 pairs about 5.2 um apart as in
+release 2.0 (so more pitches across the wider tiles' centre lines), M8
+every 5.4 um, and the rails' bump rows staggered. The drop is
 judged on both workloads and both rails at the centred feed and with the
 rows moved by a quarter, a half and three quarters of the pitch.
 
@@ -2075,7 +2122,8 @@ rows moved by a quarter, a half and three quarters of the pitch.
 The tile's port-input capture registers were clocked 30 to 47 ps before
 the tile's mean sink arrival at SS in every build (section 16.8). The
 derivative's tree is built so that the port registers are clocked at the
-tile's median sink arrival, and the port budgets are derived again from
-the derivative's distances. The run record slots5_clock gives the arrival
-of the port registers against the median, from make
-report-port-arrival, before and after.
+tile's mean sink arrival, from which the port budgets count, and the
+budgets are derived again from the derivative's distances. The run record
+slots5_clock gives the arrival of the port registers against the median
+and the mean sink arrival, from make report-port-arrival-tcam_tile, before
+and after.
