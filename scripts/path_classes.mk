@@ -1,5 +1,5 @@
 # =============================================================================
-# path_classes.mk  Worst setup slack by class of path
+# path_classes.mk  Slack by class of path and port register arrival
 # =============================================================================
 
 # The stage's database is named by absolute path, which no stage rule
@@ -39,3 +39,42 @@ test-path-classes: $(abspath $(BUILD)/tcam_tile/2_place.odb) flow/stages/path_cl
 	  && echo "seen to fail: $(PATH_CLASS_TESTS)/path_class_unmatched.log"
 
 .PHONY: test-path-classes
+
+# -----------------------------------------------------------------------------
+# Port register arrival
+# -----------------------------------------------------------------------------
+
+# Clock arrival of the tile's port registers against its sinks at SS, on a
+# database of the tree or later, named by absolute path as above
+ARRIVAL_STAGE ?= 5_final
+ARRIVAL_REPORTS = $(BUILD)/tcam_tile/reports/port_arrival
+
+# $(1): stage, $(2): database, $(3): log
+port_arrival = mkdir -p $(ARRIVAL_REPORTS) && \
+  FLOW_LEVEL=tcam_tile FLOW_RESULTS=$(abspath $(BUILD)/tcam_tile) FLOW_ARRIVAL_STAGE=$(1) \
+  FLOW_ARRIVAL_INPUT=$(abspath $(2)) $(PNR_EXE) -exit -threads $(THREADS) -log $(3) scripts/report_port_arrival.tcl
+
+report-port-arrival-tcam_tile: $(abspath $(BUILD)/tcam_tile/$(ARRIVAL_STAGE).odb) scripts/report_port_arrival.tcl
+	$(call port_arrival,$(ARRIVAL_STAGE),$(BUILD)/tcam_tile/$(ARRIVAL_STAGE).odb,$(ARRIVAL_REPORTS)/$(ARRIVAL_STAGE).log) \
+	  > /dev/null; status=$$?; grep '^port arrival' $(ARRIVAL_REPORTS)/$(ARRIVAL_STAGE).log; \
+	  grep -A4 '^Error' $(ARRIVAL_REPORTS)/$(ARRIVAL_STAGE).log; exit $$status
+
+# A tile whose data inputs reach no register must stop the report
+ARRIVAL_TESTS = $(CHECK_DIR)/tcam_tile/tests
+
+test-report-port-arrival: $(abspath $(BUILD)/tcam_tile/3_cts.odb) scripts/report_port_arrival.tcl \
+    tests/cases/port_inputs_disconnected.tcl
+	mkdir -p $(ARRIVAL_TESTS)
+	FLOW_RESULTS=$(abspath $(BUILD)/tcam_tile) $(PNR_EXE) -exit tests/cases/port_inputs_disconnected.tcl \
+	  > $(ARRIVAL_TESTS)/port_inputs_disconnected_edit.log 2>&1
+	rm -f $(ARRIVAL_REPORTS)/port_inputs_disconnected.rpt
+	$(call port_arrival,3_cts,$(BUILD)/tcam_tile/tests/port_inputs_disconnected.odb,$(ARRIVAL_TESTS)/port_inputs_disconnected.log) \
+	  > /dev/null 2>&1; \
+	  status=$$?; grep -A4 'port arrival of' $(ARRIVAL_TESTS)/port_inputs_disconnected.log; \
+	  test $$status -ne 0 \
+	  && grep -q 'key_\*: no register of core_clk captures' $(ARRIVAL_TESTS)/port_inputs_disconnected.log \
+	  && grep -q 'cmd_\*: no register of core_clk captures' $(ARRIVAL_TESTS)/port_inputs_disconnected.log \
+	  && ! test -e $(ARRIVAL_REPORTS)/port_inputs_disconnected.rpt \
+	  && echo "seen to fail: $(ARRIVAL_TESTS)/port_inputs_disconnected.log"
+
+.PHONY: report-port-arrival-tcam_tile test-report-port-arrival
