@@ -10,7 +10,7 @@
 eco_rtl_files = $(ECO_SOURCE)/rtl/tcam_pkg.sv \
   $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v '/tcam_pkg.sv$$' | LC_ALL=C sort | tr '\n' ' ')
 
-$(ECO_RESULTS)/synth.v: tools/synth.tcl tools/eco.mk $(ECO_SOURCE)/READY $(wildcard constraints/tcam_top/*.sdc)
+$(ECO_RESULTS)/synth.v: tools/synth.tcl tools/eco.mk $(ECO_SOURCE)/RTL_READY $(wildcard constraints/tcam_top/*.sdc)
 	mkdir -p $(ECO_RESULTS)
 	$(SYNTH_EXE) tools/synth.tcl top=tcam_top out=$(ECO_RESULTS) sdc=constraints/tcam_top/func.sdc \
 	  threads=$(THREADS) "vt=$(SYNTH_VT)" "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" \
@@ -28,7 +28,7 @@ ECO_EQUIV_DIR  := $(ECO_RESULTS)/equiv
 ECO_EQUIV_TEST := $(ECO_RESULTS)/equiv_changed_gate
 ECO_NETLIST    := $(ECO_RESULTS)/5_final.v
 
-ECO_EQUIV_INPUTS := $(ECO_RESULTS)/5_final.v $(ECO_SOURCE)/READY tools/tcam_top_eco.eqcheck.yaml \
+ECO_EQUIV_INPUTS := $(ECO_RESULTS)/5_final.v $(ECO_SOURCE)/RTL_READY tools/tcam_top_eco.eqcheck.yaml \
   tools/functional_netlist.tcl tools/eco.mk
 
 # $(1): run folder, $(2): final netlist, $(3): exit status expected, $(4):
@@ -73,7 +73,7 @@ test-equiv-eco: $(ECO_EQUIV_INPUTS) tests/cases/eco_changed_gate.tcl
 # release 1.3.1's
 GRADE_EQUIV_DIR := $(BUILD)/tcam_top/equiv
 
-$(GRADE_EQUIV_DIR)/passed: $(BUILD)/tcam_top/5_final.v $(DESIGN_SOURCE)/READY tools/tcam_top_eco.eqcheck.yaml \
+$(GRADE_EQUIV_DIR)/passed: $(BUILD)/tcam_top/5_final.v $(DESIGN_SOURCE)/RTL_READY tools/tcam_top_eco.eqcheck.yaml \
     tools/functional_netlist.tcl tools/eco.mk
 	$(call eco_equiv_run,$(GRADE_EQUIV_DIR),$(BUILD)/tcam_top/5_final.v,0,$(if $(OUTLINE),$(slots_rtl_files)))
 	touch $@
@@ -93,7 +93,7 @@ equiv-grade-tcam_top: $(GRADE_EQUIV_DIR)/passed
 slots_rtl_files = $(SLOTS_SOURCE)/rtl/tcam_pkg.sv \
   $$(ls $(SLOTS_SOURCE)/rtl/*.sv | grep -v '/tcam_pkg.sv$$' | LC_ALL=C sort | tr '\n' ' ')
 
-$(SLOTS_RESULTS)/synth.v: tools/synth.tcl tools/eco.mk $(SLOTS_SOURCE)/READY $(wildcard constraints/tcam_top/*.sdc) \
+$(SLOTS_RESULTS)/synth.v: tools/synth.tcl tools/eco.mk $(SLOTS_SOURCE)/RTL_READY $(wildcard constraints/tcam_top/*.sdc) \
     $(GRADE_SDC)
 	mkdir -p $(SLOTS_RESULTS)
 	$(SYNTH_EXE) tools/synth.tcl top=tcam_top out=$(SLOTS_RESULTS) sdc=constraints/tcam_top/func.sdc \
@@ -137,7 +137,7 @@ SLOTS_EQUIV_DIR  := $(SLOTS_RESULTS)/equiv
 SLOTS_EQUIV_TEST := $(SLOTS_RESULTS)/equiv_changed_gate
 
 SLOTS_REGISTERS    := $(SLOTS_RESULTS)/reports/metal_eco/registers.txt
-SLOTS_EQUIV_INPUTS := $(SLOTS_RESULTS)/5_final.v $(SLOTS_SOURCE)/READY tools/tcam_top_eco.eqcheck.yaml \
+SLOTS_EQUIV_INPUTS := $(SLOTS_RESULTS)/5_final.v $(SLOTS_SOURCE)/RTL_READY tools/tcam_top_eco.eqcheck.yaml \
   tools/functional_netlist.tcl tools/eco.mk
 
 $(SLOTS_EQUIV_DIR)/passed: $(SLOTS_EQUIV_INPUTS)

@@ -43,19 +43,22 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 # ----------------------------------------------------------------------------
 
 # Release 1.0's RTL; a later grade takes release 1.1's, the same files and
-# those that the error count's patch adds, from the patched copy. The
+# those that the error count's patch adds, from the patched RTL copy. The
 # compact derivative takes release 1.3.1's copy, whose slots patch adds no
-# file (DESIGN_SOURCE in the Makefile).
+# file (DESIGN_SOURCE in the Makefile). The copy's files are only ordered
+# after its stamp, so the rules that read them also name the stamp.
 RELEASE_RTL_FILES := rtl/tcam_pkg.sv $(filter-out rtl/tcam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 ifeq ($(GRADE),1000)
 RTL_PACKAGE := rtl/tcam_pkg.sv
 RTL_FILES   := $(RELEASE_RTL_FILES)
+RTL_READY   :=
 else
 GRADE_NEW_RTL := $(filter-out $(RELEASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(ECO_DIR)/rtl.patch))
 RTL_PACKAGE   := $(DESIGN_SOURCE)/rtl/tcam_pkg.sv
 RTL_FILES     := $(addprefix $(DESIGN_SOURCE)/,$(RELEASE_RTL_FILES) $(sort $(GRADE_NEW_RTL)))
-$(RTL_FILES): | $(DESIGN_SOURCE)/READY ;
+RTL_READY     := $(DESIGN_SOURCE)/RTL_READY
+$(RTL_FILES): | $(RTL_READY) ;
 endif
 
 # ----------------------------------------------------------------------------
@@ -74,7 +77,8 @@ SCAN_EXCLUDE := *reset_sync.* *_sync.stage_q*
 
 # $(1): level, which is also its top module
 define synth_rule
-$(BUILD)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(wildcard constraints/$(1)/*.sdc) $(GRADE_SDC)
+$(BUILD)/$(1)/synth.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(RTL_READY) $(wildcard constraints/$(1)/*.sdc) \
+    $(GRADE_SDC)
 	mkdir -p $(BUILD)/$(1)
 	$(SYNTH_EXE) tools/synth.tcl top=$(1) out=$(BUILD)/$(1) sdc=constraints/$(1)/func.sdc \
 	  threads=$(THREADS) "vt=$(SYNTH_VT)" "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" \
@@ -144,7 +148,7 @@ PLACE_EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip \
   $(MACRO_LIBS)))
 
 PLACE_EQUIV_INPUTS := $(BUILD)/tcam_tile/$(CTS_INPUT).odb tools/tcam_tile_place.eqcheck.yaml \
-  tools/functional_netlist.tcl tools/tools.mk $(RTL_FILES)
+  tools/functional_netlist.tcl tools/tools.mk $(RTL_FILES) $(RTL_READY)
 
 # $(1): run folder, $(2): placed netlist, $(3): exit status expected
 define place_equiv_run
