@@ -5,18 +5,40 @@
 ECO_PATCHES := $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tb.patch)
 
 # -----------------------------------------------------------------------------
-# Patched copy of the RTL and testbench
+# Patched copies of the RTL and testbench
 # -----------------------------------------------------------------------------
 
-# The release's files are copied and patched; the copy's design.json names
-# the patched files
-$(ECO_SOURCE)/READY: $(ECO_PATCHES) $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/*.f) design.json
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+# Synthesis reads only the RTL copy (RTL_READY). The bench copy (READY)
+# adds the testbench and a design.json that names the patched files, so
+# that a bench change leaves the layouts as they are.
+
+# Hunks of patch $(2) on rtl/ ($(1) is ~) or on every other file ($(1) is
+# !~). The RTL patch also lists its new file in design.json, and that hunk
+# goes to the bench copy. A new file's --- line may name /dev/null, so the
+# +++ line below it decides.
+patch_hunks = awk '{ if (previous ~ /^--- / && /^\+\+\+ /) keep = ($$2 $(1) "^b/rtl/"); \
+  if (NR > 1 && keep) print previous; previous = $$0 } END { if (keep) print previous }' $(2)
+
+# $(1): copy, $(2): patches, $(3): ~ or !~ as for patch_hunks
+define apply_patches
+	for patch in $(2); do \
+	  $(call patch_hunks,$(3),$$patch) > $(1)/hunks.patch && \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(1)/hunks.patch || exit 1; \
 	done
+	rm -f $(1)/hunks.patch
+endef
+
+$(ECO_SOURCE)/RTL_READY: $(ECO_DIR)/rtl.patch $(RELEASE_RTL_FILES)
+	rm -rf $(ECO_SOURCE)/rtl
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	$(call apply_patches,$(ECO_SOURCE),$(ECO_DIR)/rtl.patch,~)
+	touch $@
+
+$(ECO_SOURCE)/READY: $(ECO_SOURCE)/RTL_READY $(ECO_PATCHES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv) design.json
+	rm -rf $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json
+	cp -r tb design.json $(ECO_SOURCE)/
+	$(call apply_patches,$(ECO_SOURCE),$(ECO_PATCHES),!~)
 	sed -i -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/tcam_|"$(ECO_SOURCE)/tb/tcam_|' $(ECO_SOURCE)/design.json
 	touch $@
 
@@ -68,6 +90,10 @@ $(ECO_RESULTS)/reports/finish/layout.png: $(ECO_RESULTS)/5_final.def $(FLOW_LIBR
 eco-route: $(ECO_RESULTS)/4_route.odb
 final-eco: $(ECO_RESULTS)/5_final.odb $(ECO_RESULTS)/5_final.gds $(ECO_RESULTS)/reports/finish/layout.png
 views-eco: $(ECO_RESULTS)/views/views.done
+
+# The hand-off also brings the bench copy up to date, which the change's
+# sign-off reads, as release 1.3.1's does
+handoff: eco-source
 
 .PHONY: eco-route final-eco views-eco
 
@@ -222,16 +248,20 @@ SLOTS_START   := $(BUILD)/tcam_top
 SLOTS_PATCHES := $(SLOTS_DIR)/rtl.patch $(wildcard $(SLOTS_DIR)/tb.patch)
 
 # -----------------------------------------------------------------------------
-# Patched copy of the RTL and testbench
+# Patched copies of the RTL and testbench
 # -----------------------------------------------------------------------------
 
-$(SLOTS_SOURCE)/READY: $(SLOTS_PATCHES) $(ECO_SOURCE)/READY
-	rm -rf $(SLOTS_SOURCE)
+$(SLOTS_SOURCE)/RTL_READY: $(SLOTS_DIR)/rtl.patch $(ECO_SOURCE)/RTL_READY
+	rm -rf $(SLOTS_SOURCE)/rtl
 	mkdir -p $(SLOTS_SOURCE)
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(SLOTS_SOURCE)/
-	for patch in $(SLOTS_PATCHES); do \
-	  patch -d $(SLOTS_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
+	cp -r $(ECO_SOURCE)/rtl $(SLOTS_SOURCE)/
+	$(call apply_patches,$(SLOTS_SOURCE),$(SLOTS_DIR)/rtl.patch,~)
+	touch $@
+
+$(SLOTS_SOURCE)/READY: $(SLOTS_SOURCE)/RTL_READY $(SLOTS_PATCHES) $(ECO_SOURCE)/READY
+	rm -rf $(SLOTS_SOURCE)/tb $(SLOTS_SOURCE)/design.json
+	cp -r $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(SLOTS_SOURCE)/
+	$(call apply_patches,$(SLOTS_SOURCE),$(SLOTS_PATCHES),!~)
 	sed -i -e 's|"$(ECO_SOURCE)/|"$(SLOTS_SOURCE)/|' $(SLOTS_SOURCE)/design.json
 	touch $@
 
