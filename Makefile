@@ -25,6 +25,23 @@ GRADE_SUFFIX := _compact
 else ifneq ($(OUTLINE),)
 $(error OUTLINE is compact or empty)
 endif
+
+# Release 3.0 is the 5-slot derivative: SLOTS=5 lays out release 2.0's
+# function with five entry slots a bucket (40 macros), with spare cells, at
+# the 1.2 GHz grade in an outline of its own and a folder of its own. The
+# outline's settings stand in flow/LEVEL/outline_slots5.tcl, and its rules
+# in scripts/slots5.mk.
+SLOTS ?= 4
+ifeq ($(SLOTS),5)
+ifneq ($(GRADE)$(SPARES)$(OUTLINE),12001)
+$(error SLOTS=5 builds the 1.2 GHz grade with spare cells in its own outline: give GRADE=1200 SPARES=1 and no OUTLINE)
+endif
+BUILD ?= build/slots5_$(GRADE)
+GRADE_SUFFIX := _slots5
+override OUTLINE := slots5
+else ifneq ($(SLOTS),4)
+$(error SLOTS is 4 or 5)
+endif
 export TCAM_OUTLINE := $(OUTLINE)
 OUTLINE_SETTINGS = $(if $(OUTLINE),flow/$(1)/outline_$(OUTLINE).tcl)
 
@@ -59,9 +76,12 @@ ECO_DIR     := eco/$(ECO_NAME)
 ECO_SOURCE  := $(BUILD)/eco/$(ECO_NAME)/src
 ECO_RESULTS := $(BUILD)/$(ECO_LEVEL)
 
-# The patched RTL that a later grade builds from: release 1.1's, or for the
-# compact derivative release 1.3.1's, with the slots patch on top of it
-DESIGN_SOURCE := $(if $(OUTLINE),$(BUILD)/eco/shadow_slots/src,$(ECO_SOURCE))
+# The patched RTL that a later grade builds from: release 1.1's, for the
+# compact derivative release 1.3.1's, with the slots patch on top of it, and
+# for the 5-slot derivative that copy with the patch set of eco/slots5
+DESIGN_SOURCE_compact := $(BUILD)/eco/shadow_slots/src
+DESIGN_SOURCE_slots5  := $(BUILD)/eco/slots5/src
+DESIGN_SOURCE         := $(if $(OUTLINE),$(DESIGN_SOURCE_$(OUTLINE)),$(ECO_SOURCE))
 
 -include tools/tools.mk
 
@@ -91,6 +111,7 @@ include scripts/abstract_checks.mk
 -include scripts/path_classes.mk
 include scripts/spares.mk
 include scripts/feed_study.mk
+include scripts/slots5.mk
 
 # Stage script $(2) of level $(1) in the layout tool
 define run_stage

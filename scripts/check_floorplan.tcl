@@ -39,6 +39,15 @@ if {$flow_outline eq "compact"} {
   set target(spine)         54.0
 }
 
+# The 5-slot derivative's plan (Mafikeng-TCAM Design Specification,
+# section 17) keeps release 2.0's widths and holds the tile to the
+# requirements' 54%, for which its south band is set
+if {$flow_outline eq "slots5"} {
+  set target(pin_column)    12.0
+  set target(slot_channel)  12.0
+  set target(spine)         54.0
+}
+
 set failures {}
 
 proc check {condition message} {

@@ -11,7 +11,7 @@
 FEED_OFFSETS := 0 12.5 25 37.5
 FEED_DIR     := $(BUILD)/feed
 
-ifeq ($(OUTLINE),compact)
+ifneq ($(OUTLINE),)
 FEED_LEVELS := $(CONFIG_tcam_top)
 else ifeq ($(SPARES),1)
 FEED_LEVELS := $(CONFIG_tcam_top) $(SLOTS_LEVEL)
@@ -28,7 +28,7 @@ FEED_DESIGN := $(if $(filter-out 1000,$(GRADE)),grade-design)
 feed_def = $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(1).toml)
 
 # The feed file that a configuration includes
-feed_power = $(shell sed -n 's/^ *"\(signoff\/[a-z_]*\.power\.toml\)".*/\1/p' signoff/$(1).toml)
+feed_power = $(shell sed -n 's/^ *"\(signoff\/[a-z0-9_]*\.power\.toml\)".*/\1/p' signoff/$(1).toml)
 
 $(BIST_TILE_OUT)/report.json: | $(FEED_DESIGN)
 	$(bist_tile_run)

@@ -1,0 +1,87 @@
+# =============================================================================
+# outline_slots5.tcl  Layout settings of the 5-slot top (release 3.0)
+# =============================================================================
+
+# The settings in which the 5-slot derivative differs from releases 1.0
+# to 1.3, read over setup.tcl and the grade's file (Mafikeng-TCAM Design
+# Specification, section 17).
+
+# -----------------------------------------------------------------------------
+# Common
+# -----------------------------------------------------------------------------
+
+# The flow library's flow_package_value reads the release's own
+# rtl/tcam_pkg.sv, which sets SLOTS = 4. It is defined again here to read
+# the derivative's patched package, and the chain counts that setup.tcl
+# took from the release's package are set again under Placement.
+set package_file [file dirname $::env(FLOW_RESULTS)]/eco/slots5/src/rtl/tcam_pkg.sv
+
+proc flow_package_value {name} {
+  set stream [open $::package_file]
+  set text   [read $stream]
+  close $stream
+  if {![regexp "localparam int $name\\s*=\\s*(\\d+)" $text -> value]} {
+    error "$::package_file has no $name"
+  }
+  return $value
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The spine channel holds the monitor keep-out, 1 to 26 um east of the
+# centre line, with 1 um to the east tiles as on its west side. The tiles
+# are mirrored about the centre line, so the channel is twice 27 um. The
+# channel between the tiles is the most allowed. The die follows from the
+# routed tile (241.97 x 124.20 um) as in setup.tcl:
+#   width    2.16 + 241.97 + 54.00 + 241.97 + 2.16          = 542.27 um
+#   height   2.16 + 124.20 + 11.98 + 124.20 + 2.33          = 264.87 um
+set spine_width         54.0
+set tile_channel        12.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# The tiles' centre lines stand 295.97 um apart. M7 keeps release 2.0's
+# pitch of about 5.2 um, which doubled the M6 to M7 vias at each tile
+# supply pin, in 56 pitches of 5.285 um. M9 takes 8 pitches of 37.00 um,
+# 15 straps a rail, because the drop estimate of the placed top, with the
+# tiles at 55 mW over the March window, read 0.81% at 6 pitches of
+# 49.33 um and 0.69% at 8. Both counts are even, so a pair stands on the
+# spine's centre line.
+set m7_pitches_across   56
+set m9_pitches_across   8
+set m8_strap_pitch      5.4
+
+# The M7 pairs leave no strap over the 1.08 um of core beside the outer
+# tile edges, so the core grid keeps clear of those strips
+set tile_outer_halo     1.62
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The chains again, from the patched package
+set tile_scan_ports     [expr {[flow_package_value TILES] * [flow_package_value TILE_CHAINS]}]
+set spine_core_chains   [flow_package_value SPINE_CHAINS]
+set scan_chains         [list \
+  core_clk [list $tile_scan_ports $spine_core_chains] \
+  reg_clk  [list [expr {$tile_scan_ports + $spine_core_chains}] [flow_package_value REG_CHAINS]]]
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Each spare flop joins its scan chain where the steps into and out of it
+# add the least wire
+set spare_chain_join        least_wire
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The spare flops stay off the clock nets while the tree is built and then
+# join the leaves of their nearest registers, as in release 2.0
+set spare_flops_after_tree  1
