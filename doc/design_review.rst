@@ -724,6 +724,17 @@ R12  Port registers aimed at the median arrival,    low      The tree aims at th
 R13  A rule write that meets a repair can wait      low      The bound is given in the interface, section 7     interface, section 7
      about 81 cycles, against the 32 that the
      interface states
+R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write    testbench, rule write
+     READ_BUCKET sent before a rule write's WRITE            on the bus is writing waits for its WRITE beat,    meeting a repair of its
+     beat loads the old shadow word, and the spill           and the rule write's hold covers a load granted    bucket (open)
+     slot serves it after the write's acknowledge.           in the same cycle. Releases 1.0 to 2.0.1 have the
+     Found while the RTL was changed; releases 1.0           same fault in their own order: a scratch test on
+     to 2.0.1 share it                                       release 1.3.1's RTL served the old entry after the
+                                                             acknowledge in 56 of 96 trials (listed)
+R15  The fence-ahead case measures 100 cycles at    medium   None found that is cheap: the steps match the RTL  testbench, fence-ahead
+     the ports against the plan's 89 by the steps,           within 2 cycles and the rest is the measure at     case (open)
+     which leaves no margin                                  the ports. A 128-bit response would save 15
+                                                             cycles for 64 more tile pins
 ==== ============================================== ======== ================================================== ==========================
 
 The review found no fault in the arithmetic of the plan's table, the

@@ -1981,7 +1981,21 @@ Order Job                                               Waits for
 
 A software fence or unfence still keeps the register port busy until it is
 acknowledged, so software never has two of them in progress. A load that
-has been granted is never stopped.
+has been granted is never stopped. A blocked repair load (its tile waits
+for a copy, or a readback is sending beats) also holds a software fence
+behind it, for up to about 33 cycles.
+
+Two rules keep a rule write and a repair of the same bucket coherent in
+the new order. A repair load of the bucket that the rule write on the bus
+is writing waits until the write's WRITE beat has been sent, at most about
+4 cycles, because a READ_BUCKET ahead of it would load the old shadow word
+and the spill slot would serve it after the write's acknowledge. And a rule
+write waits while its bucket is loading or carries a repair bit, a load
+granted in the same cycle included, because the slot shows the load only
+from the next cycle. Releases 1.0 to 2.0.1 lack the first rule, so there a
+lookup after a rule write's acknowledge can return the old entry from the
+spill slot when the write meets a repair of its bucket (Mafikeng-TCAM
+Design Review, section 9, R14).
 
 The cases at SLOTS = 5 are given in the following table for the order of
 section 4.3 with 32-bit responses and for the derivative. A load takes the
@@ -2013,9 +2027,11 @@ BIST start while X loads and Y waits        X load, copy and release       \-   
 =========================================== ============================== ======== ============
 
 The worst case of the derivative is 89 cycles by the steps, a fence load
-that was granted before the reports arrived. It leaves 11 cycles against
-the testbench's measure, which reads about 4 cycles more than the steps
-(95 against 91 at four slots).
+that was granted before the reports arrived. The RTL takes 91 cycles from
+the first report to Y's FENCE_SET, and the testbench, which measures at
+the ports from the first flagged lookup to the bucket's first lookup served
+from the spill slot, reads 100 cycles in its worst round. The derivative
+therefore meets the 100 cycles with no cycle to spare in that case.
 
 A BIST start waits for the repair in progress and holds off the waiting
 one (section 4.5). The run clears the spill table, the fence tables and the
