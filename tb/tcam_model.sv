@@ -691,7 +691,10 @@ package tcam_model;
   localparam logic [31:0] COMMAND_READ_MASK = 32'h0000_37ff;
   localparam logic [31:0] FENCE_READ_MASK   = 32'h8000_30ff;
   localparam logic [31:0] STICKY_MASK       = 32'h0000_1f00;
-  localparam logic [31:0] CONFIG_VALUE      = SLOTS | (TILES << 4) | (SPILL_ENTRIES << 8);
+
+  // Spill table entries: 8, or two buckets of five slots
+  localparam int          SPILL_TABLE       = (SLOTS > 4) ? 2 * SLOTS : 8;
+  localparam logic [31:0] CONFIG_VALUE      = SLOTS | (TILES << 4) | (SPILL_TABLE << 8);
 
   class regs_c;
     logic [31:0] entry [BEATS_PER_WORD];
@@ -709,7 +712,7 @@ package tcam_model;
     int          repairs;
     int          shadow_loads;
     logic [31:0] shadow_error;
-    logic [31:0] bist_result;
+    logic [63:0] bist_result;
     logic [15:0] bist_cycles;
 
     function new();

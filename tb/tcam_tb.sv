@@ -71,6 +71,7 @@ module tcam_tb;
   // ==========================================================================
 
   bit clocks_running = 1'b0;
+  bit test_mode_request = 1'b0;
 
   class tcam_bench_c;
 
@@ -90,6 +91,9 @@ module tcam_tb;
 
     localparam int LATENCY    = 11;
     localparam int FRAME      = 32;
+
+    // Fail bits 32 and up, mapped only with more than 32 macros
+    localparam logic [15:0] REG_BIST_RESULT_HIGH = 16'h0008;
 
     string test_name;
     int    seed;
@@ -119,6 +123,7 @@ module tcam_tb;
 
     lookup_c     pending [$];
     int          core_edges;
+    int          core_edge_ps;
     int          reg_edges;
     bit          core_check_en;
     bit          reg_check_en;
@@ -142,6 +147,12 @@ module tcam_tb;
     int          idle_per_mille;
     int          next_tag;
     int          next_rule;
+
+    // Aimed keys start at this edge, and the key of the joint edge is
+    // steered into every aimed bucket at once
+    int          aim_from_edge;
+    int          joint_edge;
+    bit          joint_error;
 
     // Figures
     int          results_seen;
@@ -208,6 +219,14 @@ module tcam_tb;
 
     function int urange(int low, int high);
       return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    // The time is read into a variable before any product, because one
+    // simulator multiplies $realtime as whole nanoseconds
+    function int time_ps();
+      real now;
+      now = $realtime;
+      return int'(now * 1000.0);
     endfunction
 
     function key_t random_key();
@@ -414,8 +433,9 @@ module tcam_tb;
 
     function void core_posedge();
       int last;
-      core_edges = core_edges + 1;
-      last       = core_falls.size() - 1;
+      core_edges   = core_edges + 1;
+      core_edge_ps = time_ps();
+      last         = core_falls.size() - 1;
       memory_posedge();
       if (core_edges == measure_from_edge) begin
         measure_from_time = $realtime;
@@ -477,9 +497,24 @@ module tcam_tb;
       return 1'b1;
     endfunction
 
-    function bit make_key(output key_t key);
+    // Excluded buckets of the tiles not aimed at
+    function bit joint_key_is_clear(key_t key);
+      for (int t = 0; t < TILES; t++) begin
+        bit aimed;
+        aimed = 1'b0;
+        foreach (target_tile[i]) begin
+          aimed = aimed || target_tile[i] == t;
+        end
+        if (!aimed && excluded.exists(t * BUCKETS + int'(bucket_of(tile_select(t), key)))) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function bit make_key(int e, output key_t key);
       for (int tries = 0; tries < 12; tries++) begin
-        if (key_mode == KEY_TARGET && target_tile.size() > 0) begin
+        if (key_mode == KEY_TARGET && target_tile.size() > 0 && e >= aim_from_edge) begin
           int t;
           int b;
           int s;
@@ -488,7 +523,20 @@ module tcam_tb;
           s   = urange(0, SLOTS - 1);
           key = (urange(0, 9) < 8) ? key_for_word(state.shadow[t][s][b]) : random_key();
           key = steer_key(key, t, b);
-          if (key_is_clear(key, t)) begin
+          if (quiet_others) begin
+            key = quiet_key(key, t);
+          end
+          if (e == joint_edge) begin
+            // The aimed tiles select disjoint key bits
+            foreach (target_tile[i]) begin
+              key = steer_key(key, target_tile[i], target_bucket[i]);
+            end
+            if (joint_key_is_clear(key)) begin
+              target_next++;
+              return 1'b1;
+            end
+          end
+          else if (key_is_clear(key, t)) begin
             target_next++;
             return 1'b1;
           end
@@ -526,7 +574,7 @@ module tcam_tb;
       end
       made = 1'b0;
       if (!idle) begin
-        made = make_key(key);
+        made = make_key(e, key);
       end
       if (!made) begin
         bus.key_valid = 1'b0;
@@ -598,6 +646,9 @@ module tcam_tb;
         end
         if (seen.hit) begin
           results_hit++;
+          if (rule_counting && int'(bucket_of(tile_select(count_tile), record.key)) == count_bucket) begin
+            rule_hits[int'(seen.rule)] = rule_hits.exists(int'(seen.rule)) ? rule_hits[int'(seen.rule)] + 1 : 1;
+          end
         end
         if (seen.error) begin
           results_error++;
@@ -625,6 +676,9 @@ module tcam_tb;
       end
       if (core_check_en) begin
         check_results(e);
+      end
+      if (e == joint_edge + LATENCY) begin
+        joint_error = bus.result_valid && bus.result_error;
       end
       drive_key(e);
     endfunction
@@ -777,7 +831,10 @@ module tcam_tb;
         value = {31'b0, regs.bist_running};
       end
       else if (address == REG_BIST_RESULT) begin
-        value = regs.bist_result;
+        value = regs.bist_result[31:0];
+      end
+      else if (address == REG_BIST_RESULT_HIGH && MACROS > 32) begin
+        value = regs.bist_result[63:32];
       end
       else if (address == REG_BIST_CYCLES) begin
         value = {16'b0, regs.bist_cycles};
@@ -1157,20 +1214,25 @@ module tcam_tb;
       key_mode      = KEY_TARGET;
     endtask
 
-    // Wait until REPAIR_COUNT shows count more repairs and no repair is active
-    task wait_repairs(int count, string label, int timeout_cycles = 3000);
+    // Wait until REPAIR_COUNT shows count more repairs, or up to extra more
+    // where the order allows them, and no repair is active
+    task wait_repairs(int count, string label, int timeout_cycles = 3000, int extra = 0);
       logic [31:0] data;
       int          start;
       int          goal;
+      int          seen;
       goal  = regs.repairs + count;
+      seen  = goal;
       start = core_edges;
       forever begin
         reg_read(REG_REPAIR_COUNT, data);
-        if (data[15:0] > goal) begin
-          fail($sformatf("%s: REPAIR_COUNT shows %0d repairs, expected %0d", label, data[15:0], goal));
+        if (data[15:0] > goal + extra) begin
+          fail($sformatf("%s: REPAIR_COUNT shows %0d repairs, expected %0d%s", label, data[15:0], goal,
+                         (extra > 0) ? $sformatf(" to %0d", goal + extra) : ""));
           break;
         end
-        if (data[15:0] == goal) begin
+        if (data[15:0] >= goal) begin
+          seen = data[15:0];
           reg_read(REG_STATUS, data);
           if (!data[ST_REPAIR_ACTIVE]) begin
             break;
@@ -1182,11 +1244,12 @@ module tcam_tb;
           break;
         end
       end
-      regs.repairs = goal;
+      regs.repairs = seen;
     endtask
 
-    // From the first lookup that reported the error to the first served from the spill table
-    function int repair_bound(int t, int b, int spill_index, string label);
+    // From the first lookup that reported the error to the first served from
+    // the spill table; a scan judges only its worst against the limit
+    function int repair_bound(int t, int b, int spill_index, string label, bit judged = 1'b1);
       timeline_c line;
       int        reported;
       int        served;
@@ -1198,7 +1261,7 @@ module tcam_tb;
                        label, t, b, reported, served));
         return -1;
       end
-      if (served - reported > 100) begin
+      if (judged && served - reported > 100) begin
         fail($sformatf("%s: tile %0d bucket %0d served from the spill table %0d cycles after the first error report, limit 100",
                        label, t, b, served - reported));
       end
@@ -1279,14 +1342,16 @@ module tcam_tb;
       state.commit_global(state.push_global(G_NORMAL));
       regs.bist_running = 1'b0;
       regs.bist_done    = 1'b1;
-      regs.bist_fail    = (expected_fail != '0);
-      regs.bist_result  = expected_fail;
+      regs.bist_fail    = (expected_fail != '0) || (expected_fail_high != '0);
+      regs.bist_result  = {expected_fail_high, expected_fail};
       regs.fence_held   = 1'b0;
+      expected_fail_high = '0;
 
       if ((data & ~status_dontcare) != (regs.status() & ~status_dontcare)) begin
         fail($sformatf("%s: STATUS %h at BIST done, expected %h", label, data, regs.status()));
       end
       check_read(REG_BIST_RESULT, {label, " BIST_RESULT"});
+      check_bist_result(label);
       reg_read(REG_BIST_CYCLES, data);
       regs.bist_cycles = data[15:0];
       begin
@@ -1310,6 +1375,33 @@ module tcam_tb;
       end
       check_read(REG_BIST_CONTROL, {label, " BIST_CONTROL"});
       check_read(REG_FENCE, {label, " FENCE after BIST"});
+    endtask
+
+    // Fail bits from bit 32 on that the next run must report
+    logic [31:0] expected_fail_high;
+
+    // Each macro's fail bit, from BIST_RESULT and above 32 macros BIST_RESULT_HIGH
+    task check_bist_result(string label);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] seen;
+      reg_read(REG_BIST_RESULT, low);
+      high = '0;
+      if (MACROS > 32) begin
+        reg_read(REG_BIST_RESULT_HIGH, high);
+      end
+      seen = {high, low};
+      for (int m = 0; m < 64; m++) begin
+        if (seen[m] !== regs.bist_result[m]) begin
+          if (m < MACROS) begin
+            fail($sformatf("%s: fail bit %0d of %s reads %0d, expected %0d", label, m, macro_name(m), seen[m],
+                           regs.bist_result[m]));
+          end
+          else begin
+            fail($sformatf("%s: BIST_RESULT_HIGH bit %0d set, beyond the %0d macros", label, m - 32, MACROS));
+          end
+        end
+      end
     endtask
 
     // The March runs from before the start's acknowledge until after the
@@ -1363,11 +1455,13 @@ module tcam_tb;
     localparam int QUIET_EDGES       = 16;
 
     // Repair window of a tile, restarted by every lookup that can report a
-    // parity error there: report at edge 9, the 91-cycle worst case to a
-    // fenced and loaded bucket, then that repair's own copy, which waits up
-    // to 33 cycles for an idle cycle and takes one more.
+    // parity error there: report at edge 9, the worst case to a fenced and
+    // loaded bucket, then that repair's own copy, which waits up to 33
+    // cycles for an idle cycle and takes one more. The worst case is 91
+    // cycles at four slots and 89 in the five-slot derivative, whose
+    // 64-bit responses halve a load's beats.
     localparam int REPORT_EDGES      = 10;
-    localparam int REPAIR_BUDGET     = 91;
+    localparam int REPAIR_BUDGET     = (SLOTS > 4) ? 89 : 91;
     localparam int COPY_WAIT         = 33;
     localparam int REPAIR_MARGIN     = 8;
     localparam int REPAIR_SETTLE     = REPORT_EDGES + REPAIR_BUDGET + COPY_WAIT + 1 + REPAIR_MARGIN;
@@ -1590,11 +1684,9 @@ module tcam_tb;
       tiles = '0;
       for (int t = 0; t < TILES; t++) begin
         select_history_c history;
-        if (tcam_sram_fault::stuck_active) begin
-          for (int s = 0; s < SLOTS; s++) begin
-            if (tcam_sram_fault::stuck_pattern == macro_pattern(t, s, 1'b0)) begin
-              tiles[t] = 1'b1;
-            end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (tcam_sram_fault::stuck_in(macro_pattern(t, s, 1'b0))) begin
+            tiles[t] = 1'b1;
           end
         end
         if (tiles[t] || suspect.size() == 0) begin
@@ -1891,6 +1983,7 @@ module tcam_tb;
                                tile_names[t], x));
               end
               bucket_copies[t]++;
+              pin_log(x, t, 1'b1);
             end
             else if ($countones(active_write) == 1) begin
               if (x > rule_until[t][$clog2(active_write)]) begin
@@ -1935,6 +2028,7 @@ module tcam_tb;
                              tile_names[t], x));
             end
             bucket_reads[t]++;
+            pin_log(x, t, 1'b0);
           end
           else begin
             fail($sformatf("memory enable: shadow macros of %s read together as slots %b at edge %0d; a command reads one slot or all",
@@ -2102,6 +2196,9 @@ module tcam_tb;
                     REG_READBACK_COMMAND, REG_READBACK_0, REG_READBACK_1, REG_READBACK_2, REG_READBACK_3, REG_FENCE};
       for (int t = 0; t < 2 * TILES; t++) begin
         addresses.push_back(REG_SELECT_BASE + t);
+      end
+      if (MACROS > 32) begin
+        addresses.push_back(REG_BIST_RESULT_HIGH);
       end
       foreach (addresses[i]) begin
         check_read(addresses[i], {label, " reset value"});
@@ -2375,6 +2472,302 @@ module tcam_tb;
       core_cycles(16);
     endtask
 
+    // --------------------------------------------------------------------------
+    // Register requests timed against two reports
+    // --------------------------------------------------------------------------
+
+    // The core takes a register request at the third core_clk edge after the
+    // reg_clk edge that samples reg_req (two synchronizer flops, then the
+    // capture), and the spine takes a parity report at edge 7 of its lookup
+    localparam int REQUEST_EDGES = 3;
+    localparam int REPORT_EDGE   = 7;
+
+    // Accesses that a case can time
+    localparam int TIMED_FENCE   = 0;
+    localparam int TIMED_UNFENCE = 1;
+    localparam int TIMED_WRITE   = 2;
+
+    // Requests of one case, each taken by the core the given number of edges
+    // after the reports are taken, before them when negative. Without a timed
+    // fence the fence is held from before the reports, and without a timed
+    // unfence it is released after both repairs.
+    typedef struct {
+      bit fence_timed;
+      int fence_take;
+      bit unfence_timed;
+      int unfence_take;
+      bit write_timed;
+      int write_tile;
+      int write_bucket;
+      int write_take;
+    } race_t;
+
+    // Outcome of one case: the bounds of the repair served first (X) and of
+    // the one served second (Y), and, in edges after the joint lookup, X's
+    // copy and the first whole-bucket read in Y's tile at the pins
+    typedef struct {
+      int report_edge;
+      int x_tile;
+      int y_tile;
+      int x_bound;
+      int y_bound;
+      int x_copy;
+      int y_load;
+    } race_seen_t;
+
+    // Copies and whole-bucket reads at the memory pins while a case runs
+    bit pin_log_on;
+    int pin_log_edge [$];
+    int pin_log_tile [$];
+    bit pin_log_copy [$];
+
+    function void pin_log(int x, int t, bit copy);
+      if (pin_log_on) begin
+        pin_log_edge.push_back(x);
+        pin_log_tile.push_back(t);
+        pin_log_copy.push_back(copy);
+      end
+    endfunction
+
+    function int pin_log_first(int after_edge, int t, bit copy);
+      foreach (pin_log_edge[i]) begin
+        if (pin_log_edge[i] > after_edge && pin_log_tile[i] == t && pin_log_copy[i] == copy) begin
+          return pin_log_edge[i];
+        end
+      end
+      return -1;
+    endfunction
+
+    // Time of the reg_clk edge that must sample a request for the core to
+    // take it at take_edge, mid-way between two core_clk edges
+    function int request_sample_ps(int take_edge);
+      int core_ps;
+      core_ps = int'((core_low + core_high) * 1000.0);
+      return core_edge_ps + (take_edge - REQUEST_EDGES - core_edges) * core_ps + core_ps / 2;
+    endfunction
+
+    // From a reg_clk rising edge with the register port free: the request
+    // rises at the falling edge after waits more rising edges, and the low
+    // phase after it is stretched so that its sampling edge comes at
+    // sample_ps. Nothing is waited for when that edge is less than one
+    // reg_clk cycle away.
+    task time_request(int sample_ps, output bit timed);
+      int reg_ps;
+      int waits;
+      int stretch_ps;
+      reg_ps = int'((reg_low + reg_high) * 1000.0);
+      timed  = sample_ps >= time_ps() + reg_ps;
+      if (!timed) begin
+        return;
+      end
+      waits      = (sample_ps - time_ps() - reg_ps) / reg_ps;
+      stretch_ps = sample_ps - time_ps() - (waits + 1) * reg_ps;
+      repeat (waits) begin
+        @(posedge bus.reg_clk);
+      end
+      reg_shift = stretch_ps / 1000.0;
+    endtask
+
+    // One access whose request is sampled at sample_ps
+    task timed_access(int kind, int t, int b, int sample_ps, string label);
+      bit    timed;
+      string name;
+      name = (kind == TIMED_FENCE) ? "fence" : (kind == TIMED_UNFENCE) ? "unfence" : "rule write";
+      time_request(sample_ps, timed);
+      if (!timed) begin
+        fail($sformatf("%s: the %s request could not be timed for %0.3f ns, less than one reg_clk cycle ahead",
+                       label, name, sample_ps / 1000.0));
+      end
+      fork
+        case (kind)
+          TIMED_FENCE:   fence_hold(t, b);
+          TIMED_UNFENCE: fence_release(t, b);
+          default:       rule_command(t, urange(0, SLOTS - 1), b);
+        endcase
+      join_none
+      wait (bus.reg_req === 1'b1);
+      @(posedge bus.reg_clk);
+      if (timed && time_ps() != sample_ps) begin
+        fail($sformatf("%s: %s request sampled at %0.3f ns, planned at %0.3f ns", label, name, $realtime,
+                       sample_ps / 1000.0));
+      end
+    endtask
+
+    // The next request of a case, once the register port is free
+    task next_request(int report_edge, int take, output int sample_ps);
+      while (reg_busy) begin
+        @(negedge bus.reg_clk);
+      end
+      @(posedge bus.reg_clk);
+      sample_ps = request_sample_ps(report_edge + REPORT_EDGE + take);
+    endtask
+
+    // Errors planted in two tiles, whose buckets stay out of the traffic
+    // until one lookup reports both
+    task plant_reports(int tiles [$], int buckets [$], output int spills [$], output int fixeds [$]);
+      key_mode = KEY_RANDOM;
+      foreach (tiles[i]) begin
+        exclude(tiles[i], buckets[i]);
+      end
+      core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+      foreach (tiles[i]) begin
+        int bad;
+        int spill;
+        int fixed;
+        flip_active(tiles[i], urange(0, SLOTS - 1), buckets[i], random_position(), bad, spill, fixed);
+        spills.push_back(spill);
+        fixeds.push_back(fixed);
+      end
+    endtask
+
+    // The joint lookup at position phase of its frame, at the first such
+    // edge from which a request can still be timed to reach the core lead
+    // edges after the reports are taken. Returns at a reg_clk rising edge
+    // with the register port free.
+    task plan_reports(int phase, int lead, output int report_edge, output int sample_ps);
+      int reg_ps;
+      while (reg_busy) begin
+        @(negedge bus.reg_clk);
+      end
+      @(posedge bus.reg_clk);
+      reg_ps      = int'((reg_low + reg_high) * 1000.0);
+      report_edge = core_edges + 3 + ((phase - core_edges - 3) % FRAME + FRAME) % FRAME;
+      forever begin
+        sample_ps = request_sample_ps(report_edge + REPORT_EDGE + lead);
+        if (sample_ps >= time_ps() + reg_ps) begin
+          break;
+        end
+        report_edge += FRAME;
+      end
+    endtask
+
+    // Errors in two tiles that one lookup reports first, with a software
+    // fence taken or released and a rule write sent at the edges of race.
+    // The bound of each bucket is measured from the joint lookup; a scan
+    // judges only its worst.
+    task repair_race(int tiles [$], int buckets [$], int fence_tile, int fence_bucket, int phase, race_t race,
+                     string label, output race_seen_t seen);
+      int spills [$];
+      int fixeds [$];
+      int bounds [$];
+      int report_edge;
+      int sample_ps;
+      int lead;
+      int x;
+      if (!race.fence_timed && !regs.fence_held) begin
+        fence_hold(fence_tile, fence_bucket);
+      end
+      if (race.write_timed) begin
+        stage_entry(make_rule(race.write_tile, race.write_bucket, random_density()), 1'b0);
+      end
+      plant_reports(tiles, buckets, spills, fixeds);
+      pin_log_edge.delete();
+      pin_log_tile.delete();
+      pin_log_copy.delete();
+      pin_log_on = 1'b1;
+
+      // The first timed request sets the joint lookup's edge
+      lead = 0;
+      if (race.fence_timed) begin
+        lead = race.fence_take;
+      end
+      else if (race.unfence_timed) begin
+        lead = race.unfence_take;
+      end
+      else if (race.write_timed) begin
+        lead = race.write_take;
+      end
+      plan_reports(phase, lead, report_edge, sample_ps);
+      aim(tiles, buckets);
+      aim_from_edge = report_edge;
+      joint_edge    = report_edge;
+      joint_error   = 1'b0;
+
+      if (race.fence_timed) begin
+        timed_access(TIMED_FENCE, fence_tile, fence_bucket, sample_ps, label);
+        while (!regs.fence_held) begin
+          @(negedge bus.core_clk);
+        end
+        if (race.unfence_timed || race.write_timed) begin
+          next_request(report_edge, race.unfence_timed ? race.unfence_take : race.write_take, sample_ps);
+        end
+      end
+      if (race.unfence_timed) begin
+        timed_access(TIMED_UNFENCE, fence_tile, fence_bucket, sample_ps, label);
+        if (race.write_timed) begin
+          next_request(report_edge, race.write_take, sample_ps);
+        end
+      end
+      if (race.write_timed) begin
+        timed_access(TIMED_WRITE, race.write_tile, race.write_bucket, sample_ps, label);
+      end
+
+      // A fence not released on time holds its slot until both repairs are done
+      wait_repairs(tiles.size(), label);
+      while (reg_busy) begin
+        @(negedge bus.reg_clk);
+      end
+      if (regs.fence_held) begin
+        fence_release(fence_tile, fence_bucket);
+      end
+      pin_log_on = 1'b0;
+
+      // The joint lookup's error names no tile, so the model leaves it
+      // unattributed. Both buckets were out of traffic until then, so it is
+      // the first report of each.
+      if (!joint_error) begin
+        fail($sformatf("%s: no result_error for the lookup of edge %0d into both buckets", label, report_edge));
+      end
+      foreach (tiles[i]) begin
+        int        bound;
+        timeline_c line;
+        line = state.lines[tiles[i]][buckets[i]];
+        line.commit(fixeds[i]);
+        if (line.first_error_edge >= 0 && line.first_error_edge < report_edge) begin
+          fail($sformatf("%s: tile %0d bucket %0d reported by the lookup of edge %0d, before the joint lookup of edge %0d",
+                         label, tiles[i], buckets[i], line.first_error_edge, report_edge));
+        end
+        if (joint_error) begin
+          line.first_error_edge = report_edge;
+        end
+        bound = repair_bound(tiles[i], buckets[i], spills[i], label, 1'b0);
+        bounds.push_back(bound);
+        readmit(tiles[i], buckets[i]);
+      end
+      $display("NOTE %s: tiles %0d and %0d served from the spill table %0d and %0d cycles after the first report",
+               label, tiles[0], tiles[1], bounds[0], bounds[1]);
+      aim_from_edge = 0;
+      joint_edge    = -1;
+
+      x                = (bounds[0] <= bounds[1]) ? 0 : 1;
+      seen.report_edge = report_edge;
+      seen.x_tile      = tiles[x];
+      seen.y_tile      = tiles[1 - x];
+      seen.x_bound     = bounds[x];
+      seen.y_bound     = bounds[1 - x];
+      seen.x_copy      = pin_log_first(report_edge, seen.x_tile, 1'b1);
+      seen.y_load      = pin_log_first(report_edge, seen.y_tile, 1'b0);
+      seen.x_copy      = (seen.x_copy < 0) ? -1 : seen.x_copy - report_edge;
+      seen.y_load      = (seen.y_load < 0) ? -1 : seen.y_load - report_edge;
+      core_cycles(16);
+    endtask
+
+    // The worst of a scan against the limit of 100 cycles. The sign-off
+    // judges it through repair_worst_cycles, so that a miss leaves the
+    // run's other checks and figures standing.
+    function void race_figure(string figure, string title, int worst, string where);
+      $display("NOTE %s: worst %0d cycles, %s", title, worst, where);
+      $display("FIGURE %s %0d", figure, worst);
+      $display("NOTE %s %0d, limit 100 cycles from the first error report to the spill table, judged on repair_worst_cycles",
+               figure, worst);
+    endfunction
+
+    function race_t no_race();
+      race_t race;
+      race = '{default: 0};
+      return race;
+    endfunction
+
     task test_multi();
       int b1;
       int b2;
@@ -2406,9 +2799,12 @@ module tcam_tb;
 
       // A fence that waits behind a repair of another bucket in the same tile,
       // and whose own bucket reports an error only after the fence arrived.
-      // The waiting fence goes ahead of the waiting report, so the bucket is
-      // never repaired. In odd rounds a repair in tile 1 comes first, so that
-      // the same-tile repair and the fence use the other spill slot.
+      // At four slots the waiting fence goes ahead of the waiting report, so
+      // the bucket is never repaired. At five slots a repair load goes ahead
+      // of a waiting fence, so the bucket is repaired first when its report
+      // waited for the loader, and the fence then sets its bit on that slot.
+      // In odd rounds a repair in tile 1 comes first, so that the same-tile
+      // repair and the fence use the other spill slot.
       begin
         int waiting_bucket;
         int leads [6];
@@ -2470,7 +2866,7 @@ module tcam_tb;
           end
           core_cycles(urange(20, 60));
           fence_release(3, waiting_bucket);
-          wait_repairs(spills.size(), label);
+          wait_repairs(spills.size(), label, 3000, (SLOTS > 4) ? 1 : 0);
           core_cycles(200);
           check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
           foreach (spills[i]) begin
@@ -2525,6 +2921,129 @@ module tcam_tb;
         end
       end
       fence_release(0, fenced_bucket);
+
+      // Fence ahead of two reports: the fence's load takes the loader
+      // first, so the second repair also waits for the first repair's load,
+      // its copy and the release of its slot. The fence's arrival is scanned
+      // over a few cycles either side of the reports, and the reports over
+      // every position in the frame, which sets the copy's wait for an idle
+      // cycle. The worst of the scan is the figure that is judged.
+      begin
+        race_t      race;
+        race_seen_t seen;
+        race_seen_t worst_seen;
+        int         fence_worst;
+        int         worst_offset;
+        int         worst_phase;
+        int         side_buckets [TILES];
+        fence_worst      = 0;
+        worst_offset     = 0;
+        worst_phase      = 0;
+        worst_seen       = '{default: -1};
+        race             = no_race();
+        race.fence_timed = 1'b1;
+        for (int offset = -4; offset <= 1; offset++) begin
+          for (int phase = 0; phase < FRAME - 1; phase++) begin
+            race.fence_take = offset;
+            repair_race('{1, 2}, '{b1, b2}, 0, fenced_bucket, phase, race,
+                        $sformatf("fence ahead, offset %0d, frame position %0d", offset, phase), seen);
+            if (seen.y_bound > fence_worst) begin
+              fence_worst  = seen.y_bound;
+              worst_offset = offset;
+              worst_phase  = phase;
+              worst_seen   = seen;
+            end
+          end
+        end
+        race_figure("fence_ahead_repair_cycles", "fence ahead of two reports", fence_worst,
+                    $sformatf("fence at offset %0d, reports at frame position %0d", worst_offset, worst_phase));
+
+        // A bucket of each reporting tile for a rule write and for a fence
+        for (int t = 1; t <= 2; t++) begin
+          side_buckets[t] = reachable_bucket(t);
+          while (side_buckets[t] == ((t == 1) ? b1 : b2)) begin
+            side_buckets[t] = reachable_bucket(t);
+          end
+          fill_bucket(t, side_buckets[t]);
+        end
+
+        // A rule write to the second repair's tile that reaches the core
+        // just ahead of that repair's load, with the fence and the reports
+        // of the worst case above. The write is scanned over the cycles
+        // before the load that the pins showed there.
+        if (worst_seen.y_load < 0) begin
+          fail("rule write ahead of the second repair: its load was not seen at the pins in the fence-ahead case");
+        end
+        else begin
+          int write_worst;
+          int aimed;
+          write_worst       = 0;
+          aimed             = 0;
+          race.write_timed  = 1'b1;
+          race.write_tile   = worst_seen.y_tile;
+          race.write_bucket = side_buckets[worst_seen.y_tile];
+          race.fence_take   = worst_offset;
+          for (int lead = -14; lead <= 2; lead++) begin
+            race.write_take = worst_seen.y_load - REPORT_EDGE + lead;
+            repair_race('{1, 2}, '{b1, b2}, 0, fenced_bucket, worst_phase, race,
+                        $sformatf("fence ahead and a rule write %0d cycles from the second load", lead), seen);
+            if (seen.y_load < 0 || REPORT_EDGE + race.write_take < seen.y_load) begin
+              aimed++;
+            end
+            if (seen.y_bound > write_worst) begin
+              write_worst = seen.y_bound;
+            end
+          end
+          if (aimed == 0) begin
+            fail("rule write ahead of the second repair: no write reached the core before that repair's load");
+          end
+          race_figure("write_ahead_repair_cycles", "fence ahead and a rule write ahead of the second repair", write_worst,
+                      $sformatf("%0d of 17 writes before the second load", aimed));
+        end
+
+        // The fence loaded first is on a bucket of the second repair's tile,
+        // and its unfence reaches the core once the first repair has copied,
+        // so that the unfence's copy waits for the next idle cycle while the
+        // second repair waits. One case with the unfence after both repairs
+        // shows where the first copy lands, and the unfence is scanned from
+        // 12 cycles before it to 10 after.
+        begin
+          race_seen_t calibration;
+          int         fence_tile;
+          int         unfence_worst;
+          int         aimed;
+          fence_tile         = worst_seen.y_tile;
+          race.write_timed   = 1'b0;
+          race.fence_take    = worst_offset;
+          race.unfence_timed = 1'b0;
+          repair_race('{1, 2}, '{b1, b2}, fence_tile, side_buckets[fence_tile], worst_phase, race,
+                      "fence ahead in the second repair's tile, unfence after both repairs", calibration);
+          if (calibration.x_copy < 0) begin
+            fail("fence ahead and its unfence: the first repair's copy was not seen at the pins");
+          end
+          else begin
+            unfence_worst      = 0;
+            aimed              = 0;
+            race.unfence_timed = 1'b1;
+            for (int lead = -12; lead <= 10; lead++) begin
+              race.unfence_take = calibration.x_copy - REPORT_EDGE + lead;
+              repair_race('{1, 2}, '{b1, b2}, fence_tile, side_buckets[fence_tile], worst_phase, race,
+                          $sformatf("fence ahead and its unfence %0d cycles from the first copy", lead), seen);
+              if (seen.y_tile == fence_tile && race.unfence_take > 0 && REPORT_EDGE + race.unfence_take < seen.y_bound) begin
+                aimed++;
+              end
+              if (seen.y_bound > unfence_worst) begin
+                unfence_worst = seen.y_bound;
+              end
+            end
+            if (aimed == 0) begin
+              fail("fence ahead and its unfence: no unfence in the second repair's tile reached the core while that repair waited");
+            end
+            race_figure("fence_unfence_repair_cycles", "fence ahead and its unfence while the second repair waits",
+                        unfence_worst, $sformatf("%0d of 23 unfences while the second repair waited", aimed));
+          end
+        end
+      end
 
       key_mode = KEY_RANDOM;
       core_cycles(40);
@@ -2715,6 +3234,138 @@ module tcam_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Every slot and the priority among them
+    // --------------------------------------------------------------------------
+
+    // Rule IDs of the hits of lookups into one bucket, while a check needs them
+    bit rule_counting;
+    int count_tile;
+    int count_bucket;
+    int rule_hits [int];
+
+    // Aimed keys also steer the other tiles into buckets with no valid entry,
+    // so that the aimed bucket's rule is the one at the result pins
+    bit quiet_others;
+    int quiet_bucket [TILES];
+
+    function void count_rules(bit on, int t, int b);
+      rule_counting = on;
+      count_tile    = t;
+      count_bucket  = b;
+      rule_hits.delete();
+    endfunction
+
+    function int empty_bucket(int u);
+      for (int tries = 0; tries < 1000; tries++) begin
+        int b;
+        bit empty;
+        b     = reachable_bucket(u);
+        empty = !excluded.exists(u * BUCKETS + b) && !state.fenced[u][b];
+        for (int s = 0; s < SLOTS; s++) begin
+          if (state.active[u][s][b][VALID_BIT] || state.shadow[u][s][b][VALID_BIT]) begin
+            empty = 1'b0;
+          end
+        end
+        if (empty) begin
+          return b;
+        end
+      end
+      fail($sformatf("bench: no empty bucket found in tile %0d", u));
+      return 0;
+    endfunction
+
+    function key_t quiet_key(key_t key, int t);
+      for (int u = 0; u < TILES; u++) begin
+        if (u != t) begin
+          key = steer_key(key, u, quiet_bucket[u]);
+        end
+      end
+      return key;
+    endfunction
+
+    function void choose_quiet();
+      for (int u = 0; u < TILES; u++) begin
+        quiet_bucket[u] = empty_bucket(u);
+      end
+    endfunction
+
+    // Quiet lookups into bucket b of tile t for a while, then until their
+    // results are in
+    task lookups_into(int t, int b, int cycles);
+      quiet_others = 1'b1;
+      aim('{t}, '{b});
+      core_cycles(cycles);
+      key_mode     = KEY_RANDOM;
+      quiet_others = 1'b0;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    function void expect_rule_hit(int rule, string label);
+      if (!rule_hits.exists(rule)) begin
+        fail($sformatf("%s: no lookup into the bucket returned rule %0d", label, rule));
+      end
+      else begin
+        $display("NOTE %s: %0d lookups returned rule %0d", label, rule_hits[rule], rule);
+      end
+    endfunction
+
+    // Every slot of the bucket gets a rule that only its own value matches,
+    // is read back and is looked up
+    task every_slot(int t, int b);
+      choose_quiet();
+      for (int s = 0; s < SLOTS; s++) begin
+        entry_t entry;
+        entry                        = make_rule(t, b, 100);
+        entry[VALUE_LSB +: KEY_BITS] = quiet_key(entry[VALUE_LSB +: KEY_BITS], t);
+        write_rule(t, s, b, entry);
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        readback_check(t, s, b);
+      end
+      count_rules(1'b1, t, b);
+      lookups_into(t, b, 8 * FRAME);
+      for (int s = 0; s < SLOTS; s++) begin
+        expect_rule_hit(int'(state.shadow[t][s][b][RULE_LSB +: RULE_BITS]),
+                        $sformatf("every slot, tile %0d bucket %0d slot %0d", t, b, s));
+      end
+      count_rules(1'b0, t, b);
+    endtask
+
+    // Rules of the bucket that match every key, the lowest rule ID in slot
+    // low and the others in turn after it
+    function int priority_rule(int low, int s);
+      return 1 + low * SLOTS + (s - low + SLOTS) % SLOTS;
+    endfunction
+
+    task write_priority(int t, int b, int low);
+      for (int s = 0; s < SLOTS; s++) begin
+        write_rule(t, s, b, make_entry(random_key(), '0, priority_rule(low, s), 1'b1));
+      end
+    endtask
+
+    // The lowest rule ID wins among all slots, with the lowest in each slot
+    // in turn, from the tile and from the spill table. The next order is
+    // written while the bucket is fenced, so the unfence shows it at once.
+    task slot_priority(int t, int b);
+      choose_quiet();
+      write_priority(t, b, 0);
+      for (int low = 0; low < SLOTS; low++) begin
+        string label;
+        label = $sformatf("priority of tile %0d bucket %0d, lowest rule in slot %0d", t, b, low);
+        count_rules(1'b1, t, b);
+        lookups_into(t, b, 2 * FRAME);
+        expect_rule_hit(priority_rule(low, low), {label, " from the tile"});
+        fence_hold(t, b);
+        count_rules(1'b1, t, b);
+        lookups_into(t, b, 2 * FRAME);
+        expect_rule_hit(priority_rule(low, low), {label, " from the spill table"});
+        write_priority(t, b, (low + 1) % SLOTS);
+        fence_release(t, b);
+      end
+      count_rules(1'b0, t, b);
+    endtask
+
+    // --------------------------------------------------------------------------
     // Run 5: software fences
     // --------------------------------------------------------------------------
 
@@ -2733,6 +3384,43 @@ module tcam_tb;
       other_bucket = reachable_bucket(other_tile);
       fill_bucket(other_tile, other_bucket);
       populate(12);
+
+      // Every slot, and the priority among them
+      begin
+        int slot_bucket;
+        int priority_bucket;
+        slot_bucket = reachable_bucket(1);
+        every_slot(1, slot_bucket);
+        priority_bucket = reachable_bucket(3);
+        slot_priority(3, priority_bucket);
+      end
+
+      // Two buckets in the spill table: software holds a fence on one and
+      // updates it unseen, while a repair loads a bucket of another tile
+      // into the other slot. Lookups into both are checked throughout.
+      begin
+        string label;
+        int    bad;
+        int    spill;
+        int    fixed;
+        label = "two buckets in the spill table";
+        fence_hold(t, b);
+        for (int s = 0; s < SLOTS; s++) begin
+          write_new_rule(t, s, b, random_density());
+        end
+        key_mode = KEY_RANDOM;
+        exclude(other_tile, other_bucket);
+        core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+        flip_active(other_tile, urange(0, SLOTS - 1), other_bucket, random_position(), bad, spill, fixed);
+        readmit(other_tile, other_bucket);
+        aim('{t, other_tile}, '{b, other_bucket});
+        wait_repairs(1, label);
+        state.lines[other_tile][other_bucket].commit(fixed);
+        void'(repair_bound(other_tile, other_bucket, spill, label));
+        core_cycles(40);
+        fence_release(t, b);
+        expect_status_idle({label, ": STATUS after the unfence"});
+      end
 
       // Atomic update under full-rate traffic into the bucket
       aim('{t}, '{b});
@@ -2843,9 +3531,81 @@ module tcam_tb;
         end
       end
 
+      // Unfence while a second repair waits: software holds a fence on a
+      // bucket of one of two tiles whose errors one lookup reports, so the
+      // first repair takes the free slot and the second waits for it. The
+      // unfence reaches the core after the first repair's copy, so that its
+      // own copy waits for the next idle cycle. The reports are first placed
+      // at every position of the frame with the unfence after both repairs,
+      // which shows at the pins where the first copy lands. At the position
+      // with the latest copy the unfence's arrival is then scanned from 12
+      // cycles before that copy to 10 after, with the fence in the second
+      // repair's tile.
+      begin
+        int         report_buckets [$];
+        int         fence_buckets [TILES];
+        race_t      race;
+        race_seen_t seen;
+        race_seen_t latest;
+        int         latest_phase;
+        for (int u = 1; u <= 2; u++) begin
+          int report_bucket;
+          report_bucket = reachable_bucket(u);
+          while (u == other_tile && report_bucket == other_bucket) begin
+            report_bucket = reachable_bucket(u);
+          end
+          fence_buckets[u] = reachable_bucket(u);
+          while (fence_buckets[u] == report_bucket || (u == other_tile && fence_buckets[u] == other_bucket)) begin
+            fence_buckets[u] = reachable_bucket(u);
+          end
+          report_buckets.push_back(report_bucket);
+          fill_bucket(u, report_bucket);
+          fill_bucket(u, fence_buckets[u]);
+        end
+        race         = no_race();
+        latest       = '{default: -1};
+        latest_phase = 0;
+        for (int phase = 0; phase < FRAME - 1; phase++) begin
+          repair_race('{1, 2}, report_buckets, 2, fence_buckets[2], phase, race,
+                      $sformatf("fence held, unfence after both repairs, frame position %0d", phase), seen);
+          if (seen.x_copy > latest.x_copy) begin
+            latest       = seen;
+            latest_phase = phase;
+          end
+        end
+        if (latest.x_copy < 0) begin
+          fail("unfence while a second repair waits: the first repair's copy was not seen at the pins");
+        end
+        else begin
+          int unfence_worst;
+          int aimed;
+          unfence_worst      = 0;
+          aimed              = 0;
+          race.unfence_timed = 1'b1;
+          for (int lead = -12; lead <= 10; lead++) begin
+            race.unfence_take = latest.x_copy - REPORT_EDGE + lead;
+            repair_race('{1, 2}, report_buckets, latest.y_tile, fence_buckets[latest.y_tile], latest_phase, race,
+                        $sformatf("fence held, unfence %0d cycles from the first copy", lead), seen);
+            if (seen.y_tile == latest.y_tile && race.unfence_take > 0 && REPORT_EDGE + race.unfence_take < seen.y_bound) begin
+              aimed++;
+            end
+            if (seen.y_bound > unfence_worst) begin
+              unfence_worst = seen.y_bound;
+            end
+          end
+          if (aimed == 0) begin
+            fail("unfence while a second repair waits: no unfence in the second repair's tile reached the core while that repair waited");
+          end
+          race_figure("unfence_repair_cycles", "unfence while a second repair waits", unfence_worst,
+                      $sformatf("reports at frame position %0d, %0d of 23 unfences while the second repair waited", latest_phase,
+                                aimed));
+        end
+      end
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       drain();
+      $display("FIGURE repair_worst_cycles %0d", repair_worst);
     endtask
 
     // --------------------------------------------------------------------------
@@ -2890,6 +3650,15 @@ module tcam_tb;
       stuck_slot = 1;
       tcam_sram_fault::plant_stuck(macro_pattern(stuck_tile, stuck_slot, stuck_copy), 37, 1'b0);
       expected = 32'h1 << (stuck_tile * MACROS_PER_TILE + stuck_copy * SLOTS + stuck_slot);
+
+      // The last macro fails too, the top bit of BIST_RESULT or of BIST_RESULT_HIGH
+      tcam_sram_fault::plant_stuck(macro_name(MACROS - 1), 37, 1'b0);
+      if (MACROS > 32) begin
+        expected_fail_high = 32'h1 << (MACROS - 1 - 32);
+      end
+      else begin
+        expected = expected | (32'h1 << (MACROS - 1));
+      end
       status_dontcare = status_dontcare | (32'h1 << ST_BIST_FAIL);
       run_bist(expected, "BIST under traffic", 1'b1, 1'b1);
       status_dontcare = 32'h1 << ST_REPAIR_ACTIVE;
@@ -2939,6 +3708,9 @@ module tcam_tb;
       for (int t = 0; t < 2 * TILES; t++) begin
         addresses.push_back(REG_SELECT_BASE + t);
       end
+      if (MACROS > 32) begin
+        addresses.push_back(REG_BIST_RESULT_HIGH);
+      end
       foreach (addresses[i]) begin
         check_read(addresses[i], label);
       end
@@ -2982,6 +3754,9 @@ module tcam_tb;
       // Read-only registers ignore writes
       mapped = '{REG_CONFIG, REG_BIST_RESULT, REG_BIST_CYCLES, REG_READBACK_0, REG_READBACK_1, REG_READBACK_2,
                  REG_READBACK_3};
+      if (MACROS > 32) begin
+        mapped.push_back(REG_BIST_RESULT_HIGH);
+      end
       foreach (mapped[i]) begin
         reg_store(mapped[i], 32'hffff_ffff);
         check_read(mapped[i], "read-only register after a write");
@@ -2999,6 +3774,14 @@ module tcam_tb;
       regs.sticky[ST_COMMAND_REJECTED] = 1'b1;
       check_read(REG_READBACK_COMMAND, "READBACK_COMMAND read back");
       check_status("READBACK_COMMAND with slot 7");
+      for (int s = SLOTS; s < 8; s++) begin
+        clear_sticky(32'h1 << ST_COMMAND_REJECTED);
+        rule_command(s % TILES, s, 40 + s);
+        check_status($sformatf("RULE_COMMAND with slot %0d", s));
+        clear_sticky(32'h1 << ST_COMMAND_REJECTED);
+        readback_check((s + 1) % TILES, s, 40 + s);
+        check_status($sformatf("READBACK_COMMAND with slot %0d", s));
+      end
       begin
         int code;
         code = locations[0];
@@ -3042,6 +3825,15 @@ module tcam_tb;
       end
       unmapped.push_back(16'hffff);
       unmapped.push_back(16'h8020);
+      if (MACROS > 32) begin
+        logic [15:0] kept [$];
+        foreach (unmapped[i]) begin
+          if (unmapped[i] != REG_BIST_RESULT_HIGH) begin
+            kept.push_back(unmapped[i]);
+          end
+        end
+        unmapped = kept;
+      end
       foreach (unmapped[i]) begin
         reg_store(unmapped[i], $urandom | 32'h1);
         reg_read(unmapped[i], data);
@@ -3545,7 +4337,7 @@ module tcam_tb;
 
       // Both resets inactive: the register port and the core run
       @(negedge bus.core_clk);
-      bus.test_mode = 1'b1;
+      test_mode_request = 1'b1;
       core_cycles(16);
       check_all_registers("in test mode");
       low_value = 32'h0b1c_2d3e & 32'h3fff_ffff;
@@ -3565,8 +4357,11 @@ module tcam_tb;
 
       // Functional operation again
       @(negedge bus.core_clk);
-      bus.test_mode = 1'b0;
+      test_mode_request = 1'b0;
       core_cycles(16);
+      if (memories_usable && test_clock_edges == 0) begin
+        fail("memory clock: no shadow clock ran without an access in test mode, so the clock gates' test enable never acted");
+      end
       check_read(REG_CONFIG, "CONFIG after test mode");
       configure_selects();
       populate(8);
@@ -3691,16 +4486,24 @@ module tcam_tb;
       bus.reg_addr          = '0;
       bus.reg_wdata         = '0;
       bus.scan_en           = 1'b0;
-      bus.test_mode         = 1'b0;
+      test_mode_request     = 1'b0;
       bus.scan_in           = '0;
       errors            = 0;
       finished          = 1'b0;
       core_edges        = 0;
+      core_edge_ps      = 0;
       reg_edges         = 0;
       core_check_en     = 1'b0;
       reg_check_en      = 1'b0;
       key_mode          = KEY_OFF;
       target_next       = 0;
+      aim_from_edge     = 0;
+      joint_edge        = -1;
+      joint_error       = 1'b0;
+      pin_log_on        = 1'b0;
+      rule_counting     = 1'b0;
+      quiet_others      = 1'b0;
+      expected_fail_high = '0;
       idle_per_mille    = 0;
       next_tag          = 0;
       results_seen      = 0;
@@ -3845,6 +4648,27 @@ module tcam_tb;
       #(bench.reg_low + bench.reg_shift);
       bench.reg_shift = 0.0;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Test mode pin
+  // --------------------------------------------------------------------------
+
+  // test_mode is written here, at the falling edge after the request has been
+  // sampled. Written from the class, it reached the tiles' ports but not their
+  // clock gates' test enable in Verilator 5.046.
+  bit test_mode_next = 1'b0;
+
+  initial begin
+    bus.test_mode = 1'b0;
+  end
+
+  always @(posedge bus.core_clk) begin
+    test_mode_next <= test_mode_request;
+  end
+
+  always @(negedge bus.core_clk) begin
+    bus.test_mode = test_mode_next;
   end
 
   always @(posedge bus.core_clk) begin

@@ -16,14 +16,13 @@ module fakeram_256x128 (
   string        memory_key;
   int           memory_index;
   int           stuck_seen;
-  bit           stuck_here;
+  int           stuck_here [$];
   int           flips_seen;
 
   initial begin
     memory_key   = tcam_sram_fault::path_key($sformatf("%m"));
     memory_index = tcam_sram_fault::add_memory(memory_key);
     stuck_seen = 0;
-    stuck_here = 1'b0;
     flips_seen = 0;
   end
 
@@ -37,16 +36,25 @@ module fakeram_256x128 (
     end
   endtask
 
-  // Stuck bit, matched again after each change
+  // Stuck bits of this memory, matched again after each change
   function automatic logic [127:0] read_word(logic [127:0] stored);
     logic [127:0] word;
     if (stuck_seen != tcam_sram_fault::stuck_serial) begin
       stuck_seen = tcam_sram_fault::stuck_serial;
-      stuck_here = tcam_sram_fault::stuck_active && tcam_sram_fault::path_matches(memory_key, tcam_sram_fault::stuck_pattern);
+      stuck_here.delete();
+      foreach (tcam_sram_fault::stuck_pattern[i]) begin
+        if (tcam_sram_fault::path_matches(memory_key, tcam_sram_fault::stuck_pattern[i])) begin
+          stuck_here.push_back(i);
+        end
+      end
     end
     word = stored;
-    if (stuck_here && tcam_sram_fault::stuck_bit >= 0 && tcam_sram_fault::stuck_bit < 128) begin
-      word[tcam_sram_fault::stuck_bit] = tcam_sram_fault::stuck_value;
+    foreach (stuck_here[k]) begin
+      int i;
+      i = stuck_here[k];
+      if (tcam_sram_fault::stuck_bit[i] >= 0 && tcam_sram_fault::stuck_bit[i] < 128) begin
+        word[tcam_sram_fault::stuck_bit[i]] = tcam_sram_fault::stuck_value[i];
+      end
     end
     return word;
   endfunction

@@ -5,13 +5,14 @@
 package tcam_sram_fault;
 
   // --------------------------------------------------------------------------
-  // Stuck data bit on reads
+  // Stuck data bits on reads
   // --------------------------------------------------------------------------
 
+  // One entry per planted fault, each in the memories that match its pattern
   bit    stuck_active;
-  string stuck_pattern;
-  int    stuck_bit;
-  bit    stuck_value;
+  string stuck_pattern [$];
+  int    stuck_bit     [$];
+  bit    stuck_value   [$];
 
   // Counts every change, so that each memory model redoes its match once
   int    stuck_serial;
@@ -118,18 +119,31 @@ package tcam_sram_fault;
   // Testbench calls
   // --------------------------------------------------------------------------
 
-  // Every word read from a matching memory reads bit_index as value
+  // Every word read from a matching memory reads bit_index as value, in
+  // addition to the faults already planted
   function automatic void plant_stuck(string pattern, int bit_index, bit value);
-    stuck_active  = 1'b1;
-    stuck_pattern = pattern;
-    stuck_bit     = bit_index;
-    stuck_value   = value;
-    stuck_serial  = stuck_serial + 1;
+    stuck_active = 1'b1;
+    stuck_pattern.push_back(pattern);
+    stuck_bit.push_back(bit_index);
+    stuck_value.push_back(value);
+    stuck_serial = stuck_serial + 1;
   endfunction
 
   function automatic void clear_stuck();
     stuck_active = 1'b0;
+    stuck_pattern.delete();
+    stuck_bit.delete();
+    stuck_value.delete();
     stuck_serial = stuck_serial + 1;
+  endfunction
+
+  function automatic bit stuck_in(string pattern);
+    foreach (stuck_pattern[i]) begin
+      if (stuck_pattern[i] == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Flips one stored bit of every matching memory once, at the memory's next
