@@ -647,9 +647,14 @@ B5   The seen-to-fail cases were two stuck enables  medium   The script runs the
 B6   The check-ram-idle-mutants targets were        medium   Recorded as a decision: they showed that the two   run memory_enables,
      removed, and signoff/pending still named them           mutants change no output, which the testbench now  section 4
                                                              catches. The pending rows went with the score
-B7   In the sign-off's simulator test_mode does not medium   Not mended. Listed in the README                   \-
-     reach the tiles' test enable, so test mode's
-     clock rule is never exercised there
+B7   In the sign-off's simulator test_mode does not medium   A fault of the simulator, not of the design: the   test=test_mode, which
+     reach the tiles' test enable, so test mode's            tiles' test enable, written only from the          fails when no test-mode
+     clock rule is never exercised there                     testbench's class, was computed once at time 0     shadow clock edge is seen
+                                                             and never again (Verilator 5.046; 5.032 and the
+                                                             four-state simulator are right). The testbench
+                                                             now applies test_mode from module processes,
+                                                             and the sign-off's simulator counts 40,192 such
+                                                             edges, as the four-state one does
 B8   An enable at X or Z passed unseen              medium   The model counts it, and the testbench fails on it four-state simulator
                                                              from the first reset on                            only
 B9   The rule that an active macro is read at no    medium   Section 3.2 of the specification now states it,    specification, section 3.2
@@ -685,56 +690,59 @@ is to show; each is marked open until it has been run.
 ==== ============================================== ======== ================================================== ==========================
 Case Failing case                                   Severity Fix                                                Covered by
 ==== ============================================== ======== ================================================== ==========================
-R1   A software unfence that arrives while a second high     A new repair load no longer waits for a fence or   testbench, unfence case
-     repair waits for a slot holds off its load and          unfence in progress, and an unfence sends no       (open)
-     locks its tile until the unfence's copy: 97             COPY_CLEAR to a tile whose repair report waits
-     cycles at five slots by the steps, 113 with a           (section 17.5). The four-slot releases keep
-     fence loaded first, 109 at four slots                   their order and miss the bound (listed)
-R2   Section 4.3's case is not the worst: a         high     The derivative chooses a repair load ahead of a    testbench, fence-ahead
-     software fence loaded just before two reports           fence's load; a fence load already granted stays   case, at four and five
-     gives 107 cycles at four slots and 119 at five          the worst case, 89 cycles at five slots with       slots (open)
-                                                             64-bit responses. The four-slot releases keep
-                                                             their order and miss the bound (listed)
-R3   The plan's worst row, 95 cycles, left one      medium   A repair load goes ahead of a waiting rule write,  testbench, fence-ahead
-     cycle against the testbench's measure                   so the worst case is 89 by the steps               case (open)
+R1   A software unfence that arrives while a second high     A new repair load no longer waits for a fence or   fence run's unfence race:
+     repair waits for a slot holds off its load and          unfence in progress, and an unfence sends no       85 cycles at five slots,
+     locks its tile until the unfence's copy: 97             COPY_CLEAR to a tile whose repair report waits     122 at four
+     cycles at five slots by the steps, 113 with a           (section 17.5). The four-slot releases keep their
+     fence loaded first, 109 at four slots                   order and miss the bound (listed)
+R2   Section 4.3's case is not the worst: a         high     The derivative chooses a repair load ahead of a    multi run's fence-ahead
+     software fence loaded just before two reports           fence's load; a fence load already granted stays   race: 100 cycles at five
+     gives 107 cycles at four slots and 119 at five          the worst case, 89 cycles at five slots with       slots, 119 at four
+                                                             64-bit responses by the steps. The four-slot
+                                                             releases keep their order and miss the bound
+                                                             (listed)
+R3   The plan's worst row, 95 cycles, left one      medium   A repair load goes ahead of a waiting rule write,  multi run's write-ahead
+     cycle against the testbench's measure                   so the rule write no longer adds to the worst case race: 100 at five slots,
+                                                                                                                119 at four
 R4   The BIST row left the waiting repair without   medium   The start waits for the repair in progress, the    specification, section
      an end to its measure                                   run drops the waiting report, and the testbench    17.5
                                                              leaves it out of the measure
 R5   With five or more buckets with bad shadow      medium   Stated as a condition of the bound: software       specification, section
      words the failed-load table is pushed round             writes every bucket that lookups reach, or runs    17.5
      and their loads repeat without end                      the BIST, first. Not changed in the design
-R6   Ten collars give at least 2,147 tile flops,    medium   Decided on the trial synthesis's flop count        run slots5_floorplan
-     which the chain rule of section 8 would put             (section 17.7)                                     (open)
-     on seven chains, and the plan kept six
+R6   Ten collars give at least 2,147 tile flops,    medium   Six chains kept: the synthesized tile has 2,235    check-scan (open)
+     which the chain rule of section 8 would put on          flops, 373 a chain, within 400 with the spare
+     seven chains, and the plan kept six                     flops, so the top's ports stay as they are
 R7   452 rows hold 54.07% and the next row count    medium   The outline is fixed at 452 rows; the floorplan    check-floorplan (open)
      exceeds the 30,200 um2 limit, so the tile               check holds 54 +/- 2%, and 444 rows (55%) remain
      cannot grow                                             within it
-R8   Nets between the pin column and the slots      medium   Judged on the trial's global route                 run slots5_floorplan
-     would raise M6 over slot 0's active macro to                                                               (open)
+R8   Nets between the pin column and the slots      medium   Judged on the trial's global route: no overflow,   run slots5_floorplan
+     would raise M6 over slot 0's active macro to            M6 at 19% of the tile
      about 88% of its tracks
-R9   Spare clusters along a 38 um band leave band   medium   The spare plan places clusters in the band's       check-spares (open)
-     cells about 31 um from the nearest centre,              depth as well as along it
+R9   Spare clusters along a 38 um band leave band   medium   The spare plan places the derivative's clusters by check-spares (open)
+     cells about 31 um from the nearest centre,              the outline's own rows
      beyond the 30 um of section 14
 R10  The interface's section 7 kept the 1.0 GHz     medium   Section 7 gives 0.833 ns and 1.1625 G lookups/s    interface, section 7
      clock and rate
-R11  48 M7 pitches across the wider tiles give      low      The pitch is given in um                           specification, section
-     6.17 um, not release 2.0's 5.22 um                                                                         17.8
-R12  Port registers aimed at the median arrival,    low      The tree aims at the mean, and the report gives    specification, section
-     while the budgets count from the mean                   both                                               17.9
+R11  48 M7 pitches across the wider tiles give 6.17 low      The pitch is given in um                           specification, section
+     um, not release 2.0's 5.22 um                                                                              17.8
+R12  Port registers aimed at the median arrival,    low      The port registers stand within 7 ps of both at    run slots5_clock
+     while the budgets count from the mean                   nominal; the early capture is the sign-off's
+                                                             uncredited common path (section 17.9)
 R13  A rule write that meets a repair can wait      low      The bound is given in the interface, section 7     interface, section 7
      about 81 cycles, against the 32 that the
      interface states
-R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write    testbench, rule write
-     READ_BUCKET sent before a rule write's WRITE            on the bus is writing waits for its WRITE beat,    meeting a repair of its
-     beat loads the old shadow word, and the spill           and the rule write's hold covers a load granted    bucket (open)
-     slot serves it after the write's acknowledge.           in the same cycle. Releases 1.0 to 2.0.1 have the
-     Found while the RTL was changed; releases 1.0           same fault in their own order: a scratch test on
+R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write on testbench, rule write
+     READ_BUCKET sent before a rule write's WRITE            the bus is writing waits for its WRITE beat, and   meeting a repair of its
+     beat loads the old shadow word, and the spill           the rule write's hold covers a load granted in the bucket (open)
+     slot serves it after the write's acknowledge.           same cycle. Releases 1.0 to 2.0.1 have the same
+     Found while the RTL was changed; releases 1.0           fault in their own order: a scratch test on
      to 2.0.1 share it                                       release 1.3.1's RTL served the old entry after the
                                                              acknowledge in 56 of 96 trials (listed)
-R15  The fence-ahead case measures 100 cycles at    medium   None found that is cheap: the steps match the RTL  testbench, fence-ahead
-     the ports against the plan's 89 by the steps,           within 2 cycles and the rest is the measure at     case (open)
-     which leaves no margin                                  the ports. A 128-bit response would save 15
-                                                             cycles for 64 more tile pins
+R15  The fence-ahead race measures 100 cycles at    medium   None found that is cheap: the RTL takes 91 cycles  multi run's fence-ahead,
+     the ports against the plan's 89 by the steps,           to Y's FENCE_SET and the rest is the measure at    write-ahead and fence-
+     which leaves no margin                                  the ports. A 128-bit response would save 15 cycles unfence races, each 100
+                                                             for 64 more tile pins                              cycles
 ==== ============================================== ======== ================================================== ==========================
 
 The review found no fault in the arithmetic of the plan's table, the

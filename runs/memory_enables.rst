@@ -76,8 +76,9 @@ with their last hunk's context renewed.
 
 With test_mode high the clock gates' test enable holds every gate open, so
 each shadow macro's clock runs in every cycle with ce_in low. The
-simulator counted 41,568 such edges in test=test_mode (16 macros, 2,598
-edges each). The specification's sentence did not allow for this. It now
+four-state simulator counted 41,568 such edges in test=test_mode (16
+macros, 2,598 edges each) with the testbench of releases 1.1 to 2.0, and
+40,192 with release 1.0's. The specification's sentence did not allow for this. It now
 says that the rule holds except while scan_en or test_mode is high, and
 the clock rule leaves test mode out. The design was not changed.
 
@@ -156,7 +157,15 @@ check cannot fire; it was seen to fail only in the team's four-state
 simulator, with an active macro's ce_in driven to X. In probe runs under
 the sign-off's simulator, test_mode written by the testbench reached the
 tiles' ports but not the tiles' test enable, so test=test_mode does not
-exercise the clock gates' test enable there; this was not pursued. A
+exercise the clock gates' test enable there; this was not pursued.
+
+Corrected on 2026-12-25: the count of section 2 came from the four-state
+simulator. In the sign-off's simulator (Verilator 5.046) the tiles' test
+enable, which only the testbench's class writes through test_mode, was
+evaluated at time 0 and never again, so it counted no such edge; the
+design and its netlists connect every gate's test enable to scan_en or
+test_mode. The testbench now applies test_mode from module processes
+(Mafikeng-TCAM Design Review, section 8, B7). A
 bucket stays under suspicion for the rest of a run once a lookup can meet
 its planted error, so its repair window reopens with each such lookup. No
 mutant has shown an access in the wrong tile.
