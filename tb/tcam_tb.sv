@@ -185,10 +185,46 @@ module tcam_tb;
     // Failure reporting
     // --------------------------------------------------------------------------
 
+    // A scan that lists its failing rounds gathers the failing lookups of
+    // each round into one line, and the error limit leaves them out, so
+    // that every round is run. Lookups sampled after edge collect_after are
+    // also counted apart.
+    int    grouped;
+    bit    collecting;
+    string collect_label;
+    int    collect_after;
+    int    collected;
+    int    collected_after;
+    int    collected_other;
+    string collected_first;
+    string collected_after_first;
+
     function void fail(string message);
+      int checked;
+      int sampled;
       errors++;
+      if (collecting && $sscanf(message, "edge %d: lookup of edge %d", checked, sampled) == 2) begin
+        if (collected == 0) begin
+          collected_first = $sformatf("at %0.3f ns: %s", $realtime, message);
+        end
+        collected++;
+        grouped++;
+        if (collect_after >= 0 && sampled > collect_after) begin
+          if (collected_after == 0) begin
+            collected_after_first = $sformatf("at %0.3f ns: %s", $realtime, message);
+          end
+          collected_after++;
+        end
+        return;
+      end
       $display("BENCH ERROR at %0.3f ns (%s): %s", $realtime, test_name, message);
-      if (errors >= 12 && !finished) begin
+      if (collecting) begin
+        collected_other++;
+      end
+      if (errors - grouped >= 12 && !finished) begin
+        if (collecting) begin
+          void'(collect_end());
+        end
         finished = 1'b1;
         $display("SUMMARY %s: stopped after %0d errors", test_name, errors);
         $display("BENCH FAIL");
@@ -196,9 +232,35 @@ module tcam_tb;
       end
     endfunction
 
+    function void collect_start(string label);
+      collecting      = 1'b1;
+      collect_label   = label;
+      collect_after   = -1;
+      collected       = 0;
+      collected_after = 0;
+      collected_other = 0;
+    endfunction
+
+    // Returns the number of failures of the round, lookups and others
+    function int collect_end();
+      collecting = 1'b0;
+      if (collected > 0) begin
+        $display("BENCH ERROR at %0.3f ns (%s): %s: %0d lookups failed, %0d of them sampled after edge %0d; the first %s",
+                 $realtime, test_name, collect_label, collected, collected_after, collect_after, collected_first);
+      end
+      if (collected_after > 0 && collected_after < collected) begin
+        $display("BENCH ERROR at %0.3f ns (%s): %s: the first lookup sampled after edge %0d to fail %s", $realtime,
+                 test_name, collect_label, collect_after, collected_after_first);
+      end
+      return collected + collected_other;
+    endfunction
+
     task finish_bench();
       if (finished) begin
         return;
+      end
+      if (collecting) begin
+        void'(collect_end());
       end
       finished = 1'b1;
       memory_summary();
@@ -2425,6 +2487,412 @@ module tcam_tb;
       check_read(REG_REPAIR_COUNT, "REPAIR_COUNT after a write");
       drain();
       $display("NOTE repair: worst %0d cycles from the first error report to the spill table", repair_worst);
+
+      readback_held();
+      repair_active_reads();
+
+      // Last, so that the checks above are judged before its rounds
+      write_meets_repair();
+      drain();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Readback registers and REPAIR_ACTIVE around repairs
+    // --------------------------------------------------------------------------
+
+    // READBACK_0 to 3 keep the word of the last READBACK_COMMAND while a
+    // repair and then a software fence send whole buckets of the same tile
+    // to the spine
+    task readback_held();
+      for (int t = 0; t < TILES; t++) begin
+        int          b;
+        int          other;
+        int          fixed;
+        int          report_edge;
+        int          sample_ps;
+        string       label;
+        tile_round_t seen;
+        label = $sformatf("READBACK after loads in tile %0d", t);
+        b     = reachable_bucket(t);
+        other = reachable_bucket(t);
+        while (other == b) begin
+          other = reachable_bucket(t);
+        end
+        fill_bucket(t, b);
+        fill_bucket(t, other);
+        choose_quiet();
+        readback_check(t, urange(0, SLOTS - 1), b);
+        tile_round_plant(t, other, urange(0, SLOTS - 1), urange(0, FRAME - 2), 0, -1, report_edge, sample_ps, fixed);
+        tile_round_close(t, other, 1, 0, label, report_edge, seen);
+        state.lines[t][other].commit(fixed);
+        for (int k = 0; k < BEATS_PER_WORD; k++) begin
+          check_read(REG_READBACK_0 + k, {label, ", a repair"});
+        end
+        fence_hold(t, other);
+        fence_release(t, other);
+        for (int k = 0; k < BEATS_PER_WORD; k++) begin
+          check_read(REG_READBACK_0 + k, {label, ", a fence and its unfence"});
+        end
+      end
+    endtask
+
+    logic [31:0] timed_status;
+
+    // STATUS reads whose request and acknowledge both fall between a
+    // repair's load and its copy at the pins must show REPAIR_ACTIVE. The
+    // reads are scanned over that span, at the frame position that makes the
+    // copy wait longest, with the repair alone and with a software fence
+    // held in another tile, so that the repair takes each spill slot.
+    task repair_active_reads();
+      int          t;
+      int          b;
+      int          fence_tile;
+      int          fence_bucket;
+      int          phase;
+      int          judged;
+      int          fixed;
+      int          report_edge;
+      int          sample_ps;
+      tile_round_t calibration;
+      tile_round_t seen;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      while (state.fenced[t][b]) begin
+        b = reachable_bucket(t);
+      end
+      fence_tile   = (t + 1) % TILES;
+      fence_bucket = reachable_bucket(fence_tile);
+      fill_bucket(t, b);
+      choose_quiet();
+
+      phase = urange(0, FRAME - 2);
+      for (int i = 0; i < 2; i++) begin
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, 0, -1, report_edge, sample_ps, fixed);
+        tile_round_close(t, b, 1, 0, "REPAIR_ACTIVE, calibration", report_edge, calibration);
+        state.lines[t][b].commit(fixed);
+        if (calibration.load < 0 || calibration.copy < 0) begin
+          fail("REPAIR_ACTIVE: the repair's load or copy was not seen at the pins");
+          return;
+        end
+
+        // The idle cycle just before the fence, so that the copy waits for the next
+        phase = idle_phase(calibration.load, 14);
+      end
+      $display("NOTE REPAIR_ACTIVE: tile %0d bucket %0d, reports at frame position %0d, load at +%0d and copy at +%0d",
+               t, b, phase, calibration.load, calibration.copy);
+
+      judged = 0;
+      for (int held = 0; held < 2; held++) begin
+        if (held) begin
+          fence_hold(fence_tile, fence_bucket);
+        end
+        for (int take = calibration.load - REPORT_EDGE; take <= calibration.copy - REPORT_EDGE - 12; take += 2) begin
+          string label;
+          bit    timed;
+          int    request_edge;
+          int    ack_edge;
+          label = $sformatf("REPAIR_ACTIVE, STATUS taken at +%0d%s", REPORT_EDGE + take,
+                            held ? string'(", a fence held in another tile") : string'(""));
+          tile_round_plant(t, b, urange(0, SLOTS - 1), phase, take, -1, report_edge, sample_ps, fixed);
+          time_request(sample_ps, timed);
+          fork
+            reg_read(REG_STATUS, timed_status);
+          join_none
+          wait (bus.reg_req === 1'b1);
+          request_edge = core_edges - report_edge;
+          while (reg_busy) begin
+            @(negedge bus.reg_clk);
+          end
+          ack_edge = reg_ack_core_edge - report_edge;
+          tile_round_close(t, b, 1, 0, label, report_edge, seen);
+          state.lines[t][b].commit(fixed);
+          if (request_edge >= seen.load && seen.copy >= 0 && ack_edge <= seen.copy) begin
+            judged++;
+            if (!timed_status[ST_REPAIR_ACTIVE]) begin
+              fail($sformatf("%s: STATUS %h without REPAIR_ACTIVE, read from edge +%0d to +%0d while the load at +%0d and the copy at +%0d were under way",
+                             label, timed_status, request_edge, ack_edge, seen.load, seen.copy));
+            end
+          end
+        end
+        if (held) begin
+          fence_release(fence_tile, fence_bucket);
+        end
+      end
+      if (judged == 0) begin
+        fail("REPAIR_ACTIVE: no STATUS read fell between a repair's load and its copy");
+      end
+      $display("NOTE REPAIR_ACTIVE: %0d STATUS reads between a repair's load and its copy", judged);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Repair rounds in one tile, with a register access timed against them
+    // --------------------------------------------------------------------------
+
+    // One round: the edge of the joint lookup that reports the error, and in
+    // edges after it the edge at which the core takes the timed request, the
+    // first whole-bucket shadow read and the first copy in the tile at the
+    // pins, the last edge before reg_ack rose, and the reads and copies up
+    // to the end of the round
+    typedef struct {
+      int report_edge;
+      int take;
+      int load;
+      int copy;
+      int ack;
+      int reads;
+      int copies;
+    } tile_round_t;
+
+    // A parity error in slot s of bucket b of tile t, reported by the joint
+    // lookup at position phase of its frame, from which a request can still
+    // be timed to reach the core lead edges after the report is taken.
+    // Lookups run into the bucket in every cycle from then on, and also into
+    // bucket also_bucket of the tile when it is not negative, with the other
+    // tiles quiet.
+    task tile_round_plant(int t, int b, int s, int phase, int lead, int also_bucket, output int report_edge,
+                          output int sample_ps, output int fixed);
+      int bad;
+      int spill;
+      key_mode = KEY_RANDOM;
+      exclude(t, b);
+      core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+      flip_active(t, s, b, random_position(), bad, spill, fixed);
+      pin_log_edge.delete();
+      pin_log_tile.delete();
+      pin_log_copy.delete();
+      pin_log_on = 1'b1;
+      plan_reports(phase, lead, report_edge, sample_ps);
+      quiet_others = 1'b1;
+      if (also_bucket >= 0) begin
+        // The joint key is steered into the last bucket aimed at
+        aim('{t, t}, '{also_bucket, b});
+      end
+      else begin
+        aim('{t}, '{b});
+      end
+      aim_from_edge = report_edge;
+      joint_edge    = report_edge;
+      joint_error   = 1'b0;
+    endtask
+
+    // The register port free, repairs more repairs counted (up to extra
+    // more) and the lookups already sampled judged, the pins are read
+    task tile_round_close(int t, int b, int repairs, int extra, string label, int report_edge, output tile_round_t seen);
+      while (reg_busy) begin
+        @(negedge bus.reg_clk);
+      end
+      wait_repairs(repairs, label, 3000, extra);
+      key_mode = KEY_RANDOM;
+      core_cycles(LATENCY + 2);
+      pin_log_on = 1'b0;
+      if (!joint_error) begin
+        fail($sformatf("%s: no result_error for the lookup of edge %0d into the bucket", label, report_edge));
+      end
+      seen.report_edge = report_edge;
+      seen.load        = pin_log_first(report_edge, t, 1'b0);
+      seen.copy        = pin_log_first(report_edge, t, 1'b1);
+      seen.load        = (seen.load < 0) ? -1 : seen.load - report_edge;
+      seen.copy        = (seen.copy < 0) ? -1 : seen.copy - report_edge;
+      seen.reads       = 0;
+      seen.copies      = 0;
+      foreach (pin_log_edge[i]) begin
+        if (pin_log_tile[i] == t) begin
+          if (pin_log_copy[i]) begin
+            seen.copies++;
+          end
+          else begin
+            seen.reads++;
+          end
+        end
+      end
+      quiet_others  = 1'b0;
+      aim_from_edge = 0;
+      joint_edge    = -1;
+      readmit(t, b);
+    endtask
+
+    // Frame position at which the key builder's idle cycle reaches the
+    // macros offset edges after the load
+    function int idle_phase(int load, int offset);
+      int phase;
+      phase = ((FRAME - 1 - load - offset + 3) % FRAME + FRAME) % FRAME;
+      return (phase == FRAME - 1) ? 0 : phase;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Rule write meeting a repair of its own bucket
+    // --------------------------------------------------------------------------
+
+    // Rule IDs of the bucket: its first rules at the top, and each round's
+    // rule lower than every rule before it, so that every lookup tells the
+    // new entry from the old
+    localparam int MEETING_RULE = 30000;
+
+    // A parity error in slot s of bucket b of tile t and a rule write of
+    // entry to the same slot that the core takes at edge take after the
+    // report is taken. The model's floor moves to the write's view at the
+    // edge at which reg_ack rises, so every lookup sampled later is judged
+    // against the new entry. Without a timed write the round only shows
+    // where the load and the copy land.
+    task meeting_round(int t, int b, int s, entry_t entry, bit write_timed, int take, int phase, string label,
+                       output tile_round_t seen);
+      timeline_c line;
+      int        fixed;
+      int        report_edge;
+      int        sample_ps;
+      int        view;
+      int        ack;
+
+      ack = -1;
+      if (write_timed) begin
+        stage_entry(entry, 1'b0);
+      end
+      tile_round_plant(t, b, s, phase, write_timed ? take : 0, -1, report_edge, sample_ps, fixed);
+      line = state.line(t, b);
+      if (write_timed) begin
+        timed_access(TIMED_WRITE, t, b, sample_ps, label, s);
+        view = line.last();
+        if (view <= fixed) begin
+          fail($sformatf("%s: the rule write left the model's view of the bucket as it was", label));
+        end
+        @(posedge bus.reg_ack);
+        ack           = core_edges - report_edge;
+        collect_after = core_edges;
+        line.commit(view);
+
+        // A lookup sampled at the next edge was recorded at the falling edge before
+        foreach (pending[i]) begin
+          if (pending[i].edge_number > core_edges) begin
+            for (int j = 0; j < pending[i].lines[t].size(); j++) begin
+              if (pending[i].lines[t][j] == line && pending[i].low[t][j] < view) begin
+                pending[i].low[t][j] = view;
+              end
+            end
+          end
+        end
+      end
+      tile_round_close(t, b, 1, 0, label, report_edge, seen);
+      line.commit(fixed);
+      seen.take = write_timed ? REPORT_EDGE + take : -1;
+      seen.ack  = ack;
+    endtask
+
+    // Rounds so far, which also give each write its rule ID
+    int meetings;
+
+    // One round with a write to the next slot in turn; count is the number
+    // of failures in it
+    task meeting_write(int t, int b, int take, int phase, output tile_round_t seen, output int count);
+      int    s;
+      string label;
+      s     = meetings % SLOTS;
+      label = $sformatf("rule write meeting a repair, slot %0d, reports at frame position %0d, write taken at +%0d", s,
+                        phase, REPORT_EDGE + take);
+      collect_start(label);
+      meeting_round(t, b, s, make_entry(random_key(), '0, MEETING_RULE - meetings, 1'b1), 1'b1, take, phase, label,
+                    seen);
+      count = collect_end();
+      $display("NOTE %s: load at +%0d, copy at +%0d, reg_ack at +%0d; %0d lookups failed, %0d of them sampled after reg_ack",
+               label, seen.load, seen.copy, seen.ack, collected, collected_after);
+      meetings++;
+    endtask
+
+    // The write is scanned from before the repair's load, through its fence,
+    // to after its copy, where calibration rounds without a write showed
+    // them at the pins. Releases 1.0 to 2.0.1 let a load that reads the
+    // shadow copy just before the write's WRITE beat serve the old entry
+    // from the spill table after the acknowledge, when the write's active
+    // macro takes an idle cycle before the fence (Mafikeng-TCAM Design
+    // Review, section 9, R14).
+    task write_meets_repair();
+      int          t;
+      int          b;
+      int          phase;
+      int          take;
+      int          first;
+      int          last;
+      int          ahead;
+      int          between;
+      int          count;
+      string       failing;
+      tile_round_t calibration;
+      tile_round_t seen;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      while (state.fenced[t][b]) begin
+        b = reachable_bucket(t);
+      end
+      choose_quiet();
+      for (int s = 0; s < SLOTS; s++) begin
+        write_rule(t, s, b, make_entry(random_key(), '0, MEETING_RULE + 1 + s, 1'b1));
+      end
+      meetings = 0;
+
+      // The key builder's idle cycle reaches the macros 10 edges after the load
+      phase = urange(0, FRAME - 2);
+      meeting_round(t, b, 0, '0, 1'b0, 0, phase, "rule write meeting a repair, first calibration", calibration);
+      if (calibration.load < 0) begin
+        fail("rule write meeting a repair: the repair's load was not seen at the pins");
+        return;
+      end
+      phase = idle_phase(calibration.load, 10);
+      meeting_round(t, b, 1, '0, 1'b0, 0, phase, "rule write meeting a repair, calibration", calibration);
+      $display("NOTE rule write meeting a repair: tile %0d bucket %0d, reports at frame position %0d, load at +%0d and copy at +%0d without a write",
+               t, b, phase, calibration.load, calibration.copy);
+      if (calibration.load < 0 || calibration.copy < 0) begin
+        fail("rule write meeting a repair: the repair's load or copy was not seen at the pins");
+        return;
+      end
+
+      // Every take edge from 12 before the load to 4 after the copy
+      first   = calibration.load - REPORT_EDGE - 12;
+      first   = (first < -REPORT_EDGE) ? -REPORT_EDGE : first;
+      last    = calibration.copy - REPORT_EDGE + 4;
+      ahead   = 0;
+      between = 0;
+      failing = "";
+      for (take = first; take <= last; take++) begin
+        meeting_write(t, b, take, phase, seen, count);
+        if (count > 0) begin
+          failing = {failing, $sformatf(" +%0d", seen.take)};
+        end
+        if (seen.load >= 0 && seen.take < seen.load) begin
+          ahead++;
+        end
+        else if (seen.copy >= 0 && seen.take < seen.copy) begin
+          between++;
+        end
+      end
+      if (ahead == 0) begin
+        fail("rule write meeting a repair: no write reached the core before the repair's load");
+      end
+      if (between == 0) begin
+        fail("rule write meeting a repair: no write reached the core between the repair's load and its copy");
+      end
+      $display("NOTE rule write meeting a repair: %0d rounds, %0d writes ahead of the load, %0d between the load and the copy; failing with the write at%s",
+               last - first + 1, ahead, between, (failing == "") ? string'(" none") : failing);
+
+      // A write 6 edges ahead of the load at every frame position, which
+      // moves the idle cycle that its active write and the copy wait for
+      take    = calibration.load - REPORT_EDGE - 6;
+      ahead   = 0;
+      failing = "";
+      for (phase = 0; phase < FRAME - 1; phase++) begin
+        meeting_write(t, b, take, phase, seen, count);
+        if (count > 0) begin
+          failing = {failing, $sformatf(" %0d", phase)};
+        end
+        if (seen.load >= 0 && seen.take < seen.load) begin
+          ahead++;
+        end
+      end
+      if (ahead == 0) begin
+        fail("rule write meeting a repair: no write at the frame positions reached the core before the repair's load");
+      end
+      $display("NOTE rule write meeting a repair: %0d frame positions, write at +%0d, %0d writes ahead of the load; failing at frame positions%s",
+               FRAME - 1, REPORT_EDGE + take, ahead, (failing == "") ? string'(" none") : failing);
     endtask
 
     // --------------------------------------------------------------------------
@@ -2568,8 +3036,9 @@ module tcam_tb;
       reg_shift = stretch_ps / 1000.0;
     endtask
 
-    // One access whose request is sampled at sample_ps
-    task timed_access(int kind, int t, int b, int sample_ps, string label);
+    // One access whose request is sampled at sample_ps; a rule write goes
+    // to slot, or to any slot when slot is negative
+    task timed_access(int kind, int t, int b, int sample_ps, string label, int slot = -1);
       bit    timed;
       string name;
       name = (kind == TIMED_FENCE) ? "fence" : (kind == TIMED_UNFENCE) ? "unfence" : "rule write";
@@ -2582,7 +3051,7 @@ module tcam_tb;
         case (kind)
           TIMED_FENCE:   fence_hold(t, b);
           TIMED_UNFENCE: fence_release(t, b);
-          default:       rule_command(t, urange(0, SLOTS - 1), b);
+          default:       rule_command(t, (slot < 0) ? urange(0, SLOTS - 1) : slot, b);
         endcase
       join_none
       wait (bus.reg_req === 1'b1);
@@ -3602,10 +4071,144 @@ module tcam_tb;
         end
       end
 
+      unfence_meets_copy();
+      fence_meets_report();
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       drain();
       $display("FIGURE repair_worst_cycles %0d", repair_worst);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Software fences meeting a repair in their own tile
+    // --------------------------------------------------------------------------
+
+    // Software holds a fence on bucket a of a tile and gives it a new rule,
+    // and its unfence reaches the core while a repair of bucket b of the same
+    // tile is between its load and its copy. The spine sends no second
+    // COPY_CLEAR to a tile before the first is done, so both copies are made,
+    // one after the other. The unfence is scanned from the load to 2 edges
+    // after the copy, at the frame position that makes the copy wait longest.
+    task unfence_meets_copy();
+      int          t;
+      int          a;
+      int          b;
+      int          phase;
+      int          between;
+      int          fixed;
+      int          report_edge;
+      int          sample_ps;
+      tile_round_t calibration;
+      tile_round_t seen;
+
+      t = urange(0, TILES - 1);
+      a = reachable_bucket(t);
+      b = reachable_bucket(t);
+      while (b == a) begin
+        b = reachable_bucket(t);
+      end
+      fill_bucket(t, a);
+      fill_bucket(t, b);
+      choose_quiet();
+
+      phase = urange(0, FRAME - 2);
+      for (int i = 0; i < 2; i++) begin
+        fence_hold(t, a);
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, 0, a, report_edge, sample_ps, fixed);
+        tile_round_close(t, b, 1, 0, "unfence meeting a copy, calibration", report_edge, calibration);
+        state.lines[t][b].commit(fixed);
+        fence_release(t, a);
+        if (calibration.load < 0 || calibration.copy < 0) begin
+          fail("unfence meeting a copy: the repair's load or copy was not seen at the pins");
+          return;
+        end
+        phase = idle_phase(calibration.load, 14);
+      end
+      $display("NOTE unfence meeting a copy: tile %0d buckets %0d and %0d, reports at frame position %0d, load at +%0d and copy at +%0d",
+               t, a, b, phase, calibration.load, calibration.copy);
+
+      between = 0;
+      for (int take = calibration.load - REPORT_EDGE; take <= calibration.copy - REPORT_EDGE + 2; take++) begin
+        string label;
+        label = $sformatf("unfence of tile %0d bucket %0d taken at +%0d, a repair of bucket %0d", t, a, REPORT_EDGE + take, b);
+        fence_hold(t, a);
+        write_new_rule(t, urange(0, SLOTS - 1), a, random_density());
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, take, a, report_edge, sample_ps, fixed);
+        timed_access(TIMED_UNFENCE, t, a, sample_ps, label);
+        tile_round_close(t, b, 1, 0, label, report_edge, seen);
+        state.lines[t][b].commit(fixed);
+        if (seen.copies != 2 || seen.reads != 3) begin
+          fail($sformatf("%s: %0d whole-bucket reads and %0d copies in the tile, expected the repair's load and the two copies, 3 and 2",
+                         label, seen.reads, seen.copies));
+        end
+        if (REPORT_EDGE + take > seen.load && REPORT_EDGE + take < seen.copy) begin
+          between++;
+        end
+      end
+      if (between == 0) begin
+        fail("unfence meeting a copy: no unfence reached the core between the repair's load and its copy");
+      end
+      $display("NOTE unfence meeting a copy: %0d unfences between the repair's load and its copy", between);
+    endtask
+
+    // A software fence of a bucket whose first parity report is taken from
+    // 8 edges after the fence to 8 edges before it. Whichever comes first,
+    // the bucket is loaded once: a repair load leaves the fence to set its
+    // bit on that slot, and a fence load leaves the report nothing to
+    // repair. A repair also copies, so up to the unfence each round has one
+    // whole-bucket read more than copies, and a copy for each repair counted.
+    task fence_meets_report();
+      int t;
+      int b;
+      int phase;
+      int with_repair;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      fill_bucket(t, b);
+      choose_quiet();
+      phase       = urange(0, FRAME - 2);
+      with_repair = 0;
+      for (int take = -8; take <= 8; take++) begin
+        string       label;
+        int          fixed;
+        int          report_edge;
+        int          sample_ps;
+        int          repairs;
+        int          reads;
+        int          copies;
+        tile_round_t seen;
+        label   = $sformatf("fence of tile %0d bucket %0d taken %0d edges from its first report", t, b, take);
+        repairs = regs.repairs;
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, take, -1, report_edge, sample_ps, fixed);
+        timed_access(TIMED_FENCE, t, b, sample_ps, label);
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        wait_repairs(0, label, 3000, 1);
+        repairs = regs.repairs - repairs;
+        reads   = 0;
+        copies  = 0;
+        foreach (pin_log_edge[i]) begin
+          if (pin_log_tile[i] == t) begin
+            if (pin_log_copy[i]) begin
+              copies++;
+            end
+            else begin
+              reads++;
+            end
+          end
+        end
+        if (reads - copies != 1 || copies != repairs) begin
+          fail($sformatf("%s: %0d whole-bucket reads, %0d copies and %0d repairs counted before the unfence, expected one load and a copy for each repair",
+                         label, reads, copies, repairs));
+        end
+        with_repair += repairs;
+        fence_release(t, b);
+        tile_round_close(t, b, 0, 0, label, report_edge, seen);
+      end
+      $display("NOTE fence meeting its bucket's first report: %0d of 17 rounds repaired the bucket first", with_repair);
     endtask
 
     // --------------------------------------------------------------------------
@@ -4490,6 +5093,8 @@ module tcam_tb;
       bus.scan_in           = '0;
       errors            = 0;
       finished          = 1'b0;
+      grouped           = 0;
+      collecting        = 1'b0;
       core_edges        = 0;
       core_edge_ps      = 0;
       reg_edges         = 0;
