@@ -97,6 +97,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # ----------------------------------------------------------------------------
+# Testbench figures
+# ----------------------------------------------------------------------------
+
+# Lookups sampled after a rule write's reg_ack, or after one that has seen
+# the new entry, must see the new entry (Mafikeng-TCAM Interface
+# Specification, section 4). The testbench counts those that see the old
+# one where the write meets a repair of its bucket (Mafikeng-TCAM Design
+# Review, section 9, R14), so that the miss is judged here and the repair
+# run's other checks still run.
+[[goal]]
+figure = "bench_max_write_repair_stale_lookups"
+max    = 0
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

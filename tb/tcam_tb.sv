@@ -698,7 +698,7 @@ module tcam_tb;
         seen.hit   = bus.result_hit;
         seen.error = bus.result_error;
         seen.rule  = bus.result_rule;
-        if (!state.check(record, seen, allowed)) begin
+        if (!state.check(record, seen, allowed) && !stale_lookup(record, seen)) begin
           fail($sformatf("edge %0d: lookup of edge %0d key %h tag %0d gave %s, allowed: %s%s",
                          e, record.edge_number, record.key, record.tag, outcome_text(seen), allowed, state.describe(record)));
         end
@@ -2729,12 +2729,67 @@ module tcam_tb;
     // new entry from the old
     localparam int MEETING_RULE = 30000;
 
+    // Lookups into stale_line sampled after edge stale_after that give the
+    // result of its view stale_view, the old entry, where the model allows
+    // only the new one (after reg_ack, or after a lookup has seen the new
+    // entry), are counted, not failed
+    timeline_c stale_line;
+    int        stale_view;
+    int        stale_after;
+    int        stale_lookups;
+
+    // The lookup is judged again with that one view allowed for the bucket,
+    // also where an earlier lookup has seen the new entry
+    function bit stale_lookup(lookup_c record, outcome_t seen);
+      string allowed;
+      int    low  [$];
+      int    high [$];
+      int    observed;
+      int    found;
+      bit    old;
+      if (stale_line == null || stale_view < 0 || record.edge_number <= stale_after) begin
+        return 1'b0;
+      end
+      found = 0;
+      for (int t = 0; t < TILES; t++) begin
+        for (int j = 0; j < record.lines[t].size(); j++) begin
+          if (record.lines[t][j] == stale_line) begin
+            low.push_back(record.low[t][j]);
+            high.push_back(record.high[t][j]);
+            record.low[t][j]  = stale_view;
+            record.high[t][j] = stale_view;
+            found++;
+          end
+        end
+      end
+      if (found == 0) begin
+        return 1'b0;
+      end
+      observed            = stale_line.observed;
+      stale_line.observed = stale_view;
+      old                 = state.check(record, seen, allowed);
+      stale_line.observed = observed;
+      for (int t = 0; t < TILES; t++) begin
+        for (int j = 0; j < record.lines[t].size(); j++) begin
+          if (record.lines[t][j] == stale_line) begin
+            record.low[t][j]  = low.pop_front();
+            record.high[t][j] = high.pop_front();
+          end
+        end
+      end
+      if (old) begin
+        stale_lookups++;
+      end
+      return old;
+    endfunction
+
     // A parity error in slot s of bucket b of tile t and a rule write of
     // entry to the same slot that the core takes at edge take after the
     // report is taken. The model's floor moves to the write's view at the
     // edge at which reg_ack rises, so every lookup sampled later is judged
-    // against the new entry. Without a timed write the round only shows
-    // where the load and the copy land.
+    // against the new entry. One that gives exactly the old entry's result
+    // is counted in stale_lookups, and any other result fails. Without a
+    // timed write the round only shows where the load and the copy land.
     task meeting_round(int t, int b, int s, entry_t entry, bit write_timed, int take, int phase, string label,
                        output tile_round_t seen);
       timeline_c line;
@@ -2753,6 +2808,9 @@ module tcam_tb;
       if (write_timed) begin
         timed_access(TIMED_WRITE, t, b, sample_ps, label, s);
         view = line.last();
+        stale_line  = line;
+        stale_view  = fixed;
+        stale_after = -1;
         if (view <= fixed) begin
           fail($sformatf("%s: the rule write left the model's view of the bucket as it was", label));
         end
@@ -2773,6 +2831,7 @@ module tcam_tb;
         end
       end
       tile_round_close(t, b, 1, 0, label, report_edge, seen);
+      stale_line = null;
       line.commit(fixed);
       seen.take = write_timed ? REPORT_EDGE + take : -1;
       seen.ack  = ack;
@@ -2782,19 +2841,22 @@ module tcam_tb;
     int meetings;
 
     // One round with a write to the next slot in turn; count is the number
-    // of failures in it
-    task meeting_write(int t, int b, int take, int phase, output tile_round_t seen, output int count);
+    // of failures in it and stale the lookups that gave the old entry
+    task meeting_write(int t, int b, int take, int phase, output tile_round_t seen, output int count,
+                       output int stale);
       int    s;
       string label;
       s     = meetings % SLOTS;
       label = $sformatf("rule write meeting a repair, slot %0d, reports at frame position %0d, write taken at +%0d", s,
                         phase, REPORT_EDGE + take);
+      stale_lookups = 0;
       collect_start(label);
       meeting_round(t, b, s, make_entry(random_key(), '0, MEETING_RULE - meetings, 1'b1), 1'b1, take, phase, label,
                     seen);
       count = collect_end();
-      $display("NOTE %s: load at +%0d, copy at +%0d, reg_ack at +%0d; %0d lookups failed, %0d of them sampled after reg_ack",
-               label, seen.load, seen.copy, seen.ack, collected, collected_after);
+      stale = stale_lookups;
+      $display("NOTE %s: load at +%0d, copy at +%0d, reg_ack at +%0d; %0d lookups failed, %0d of them sampled after reg_ack; %0d gave the old entry where only the new one is allowed",
+               label, seen.load, seen.copy, seen.ack, collected, collected_after, stale);
       meetings++;
     endtask
 
@@ -2804,7 +2866,9 @@ module tcam_tb;
     // shadow copy just before the write's WRITE beat serve the old entry
     // from the spill table after the acknowledge, when the write's active
     // macro takes an idle cycle before the fence (Mafikeng-TCAM Design
-    // Review, section 9, R14).
+    // Review, section 9, R14). Those lookups are counted over both scans
+    // and judged by the sign-off through write_repair_stale_lookups, so
+    // that a miss leaves the run's other checks and figures standing.
     task write_meets_repair();
       int          t;
       int          b;
@@ -2815,7 +2879,12 @@ module tcam_tb;
       int          ahead;
       int          between;
       int          count;
+      int          stale;
+      int          stale_total;
+      int          stale_rounds;
       string       failing;
+      string       stale_takes;
+      string       stale_phases;
       tile_round_t calibration;
       tile_round_t seen;
 
@@ -2850,13 +2919,22 @@ module tcam_tb;
       first   = calibration.load - REPORT_EDGE - 12;
       first   = (first < -REPORT_EDGE) ? -REPORT_EDGE : first;
       last    = calibration.copy - REPORT_EDGE + 4;
-      ahead   = 0;
-      between = 0;
-      failing = "";
+      ahead        = 0;
+      between      = 0;
+      failing      = "";
+      stale_total  = 0;
+      stale_rounds = 0;
+      stale_takes  = "";
+      stale_phases = "";
       for (take = first; take <= last; take++) begin
-        meeting_write(t, b, take, phase, seen, count);
+        meeting_write(t, b, take, phase, seen, count, stale);
         if (count > 0) begin
           failing = {failing, $sformatf(" +%0d", seen.take)};
+        end
+        if (stale > 0) begin
+          stale_takes = {stale_takes, $sformatf(" +%0d", seen.take)};
+          stale_total += stale;
+          stale_rounds++;
         end
         if (seen.load >= 0 && seen.take < seen.load) begin
           ahead++;
@@ -2880,9 +2958,14 @@ module tcam_tb;
       ahead   = 0;
       failing = "";
       for (phase = 0; phase < FRAME - 1; phase++) begin
-        meeting_write(t, b, take, phase, seen, count);
+        meeting_write(t, b, take, phase, seen, count, stale);
         if (count > 0) begin
           failing = {failing, $sformatf(" %0d", phase)};
+        end
+        if (stale > 0) begin
+          stale_phases = {stale_phases, $sformatf(" %0d", phase)};
+          stale_total += stale;
+          stale_rounds++;
         end
         if (seen.load >= 0 && seen.take < seen.load) begin
           ahead++;
@@ -2893,6 +2976,12 @@ module tcam_tb;
       end
       $display("NOTE rule write meeting a repair: %0d frame positions, write at +%0d, %0d writes ahead of the load; failing at frame positions%s",
                FRAME - 1, REPORT_EDGE + take, ahead, (failing == "") ? string'(" none") : failing);
+
+      // Lookups after reg_ack that gave the old entry, limit 0
+      $display("NOTE rule write meeting a repair: %0d lookups gave the old entry where only the new one is allowed, in %0d of %0d rounds (write at%s; frame positions%s), judged on write_repair_stale_lookups",
+               stale_total, stale_rounds, last - first + FRAME, (stale_takes == "") ? string'(" none") : stale_takes,
+               (stale_phases == "") ? string'(" none") : stale_phases);
+      $display("FIGURE write_repair_stale_lookups %0d", stale_total);
     endtask
 
     // --------------------------------------------------------------------------
