@@ -69,13 +69,17 @@ test-equiv-eco: $(ECO_EQUIV_INPUTS) tests/cases/eco_changed_gate.tcl
 
 # A grade other than 1000 is release 1.1's RTL laid out afresh, so its final
 # top is proved against the same patched RTL by the same job (make
-# GRADE=1200 equiv-grade-tcam_top); the compact derivative's against
-# release 1.3.1's
+# GRADE=1200 equiv-grade-tcam_top); a derivative's against its own patched
+# copy, release 1.3.1's for the compact derivative and the 5-slot copy for
+# release 3.0
 GRADE_EQUIV_DIR := $(BUILD)/tcam_top/equiv
+
+design_rtl_files = $(DESIGN_SOURCE)/rtl/tcam_pkg.sv \
+  $$(ls $(DESIGN_SOURCE)/rtl/*.sv | grep -v '/tcam_pkg.sv$$' | LC_ALL=C sort | tr '\n' ' ')
 
 $(GRADE_EQUIV_DIR)/passed: $(BUILD)/tcam_top/5_final.v $(DESIGN_SOURCE)/RTL_READY tools/tcam_top_eco.eqcheck.yaml \
     tools/functional_netlist.tcl tools/eco.mk
-	$(call eco_equiv_run,$(GRADE_EQUIV_DIR),$(BUILD)/tcam_top/5_final.v,0,$(if $(OUTLINE),$(slots_rtl_files)))
+	$(call eco_equiv_run,$(GRADE_EQUIV_DIR),$(BUILD)/tcam_top/5_final.v,0,$(if $(OUTLINE),$(design_rtl_files)))
 	touch $@
 
 equiv-grade-tcam_top: $(GRADE_EQUIV_DIR)/passed

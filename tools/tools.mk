@@ -43,10 +43,11 @@ MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 # ----------------------------------------------------------------------------
 
 # Release 1.0's RTL; a later grade takes release 1.1's, the same files and
-# those that the error count's patch adds, from the patched RTL copy. The
-# compact derivative takes release 1.3.1's copy, whose slots patch adds no
-# file (DESIGN_SOURCE in the Makefile). The copy's files are only ordered
-# after its stamp, so the rules that read them also name the stamp.
+# those that the error count's patch adds, from the patched RTL copy. A
+# derivative takes its own copy (DESIGN_SOURCE in the Makefile) with the
+# files that any of its patches adds (DESIGN_PATCHES). The copy's files are
+# only ordered after its stamp, so the rules that read them also name the
+# stamp.
 RELEASE_RTL_FILES := rtl/tcam_pkg.sv $(filter-out rtl/tcam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 ifeq ($(GRADE),1000)
@@ -54,7 +55,7 @@ RTL_PACKAGE := rtl/tcam_pkg.sv
 RTL_FILES   := $(RELEASE_RTL_FILES)
 RTL_READY   :=
 else
-GRADE_NEW_RTL := $(filter-out $(RELEASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(ECO_DIR)/rtl.patch))
+GRADE_NEW_RTL := $(filter-out $(RELEASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(DESIGN_PATCHES)))
 RTL_PACKAGE   := $(DESIGN_SOURCE)/rtl/tcam_pkg.sv
 RTL_FILES     := $(addprefix $(DESIGN_SOURCE)/,$(RELEASE_RTL_FILES) $(sort $(GRADE_NEW_RTL)))
 RTL_READY     := $(DESIGN_SOURCE)/RTL_READY
