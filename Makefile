@@ -66,8 +66,9 @@ export FLOW_CTS_INPUT := $(CTS_INPUT)
 CONFIG_tcam_tile := tcam_tile$(GRADE_SUFFIX)
 CONFIG_tcam_top  := tcam_top$(GRADE_SUFFIX)
 
-# Constraints that every mode of the grade reads
-GRADE_SDC := constraints/grade.sdc constraints/grades/$(GRADE).sdc
+# Constraints that every mode of the grade reads, and a derivative's own
+# port budgets
+GRADE_SDC := $(strip constraints/grade.sdc constraints/grades/$(GRADE).sdc $(wildcard constraints/outlines/$(OUTLINE).sdc))
 
 # Release 1.1: the error count, a change on the routed release 1.0 top
 ECO_NAME    := error_count
@@ -82,6 +83,11 @@ ECO_RESULTS := $(BUILD)/$(ECO_LEVEL)
 DESIGN_SOURCE_compact := $(BUILD)/eco/shadow_slots/src
 DESIGN_SOURCE_slots5  := $(BUILD)/eco/slots5/src
 DESIGN_SOURCE         := $(if $(OUTLINE),$(DESIGN_SOURCE_$(OUTLINE)),$(ECO_SOURCE))
+
+# The RTL patches of each copy, in the order in which they are applied
+DESIGN_PATCHES_compact := $(ECO_DIR)/rtl.patch eco/shadow_slots/rtl.patch
+DESIGN_PATCHES_slots5  := $(DESIGN_PATCHES_compact) eco/slots5/rtl.patch
+DESIGN_PATCHES         := $(if $(OUTLINE),$(DESIGN_PATCHES_$(OUTLINE)),$(ECO_DIR)/rtl.patch)
 
 -include tools/tools.mk
 
@@ -134,7 +140,7 @@ place_sections     := Common|Placement
 cts_sections       := Common|Placement|Clock tree
 route_sections     := Common
 eco_sections       := Common|Timing repair on the routed database
-finish_sections    := Common
+finish_sections    := Common|Drop
 views_sections     := Common
 
 $(foreach stage,$(STAGES),$(BUILD)/%/settings/$(stage).txt): flow/%/setup.tcl flow/%/grade_$(GRADE).tcl \
@@ -573,9 +579,10 @@ endif
 # Static drop of the top's grid before routing, for each workload: the
 # tiles at the compact tile's sign-off power over the whole functional run
 # and over the March window, the spine's cells at release 1.3's sign-off
-# figures less its tiles', spread by area over the placed cells
+# figures less its tiles', spread by area over the placed cells. A
+# derivative with tiles of its own sets its figures in its make file.
 IR_ESTIMATE_DEF       ?= $(BUILD)/tcam_top/2_place.def
-IR_ESTIMATE_WORKLOADS := func:30.6:7.3 bist:43.7:7.2
+IR_ESTIMATE_WORKLOADS ?= func:30.6:7.3 bist:43.7:7.2
 
 ir-estimate: $(IR_ESTIMATE_DEF)
 	$(foreach workload,$(IR_ESTIMATE_WORKLOADS),\

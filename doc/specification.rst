@@ -2135,11 +2135,78 @@ rows moved by a quarter, a half and three quarters of the pitch.
 17.9 Port registers and budgets
 -------------------------------
 
-The tile's port-input capture registers were clocked 30 to 47 ps before
-the tile's mean sink arrival at SS in every build (section 16.8). The
-derivative's tree is built so that the port registers are clocked at the
-tile's mean sink arrival, from which the port budgets count, and the
-budgets are derived again from the derivative's distances. The run record
-slots5_clock gives the arrival of the port registers against the median
-and the mean sink arrival, from make report-port-arrival-tcam_tile, before
-and after.
+The tile's port registers are clocked at the tile's median sink arrival. In
+the derivative's routed tile, report-port-arrival-tcam_tile puts the key
+registers 10 to 13 ps before the median of 274.7 ps at SS and the command
+registers 13 ps before to 1 ps after it (run slots5_clock). The 30 to 47 ps
+of section 16.8 is not an early clock. A port budget counts from a
+reference register at the mean arrival, and the sign-off times that
+register's clock late and the capture register's clock early, 5% either
+way, with no credit for the tree that they share. At SS that puts the
+capture register about 40 ps before the reference, and at FF it puts the
+reference about 25 ps before the capture register for hold, so that hold
+repair buffers every port input whose own path is shorter. Both belong to
+the tile's side of each port path.
+
+Each spine-to-tile and tile-to-spine path has 803 ps of the 0.833 ns cycle
+after the 30 ps uncertainty. The outside needs follow section 16.5's method
+from the distances of the trial top's placement, and the inside needs from
+the distance between each pin and the farthest register of its class in
+the trial tile, each at 0.7 ps/um beyond section 11's 20 um. The hold
+buffers that make up 25 ps at FF take about 2.45 times as long at SS
+(61 ps), and only the inputs need them. The margin left is shared evenly
+between the spine and the tile. The derivation is given in the following
+table, in ps at SS.
+
+================================ ============ ============ ============
+Step                             core_rst_n,  cmd\_,       lookup\_,
+                                 key\_        bist_start   rsp\_, bist\_
+================================ ============ ============ ============
+outside distance                 181 um       176 um       185 um
+outside need (section 11 by      260 - 6 =    200 + 18 =   150 + 25 =
+distance)                        254          218          175
+farthest register from its pin   25 um        110 um       222 um
+inside need (section 11 by       50 + 4 = 54  240 + 63 =   100 + 141 =
+distance)                                     303          241
+reference against capture, SS    40           40           40
+hold buffers for 25 ps at FF     61           61           \-
+inside need in all               155          404          281
+margin, shared evenly            394          181          347
+outside budget                   450          310          350
+inside budget                    353          493          453
+================================ ============ ============ ============
+
+The budgets stand in constraints/outlines/slots5.sdc, which
+constraints/grade.sdc reads only when TCAM_OUTLINE is slots5, and in the
+port entries of signoff/tcam_tile_slots5.toml. Releases 1.0 to 2.0 keep
+those of section 13.3. The outside distances run from the key registers at
+the spine's south end to the north-west tile's key pins, and from the
+command unit, which the placer puts beside the register core 25 to 85 um
+up the spine, to the north tiles' command and response pins.
+
+Synthesis and repair take the time that a budget leaves, so the split
+moves slack between the classes rather than adding it. In the routed tile
+the far inputs went from +38.9 to +104.3 ps, the outputs from +64.0 to
++160.0 ps and the near inputs from +35.7 to +29.4 ps against the grade's
+budgets (run slots5_floorplan). The top times the tile by its timing view,
+whatever the split, and its spine-to-tile and tile-to-spine paths keep
++114.4 and +114.8 ps at SS in the routed top. There the spine takes more
+than its share on the responses, because each tile's rsp_valid gates the
+64 response bits in the command unit (44 loads on one net), so the
+distance rule does not bound the spine's side of those paths.
+
+17.10 Spare cells
+-----------------
+
+The clusters follow section 14 from the derivative's macros, fences and
+units, with more places where the outline is deeper. The tile's 38 um band
+takes two rows of five clusters, a quarter and three quarters up it, and
+the 122 um pin column three clusters, at a sixth, a half and five sixths
+of its height, since release 2.0's single band row and two column places
+left cells 30.5 um from a cluster centre. The tile then has 25 clusters
+and 500 spares (4.1% of its placed cells), and its furthest logic cell
+stands 24.1 um from a centre. The top's spine grid takes six rows in the
+265 um die, 43.8 um apart, and a flop pair joins a register only within
+7 um of its place, so that no spare stands more than 7.2 um from its
+cluster's centre. The top then has 17 clusters and 357 spares, with its
+furthest cell 25.1 um from a centre (run slots5_floorplan).

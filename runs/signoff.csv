@@ -53,6 +53,28 @@ tcam_tile_compact,setup_slack_ns,0.029738
 tcam_tile_compact,synth_cells,8331
 tcam_tile_compact,timed_endpoints,14992
 tcam_tile_compact,wire_length_um,228815
+tcam_tile_slots5,bench_fence_ahead_repair_cycles,100
+tcam_tile_slots5,bench_fence_unfence_repair_cycles,100
+tcam_tile_slots5,bench_latency_cycles,11
+tcam_tile_slots5,bench_lookup_rate_gps,1.16297
+tcam_tile_slots5,bench_march_end_ns,13650.5
+tcam_tile_slots5,bench_march_start_ns,9405.22
+tcam_tile_slots5,bench_mbist_cycles,5126
+tcam_tile_slots5,bench_repair_worst_cycles,100
+tcam_tile_slots5,bench_unfence_repair_cycles,85
+tcam_tile_slots5,bench_write_ahead_repair_cycles,100
+tcam_tile_slots5,cell_area_um2,1957.26
+tcam_tile_slots5,core_area_um2,29266.9
+tcam_tile_slots5,die_area_um2,30053.2
+tcam_tile_slots5,excepted_endpoints,24
+tcam_tile_slots5,exceptions,11
+tcam_tile_slots5,hold_slack_ns,0.017241
+tcam_tile_slots5,period_ns,0.833
+tcam_tile_slots5,power_mw,37.4116
+tcam_tile_slots5,setup_slack_ns,0.041435
+tcam_tile_slots5,synth_cells,10227
+tcam_tile_slots5,timed_endpoints,18040
+tcam_tile_slots5,wire_length_um,252246
 tcam_tile_spares,bench_latency_cycles,11
 tcam_tile_spares,bench_lookup_rate_gps,1.16297
 tcam_tile_spares,bench_march_end_ns,13386.2
@@ -166,6 +188,29 @@ tcam_top_shadow_slots,setup_slack_ns,0.074675
 tcam_top_shadow_slots,synth_cells,10527
 tcam_top_shadow_slots,timed_endpoints,17808
 tcam_top_shadow_slots,wire_length_um,116805
+tcam_top_slots5,bench_fence_ahead_repair_cycles,100
+tcam_top_slots5,bench_fence_unfence_repair_cycles,100
+tcam_top_slots5,bench_latency_cycles,11
+tcam_top_slots5,bench_lookup_rate_gps,1.16297
+tcam_top_slots5,bench_march_end_ns,13650.5
+tcam_top_slots5,bench_march_start_ns,9405.22
+tcam_top_slots5,bench_mbist_cycles,5126
+tcam_top_slots5,bench_repair_worst_cycles,100
+tcam_top_slots5,bench_unfence_repair_cycles,85
+tcam_top_slots5,bench_write_ahead_repair_cycles,100
+tcam_top_slots5,cell_area_um2,2379.73
+tcam_top_slots5,core_area_um2,14186.3
+tcam_top_slots5,die_area_um2,143631
+tcam_top_slots5,excepted_endpoints,684
+tcam_top_slots5,exceptions,28
+tcam_top_slots5,hold_slack_ns,0.017584
+tcam_top_slots5,max_delays_ns,0.833
+tcam_top_slots5,period_ns,0.833
+tcam_top_slots5,power_mw,157.544
+tcam_top_slots5,setup_slack_ns,0.104356
+tcam_top_slots5,synth_cells,11794
+tcam_top_slots5,timed_endpoints,19788
+tcam_top_slots5,wire_length_um,145668
 tcam_top_spares,bench_latency_cycles,11
 tcam_top_spares,bench_lookup_rate_gps,1.16297
 tcam_top_spares,bench_march_end_ns,13386.2

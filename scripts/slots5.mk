@@ -56,6 +56,16 @@ slots5-source: $(SLOTS5_SOURCE)/RTL_READY $(SLOTS5_SOURCE)/READY
 $(BUILD)/tcam_tile/2_place.odb $(BUILD)/tcam_top/2_place.odb: $(RTL_PACKAGE)
 
 # -----------------------------------------------------------------------------
+# Drop estimate
+# -----------------------------------------------------------------------------
+
+# The tiles and the spine's cells at the derivative's sign-off figures
+# (run slots5_closure): each tile at 37.4 mW over the functional run and
+# 53.8 mW over the March window, and the spine's cells at the top's power
+# less its four tiles'
+IR_ESTIMATE_WORKLOADS := func:37.4:7.9 bist:53.8:8.1
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 

@@ -28,38 +28,39 @@ gds   = "build/slots5_1200/tcam_tile/5_final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
-# The constraints take the grade's period and budgets from TCAM_GRADE
+# The constraints take the grade's period from TCAM_GRADE and the
+# derivative's port budgets from TCAM_OUTLINE
 [[mode]]
 name = "func"
 sdc  = ["constraints/tcam_tile/func.sdc"]
-vars = { TCAM_GRADE = "1200" }
+vars = { TCAM_GRADE = "1200", TCAM_OUTLINE = "slots5" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/tcam_tile/mbist.sdc"]
-vars = { TCAM_GRADE = "1200" }
+vars = { TCAM_GRADE = "1200", TCAM_OUTLINE = "slots5" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tcam_tile/shift.sdc"]
-vars = { TCAM_GRADE = "1200" }
+vars = { TCAM_GRADE = "1200", TCAM_OUTLINE = "slots5" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Spine register to tile register in one 0.833 ns cycle: the tile keeps its
-# inside time of the 1.0 GHz grade and the spine gives up the rest
-# (Mafikeng-TCAM Design Specification, section 13). The same delays stand in
-# shift mode.
+# Spine register to tile register in one 0.833 ns cycle, split from the
+# derivative's distances with the tile's reference-against-capture
+# difference on the tile's side (Mafikeng-TCAM Design Specification,
+# section 17.9). The same delays stand in shift mode.
 [[timing.port]]
 name     = ["core_rst_n", "key_*"]
-input_ns = [0.0, 0.533]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name     = ["cmd_*", "bist_start"]
-input_ns = [0.0, 0.433]
+input_ns = [0.0, 0.310]
 
 [[timing.port]]
 name      = ["lookup_*", "rsp_*", "bist_done", "bist_fail*"]
-output_ns = [0.0, 0.533]
+output_ns = [0.0, 0.350]

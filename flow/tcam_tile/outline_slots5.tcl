@@ -65,6 +65,14 @@ set scan_chains         [list core_clk [list 0 [flow_package_value TILE_CHAINS]]
 # add the least wire
 set spare_chain_join        least_wire
 
+# With release 2.0's plan the 38 um band (one row half way up) and the
+# 122 um pin column (clusters a quarter and three quarters up) left cells
+# 30.5 um from a cluster centre, beyond the 30 um rule. The band takes two
+# rows, a quarter and three quarters up, and the column three clusters,
+# which bring the furthest place down to about 25 um.
+set spare_band_depths       {0.25 0.75}
+set spare_column_places     {column_south 0.1667 column_middle 0.5 column_north 0.8333}
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

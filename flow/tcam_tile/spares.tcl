@@ -65,22 +65,37 @@ foreach slot [lsort -integer [lsort -unique [lmap key [array names spare_edge] {
 }
 
 # South band: five clusters evenly across the core east of the pin column,
-# half way up to the macros
+# in one row half way up to the macros. A deeper band may take more rows
+# (spare_band_depths, as fractions of the band's height), numbered on from
+# the south row.
 set spare_column [lindex [[[flow_block] findRegion pin_column] getBoundaries] 0]
 set spare_band_x0 [flow_microns [$spare_column xMax]]
-set spare_band_y  [expr {($spare_core_y0 + $macro_y) / 2}]
 set spare_bands   5
-for {set band 0} {$band < $spare_bands} {incr band} {
-  spare_cluster band$band \
-    [expr {$spare_band_x0 + ($band + 0.5) * ($spare_core_x1 - $spare_band_x0) / $spare_bands}] $spare_band_y
+if {![info exists spare_band_depths]} {
+  set spare_band_depths {0.5}
+}
+set spare_band_index 0
+foreach depth $spare_band_depths {
+  set spare_band_y [expr {$spare_core_y0 * (1 - $depth) + $macro_y * $depth}]
+  for {set band 0} {$band < $spare_bands} {incr band} {
+    spare_cluster band$spare_band_index \
+      [expr {$spare_band_x0 + ($band + 0.5) * ($spare_core_x1 - $spare_band_x0) / $spare_bands}] $spare_band_y
+    incr spare_band_index
+  }
 }
 
-# Pin column: a quarter and three quarters up, inside its fence
+# Pin column: a quarter and three quarters up, inside its fence, unless
+# the outline names other places (spare_column_places, name and fraction
+# of the column's height)
+if {![info exists spare_column_places]} {
+  set spare_column_places {column_south 0.25 column_north 0.75}
+}
 set spare_column_x  [flow_microns [expr {([$spare_column xMin] + [$spare_column xMax]) / 2}]]
 set spare_column_y0 [flow_microns [$spare_column yMin]]
 set spare_column_dy [flow_microns [$spare_column dy]]
-spare_cluster column_south $spare_column_x [expr {$spare_column_y0 + 0.25 * $spare_column_dy}] pin_column
-spare_cluster column_north $spare_column_x [expr {$spare_column_y0 + 0.75 * $spare_column_dy}] pin_column
+foreach {name fraction} $spare_column_places {
+  spare_cluster $name $spare_column_x [expr {$spare_column_y0 + $fraction * $spare_column_dy}] pin_column
+}
 
 # Beside the registers of the tile control and of the BIST engine
 spare_cluster control {*}[spare_unit_centre u_control. registers] pin_column

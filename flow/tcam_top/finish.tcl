@@ -19,13 +19,17 @@ set_layer_rc -layer M9 -resistance 8.89465e-3
 # The tiles' timing views carry no power. Each tile counts as in the memory
 # BIST, its worst case: all 2 x SLOTS macros accessed every cycle at 3.5 pJ
 # an access, and its cells at 11.0 mW at 1.0 GHz, the figure of the routed
-# tile's report_power at SS with default activity. Both scale with the
-# grade's clock.
+# four-slot tile's report_power at SS with default activity, or at the
+# figure that a derivative's outline gives its own tile (tile_cell_power).
+# Both scale with the grade's clock.
+if {![info exists tile_cell_power]} {
+  set tile_cell_power 11.0e-3
+}
 set ir_scene      func_ss
 set clock_scale   [expr {$flow_grade / 1000.0}]
 set macro_power   [expr {3.5e-3 * $clock_scale}]
 set tile_macros   [expr {2 * [flow_package_value SLOTS]}]
-set tile_cells    [expr {11.0e-3 * $clock_scale}]
+set tile_cells    [expr {$tile_cell_power * $clock_scale}]
 foreach inst [flow_macros $macro_master] {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tile_macros * $macro_power + $tile_cells}] \
     -corner $ir_scene

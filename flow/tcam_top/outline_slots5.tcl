@@ -60,6 +60,16 @@ set m8_strap_pitch      5.4
 set tile_outer_halo     1.62
 
 # -----------------------------------------------------------------------------
+# Drop
+# -----------------------------------------------------------------------------
+
+# Cell power of the 5-slot tile at 1.0 GHz for the flow's own drop, from
+# report_power at SS with default activity (cells and clock, macros apart)
+# on the routed tile: 18.1 mW at 1.2 GHz. The same report gives the routed
+# four-slot tile's 11.0 mW.
+set tile_cell_power     15.1e-3
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
@@ -77,6 +87,14 @@ set scan_chains         [list \
 # Each spare flop joins its scan chain where the steps into and out of it
 # add the least wire
 set spare_chain_join        least_wire
+
+# Five grid rows in the 265 um die stand 52.5 um apart and left a placed
+# cell 29.2 um from the nearest cluster centre; six bring the rows to
+# 43.8 um apart, as in release 2.0's die. A flop pair that joined a
+# register 9 um from its place stood 7.3 um from its cluster's centre, so
+# the pair joins a register only within 7 um.
+set spare_rows              6
+set spare_flop_reach        7.0
 
 # -----------------------------------------------------------------------------
 # Clock tree

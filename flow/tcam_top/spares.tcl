@@ -34,7 +34,7 @@ set spare_clock_port     core_clk
 set spare_cluster_width  3.0
 set spare_clearance      1.0
 set spare_chain_reach    10.0
-set spare_flop_reach     10.0
+set spare_flop_reach     [expr {[info exists spare_flop_reach] ? $spare_flop_reach : 10.0}]
 
 # Furthest logic cell from the nearest cluster centre, and furthest spare
 # from its own
@@ -62,9 +62,11 @@ set spare_core_y0 [flow_microns [$spare_core yMin]]
 set spare_core_dy [flow_microns [$spare_core dy]]
 
 # Grid: two columns a quarter and three quarters across the spine, five rows
-# evenly up it. The north-east place falls on the monitor keep-out and moves
-# south of it.
-set spare_rows 5
+# evenly up it unless the outline sets spare_rows. The north-east place
+# falls on the monitor keep-out and moves south of it.
+if {![info exists spare_rows]} {
+  set spare_rows 5
+}
 for {set row 0} {$row < $spare_rows} {incr row} {
   set y [expr {$spare_core_y0 + ($row + 0.5) * $spare_core_dy / $spare_rows}]
   spare_cluster west$row [expr {$spare_spine_x0 + 0.25 * ($spare_spine_x1 - $spare_spine_x0)}] $y
