@@ -374,8 +374,9 @@ test-scan-description: $(BUILD)/tcam_top/5_final.odb $(BUILD)/tcam_tile/5_final.
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own checks with their seen-to-fail cases, for every release:
 # 1.0 and its change 1.1, 1.2 (the 1.2 GHz grade), 1.3 (the grade with spare
-# cells) and its metal-only change 1.3.1, and 2.0 (the compact derivative).
-# The layouts run in three chains side by side, each at the pinned thread
+# cells) and its metal-only change 1.3.1, 2.0 (the compact derivative) and
+# 3.0 (the five-slot derivative).
+# The layouts run in four chains side by side, each at the pinned thread
 # count; the sign-off runs follow one at a time, since each takes most of
 # the memory.
 signoff: layouts
@@ -390,11 +391,12 @@ signoff: layouts
 	$(SPARES_1200) grade-signoff slots-signoff
 	$(MAKE) compare-abstract-spares
 	$(COMPACT_1200) grade-signoff
+	$(SLOTS5_1200) grade-signoff
 
-# Hand-off views of every release in three chains side by side: releases
-# 1.0, 1.1 and 1.2, release 1.3 and its change, and release 2.0
+# Hand-off views of every release in four chains side by side: releases
+# 1.0, 1.1 and 1.2, release 1.3 and its change, release 2.0 and release 3.0
 layouts:
-	$(MAKE) -j3 layouts-1.2 layouts-1.3.1 layouts-2.0
+	$(MAKE) -j4 layouts-1.2 layouts-1.3.1 layouts-2.0 layouts-3.0
 
 layouts-1.2:
 	$(MAKE) handoff handoff-1.0
@@ -639,7 +641,7 @@ ci-spares:
 ci-compact:
 	$(COMPACT_1200) compact-ci
 
-ci: ci-layout ci-floorplan ci-function ci-eco ci-grade ci-spares ci-compact
+ci: ci-layout ci-floorplan ci-function ci-eco ci-grade ci-spares ci-compact ci-slots5
 
 .PHONY: ci ci-function ci-layout ci-floorplan ci-eco ci-grade ci-spares ci-compact
 

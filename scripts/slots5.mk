@@ -70,10 +70,10 @@ IR_ESTIMATE_WORKLOADS := func:37.4:7.9 bist:53.8:8.1
 # -----------------------------------------------------------------------------
 
 # The 5-slot tile through placement with its spares, and the top's lock,
-# design and bench
+# design, bench and mutants
 slots5-ci: grade-design spares-tcam_tile
 	$(spares_tile_ci)
-	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_top).toml --only lock,design,bench \
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/$(CONFIG_tcam_top).toml --only lock,design,bench,mutants \
 	  --out $(CI_OUT)/tcam_top_function
 
 .PHONY: slots5-ci
