@@ -684,8 +684,8 @@ and read only the requirements, both specifications and the locked limits.
 The review worked the repair cases of section 17.5 step by step, counted
 area, pins and tracks, estimated the drop and the port budgets, and
 checked the register map. The findings are given in the following table.
-The covering tests and runs named are those that the derivative's build
-is to show; each is marked open until it has been run.
+The covering tests and runs are those of the derivative's build in
+build/slots5_1200 (runs slots5_repair, slots5_floorplan and slots5_closure).
 
 ==== ============================================== ======== ================================================== ==========================
 Case Failing case                                   Severity Fix                                                Covered by
@@ -710,18 +710,21 @@ R4   The BIST row left the waiting repair without   medium   The start waits for
 R5   With five or more buckets with bad shadow      medium   Stated as a condition of the bound: software       specification, section
      words the failed-load table is pushed round             writes every bucket that lookups reach, or runs    17.5
      and their loads repeat without end                      the BIST, first. Not changed in the design
-R6   Ten collars give at least 2,147 tile flops,    medium   Six chains kept: the synthesized tile has 2,235    check-scan (open)
-     which the chain rule of section 8 would put on          flops, 373 a chain, within 400 with the spare
-     seven chains, and the plan kept six                     flops, so the top's ports stay as they are
-R7   452 rows hold 54.07% and the next row count    medium   The outline is fixed at 452 rows; the floorplan    check-floorplan (open)
-     exceeds the 30,200 um2 limit, so the tile               check holds 54 +/- 2%, and 444 rows (55%) remain
-     cannot grow                                             within it
+R6   Ten collars give at least 2,147 tile flops,    medium   Six chains kept: the synthesized tile has 2,235    check-scan and check-
+     which the chain rule of section 8 would put on          flops, 373 a chain, within 400 with the spare      spares: chains of 376 to
+     seven chains, and the plan kept six                     flops, so the top's ports stay as they are         387 flops in the tile, at
+                                                                                                                most 389 in the spine (run
+                                                                                                                slots5_floorplan)
+R7   452 rows hold 54.07% and the next row count    medium   The outline is fixed at 452 rows; the floorplan    check-floorplan: 54.40%
+     exceeds the 30,200 um2 limit, so the tile               check holds 54 +/- 2%, and 444 rows (55%) remain   placed, 55.14% routed (run
+     cannot grow                                             within it                                          slots5_floorplan)
 R8   Nets between the pin column and the slots      medium   Judged on the trial's global route: no overflow,   run slots5_floorplan
      would raise M6 over slot 0's active macro to            M6 at 19% of the tile
      about 88% of its tracks
-R9   Spare clusters along a 38 um band leave band   medium   The spare plan places the derivative's clusters by check-spares (open)
-     cells about 31 um from the nearest centre,              the outline's own rows
-     beyond the 30 um of section 14
+R9   Spare clusters along a 38 um band leave band   medium   The tile's plan takes two rows of band clusters    check-spares: furthest
+     cells about 31 um from the nearest centre,              and three in the pin column, and the top's six     logic cell 24.1 um (tile),
+     beyond the 30 um of section 14                          rows in the spine channel, set in the outline's    25.1 um (top), run
+                                                             files                                              slots5_floorplan
 R10  The interface's section 7 kept the 1.0 GHz     medium   Section 7 gives 0.833 ns and 1.1625 G lookups/s    interface, section 7
      clock and rate
 R11  48 M7 pitches across the wider tiles give 6.17 low      The pitch is given in um                           specification, section
@@ -732,11 +735,11 @@ R12  Port registers aimed at the median arrival,    low      The port registers 
 R13  A rule write that meets a repair can wait      low      The bound is given in the interface, section 7     interface, section 7
      about 81 cycles, against the 32 that the
      interface states
-R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write on testbench, rule write
-     READ_BUCKET sent before a rule write's WRITE            the bus is writing waits for its WRITE beat, and   meeting a repair of its
-     beat loads the old shadow word, and the spill           the rule write's hold covers a load granted in the bucket (open)
-     slot serves it after the write's acknowledge.           same cycle. Releases 1.0 to 2.0.1 have the same
-     Found while the RTL was changed; releases 1.0           fault in their own order: a scratch test on
+R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write on repair run's write-meets-
+     READ_BUCKET sent before a rule write's WRITE            the bus is writing waits for its WRITE beat, and   repair race, goal bench_ma
+     beat loads the old shadow word, and the spill           the rule write's hold covers a load granted in the x_write_repair_stale_looku
+     slot serves it after the write's acknowledge.           same cycle. Releases 1.0 to 2.0.1 have the same    ps: 0 at five slots, 507
+     Found while the RTL was changed; releases 1.0           fault in their own order: a scratch test on        to 509 at four (listed)
      to 2.0.1 share it                                       release 1.3.1's RTL served the old entry after the
                                                              acknowledge in 56 of 96 trials (listed)
 R15  The fence-ahead race measures 100 cycles at    medium   None found that is cheap: the RTL takes 91 cycles  multi run's fence-ahead,

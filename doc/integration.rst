@@ -439,3 +439,57 @@ not line up with every copy keeps the limit but loses margin. The views of
 release 2.0 differ in every layout-dependent figure, so the chip must be
 timed with them. make handoff-2.0 writes them into
 build/compact_1200/handoff, each with the files of section 1.
+
+11. Five-slot derivative
+========================
+
+Release 3.0 holds 5,120 rules in 40 macros, five entry slots a bucket, for
+a chip that needs 25% more rules in each block (Mafikeng-TCAM Design
+Specification, section 17). It is the 1.2 GHz grade with spare cells, and
+its ports, their edges and their order along each edge, the clocks,
+resets, modes and the latency of 11 cycles are those of release 2.0. What
+differs for the chip is given in the following table, with release 2.0's
+figures from run compact_closure and release 3.0's from runs
+slots5_closure and slots5_floorplan.
+
+============================= ================================ ================================
+Item                          Release 2.0                      Release 3.0
+============================= ================================ ================================
+outline                       451.12 x 213.03 um (96,101 um2)  542.27 x 264.87 um (143,631 um2)
+tile                          196.40 x 98.28 um                241.97 x 124.20 um
+spine centre line             x = 225.56 um                    x = 271.13 um
+south pins (220) and north    at 0.192 um in five groups about the same pitch, groups and order
+pins (30)                     the centre line; results west of about the centre line
+                              the keep-out
+monitor keep-out              1 to 26 um east of the centre    the same, the top 25 um
+                              line, the top 25 um
+M9 supply straps              11 a rail, 41.73 um apart        15 a rail, 37.00 um apart
+bump feed assumed             four bumps a strap, VDD rows     five bumps a strap, VDD rows
+                              from 11.0 um, VSS rows from      from 11.9 um, VSS rows from
+                              36.0 um up                       36.9 um up, 75 a rail
+register map                  section 3 of the Interface       BIST_RESULT_HIGH at 0x0008,
+                              Specification                    CONFIG 5 and 10, SHADOW_ERROR
+                                                               slots in [24:20] (Interface
+                                                               Specification, section 7)
+scan chains                   33, at most 344 flops            33, at most 389 flops
+mean clock arrival at the     407.0 ps at SS                   429.7 ps at SS
+registers (core_clk)
+power, functional workload    129.9 mW                         157.5 mW
+power, BIST workload          182.0 mW                         223.3 mW
+static drop, functional       top 0.93% (VDD)                  top 0.94% (VDD)
+static drop, BIST, March      top 1.33% (VDD)                  top 1.35% (VDD)
+============================= ================================ ================================
+
+The pin positions are given from the die's south-west corner. The chip's
+bump array must feed each M9 strap with a 16 um bump every 50 um, the VDD
+bumps from 11.9 um and the VSS bumps from 36.9 um above the block's south
+edge; the drop figures hold for that feed (signoff/tcam_top_slots5.power.toml).
+With the rows moved by a quarter, a half and three quarters of the pitch
+the top's BIST drop stayed within 1.41% (VDD) and the sum of both levels
+within 2.05%, so the limits hold at any offset tried. Software that reads
+the BIST result of all 40 macros reads BIST_RESULT_HIGH as well. The
+repair's bound of 100 cycles holds in every case of the specification's
+section 17.5, with no cycle of margin in the worst one. The views differ in
+every layout-dependent figure, so the chip must be timed with them. make
+handoff-3.0 writes them into build/slots5_1200/handoff, each with the files
+of section 1.

@@ -22,7 +22,79 @@ Liberty and on the specification's 3.5 pJ a macro access (3.5 mW when
 clocked at 1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates. The fakeram
 macros have no layout in the kit and are empty cells in the GDS.
 
-1. Release 2.0.1
+1. Release 3.0, in preparation
+==============================
+
+Release 3.0 is the five-slot derivative: release 2.0's function at five
+entry slots a bucket, 5,120 rules in 40 macros, with a spill table of two
+buckets of five, at the 1.2 GHz grade with spare cells, in an outline of its
+own (Mafikeng-TCAM Design Specification, section 17). Both its levels give
+SIGNOFF PASS in the working build (run slots5_closure). It is not released
+yet, because its clean make signoff from a fresh clone has not been run.
+
+1.1 Changes
+-----------
+
+The RTL is release 1.3.1's with the patch set of eco/slots5: SLOTS = 5, a
+10-entry spill table, a 64-bit response bus from each tile to the spine,
+the register BIST_RESULT_HIGH for the fail bits of macros 32 to 39, and a
+new order of the spine's command jobs, in which a new repair load goes
+ahead of a software fence, an unfence and a waiting rule or select write,
+and waits only for a rule write to its own bucket that is on the bus
+(Mafikeng-TCAM Interface Specification, section 7). The tile is 241.97 x
+124.20 um (30,053 um2) and the die 542.27 x 264.87 um (143,631 um2), with
+the requirements' 54% tile utilization (55.14% routed). The tile's port
+budgets are split again from the derivative's distances (450, 310 and
+350 ps outside). The plan was reviewed before the RTL changed
+(Mafikeng-TCAM Design Review, section 9). make GRADE=1200 SPARES=1 SLOTS=5
+builds it in build/slots5_1200, and make handoff-3.0 writes its views.
+
+1.2 Releases 1.0 to 2.0.1 no longer signed off
+-----------------------------------------------
+
+The testbench now races register commands against the parity repair
+(run slots5_repair), and two of its cases find misses of the four-slot
+design in every release from 1.0 to 2.0.1. A software fence loaded just
+before two parity reports, and its unfence while the second repair waits,
+keep the second bucket unserved for 145 cycles against the requirements'
+100. A rule write that meets the repair of its own bucket lets the spill
+slot serve the old entry after the new one was seen and after the write's
+acknowledge, 509 lookups at 1.0 ns and 507 at 0.833 ns in the repair run
+(Mafikeng-TCAM Design Review, section 9, R1, R2 and R14). signoff/pending
+lists both goals for the six four-slot tops, which therefore give SIGNOFF
+OPEN, and releases 1.0, 1.1, 1.2, 1.3, 1.3.1, 2.0 and 2.0.1 are not
+signed off. Their layouts were not changed. Release 3.0 mends both: its
+races take at most 100 cycles and no lookup sees an old entry.
+
+1.3 Figures
+-----------
+
+The figures of release 3.0's working build are given in the following
+table, from run slots5_closure, with the drops on the worse rail.
+
+=============================== ================== ==================== ====================
+Figure                          Limit              tcam_tile_slots5     tcam_top_slots5
+=============================== ================== ==================== ====================
+setup slack, worst mode at SS   at least 0 ps      +41.4 ps (SO)        +104.4 ps (SO)
+hold slack, worst corner        at least 0 ps      +17.2 ps (SO)        +17.6 ps (SO)
+static drop, functional         1.0%, 2.0%         0.52% (VDD) (SO)     0.94% (VDD) (SO)
+static drop, BIST, March window 1.0%, 2.0%         0.64% (VDD) (SO)     1.35% (VDD) (SO)
+drop sum, BIST                  3%                 1.98% (VDD)          \-
+power, functional and BIST                         37.4 mW, 53.8 mW     157.5 mW, 223.3 mW
+parity error to fenced bucket   at most 100 cycles \-                   100 (SO)
+mutants caught                  26 of 30, 14 of 20 28, 17 (SO)          27, 19 (SO)
+=============================== ================== ==================== ====================
+
+With the bump rows moved by a quarter, a half and three quarters of the
+pitch the top's BIST drop stays within 1.41% (VDD) and the sum within
+2.05%. The repair's worst race takes exactly the 100 cycles, with no margin
+(Mafikeng-TCAM Design Review, section 9, R15). The pictures of the routed
+tile and top are doc/images/tile_slots5_final.png and
+doc/images/top_slots5_final.png, and their congestion maps
+doc/images/tile_slots5_congestion.png and doc/images/top_slots5_congestion.png,
+all drawn from run slots5_closure's layouts.
+
+2. Release 2.0.1
 ================
 
 Release 2.0.1 changes the testbench and the sign-off inputs of releases 1.0
@@ -31,7 +103,7 @@ release_2.0. Its testbench and its checks are recorded in run record
 memory_enables and the feed of releases 1.0 to 1.3.1 in run record
 bump_feed.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The testbench checks the pins of the 32 macros in every run, as the
@@ -58,7 +130,7 @@ Notes, section 3). make check-bump-sources compares it with each top's
 final DEF in every release, and make feed-study gives each top's drop with
 the rows moved by a quarter, a half and three quarters of the pitch.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The clean make signoff from a fresh clone of commit 37d098e (run record
@@ -74,7 +146,7 @@ on the functional workload and 1.98% (VSS) on the BIST workload, 2.66%
 BIST drop exceeds 2.0% at every top of releases 1.0 to 1.3.1, so the chip
 must place the bumps as the Integration Notes give them.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 (commit 2d77e10, run record release_2.0) is the compact
@@ -84,7 +156,7 @@ chip that carries the block sixteen times (Mafikeng-TCAM Design
 Specification, section 16). Its floorplan iterations are recorded in run
 record compact_floorplan and its sign-off in run record compact_closure.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 make GRADE=1200 SPARES=1 OUTLINE=compact builds the derivative in
@@ -107,7 +179,7 @@ show the routed tile and top, and tile_compact_congestion.png and
 top_compact_congestion.png the congestion of their global routes (run
 record compact_floorplan for the tile, compact_closure for the top).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_compact.toml and
@@ -118,7 +190,7 @@ top passes every check of the sign-off command but the mutant score
 SPARES=1 OUTLINE=compact check-ram-idle-mutants-grade stands in for the two
 memory enables. Every check of the project's own passes.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The release's figures are given in the following table.
@@ -145,7 +217,7 @@ Bench at 0.833 ns                      latency 11, 1.1625     latency 11, 1.1629
                                        cycles
 ====================================== ====================== ========================================== ========================
 
-3. Release 1.3.1
+4. Release 1.3.1
 ================
 
 Release 1.3.1 (commit ef67f56, run record release_1.3) adds the field
@@ -154,7 +226,7 @@ in the load that set the record (Mafikeng-TCAM Interface Specification,
 section 3.8). It is the first metal-only change of release 1.3's routed
 top, and the change itself is recorded in run record shadow_slots.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The RTL and bench changes stand as patches in eco/shadow_slots/, which
@@ -173,7 +245,7 @@ The picture doc/images/spine_spares.png shows the spine of release 1.3.1
 with release 1.3's spare clusters named and the 27 spares that the change
 took marked (run record shadow_slots).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_shadow_slots.toml holds the grade's
@@ -187,7 +259,7 @@ sign-off command but the mutant score (section 7.2), and make GRADE=1200
 SPARES=1 check-ram-idle-mutants-slots stands in for the undecided analysis
 of the two memory enables. The tile is that of release 1.3.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures in which release 1.3.1 differs from release 1.3 are given in
@@ -213,14 +285,14 @@ Frozen ports, pins, outline, placement unchanged              1.3.1 on 1.3: 0 ce
                                                               layers and V7 to M9 unchanged (SO)
 ====================================== ====================== ========================================== ========================
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 (commit ef67f56, run record release_1.3) is the 1.2 GHz grade
 with spare cells in both levels for metal-only changes. Its plan and build
 are recorded in run record spare_cells.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1's RTL is built at 0.833 ns by the same flow as release 1.2,
@@ -248,7 +320,7 @@ The following weaknesses of earlier releases were closed in release 1.3:
   DESIGNRULEWIDTH strip.
 - Every record counts the SLVT share one way.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The clean make signoff of commit ef67f56 took 144 minutes at 8 threads
@@ -263,7 +335,7 @@ and the top tcam_top_spares passes every check of the sign-off command but
 the mutant score (section 7.2), for which make GRADE=1200 SPARES=1
 check-ram-idle-mutants-grade stands in.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of release 1.3 are given in the following table. The drops
@@ -306,14 +378,14 @@ Spare cells, specification section 14      every kind in every    tile 340 (2.85
                                            cell within 30 um      (tile), 26.9 um (top)
 ========================================== ====================== ========================================== ========================
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 (commit f292b66, run record release_1.2) is the 1.2 GHz speed
 grade, which the chip can place where release 1.1 stands. Its closure is
 recorded in run record grade_closure.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1's RTL, ERROR_COUNT included, is synthesized and laid out
@@ -337,7 +409,7 @@ The pictures doc/images/tile_1200_final.png and
 doc/images/top_1200_final.png show the routed tile and top of the grade
 (run record grade_closure).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_1200.toml and
@@ -354,7 +426,7 @@ f292b66 change run records and documents, and add the equivalence proofs
 of the grade's levels to its own checks (run record release_1.2, section
 3).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of release 1.2 are given in the following table. Its BIST drop
@@ -402,7 +474,7 @@ BIST drop over the March window, release 1.2 drops 0.68% (VSS) at the tile,
 1.83% (VDD) at the top and 2.51% (VSS) in all on the BIST workload. Its
 functional drops there are those of the table.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 (commit c77a1b0, run record release_1.1) adds the register
@@ -411,7 +483,7 @@ result_error 1 by cause, a parity error or the BIST (Mafikeng-TCAM
 Interface Specification, section 3.7). It runs at the 1.0 GHz core clock of
 release 1.0.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.1 is built as a change on the routed release 1.0 database of
@@ -438,7 +510,7 @@ make compare-abstract-releases compares the abstracts of releases 1.0 and
 The picture doc/images/spine_change.png shows the spine of release 1.1 with
 the change's cells in colour (run record eco_error_count).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_error_count.toml holds the top's
@@ -449,7 +521,7 @@ release 1.0's and gives SIGNOFF PASS. The top tcam_top_error_count passes
 every check of the sign-off command but the mutant score (section 7.2), for
 which make check-ram-idle-mutants-eco stands in.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of release 1.1 from its clean run, which also rebuilt and
@@ -495,13 +567,13 @@ BIST drop over the March window, release 1.1 drops 0.69% (VSS) at the tile,
 1.55% (VDD) at the top and 2.23% (VSS) in all on the BIST workload, and
 0.43% (VSS), 1.10% (VDD) and 1.52% (VSS) in all on the functional workload.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 (commit c3be22d, run record release_1.0) is the frozen design,
 run at a 1.0 GHz core clock.
 
-7.1 Design
+8.1 Design
 ----------
 
 RTL freeze is declared at commit 70aa9fd, with the tiles' reset taken from
@@ -524,7 +596,7 @@ function and no added logic. SLOTS = 5 was excluded, because its 8-entry
 spill table holds one bucket and a software fence could then never leave
 room for a repair. The planned size is the counted one.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The tile tcam_tile gives SIGNOFF PASS. The top tcam_top passes every check
@@ -541,7 +613,7 @@ tried again for every release, last on 2026-12-24 for the grade. make
 check-ram-idle-mutants stands in for the undecided analysis of the two
 memory enables.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The figures of release 1.0 are given in the following table, from the

@@ -1740,11 +1740,15 @@ The trees are built with release 1.3's settings, but the spare flops take
 no part in them. They leave their clock nets while the tree is built, and
 each then joins the leaf of the nearest register that the tree clocks from
 the same port through buffers alone. The tile's worst paths are its port
-inputs in every build. Their capture registers stand 30 to 47 ps before the
-mean clock arrival at SS, from which the port budgets count, because the
-macros' clock pins are the tree's latest sinks at SS and pull the mean up,
-and at FF the same registers stand after the mean, so that hold repair puts
-two to five buffers on their paths. The setup slack at SS of the builds
+inputs in every build. Their capture registers are timed 30 to 47 ps before
+the reference register of the port budgets at SS, and after it at FF, so
+that hold repair puts two to five buffers on their paths. This is not a
+fault of the tree: at nominal the port registers stand within about 7 ps of
+the median sink, and the difference is the sign-off's 5% derate on the
+reference register's late arrival against the capture register's early
+one, with no credit for the tree that both share (run slots5_clock; the
+explanation that the macros pull the mean up, given here before, was
+wrong). The setup slack at SS of the builds
 that measured the spare flops' effect (run compact_floorplan) is given in
 the following table.
 
@@ -2008,9 +2012,9 @@ Taken first                                 Steps                          Secti
                                                                            4.3,
                                                                            32-bit
 =========================================== ============================== ======== ============
-rule write, software holding the other      write, X load, X copy,         99       1 + 16 + 33
-slot (section 4.3)                          release, Y load                         + 8 + 16 =
-                                                                                    74
+rule write, software holding the other      write (a beat in the           99       74
+slot (section 4.3)                          derivative), X load, X copy,
+                                            release, Y load
 software fence load granted just before     fence load, X load, X copy,    119      89
 the reports                                 release, Y load
 software fence load, then a rule write      as above, write before Y       125      89, the

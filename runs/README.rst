@@ -64,6 +64,7 @@ release_2.0.1     tcam_top_spares       2026-12-25 sign-off  +77.0 ps  0 ps +18.
 release_2.0.1     tcam_top_shadow_slots 2026-12-25 sign-off  +74.7 ps  0 ps +18.6 ps \-       0   2,080
 release_2.0.1     tcam_tile_compact     2026-12-25 sign-off  +29.7 ps  0 ps +15.9 ps \-       0   12,860
 release_2.0.1     tcam_top_compact      2026-12-25 sign-off  +40.1 ps  0 ps +18.2 ps \-       0   2,063
+slots5_repair     six tops and slots5   2026-12-25 bench     \-        \-   \-       \-       \-  \-
 slots5_floorplan  tcam_tile_slots5      2026-12-25 GDS       +29.4 ps  0 ps +17.8 ps 0        0   16,002
 slots5_floorplan  tcam_top_slots5       2026-12-25 GDS       +89.9 ps  0 ps +18.3 ps 0        0   2,380
 slots5_clock      tcam_tile_slots5      2026-12-25 tree      \-        \-   \-       \-       \-  \-
