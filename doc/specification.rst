@@ -2070,6 +2070,12 @@ copy of the far slots' address can be taken from the edge-1 key register
 in a register of its own beside the channel, and the priority can compare
 pairs of slots at edge 5 in the channel, both without a new rank.
 
+Neither was needed. At global route the priority kept +39.4 ps and the
+macro address path more than +100 ps, and routed the priority +87.4 ps,
+while the tile's tightest class stayed the near inputs (+29.4 ps), which
+the five slots do not lengthen (run slots5_floorplan). The ranks of
+section 2 are therefore kept as they are.
+
 17.7 Outline
 ------------
 
@@ -2130,11 +2136,20 @@ tile's power grows by about a quarter over release 2.0's (30.7 mW
 functional and 43.7 mW BIST), to about 38 mW and 55 mW. The die grows by a
 half over release 2.0's, so the power a unit of area falls. The top keeps
 release 2.0's grid rules (section 16.6): M7 and M9 pairs centred on the
-tiles' and the spine's centre lines, the M7 pairs about 5.2 um apart as in
-release 2.0 (so more pitches across the wider tiles' centre lines), M8
-every 5.4 um, and the rails' bump rows staggered. The drop is
-judged on both workloads and both rails at the centred feed and with the
-rows moved by a quarter, a half and three quarters of the pitch.
+tiles' and the spine's centre lines, the M7 pairs 56 pitches of 5.285 um
+across the west and east centre lines (release 2.0's 5.22 um, so more
+pitches across the wider tiles), M8 every 5.4 um, and the rails' bump rows
+staggered. The M9 pairs take 8 pitches of 37.00 um across the centre lines,
+15 straps a rail, which the drop estimate of the trial top preferred to 6
+pitches (0.69% against 0.81% on the BIST workload, run slots5_floorplan).
+The chip feeds each strap with a 16 um bump every 50 um, five a strap, the
+VDD rows from 11.9 um and the VSS rows from 36.9 um up
+(signoff/tcam_top_slots5.power.toml). The drop is judged on both workloads
+and both rails at that feed and with the rows moved by a quarter, a half
+and three quarters of the pitch. The routed top drops 0.94% (VDD) on the
+functional workload and 1.35% (VDD) on the BIST one, and at most 1.41%
+(VDD) with the rows moved; with the tile's own the sums reach 1.98% and
+2.05% (VDD) (run slots5_closure).
 
 17.9 Port registers and budgets
 -------------------------------
