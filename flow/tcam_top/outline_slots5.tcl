@@ -10,21 +10,11 @@
 # Common
 # -----------------------------------------------------------------------------
 
-# The flow library's flow_package_value reads the release's own
-# rtl/tcam_pkg.sv, which sets SLOTS = 4. It is defined again here to read
-# the derivative's patched package, and the chain counts that setup.tcl
-# took from the release's package are set again under Placement.
-set package_file [file dirname $::env(FLOW_RESULTS)]/eco/slots5/src/rtl/tcam_pkg.sv
-
-proc flow_package_value {name} {
-  set stream [open $::package_file]
-  set text   [read $stream]
-  close $stream
-  if {![regexp "localparam int $name\\s*=\\s*(\\d+)" $text -> value]} {
-    error "$::package_file has no $name"
-  }
-  return $value
-}
+# The flow library's flow_package_value is defined again to read the
+# derivative's patched package.
+# The chain counts that setup.tcl took from the release's package are set
+# again under Placement.
+source $::env(FLOW_ROOT)/flow/package_slots5.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan
