@@ -160,5 +160,6 @@ tcam_top_slots5.
 - The flow does not mend a metal-only change's setup miss (its stage stops, and its mapping takes no AO22 with a TIEHI
   input as an AO21, design review M2). A hold miss would need a spare buffer or inverter pair by hand.
 - The change's word_fail tap is found by structure; the proof decides that it is right (design review M5).
-- Code repeats: the spare mix table stands in both levels' plans, and the metal-only stage repeats the final stage's
-  extraction and timing steps, to keep the released stages unchanged.
+- Code repeats: the spare mix table stands in both levels' plans, the metal-only stage repeats the final stage's
+  extraction and timing steps, and release 3.0's make file repeats release 2.0's picture and floorplan-check rules, to
+  keep the released stages unchanged; the testbench's repair races repeat their set-up steps.
