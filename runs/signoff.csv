@@ -1,10 +1,15 @@
 name,figure,value
+tcam_tile,bench_fence_ahead_repair_cycles,119
+tcam_tile,bench_fence_unfence_repair_cycles,145
 tcam_tile,bench_latency_cycles,11
 tcam_tile,bench_lookup_rate_gps,0.96875
-tcam_tile,bench_march_end_ns,15697.1
-tcam_tile,bench_march_start_ns,10614.7
+tcam_tile,bench_march_end_ns,15657
+tcam_tile,bench_march_start_ns,10550.7
 tcam_tile,bench_mbist_cycles,5126
-tcam_tile,bench_repair_worst_cycles,95
+tcam_tile,bench_repair_worst_cycles,145
+tcam_tile,bench_unfence_repair_cycles,122
+tcam_tile,bench_write_ahead_repair_cycles,119
+tcam_tile,bench_write_repair_stale_lookups,509
 tcam_tile,cell_area_um2,1565.7
 tcam_tile,core_area_um2,23413.7
 tcam_tile,die_area_um2,24132.9
@@ -17,12 +22,17 @@ tcam_tile,setup_slack_ns,0.04469
 tcam_tile,synth_cells,8327
 tcam_tile,timed_endpoints,14890
 tcam_tile,wire_length_um,213051
+tcam_tile_1200,bench_fence_ahead_repair_cycles,119
+tcam_tile_1200,bench_fence_unfence_repair_cycles,145
 tcam_tile_1200,bench_latency_cycles,11
 tcam_tile_1200,bench_lookup_rate_gps,1.16297
-tcam_tile_1200,bench_march_end_ns,13386.2
-tcam_tile_1200,bench_march_start_ns,9136.89
+tcam_tile_1200,bench_march_end_ns,13358.2
+tcam_tile_1200,bench_march_start_ns,9112.86
 tcam_tile_1200,bench_mbist_cycles,5126
-tcam_tile_1200,bench_repair_worst_cycles,95
+tcam_tile_1200,bench_repair_worst_cycles,145
+tcam_tile_1200,bench_unfence_repair_cycles,122
+tcam_tile_1200,bench_write_ahead_repair_cycles,119
+tcam_tile_1200,bench_write_repair_stale_lookups,507
 tcam_tile_1200,cell_area_um2,1552.99
 tcam_tile_1200,core_area_um2,23413.7
 tcam_tile_1200,die_area_um2,24132.9
@@ -35,12 +45,17 @@ tcam_tile_1200,setup_slack_ns,0.043582
 tcam_tile_1200,synth_cells,8331
 tcam_tile_1200,timed_endpoints,14890
 tcam_tile_1200,wire_length_um,209243
+tcam_tile_compact,bench_fence_ahead_repair_cycles,119
+tcam_tile_compact,bench_fence_unfence_repair_cycles,145
 tcam_tile_compact,bench_latency_cycles,11
 tcam_tile_compact,bench_lookup_rate_gps,1.16297
-tcam_tile_compact,bench_march_end_ns,13386.2
-tcam_tile_compact,bench_march_start_ns,9136.89
+tcam_tile_compact,bench_march_end_ns,13358.2
+tcam_tile_compact,bench_march_start_ns,9112.86
 tcam_tile_compact,bench_mbist_cycles,5126
-tcam_tile_compact,bench_repair_worst_cycles,95
+tcam_tile_compact,bench_repair_worst_cycles,145
+tcam_tile_compact,bench_unfence_repair_cycles,122
+tcam_tile_compact,bench_write_ahead_repair_cycles,119
+tcam_tile_compact,bench_write_repair_stale_lookups,507
 tcam_tile_compact,cell_area_um2,1624.46
 tcam_tile_compact,core_area_um2,18670.2
 tcam_tile_compact,die_area_um2,19302
@@ -63,6 +78,7 @@ tcam_tile_slots5,bench_mbist_cycles,5126
 tcam_tile_slots5,bench_repair_worst_cycles,100
 tcam_tile_slots5,bench_unfence_repair_cycles,85
 tcam_tile_slots5,bench_write_ahead_repair_cycles,100
+tcam_tile_slots5,bench_write_repair_stale_lookups,0
 tcam_tile_slots5,cell_area_um2,1957.26
 tcam_tile_slots5,core_area_um2,29266.9
 tcam_tile_slots5,die_area_um2,30053.2
@@ -75,12 +91,17 @@ tcam_tile_slots5,setup_slack_ns,0.041435
 tcam_tile_slots5,synth_cells,10227
 tcam_tile_slots5,timed_endpoints,18040
 tcam_tile_slots5,wire_length_um,252246
+tcam_tile_spares,bench_fence_ahead_repair_cycles,119
+tcam_tile_spares,bench_fence_unfence_repair_cycles,145
 tcam_tile_spares,bench_latency_cycles,11
 tcam_tile_spares,bench_lookup_rate_gps,1.16297
-tcam_tile_spares,bench_march_end_ns,13386.2
-tcam_tile_spares,bench_march_start_ns,9136.89
+tcam_tile_spares,bench_march_end_ns,13358.2
+tcam_tile_spares,bench_march_start_ns,9112.86
 tcam_tile_spares,bench_mbist_cycles,5126
-tcam_tile_spares,bench_repair_worst_cycles,95
+tcam_tile_spares,bench_repair_worst_cycles,145
+tcam_tile_spares,bench_unfence_repair_cycles,122
+tcam_tile_spares,bench_write_ahead_repair_cycles,119
+tcam_tile_spares,bench_write_repair_stale_lookups,507
 tcam_tile_spares,cell_area_um2,1617.01
 tcam_tile_spares,core_area_um2,23413.7
 tcam_tile_spares,die_area_um2,24132.9
@@ -93,12 +114,17 @@ tcam_tile_spares,setup_slack_ns,0.027924
 tcam_tile_spares,synth_cells,8331
 tcam_tile_spares,timed_endpoints,14992
 tcam_tile_spares,wire_length_um,209688
+tcam_top,bench_fence_ahead_repair_cycles,119
+tcam_top,bench_fence_unfence_repair_cycles,145
 tcam_top,bench_latency_cycles,11
 tcam_top,bench_lookup_rate_gps,0.96875
-tcam_top,bench_march_end_ns,15697.1
-tcam_top,bench_march_start_ns,10614.7
+tcam_top,bench_march_end_ns,15657
+tcam_top,bench_march_start_ns,10550.7
 tcam_top,bench_mbist_cycles,5126
-tcam_top,bench_repair_worst_cycles,95
+tcam_top,bench_repair_worst_cycles,145
+tcam_top,bench_unfence_repair_cycles,122
+tcam_top,bench_write_ahead_repair_cycles,119
+tcam_top,bench_write_repair_stale_lookups,509
 tcam_top,cell_area_um2,1996.25
 tcam_top,core_area_um2,12546.1
 tcam_top,die_area_um2,117763
@@ -112,12 +138,17 @@ tcam_top,setup_slack_ns,0.204169
 tcam_top,synth_cells,10250
 tcam_top,timed_endpoints,17502
 tcam_top,wire_length_um,114942
+tcam_top_1200,bench_fence_ahead_repair_cycles,119
+tcam_top_1200,bench_fence_unfence_repair_cycles,145
 tcam_top_1200,bench_latency_cycles,11
 tcam_top_1200,bench_lookup_rate_gps,1.16297
-tcam_top_1200,bench_march_end_ns,13386.2
-tcam_top_1200,bench_march_start_ns,9136.89
+tcam_top_1200,bench_march_end_ns,13358.2
+tcam_top_1200,bench_march_start_ns,9112.86
 tcam_top_1200,bench_mbist_cycles,5126
-tcam_top_1200,bench_repair_worst_cycles,95
+tcam_top_1200,bench_repair_worst_cycles,145
+tcam_top_1200,bench_unfence_repair_cycles,122
+tcam_top_1200,bench_write_ahead_repair_cycles,119
+tcam_top_1200,bench_write_repair_stale_lookups,507
 tcam_top_1200,cell_area_um2,2040.3
 tcam_top_1200,core_area_um2,12546.1
 tcam_top_1200,die_area_um2,117763
@@ -131,12 +162,17 @@ tcam_top_1200,setup_slack_ns,0.067303
 tcam_top_1200,synth_cells,10468
 tcam_top_1200,timed_endpoints,17706
 tcam_top_1200,wire_length_um,116079
+tcam_top_compact,bench_fence_ahead_repair_cycles,119
+tcam_top_compact,bench_fence_unfence_repair_cycles,145
 tcam_top_compact,bench_latency_cycles,11
 tcam_top_compact,bench_lookup_rate_gps,1.16297
-tcam_top_compact,bench_march_end_ns,13386.2
-tcam_top_compact,bench_march_start_ns,9136.89
+tcam_top_compact,bench_march_end_ns,13358.2
+tcam_top_compact,bench_march_start_ns,9112.86
 tcam_top_compact,bench_mbist_cycles,5126
-tcam_top_compact,bench_repair_worst_cycles,95
+tcam_top_compact,bench_repair_worst_cycles,145
+tcam_top_compact,bench_unfence_repair_cycles,122
+tcam_top_compact,bench_write_ahead_repair_cycles,119
+tcam_top_compact,bench_write_repair_stale_lookups,507
 tcam_top_compact,cell_area_um2,2063.17
 tcam_top_compact,core_area_um2,11387
 tcam_top_compact,die_area_um2,96101.2
@@ -150,12 +186,17 @@ tcam_top_compact,setup_slack_ns,0.040093
 tcam_top_compact,synth_cells,10527
 tcam_top_compact,timed_endpoints,17820
 tcam_top_compact,wire_length_um,112402
+tcam_top_error_count,bench_fence_ahead_repair_cycles,119
+tcam_top_error_count,bench_fence_unfence_repair_cycles,145
 tcam_top_error_count,bench_latency_cycles,11
 tcam_top_error_count,bench_lookup_rate_gps,0.96875
-tcam_top_error_count,bench_march_end_ns,15697.1
-tcam_top_error_count,bench_march_start_ns,10614.7
+tcam_top_error_count,bench_march_end_ns,15657
+tcam_top_error_count,bench_march_start_ns,10550.7
 tcam_top_error_count,bench_mbist_cycles,5126
-tcam_top_error_count,bench_repair_worst_cycles,95
+tcam_top_error_count,bench_repair_worst_cycles,145
+tcam_top_error_count,bench_unfence_repair_cycles,122
+tcam_top_error_count,bench_write_ahead_repair_cycles,119
+tcam_top_error_count,bench_write_repair_stale_lookups,509
 tcam_top_error_count,cell_area_um2,2029.55
 tcam_top_error_count,core_area_um2,12546.1
 tcam_top_error_count,die_area_um2,117763
@@ -169,12 +210,17 @@ tcam_top_error_count,setup_slack_ns,0.110747
 tcam_top_error_count,synth_cells,10442
 tcam_top_error_count,timed_endpoints,17706
 tcam_top_error_count,wire_length_um,129250
+tcam_top_shadow_slots,bench_fence_ahead_repair_cycles,119
+tcam_top_shadow_slots,bench_fence_unfence_repair_cycles,145
 tcam_top_shadow_slots,bench_latency_cycles,11
 tcam_top_shadow_slots,bench_lookup_rate_gps,1.16297
-tcam_top_shadow_slots,bench_march_end_ns,13386.2
-tcam_top_shadow_slots,bench_march_start_ns,9136.89
+tcam_top_shadow_slots,bench_march_end_ns,13358.2
+tcam_top_shadow_slots,bench_march_start_ns,9112.86
 tcam_top_shadow_slots,bench_mbist_cycles,5126
-tcam_top_shadow_slots,bench_repair_worst_cycles,95
+tcam_top_shadow_slots,bench_repair_worst_cycles,145
+tcam_top_shadow_slots,bench_unfence_repair_cycles,122
+tcam_top_shadow_slots,bench_write_ahead_repair_cycles,119
+tcam_top_shadow_slots,bench_write_repair_stale_lookups,507
 tcam_top_shadow_slots,cell_area_um2,2080.11
 tcam_top_shadow_slots,core_area_um2,12546.1
 tcam_top_shadow_slots,die_area_um2,117763
@@ -198,6 +244,7 @@ tcam_top_slots5,bench_mbist_cycles,5126
 tcam_top_slots5,bench_repair_worst_cycles,100
 tcam_top_slots5,bench_unfence_repair_cycles,85
 tcam_top_slots5,bench_write_ahead_repair_cycles,100
+tcam_top_slots5,bench_write_repair_stale_lookups,0
 tcam_top_slots5,cell_area_um2,2379.73
 tcam_top_slots5,core_area_um2,14186.3
 tcam_top_slots5,die_area_um2,143631
@@ -211,12 +258,17 @@ tcam_top_slots5,setup_slack_ns,0.104356
 tcam_top_slots5,synth_cells,11794
 tcam_top_slots5,timed_endpoints,19788
 tcam_top_slots5,wire_length_um,145668
+tcam_top_spares,bench_fence_ahead_repair_cycles,119
+tcam_top_spares,bench_fence_unfence_repair_cycles,145
 tcam_top_spares,bench_latency_cycles,11
 tcam_top_spares,bench_lookup_rate_gps,1.16297
-tcam_top_spares,bench_march_end_ns,13386.2
-tcam_top_spares,bench_march_start_ns,9136.89
+tcam_top_spares,bench_march_end_ns,13358.2
+tcam_top_spares,bench_march_start_ns,9112.86
 tcam_top_spares,bench_mbist_cycles,5126
-tcam_top_spares,bench_repair_worst_cycles,95
+tcam_top_spares,bench_repair_worst_cycles,145
+tcam_top_spares,bench_unfence_repair_cycles,122
+tcam_top_spares,bench_write_ahead_repair_cycles,119
+tcam_top_spares,bench_write_repair_stale_lookups,507
 tcam_top_spares,cell_area_um2,2080.11
 tcam_top_spares,core_area_um2,12546.1
 tcam_top_spares,die_area_um2,117763
