@@ -29,8 +29,10 @@ Release 3.0 is the five-slot derivative: release 2.0's function at five
 entry slots a bucket, 5,120 rules in 40 macros, with a spill table of two
 buckets of five, at the 1.2 GHz grade with spare cells, in an outline of its
 own (Mafikeng-TCAM Design Specification, section 17). Both its levels give
-SIGNOFF PASS in the working build (run slots5_closure). It is not released
-yet, because its clean make signoff from a fresh clone has not been run.
+SIGNOFF PASS in the working build (run slots5_closure), and signoff run
+--release gave SIGNOFF PASS for both there with the final testbench. It is
+not released yet, because its clean make signoff from a fresh clone has
+not been run.
 
 1.1 Changes
 -----------

@@ -29,6 +29,12 @@ The tile's record check is not applicable in the run that wrote its
 figures; the top's last run compared its figures with the rows that its
 second run wrote.
 
+With the final testbench (the repair races and the stale-lookup count),
+signoff run --release on the same layouts then gave::
+
+  SIGNOFF PASS tcam_tile_slots5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tcam_top_slots5: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 2. Figures
 ==========
 

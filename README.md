@@ -18,8 +18,8 @@ in the Mafikeng-TCAM Release Notes.
 ## Status
 
 Release 3.0, the five-slot derivative, gives SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5 in the working
-build (run slots5_closure); its clean `make signoff` from a fresh clone has not been run yet, so release 3.0 is not
-released. Releases 1.0 to 2.0.1 are no longer signed off. The testbench now races register commands against the
+build (run slots5_closure), and `signoff run --release` gave SIGNOFF PASS for both there with the final testbench; its
+clean `make signoff` from a fresh clone has not been run yet, so release 3.0 is not released. Releases 1.0 to 2.0.1 are no longer signed off. The testbench now races register commands against the
 parity repair, and two misses of the four-slot design stand in `signoff/pending` for their six tops, which give SIGNOFF
 OPEN: a software fence and its unfence ahead of a second repair hold that bucket unserved for 145 cycles against 100
 (run slots5_repair), and a rule write that meets the repair of its own bucket lets 507 to 509 lookups return the old
