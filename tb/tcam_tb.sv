@@ -2868,7 +2868,12 @@ module tcam_tb;
     // macro takes an idle cycle before the fence (Mafikeng-TCAM Design
     // Review, section 9, R14). Those lookups are counted over both scans
     // and judged by the sign-off through write_repair_stale_lookups, so
-    // that a miss leaves the run's other checks and figures standing.
+    // that a miss leaves the run's other checks and figures standing. The
+    // five-slot derivative holds such a load until the write's WRITE beat
+    // has been sent (Mafikeng-TCAM Design Specification, section 17.5), so
+    // there a single stale lookup also fails the run. At four slots the
+    // count stays a figure only, because that release keeps R14 as a
+    // listed miss.
     task write_meets_repair();
       int          t;
       int          b;
@@ -2982,6 +2987,11 @@ module tcam_tb;
                stale_total, stale_rounds, last - first + FRAME, (stale_takes == "") ? string'(" none") : stale_takes,
                (stale_phases == "") ? string'(" none") : stale_phases);
       $display("FIGURE write_repair_stale_lookups %0d", stale_total);
+      if (SLOTS > 4 && stale_total > 0) begin
+        fail($sformatf("rule write meeting a repair: %0d lookups after reg_ack gave the old entry from the spill table, in %0d rounds (write at%s; frame positions%s)",
+                       stale_total, stale_rounds, (stale_takes == "") ? string'(" none") : stale_takes,
+                       (stale_phases == "") ? string'(" none") : stale_phases));
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -3312,12 +3322,20 @@ module tcam_tb;
 
     // The worst of a scan against the limit of 100 cycles. The sign-off
     // judges it through repair_worst_cycles, so that a miss leaves the
-    // run's other checks and figures standing.
+    // run's other checks and figures standing. At four slots the order of
+    // the command unit misses the limit in these races, a listed miss. The
+    // five-slot derivative's order keeps every race within it
+    // (Mafikeng-TCAM Design Specification, section 17.5), so there a
+    // longer wait also fails the run.
     function void race_figure(string figure, string title, int worst, string where);
       $display("NOTE %s: worst %0d cycles, %s", title, worst, where);
       $display("FIGURE %s %0d", figure, worst);
       $display("NOTE %s %0d, limit 100 cycles from the first error report to the spill table, judged on repair_worst_cycles",
                figure, worst);
+      if (SLOTS > 4 && worst > 100) begin
+        fail($sformatf("%s: a bucket served from the spill table %0d cycles after the first error report, limit 100 (%s)",
+                       title, worst, where));
+      end
     endfunction
 
     function race_t no_race();
