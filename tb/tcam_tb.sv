@@ -3656,6 +3656,88 @@ module tcam_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Rule write to another bucket while a repair's copy waits
+    // --------------------------------------------------------------------------
+
+    // A waiting copy holds the bucket's shadow words in the read-data
+    // registers, and a rule write to another bucket of the tile may write a
+    // shadow macro meanwhile. The written bucket held no entry and slot s of
+    // the repaired bucket holds the lowest of rules that match every key, so
+    // a copy that takes the written macro's old word instead loses that rule
+    // from every later lookup. The written slot goes round all the slots.
+    task write_meets_copy();
+      int          t;
+      int          b;
+      int          phase;
+      int          first;
+      int          last;
+      int          rounds;
+      int          waiting;
+      int          fixed;
+      int          report_edge;
+      int          sample_ps;
+      tile_round_t calibration;
+      tile_round_t seen;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      while (state.fenced[t][b]) begin
+        b = reachable_bucket(t);
+      end
+      choose_quiet();
+      write_priority(t, b, 0);
+
+      // The idle cycle just before the fence, so that the copy waits for the next
+      phase = urange(0, FRAME - 2);
+      for (int i = 0; i < 2; i++) begin
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, 0, -1, report_edge, sample_ps, fixed);
+        tile_round_close(t, b, 1, 0, "rule write meeting a copy, calibration", report_edge, calibration);
+        state.lines[t][b].commit(fixed);
+        if (calibration.load < 0 || calibration.copy < 0) begin
+          fail("rule write meeting a copy: the repair's load or copy was not seen at the pins");
+          return;
+        end
+        phase = idle_phase(calibration.load, 14);
+      end
+      $display("NOTE rule write meeting a copy: tile %0d bucket %0d, reports at frame position %0d, load at +%0d and copy at +%0d",
+               t, b, phase, calibration.load, calibration.copy);
+
+      // Writes taken from the load to just before the copy
+      first   = calibration.load - REPORT_EDGE;
+      first   = (first < -REPORT_EDGE) ? -REPORT_EDGE : first;
+      last    = calibration.copy - REPORT_EDGE - 2;
+      rounds  = 0;
+      waiting = 0;
+      for (int take = first; take <= last; take += 3) begin
+        int    s;
+        int    w;
+        string label;
+        s     = rounds % SLOTS;
+        label = $sformatf("rule write meeting a copy, slot %0d, write taken at +%0d", s, REPORT_EDGE + take);
+        write_priority(t, b, s);
+        w = empty_bucket(t);
+        stage_entry(make_rule(t, w, random_density()), 1'b0);
+        tile_round_plant(t, b, urange(0, SLOTS - 1), phase, take, -1, report_edge, sample_ps, fixed);
+        timed_access(TIMED_WRITE, t, w, sample_ps, label, s);
+        tile_round_close(t, b, 1, 0, label, report_edge, seen);
+        state.lines[t][b].commit(fixed);
+        count_rules(1'b1, t, b);
+        lookups_into(t, b, FRAME);
+        expect_rule_hit(priority_rule(s, s), label);
+        count_rules(1'b0, t, b);
+        if (seen.load >= 0 && seen.copy >= 0 && REPORT_EDGE + take > seen.load && REPORT_EDGE + take < seen.copy) begin
+          waiting++;
+        end
+        rounds++;
+      end
+      if (waiting == 0) begin
+        fail("rule write meeting a copy: no write reached the core between the repair's load and its copy");
+      end
+      $display("NOTE rule write meeting a copy: %0d rounds, %0d writes taken between the load and the copy", rounds,
+               waiting);
+    endtask
+
+    // --------------------------------------------------------------------------
     // Run 4: shadow parity errors
     // --------------------------------------------------------------------------
 
@@ -3804,6 +3886,7 @@ module tcam_tb;
 
       reg_store(REG_SHADOW_ERROR, 32'h0);
       check_read(REG_SHADOW_ERROR, "SHADOW_ERROR after a write");
+      write_meets_copy();
       key_mode = KEY_RANDOM;
       core_cycles(60);
       drain();
@@ -4383,6 +4466,15 @@ module tcam_tb;
         regs.repairs = data[15:0];
       end
       expect_status_idle("after the BIST");
+
+      // The March leaves all-zero words, read back from the shadow copy
+      for (int u = 0; u < TILES; u++) begin
+        int c;
+        c = reachable_bucket(u);
+        for (int s = 0; s < SLOTS; s++) begin
+          readback_check(u, s, c);
+        end
+      end
 
       // Lookups after the BIST miss without error
       key_mode = KEY_RANDOM;
