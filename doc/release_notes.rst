@@ -22,17 +22,19 @@ Liberty and on the specification's 3.5 pJ a macro access (3.5 mW when
 clocked at 1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates. The fakeram
 macros have no layout in the kit and are empty cells in the GDS.
 
-1. Release 3.0, in preparation
-==============================
+1. Release 3.0
+==============
 
 Release 3.0 is the five-slot derivative: release 2.0's function at five
 entry slots a bucket, 5,120 rules in 40 macros, with a spill table of two
 buckets of five, at the 1.2 GHz grade with spare cells, in an outline of its
-own (Mafikeng-TCAM Design Specification, section 17). Both its levels give
-SIGNOFF PASS in the working build (run slots5_closure), and signoff run
---release gave SIGNOFF PASS for both there with the final testbench. It is
-not released yet, because its clean make signoff from a fresh clone has
-not been run.
+own (Mafikeng-TCAM Design Specification, section 17). The clean make
+signoff from a fresh clone of commit 30b8917 (run record release_3.0) gave
+SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5, and signoff run
+--release gave SIGNOFF PASS for both in the same build. Every earlier
+configuration's tile passed, and each four-slot top was open only on the
+two goals that section 1.2 names. The final DEFs of releases 1.0 to 2.0
+were byte for byte those of run release_2.0.1.
 
 1.1 Changes
 -----------
@@ -71,8 +73,9 @@ races take at most 100 cycles and no lookup sees an old entry.
 1.3 Figures
 -----------
 
-The figures of release 3.0's working build are given in the following
-table, from run slots5_closure, with the drops on the worse rail.
+The figures of release 3.0 are given in the following table, from run
+release_3.0, whose layouts were byte for byte those of run slots5_closure,
+with the drops on the worse rail.
 
 =============================== ================== ==================== ====================
 Figure                          Limit              tcam_tile_slots5     tcam_top_slots5
@@ -84,13 +87,20 @@ static drop, BIST, March window 1.0%, 2.0%         0.64% (VDD) (SO)     1.35% (V
 drop sum, BIST                  3%                 1.98% (VDD)          \-
 power, functional and BIST                         37.4 mW, 53.8 mW     157.5 mW, 223.3 mW
 parity error to fenced bucket   at most 100 cycles \-                   100 (SO)
-mutants caught                  26 of 30, 14 of 20 28, 17 (SO)          27, 19 (SO)
+mutants caught                  26 of 30, 14 of 20 28, 17 (SO)          26, 19 (SO)
 =============================== ================== ==================== ====================
 
 With the bump rows moved by a quarter, a half and three quarters of the
 pitch the top's BIST drop stays within 1.41% (VDD) and the sum within
 2.05%. The repair's worst race takes exactly the 100 cycles, with no margin
-(Mafikeng-TCAM Design Review, section 9, R15). The pictures of the routed
+(Mafikeng-TCAM Design Review, section 9, R15). The top's 26 of 30 mutants
+is exactly the bar. Two commits after the release change only the
+testbench: b38d5fe fails a run at five slots on a stale lookup or a repair
+race over 100 cycles, and catches 27; d53f6f7 adds a rule write while a
+repair's copy waits and a read-back after the BIST, and the tile then
+catches 30 of 30 and 18 of 20. Their release runs and the survivors left
+are given in run record release_3.0, section 5; their clean make signoff
+has not been run. The pictures of the routed
 tile and top are doc/images/tile_slots5_final.png and
 doc/images/top_slots5_final.png, and their congestion maps
 doc/images/tile_slots5_congestion.png and doc/images/top_slots5_congestion.png,

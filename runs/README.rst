@@ -70,4 +70,6 @@ slots5_floorplan  tcam_top_slots5       2026-12-25 GDS       +89.9 ps  0 ps +18.
 slots5_clock      tcam_tile_slots5      2026-12-25 tree      \-        \-   \-       \-       \-  \-
 slots5_closure    tcam_tile_slots5      2026-12-25 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
 slots5_closure    tcam_top_slots5       2026-12-25 sign-off  +104.4 ps 0 ps +17.6 ps \-       0   2,380
+release_3.0       tcam_tile_slots5      2026-12-26 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
+release_3.0       tcam_top_slots5       2026-12-26 sign-off  +104.4 ps 0 ps +17.6 ps \-       0   2,380
 ================= ===================== ========== ========= ========= ==== ======== ======== === ==========

@@ -17,9 +17,13 @@ in the Mafikeng-TCAM Release Notes.
 
 ## Status
 
-Release 3.0, the five-slot derivative, gives SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5 in the working
-build (run slots5_closure), and `signoff run --release` gave SIGNOFF PASS for both there with the final testbench; its
-clean `make signoff` from a fresh clone has not been run yet, so release 3.0 is not released. Releases 1.0 to 2.0.1 are no longer signed off. The testbench now races register commands against the
+Release 3.0, the five-slot derivative, is released at commit 30b8917: its clean `make signoff` from a fresh clone
+gave SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5, and `signoff run --release` gave SIGNOFF PASS for both
+(run release_3.0). Two later commits change only the testbench and answer four of the release's mutant
+survivors: b38d5fe fails a run at five slots on a stale lookup after a rule write or a repair race over 100 cycles,
+and d53f6f7 adds a rule write while a repair's copy waits and a read-back after the BIST. Their release runs passed
+(run release_3.0, section 5); their clean `make signoff` has not been run.
+Releases 1.0 to 2.0.1 are no longer signed off. The testbench now races register commands against the
 parity repair, and two misses of the four-slot design stand in `signoff/pending` for their six tops, which give SIGNOFF
 OPEN: a software fence and its unfence ahead of a second repair hold that bucket unserved for 145 cycles against 100
 (run slots5_repair), and a rule write that meets the repair of its own bucket lets 507 to 509 lookups return the old
@@ -48,7 +52,7 @@ sum is taken per rail. Power and drop rest on the memories' typical-only Liberty
 | Static drop, functional | 1.0% tile, 2.0% top, 3% | 0.43%, 1.19%, 1.61% | 0.50%, 1.39%, 1.89% | 0.48%, 0.93%, 1.41% | 0.52%, 0.94%, 1.46% |
 | Static drop, BIST, March window | 1.0% tile, 2.0% top, 3% | 0.49%, 1.67%, 2.36% | 0.65%, 1.98%, 2.63% | 0.61%, 1.33%, 1.94% | 0.64%, 1.35%, 1.98% |
 | Top's BIST drop, bump rows moved | 2.0% | 2.02% at half a pitch | 2.39% at half a pitch | 1.76% at most | 1.41% at most (sum 2.05%) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 (SO) | 26, 19 (SO) | 26, 19 (SO) | 27, 19 (SO) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 (SO) | 26, 19 (SO) | 26, 19 (SO) | 26, 19 (SO); 27 at b38d5fe |
 | SLVT share | 35% | tile 2.7%, top 0.6% | tile 5.13%, top 2.18% | tile 5.35%, top 0.53% | tile 8.54%, top 0.86% |
 | Collar cells from macro pins | 15 um | 7.6 um | 8.79 um | 7.26 um | 7.25 um |
 | Longest scan chain | 400 flops | tile 316, spine 359 | tile 327, spine 344 | tile 325, spine 344 | tile 387, spine 389 |
@@ -69,7 +73,7 @@ The following table names each release by its design commit and the run record o
 
 | Release | Commit | Run record | Make target |
 |---|---|---|---|
-| 3.0, the five-slot derivative (not released: clean run not yet made) | \- | \- (plan and review: specification section 17, Design Review section 9; repair: slots5_repair; floorplan: slots5_floorplan; closure: slots5_closure; clock: slots5_clock) | `make GRADE=1200 SPARES=1 SLOTS=5 TARGET`, `make handoff-3.0` |
+| 3.0, the five-slot derivative | 30b8917 | release_3.0 (plan and review: specification section 17, Design Review section 9; repair: slots5_repair; floorplan: slots5_floorplan; closure: slots5_closure; clock: slots5_clock) | `make GRADE=1200 SPARES=1 SLOTS=5 TARGET`, `make handoff-3.0` |
 | 2.0.1, macro enable checks and a buildable feed; the layouts of 1.0 to 2.0 unchanged | 37d098e | release_2.0.1 (testbench: memory_enables, feed: bump_feed) | as for each release below |
 | 2.0, the compact derivative | 2d77e10 | release_2.0 (floorplan: compact_floorplan, closure: compact_closure) | `make GRADE=1200 SPARES=1 OUTLINE=compact TARGET`, `make handoff-2.0` |
 | 1.3.1, SHADOW_ERROR SLOTS as a metal-only change | ef67f56 | release_1.3 (change: shadow_slots) | `make GRADE=1200 SPARES=1 final-slots`, `make handoff-1.3.1` |
@@ -118,16 +122,20 @@ tcam_top_slots5.
   write (Design Review, section 9, R1, R2 and R14). Their layouts were not changed, and their tops give SIGNOFF OPEN.
   The tiles' configurations include no repair goal, so the tiles' sign-off does not judge either.
 - Release 3.0's worst repair race takes exactly the 100 cycles, with no margin (R15); a 128-bit response would gain
-  15 cycles for 64 more tile pins and was not taken. Its clean `make signoff` from a fresh clone has not been run.
+  15 cycles for 64 more tile pins and was not taken.
 - Release 3.0's tile chains hold up to 387 flops and its spine's 389, within 400 but without the 15% reserve of the
   specification's chain rule, which would ask for seven tile chains and more top scan ports (R6).
 - Release 3.0's near inputs are the tile's tightest class (+29.4 ps routed in the flow); splitting the port budgets
   again moved slack between the port classes but did not raise the worst one (run slots5_floorplan).
 - Four mutants of every top survive, as the bar allows: three are unreachable from the ports and one is redundant
-  (run record top_closure, section 3). The testbench's memory pin checks leave open what the Design Review, section 8,
-  lists: a bucket's repair window reopens with every lookup that can meet its planted error (B1), judgement pauses
-  over a BIST run until its end is read (B10), and the workload's only quiet stretch is 19 to 20 edges against the
-  16 required (B11). The check of enables at X or Z can only fire in a four-state simulator, not in the sign-off's.
+  (run record top_closure, section 3). Every tile left mutants 12, 100 and 106 in run release_3.0, and
+  tcam_tile_1200 also 97 (a BIST element bit). Commit d53f6f7 answers 12 with a new check; 100 and 106 are
+  unobservable at the ports by simulation and reading, not by proof, and 97 has no answer yet. The four-slot tiles'
+  mutant checks were not run again at d53f6f7 (run record release_3.0, section 5).
+- The testbench's memory pin checks leave open what the Design Review, section 8, lists: a bucket's repair window
+  reopens with every lookup that can meet its planted error (B1), judgement pauses over a BIST run until its end is
+  read (B10), and the workload's only quiet stretch is 19 to 20 edges against the 16 required (B11). The check of
+  enables at X or Z can only fire in a four-state simulator, not in the sign-off's.
 - The sign-off's simulator (Verilator 5.046) does not re-evaluate the tiles' test enable when the testbench's class
   writes test_mode, so the testbench applies test_mode from module processes (Design Review, section 8, B7).
 - Release 2.0's tile holds 69.41% of its core, against the requirements' 54%, which would need about 24,000 um2 of
@@ -162,4 +170,5 @@ tcam_top_slots5.
 - The change's word_fail tap is found by structure; the proof decides that it is right (design review M5).
 - Code repeats: the spare mix table stands in both levels' plans, the metal-only stage repeats the final stage's
   extraction and timing steps, and release 3.0's make file repeats release 2.0's picture and floorplan-check rules, to
-  keep the released stages unchanged; the testbench's repair races repeat their set-up steps.
+  keep the released stages unchanged; the testbench's repair races repeat their set-up steps, and its rule write
+  meeting a copy repeats the REPAIR_ACTIVE check's calibration of the copy's wait (13 lines).
