@@ -160,8 +160,8 @@ tile   106     priority's result_fenced without its reset       Differs for one 
 ====== ======= ================================================ ====================================================
 
 The four-slot tiles left 12, 100 and 106 as well, and tcam_tile_1200 also 97
-(u_bist.element_q[1] inverted in the paired element's test), which has no
-answer yet. The reasons of 4, 28, 100 and 106 rest on simulation with
+(bit 1 of u_bist.element_q inverted in its next value), which has no answer
+but the sign-off's own set-aside in tcam_tile_compact. The reasons of 4, 28, 100 and 106 rest on simulation with
 monitors added in scratch copies and on reading the RTL; they are not
 proofs. A check at the tile's own pins caught 100 but reaches inside the
 design, which the sign-off's design check forbids, so it was not kept.
@@ -184,8 +184,13 @@ drops and repair figures were those of section 3.
 
 At d53f6f7 lock, design, bench and record passed for all twelve
 configurations (--only lock,design,bench,record, in the working build),
-with the figures of runs/signoff.csv. The mutant checks of the ten
-configurations of releases 1.0 to 2.0 were not run again at either commit,
-and neither commit had a clean make signoff. The release runs of both
+with the figures of runs/signoff.csv. The mutant checks of tcam_tile_1200
+and tcam_tile_compact (--only lock,design,bench,mutants, in the working
+build) caught 30 of 30 and 17 and 18 of 20: the new read-back catches 12
+at four slots too, and 100, 106 and, at tcam_tile_1200, 97 survive. The
+sign-off set the same mutant 97 aside in tcam_tile_compact, as a change
+that no output sees, and did not decide it in tcam_tile_1200. The mutant
+checks of the other eight configurations of releases 1.0 to 2.0 were not
+run again at either commit, and neither commit had a clean make signoff. The release runs of both
 commits ran in this run's build, with its clone moved to each commit and
 only the testbench's copy made again.

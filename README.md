@@ -129,9 +129,10 @@ tcam_top_slots5.
   again moved slack between the port classes but did not raise the worst one (run slots5_floorplan).
 - Four mutants of every top survive, as the bar allows: three are unreachable from the ports and one is redundant
   (run record top_closure, section 3). Every tile left mutants 12, 100 and 106 in run release_3.0, and
-  tcam_tile_1200 also 97 (a BIST element bit). Commit d53f6f7 answers 12 with a new check; 100 and 106 are
-  unobservable at the ports by simulation and reading, not by proof, and 97 has no answer yet. The four-slot tiles'
-  mutant checks were not run again at d53f6f7 (run record release_3.0, section 5).
+  tcam_tile_1200 also 97 (a BIST element bit). Commit d53f6f7 answers 12 with a new check (30 of 30 at
+  tcam_tile_1200, tcam_tile_compact and tcam_tile_slots5); 100 and 106 are unobservable at the ports by simulation
+  and reading, not by proof. The sign-off sets 97 aside in tcam_tile_compact, as a change that no output sees, but
+  does not decide it in tcam_tile_1200, where it stays without an answer (run record release_3.0, section 5).
 - The testbench's memory pin checks leave open what the Design Review, section 8, lists: a bucket's repair window
   reopens with every lookup that can meet its planted error (B1), judgement pauses over a BIST run until its end is
   read (B10), and the workload's only quiet stretch is 19 to 20 edges against the 16 required (B11). The check of
