@@ -11,7 +11,7 @@ its four tiles. Each tile has a BIST engine that runs March C- with two data
 backgrounds on its eight macros, and a sequencer in the spine starts the
 four engines in the same cycle and gathers one fail bit per macro. Software
 runs the BIST through the register port on reg_clk, and the run itself takes
-about 5,100 core_clk cycles. Register addresses are word addresses. Ports,
+5,126 core_clk cycles (Mafikeng-TCAM Interface Specification, section 3.5). Register addresses are word addresses. Ports,
 registers and ordering rules are given in full in the Mafikeng-TCAM
 Interface Specification.
 
@@ -56,7 +56,8 @@ A run is started and read out in the following steps.
    acknowledged once the tiles have been started.
 2. Read STATUS until BIST_DONE (bit 1) is 1. BIST_RUNNING (bit 0) is 1 from
    the start until the end of the run. The first read that can show
-   BIST_DONE comes about 5,100 core_clk cycles after the acknowledge.
+   BIST_DONE comes one run length, 5,126 core_clk cycles, after the
+   acknowledge.
 3. Read BIST_RESULT. A 1 marks a macro that failed. STATUS bit 2 gives the
    same result as one bit.
 4. Read BIST_CYCLES for the length of the run.
@@ -117,9 +118,9 @@ Bit  Tile      Copy   Slot Macro instance
 A run takes 2 x 10 x 256 = 5,120 operation cycles, plus a few cycles of
 start and read drain. BIST_CYCLES counts core_clk cycles from the cycle in
 which the spine starts the tiles to the cycle in which the last tile reports
-done, and saturates at 0xFFFF. The top-level testbench reads 5,126. The
+done, and saturates at 0xFFFF. It reads 5,126 in every run. The
 specification's limit is 6,000 cycles. The register port adds its own
-crossing at the start and at each STATUS read, about 10 reg_clk cycles for
+crossing at the start and at each STATUS read, at most 10 reg_clk cycles for
 each access.
 
 6. Traffic during a run

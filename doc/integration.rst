@@ -202,8 +202,8 @@ clock at the key builder's and the consumer's registers, or the chip's
 timing must use the views as they stand.
 
 Both resets are asynchronous, active low, and synchronized inside. At
-power-up both must be low together, each for at least 8 cycles of its own
-clock. A reset of one domain alone is allowed at any time, with the outcomes
+power-up both must be low together, each for at least its minimum time
+(Mafikeng-TCAM Interface Specification, section 2). A reset of one domain alone is allowed at any time, with the outcomes
 that the interface specification gives.
 
 5. Key builder
@@ -226,8 +226,8 @@ description. In test_mode the reset synchronizers are
 bypassed and the resets act directly.
 
 The memory BIST is started by software through BIST_CONTROL and reports one
-fail bit per macro in BIST_RESULT, as the interface specification gives. A
-run takes 5,126 core_clk cycles.
+fail bit per macro in BIST_RESULT, and its run length, as the interface
+specification gives them in section 3.5.
 
 7. Changes between releases
 ===========================
@@ -277,8 +277,9 @@ The function and the register map are those of release 1.1, ERROR_COUNT
 included (Mafikeng-TCAM Interface Specification). The latency is 11 cycles,
 the key builder leaves one idle cycle in every 32, and every bound that the
 interface specification gives in cycles holds in cycles in both grades, such
-as the 100-cycle repair, the BIST run of 5,126 cycles and the minimum reset
-of 8 cycles. The 33 scan chains keep their ports and clocks, shift at
+as the 100-cycle repair and the BIST run. The core reset's minimum also
+covers two reg_clk cycles, so it is 10 cycles at 0.833 ns (Mafikeng-TCAM
+Interface Specification, section 2). The 33 scan chains keep their ports and clocks, shift at
 5.0 ns and take at most 400 flops each. The BIST description, the
 Mafikeng-TCAM Memory BIST, is the same.
 

@@ -94,8 +94,8 @@ one reg_clk cycle, before the next request. A request is taken only after
 reg_req has been seen low since the last acknowledge, so a request held high
 after its acknowledge is not carried out twice.
 
-Access latency depends on the register. A register read or write takes
-about 10 reg_clk cycles, with the crossing into the core domain both ways.
+Access latency depends on the register. A register read or write takes at
+most 10 reg_clk cycles, with the crossing into the core domain both ways.
 Rule writes wait for an idle key cycle (up to 32 core cycles more), and
 fences wait for their spill slot (up to 100 core cycles more).
 
@@ -116,12 +116,15 @@ synchronizers are bypassed and the reset inputs act directly.
 In the following table, edge n is the n-th rising edge of the domain's clock
 after the reset input changed.
 
-=========== ================= ====================== ======================= =========================
-Reset       Minimum low time  Logic held in reset    Logic runs again        First transfer taken
-=========== ================= ====================== ======================= =========================
-core_rst_n  8 core_clk cycles from edge 5 after fall  from edge 7 after rise  key sampled at edge 7
-reg_rst_n   8 reg_clk cycles  from edge 5 after fall  from edge 7 after rise  request sampled at edge 7
-=========== ================= ====================== ======================= =========================
+=========== ============================= ====================== ======================= =========================
+Reset       Minimum low time              Logic held in reset    Logic runs again        First transfer taken
+=========== ============================= ====================== ======================= =========================
+core_rst_n  8 core_clk cycles and at      from edge 5 after fall  from edge 7 after rise  key sampled at edge 7
+            least 2 reg_clk cycles
+reg_rst_n   8 reg_clk cycles              from edge 5 after fall  from edge 7 after rise  request sampled at edge 7
+=========== ============================= ====================== ======================= =========================
+
+The core reset's minimum is 8 core_clk cycles at 1.0 ns and 10 at 0.833 ns.
 
 2.1 Core reset
 --------------
@@ -130,7 +133,7 @@ While the core logic is held in reset, every key is ignored and
 result_valid is 0. Lookups whose results leave before edge 5 complete
 normally. The reset clears the pipeline, the tiles, the spill table, every
 fence, the repair state, the staging registers and their staged flags, the
-status bits, the counters and the BIST results, and sets each select register
+command registers and READBACK_0 to 3, which read 0, the status bits, the counters and the BIST results, and sets each select register
 to its reset value. The memories keep their contents. The tiles leave reset
 one edge after the spine, at the edge at which the first accepted key
 reaches them, so that key finds every tile running.
@@ -193,7 +196,9 @@ Address Name                Access Contents
 0x001a  READBACK_2          RO     Shadow word bits [95:64]
 0x001b  READBACK_3          RO     Shadow word bits [127:96], parity in [31:24]
 0x0020  FENCE               RW     Write: fence or unfence a bucket, section 3.4.
-                                   Read: [31] held, [13:12] tile, [7:0] bucket
+                                   Read: [31] held, [13:12] tile and [7:0] bucket of
+                                   the last fence set, kept after its unfence, 0
+                                   after core reset
 0x0030  SELECT_LOW(0)       RW     Tile 0 select fields 0 to 4, section 3.6
 0x0031  SELECT_HIGH(0)      RW     Tile 0 select fields 5 to 7
 0x0032  SELECT_LOW(1)       RW     Tile 1
@@ -299,7 +304,10 @@ Fence with both spill slots in use by repairs   Waits until a slot is free
 Fence of a bucket with a repair fence           Software bit set on the same slot, no new load
 Fence of a bucket being loaded by a repair      Waits for the load, then as the row above
 Fence whose load finds a shadow parity error    Acknowledged, no fence, FENCE_FAILED and
-                                                SHADOW_PARITY set, SHADOW_ERROR recorded
+                                                SHADOW_PARITY set, SHADOW_ERROR recorded.
+                                                Repairs then skip the bucket as after their
+                                                own failed load (section 4), and a later
+                                                fence loads it again
 Unfence of a bucket that also has a repair bit  Software bit cleared, the bucket stays fenced
                                                 until the repair copies it
 =============================================== =================================================
@@ -310,8 +318,8 @@ Unfence of a bucket that also has a repair bit  Software bit cleared, the bucket
 A write of BIST_CONTROL with bit 0 set starts a run of March C- with two data
 backgrounds on all 32 macros at once. The start waits until any repair in
 progress has finished (new repairs are held off meanwhile), and the write is
-acknowledged when the run has started. A run takes about 5,140 core_clk
-cycles, which BIST_CYCLES reports. A start while a run is in progress is
+acknowledged when the run has started. A run takes 5,126 core_clk cycles,
+which BIST_CYCLES reports. A start while a run is in progress is
 acknowledged without effect.
 
 While the BIST runs, every lookup is marked when it reaches the memories and
@@ -468,7 +476,9 @@ A parity error reported by a lookup starts a repair within a few cycles
 when a spill slot is free. From the first report of an error to a fenced
 bucket with a loaded spill slot takes at most 100 core_clk cycles, also when
 software holds the other spill slot, a second repair is waiting for the first
-and a rule write is in progress.
+and a rule write is in progress. At the ports, lookups into the bucket carry
+result_error for at most 100 cycles, from the key edge of the first flagged
+lookup to the key edge of the first lookup served from the spill slot.
 
 5. Memory model for verification
 ================================
@@ -520,7 +530,10 @@ From the first report of a parity error to a fenced bucket with a loaded
 spill slot takes at most 100 core_clk cycles in every case of the
 Mafikeng-TCAM Design Specification, section 17.5, a software fence or
 unfence arriving just ahead of the reports included, as long as at most
-four buckets have bad shadow words. A report that is waiting when a BIST
+four buckets have bad shadow words. At the ports, lookups into the bucket
+carry result_error for at most 100 cycles, from the key edge of the first
+flagged lookup to the key edge of the first lookup served from the spill
+slot. A report that is waiting when a BIST
 run starts is dropped, since the run rewrites every bucket. A repair load
 goes ahead of a waiting fence, unfence, rule write or select write, so these
 can wait longer than section 1.3 states: a rule write to a bucket that a

@@ -293,8 +293,9 @@ COPY_CLEAR with owner repair. When any word fails parity, the load ends
 without a fence, the slot is freed, SHADOW_PARITY is set, SHADOW_ERROR
 records (t, b) and the upper REPAIR_COUNT field counts up.
 
-The repair also enters (t, b) with its failing slots in a failed-load table
-of four buckets, and never loads a bucket in that table. SHADOW_ERROR alone
+A failed load, of a repair or of a software fence, enters (t, b) with its
+failing slots in a failed-load table of four buckets, and no repair loads a
+bucket in that table, while a software fence still does. SHADOW_ERROR alone
 would not do, because two buckets with bad shadow words would replace each
 other in it and be loaded again and again. A rule write removes the slot
 that it rewrites, and the bucket leaves the table once none of its failing
@@ -454,12 +455,16 @@ stages, so its logic also enters reset at edge 5 and runs from edge 7 of
 reg_clk. The first key is accepted at edge 7 of core_clk and reaches the
 tiles' key registers at edge 8, the first edge at which the tiles run, and
 the spine's first command reaches a tile at that edge or later.
-The minimum low time of each reset is 8 cycles of its own clock, which covers
+Each reset must stay low for at least 8 cycles of its own clock, which covers
 the four synchronizer stages, the two register stages and one edge in reset.
 A shorter pulse is still taken in full, because the synchronizer's first two
 stages clear at once and release only two edges after the input rises. The
-core reset must also let the handshake settle, and 8 cycles covers the two
-core-side synchronizer flops and the acknowledge level.
+core reset must also let the register handshake settle. The reg_clk side
+takes two reg_clk cycles (8 ns) to turn the core's acknowledge level into
+reg_ack and a falling request, and the core's request synchronizer must see
+that fall before the core runs again. The core reset's minimum is therefore 8
+core_clk cycles and at least two reg_clk cycles: 8 cycles at 1.0 ns and 10 at
+0.833 ns (8 ns / 0.833 ns = 9.6).
 
 7. Modes
 ========
