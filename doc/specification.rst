@@ -348,8 +348,11 @@ request flop may hold any value, and a core that is already running would
 carry that request out. At power-up both resets must be low together. Its acknowledge synchronizer reads 1 while in reset,
 so after a reg_clk reset it waits for the true level. When the request level
 falls while the core is carrying out an access, the core notes the access as
-withdrawn, completes it, and then returns to idle without raising its
-acknowledge.
+withdrawn and completes it with its acknowledge level high, so that the
+reg_clk side forwards no new request meanwhile. It then returns to idle with
+the level low and never acknowledges the access, because the same
+second-stage output stops the reg_clk side from turning an acknowledge level
+into reg_ack from the moment reg_rst_n falls.
 
 4.5 BIST sequencer
 ------------------

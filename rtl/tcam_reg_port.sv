@@ -7,6 +7,7 @@ module tcam_reg_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_n_early,
 
   // Register port pins
   input  logic                 reg_req,
@@ -72,9 +73,11 @@ module tcam_reg_port
       if (!reg_req) begin
         armed_q <= 1'b1;
       end
+      // From the moment reg_rst_n falls the access is withdrawn, and the
+      // core may still raise its level for it, so no acknowledge is given.
       if (take) begin
         request_level <= 1'b1;
-      end else if (request_level && ack_seen) begin
+      end else if (request_level && ack_seen && rst_n_early) begin
         request_level <= 1'b0;
         armed_q       <= 1'b0;
         reg_ack       <= 1'b1;

@@ -227,6 +227,7 @@ module tcam_spine
   tcam_reg_port u_reg_port (
     .clk            (reg_clk),
     .rst_n          (reg_rst_n_q),
+    .rst_n_early    (reg_early_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

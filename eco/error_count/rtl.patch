@@ -196,7 +196,7 @@
    // Parity reports
    logic [TILES-1:0]                             report_valid;
    logic [TILES-1:0][BUCKET_BITS-1:0]            report_bucket;
-@@ -288,6 +295,9 @@
+@@ -289,6 +296,9 @@
      .shadow_bucket  (shadow_bucket),
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
@@ -206,7 +206,7 @@
      .bist_request   (bist_request),
      .bist_started   (bist_started),
      .bist_running   (bist_running),
-@@ -441,6 +451,8 @@
+@@ -442,6 +452,8 @@
      .merge_tag     (merge_tag),
      .report_valid  (report_valid),
      .report_bucket (report_bucket),
@@ -215,7 +215,7 @@
      .result_valid  (result_valid),
      .result_hit    (result_hit),
      .result_error  (result_error),
-@@ -449,6 +461,20 @@
+@@ -450,6 +462,20 @@
    );
  
    // --------------------------------------------------------------------------

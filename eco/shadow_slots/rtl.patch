@@ -63,7 +63,7 @@
    logic                                         shadow_parity;
    logic                                         repair_active;
    logic                                         repair_busy;
-@@ -293,6 +294,7 @@
+@@ -294,6 +295,7 @@
      .shadow_valid   (shadow_valid),
      .shadow_tile    (shadow_tile),
      .shadow_bucket  (shadow_bucket),
@@ -71,7 +71,7 @@
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
      .parity_errors  (parity_errors),
-@@ -377,6 +379,7 @@
+@@ -378,6 +380,7 @@
      .shadow_valid      (shadow_valid),
      .shadow_tile       (shadow_tile),
      .shadow_bucket     (shadow_bucket),

@@ -489,7 +489,7 @@
    logic                                         rule_done;
    logic                                         fence_start;
    logic                                         fence_set;
-@@ -273,7 +273,7 @@
+@@ -274,7 +274,7 @@
      .job_done       (reg_job_done),
      .beat_valid     (beat_valid),
      .beat_load      (beat_load),
@@ -498,7 +498,7 @@
      .beat_data      (beat_data),
      .command_tile   (command_tile),
      .command_bucket (command_bucket),
-@@ -324,9 +324,9 @@
+@@ -325,9 +325,9 @@
      .rule_hold         (rule_hold),
      .reg_job_grant     (reg_job_grant),
      .reg_job_done      (reg_job_done),
@@ -509,7 +509,7 @@
      .repair_job_tile   (repair_job_tile),
      .repair_job_bucket (repair_job_bucket),
      .repair_job_owner  (repair_job_owner),
-@@ -363,6 +363,7 @@
+@@ -364,6 +364,7 @@
      .command_bucket    (command_bucket),
      .command_slot      (command_slot),
      .rule_hold         (rule_hold),
@@ -517,7 +517,7 @@
      .rule_done         (rule_done),
      .fence_start       (fence_start),
      .fence_set         (fence_set),
-@@ -387,7 +388,6 @@
+@@ -388,7 +389,6 @@
      .busy              (repair_busy),
      .job_valid         (repair_job_valid),
      .job_kind          (repair_job_kind),
