@@ -283,7 +283,9 @@ A tile result with lookup_error for tile t and bucket b starts a repair when
 (t, b) is not fenced, not being loaded, not in the failed-load table, and a
 spill slot is free. One more report can wait in a
 pending register while a repair runs; other reports are dropped, and the next
-lookup into the bucket reports again. A register command that is waiting
+lookup into the bucket reports again. The pending register takes a new report
+in the cycle in which the load of its own report is granted, and drops a
+report of the bucket that it already holds. A register command that is waiting
 (rule write, fence, BIST start) goes ahead of a new repair.
 
 The repair sends READ_BUCKET, checks the parity of each of the SLOTS words as

@@ -395,14 +395,18 @@ module tcam_repair
   // Parity reports
   // --------------------------------------------------------------------------
 
-  // A report is dropped for a bucket that holds a slot or has bad shadow words
+  // A report is dropped for a bucket that holds a slot, is pending or has
+  // bad shadow words
   always_comb begin
     report_any  = 1'b0;
     report_tile = '0;
     for (int tile = TILES - 1; tile >= 0; tile--) begin
-      report_conflict[tile] = shadow_valid &
-                              (shadow_tile == TILE_BITS'(tile)) &
-                              (shadow_bucket == report_bucket[tile]);
+      report_conflict[tile] = (shadow_valid &
+                               (shadow_tile == TILE_BITS'(tile)) &
+                               (shadow_bucket == report_bucket[tile])) |
+                              (pending_valid_q &
+                               (pending_tile_q == TILE_BITS'(tile)) &
+                               (pending_bucket_q == report_bucket[tile]));
       for (int entry = 0; entry < BAD_BUCKETS; entry++) begin
         if (bad_valid_q[entry] && bad_tile_q[entry] == TILE_BITS'(tile) && bad_bucket_q[entry] == report_bucket[tile]) begin
           report_conflict[tile] = 1'b1;
@@ -422,18 +426,19 @@ module tcam_repair
     end
   end
 
+  // The register takes a new report in the cycle in which its own is granted
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       pending_valid_q <= 1'b0;
-    end else if (!pending_valid_q) begin
+    end else if (!pending_valid_q || grant_repair_load) begin
       pending_valid_q <= report_any;
-    end else if (grant_repair_load || pending_conflict_q) begin
+    end else if (pending_conflict_q) begin
       pending_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pending_valid_q && report_any) begin
+    if ((!pending_valid_q || grant_repair_load) && report_any) begin
       pending_tile_q   <= report_tile;
       pending_bucket_q <= report_bucket[report_tile];
     end

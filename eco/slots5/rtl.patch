@@ -338,7 +338,7 @@
        job_tile   = pending_tile_q;
        job_bucket = pending_bucket_q;
        job_owner  = OWNER_REPAIR;
-@@ -539,12 +550,14 @@
+@@ -544,12 +555,14 @@
    // Rule write hold
    // --------------------------------------------------------------------------
  
