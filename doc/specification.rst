@@ -288,6 +288,14 @@ in the cycle in which the load of its own report is granted, and drops a
 report of the bucket that it already holds. A register command that is waiting
 (rule write, fence, BIST start) goes ahead of a new repair.
 
+Two rules keep a rule write and a repair of the same bucket coherent. A
+repair load of the bucket that the rule write on the bus is writing waits
+until the write's WRITE beat has been sent, at most about 4 cycles, because
+a READ_BUCKET ahead of it would load the old shadow word and the spill slot
+would serve it after the write's acknowledge. And a rule write waits while
+its bucket is loading or carries a repair bit, a load granted in the same
+cycle included, because the slot shows the load only from the next cycle.
+
 The repair sends READ_BUCKET, checks the parity of each of the SLOTS words as
 it arrives, and loads them into the slot. When all pass, it marks the slot
 loaded with owner (t, b), sends FENCE_SET with owner repair, and then
@@ -1994,17 +2002,8 @@ has been granted is never stopped. A blocked repair load (its tile waits
 for a copy, or a readback is sending beats) also holds a software fence
 behind it, for up to about 33 cycles.
 
-Two rules keep a rule write and a repair of the same bucket coherent in
-the new order. A repair load of the bucket that the rule write on the bus
-is writing waits until the write's WRITE beat has been sent, at most about
-4 cycles, because a READ_BUCKET ahead of it would load the old shadow word
-and the spill slot would serve it after the write's acknowledge. And a rule
-write waits while its bucket is loading or carries a repair bit, a load
-granted in the same cycle included, because the slot shows the load only
-from the next cycle. Releases 1.0 to 2.0.1 lack the first rule, so there a
-lookup after a rule write's acknowledge can return the old entry from the
-spill slot when the write meets a repair of its bucket (Mafikeng-TCAM
-Design Review, section 9, R14).
+The two rules of section 4.3 that keep a rule write and a repair of the
+same bucket coherent hold in the new order as well.
 
 The cases at SLOTS = 5 are given in the following table for the order of
 section 4.3 with 32-bit responses and for the derivative. A load takes the

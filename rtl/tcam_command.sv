@@ -18,6 +18,7 @@ module tcam_command
   input  logic                            rule_hold,
   output logic                            reg_job_grant,
   output logic                            reg_job_done,
+  output logic                            rule_busy,
 
   // Repair jobs
   input  logic                            repair_job_valid,
@@ -371,6 +372,7 @@ module tcam_command
     end
   end
 
+  assign rule_busy    = rule_busy_q;
   assign copy_done    = copy_done_q;
   assign copy_pending = copy_pending_q;
   assign busy         = read_busy_q | rule_busy_q | write_wait_q | (|write_pending_q) | (|copy_pending_q);

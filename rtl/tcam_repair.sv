@@ -17,6 +17,7 @@ module tcam_repair
   input  logic [BUCKET_BITS-1:0]                    command_bucket,
   input  logic [SLOT_BITS-1:0]                      command_slot,
   output logic                                      rule_hold,
+  input  logic                                      rule_busy,
   input  logic                                      rule_done,
   input  logic                                      fence_start,
   input  logic                                      fence_set,
@@ -134,6 +135,7 @@ module tcam_repair
   logic [SPILL_BITS-1:0]                           copy_slot;
 
   // Job requests
+  logic                                            rule_meets_load;
   logic                                            request_copy;
   logic                                            request_mark;
   logic                                            request_unfence;
@@ -210,13 +212,19 @@ module tcam_repair
   // Job requests
   // --------------------------------------------------------------------------
 
+  // A repair load waits while a rule write to its bucket still has beats to
+  // send, because a READ_BUCKET ahead of the WRITE would load the old shadow
+  // word and serve it from the spill slot after the write was acknowledged.
+  // The rule write on the bus is the register command in progress.
+  assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
+
   // A repair copy first, then the software fence, then a new repair
   assign request_copy        = |copy_ready;
   assign request_mark        = fence_op_q & fence_op_set_q & fence_match_active;
   assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q];
   assign request_fence_load  = fence_op_q & fence_op_set_q & ~fence_match_any & any_available & ~loader_busy_q;
   assign request_repair_load = pending_valid_q & ~pending_conflict_q & any_available & ~loader_busy_q &
-                               ~bist_hold & ~fence_op_q;
+                               ~bist_hold & ~fence_op_q & ~rule_meets_load;
 
   assign choose_copy        = request_copy;
   assign choose_mark        = ~request_copy & request_mark;
@@ -543,12 +551,14 @@ module tcam_repair
   // Rule write hold
   // --------------------------------------------------------------------------
 
-  // A rule write waits while its bucket is loading or carries a repair bit
+  // A rule write waits while its bucket is loading or carries a repair bit.
+  // A load granted in this cycle counts too, because its slot shows the load
+  // only from the next cycle, in which a waiting rule write can start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_hold <= 1'b0;
     end else begin
-      rule_hold <= 1'b0;
+      rule_hold <= grant_load & (job_tile == command_tile) & (job_bucket == command_bucket);
       for (int slot = 0; slot < SPILL_BUCKETS; slot++) begin
         if (tile_q[slot] == command_tile && bucket_q[slot] == command_bucket &&
             (state_q[slot] == SLOT_LOADING || repair_bit_q[slot])) begin

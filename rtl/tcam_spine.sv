@@ -121,6 +121,7 @@ module tcam_spine
   logic [BUCKET_BITS-1:0]                       command_bucket;
   logic [SLOT_BITS-1:0]                         command_slot;
   logic                                         rule_hold;
+  logic                                         rule_busy;
   logic                                         rule_done;
   logic                                         fence_start;
   logic                                         fence_set;
@@ -313,6 +314,7 @@ module tcam_spine
     .rule_hold         (rule_hold),
     .reg_job_grant     (reg_job_grant),
     .reg_job_done      (reg_job_done),
+    .rule_busy         (rule_busy),
     .repair_job_valid  (repair_job_valid),
     .repair_job_kind   (repair_job_kind),
     .repair_job_urgent (repair_job_urgent),
@@ -352,6 +354,7 @@ module tcam_spine
     .command_bucket    (command_bucket),
     .command_slot      (command_slot),
     .rule_hold         (rule_hold),
+    .rule_busy         (rule_busy),
     .rule_done         (rule_done),
     .fence_start       (fence_start),
     .fence_set         (fence_set),

@@ -182,7 +182,7 @@
        end
 --- a/rtl/tcam_spine.sv
 +++ b/rtl/tcam_spine.sv
-@@ -141,6 +141,13 @@
+@@ -142,6 +142,13 @@
    logic                                         repair_active;
    logic                                         repair_busy;
  
@@ -196,7 +196,7 @@
    // Parity reports
    logic [TILES-1:0]                             report_valid;
    logic [TILES-1:0][BUCKET_BITS-1:0]            report_bucket;
-@@ -289,6 +296,9 @@
+@@ -290,6 +297,9 @@
      .shadow_bucket  (shadow_bucket),
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
@@ -206,7 +206,7 @@
      .bist_request   (bist_request),
      .bist_started   (bist_started),
      .bist_running   (bist_running),
-@@ -442,6 +452,8 @@
+@@ -445,6 +455,8 @@
      .merge_tag     (merge_tag),
      .report_valid  (report_valid),
      .report_bucket (report_bucket),
@@ -215,7 +215,7 @@
      .result_valid  (result_valid),
      .result_hit    (result_hit),
      .result_error  (result_error),
-@@ -450,6 +462,20 @@
+@@ -453,6 +465,20 @@
    );
  
    // --------------------------------------------------------------------------

@@ -10,7 +10,7 @@
    // --------------------------------------------------------------------------
 --- a/rtl/tcam_repair.sv
 +++ b/rtl/tcam_repair.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    output logic                                      shadow_valid,
    output logic [TILE_BITS-1:0]                      shadow_tile,
    output logic [BUCKET_BITS-1:0]                    shadow_bucket,
@@ -18,7 +18,7 @@
    output logic                                      shadow_parity,
    output logic                                      repair_active,
  
-@@ -626,6 +627,8 @@
+@@ -636,6 +637,8 @@
    // Shadow error and counters
    // --------------------------------------------------------------------------
  
@@ -27,7 +27,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        shadow_valid  <= 1'b0;
-@@ -638,6 +641,7 @@
+@@ -648,6 +651,7 @@
          shadow_valid  <= 1'b1;
          shadow_tile   <= tile_q[load_slot_q];
          shadow_bucket <= bucket_q[load_slot_q];
@@ -55,7 +55,7 @@
          read_value[REG_BUCKET_LSB +: BUCKET_BITS]        = shadow_bucket;
 --- a/rtl/tcam_spine.sv
 +++ b/rtl/tcam_spine.sv
-@@ -137,6 +137,7 @@
+@@ -138,6 +138,7 @@
    logic                                         shadow_valid;
    logic [TILE_BITS-1:0]                         shadow_tile;
    logic [BUCKET_BITS-1:0]                       shadow_bucket;
@@ -63,7 +63,7 @@
    logic                                         shadow_parity;
    logic                                         repair_active;
    logic                                         repair_busy;
-@@ -294,6 +295,7 @@
+@@ -295,6 +296,7 @@
      .shadow_valid   (shadow_valid),
      .shadow_tile    (shadow_tile),
      .shadow_bucket  (shadow_bucket),
@@ -71,7 +71,7 @@
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
      .parity_errors  (parity_errors),
-@@ -378,6 +380,7 @@
+@@ -381,6 +383,7 @@
      .shadow_valid      (shadow_valid),
      .shadow_tile       (shadow_tile),
      .shadow_bucket     (shadow_bucket),

@@ -1,11 +1,6 @@
 --- a/rtl/tcam_command.sv
 +++ b/rtl/tcam_command.sv
-@@ -18,11 +18,11 @@
-   input  logic                            rule_hold,
-   output logic                            reg_job_grant,
-   output logic                            reg_job_done,
-+  output logic                            rule_busy,
- 
+@@ -23,7 +23,6 @@
    // Repair jobs
    input  logic                            repair_job_valid,
    input  job_t                            repair_job_kind,
@@ -13,7 +8,7 @@
    input  logic [TILE_BITS-1:0]            repair_job_tile,
    input  logic [BUCKET_BITS-1:0]          repair_job_bucket,
    input  logic                            repair_job_owner,
-@@ -33,7 +33,7 @@
+@@ -34,7 +33,7 @@
    output logic                            beat_valid,
    output logic                            beat_load,
    output logic [LOAD_BEAT_BITS-1:0]       beat_index,
@@ -22,7 +17,7 @@
    output logic                            load_last,
    input  logic                            load_fail,
  
-@@ -47,7 +47,7 @@
+@@ -48,7 +47,7 @@
    output logic [OPCODE_BITS-1:0]          cmd_opcode,
    output logic [DATA_BITS-1:0]            cmd_data,
    input  logic [TILES-1:0]                rsp_valid,
@@ -31,7 +26,7 @@
    input  logic [TILES-1:0]                rsp_write_done,
    input  logic [TILES-1:0]                rsp_copy_done
  );
-@@ -56,10 +56,10 @@
+@@ -57,10 +56,10 @@
  
    // Response registers
    logic                         rsp_valid_q;
@@ -44,7 +39,7 @@
  
    // Read in progress
    logic                         read_busy_q;
-@@ -84,9 +84,7 @@
+@@ -85,9 +84,7 @@
    // Beat choice
    logic                         repair_allowed;
    logic                         reg_allowed;
@@ -54,7 +49,7 @@
    logic                         take_reg;
    logic                         take_repair;
    logic                         take_rule;
-@@ -106,7 +104,7 @@
+@@ -107,7 +104,7 @@
    always_comb begin
      rsp_merged = '0;
      for (int tile = 0; tile < TILES; tile++) begin
@@ -63,7 +58,7 @@
      end
    end
  
-@@ -133,7 +131,7 @@
+@@ -134,7 +131,7 @@
    always_comb begin
      case (read_kind_q)
        JOB_LOAD:      read_last_count = LOAD_BEAT_BITS'(LOAD_BEATS - 1);
@@ -72,7 +67,7 @@
        default:       read_last_count = '0;
      endcase
    end
-@@ -169,19 +167,16 @@
+@@ -170,19 +167,16 @@
    end
  
    // The FENCE_SET of a clean load goes out at the edge that marks the slot
@@ -100,7 +95,7 @@
    assign reg_job_grant    = take_reg;
  
    // --------------------------------------------------------------------------
-@@ -213,7 +208,7 @@
+@@ -214,7 +208,7 @@
        beat_tile   = read_tile_q;
        beat_opcode = CMD_FENCE_SET;
        beat_word   = fence_word(read_bucket_q, read_owner_q, read_index_q);
@@ -109,7 +104,7 @@
        beat_tile = repair_job_tile;
        beat_word = fence_word(repair_job_bucket, repair_job_owner, repair_job_index);
        case (repair_job_kind)
-@@ -341,7 +336,7 @@
+@@ -342,7 +336,7 @@
          end else if (write_done_q[tile]) begin
            write_pending_q[tile] <= 1'b0;
          end
@@ -118,14 +113,6 @@
              repair_job_tile == TILE_BITS'(tile)) begin
            copy_pending_q[tile] <= 1'b1;
          end else if (copy_done_q[tile]) begin
-@@ -371,6 +366,7 @@
-     end
-   end
- 
-+  assign rule_busy    = rule_busy_q;
-   assign copy_done    = copy_done_q;
-   assign copy_pending = copy_pending_q;
-   assign busy         = read_busy_q | rule_busy_q | write_wait_q | (|write_pending_q) | (|copy_pending_q);
 --- a/rtl/tcam_pkg.sv
 +++ b/rtl/tcam_pkg.sv
 @@ -8,8 +8,8 @@
@@ -259,15 +246,7 @@
  
 --- a/rtl/tcam_repair.sv
 +++ b/rtl/tcam_repair.sv
-@@ -17,6 +17,7 @@
-   input  logic [BUCKET_BITS-1:0]                    command_bucket,
-   input  logic [SLOT_BITS-1:0]                      command_slot,
-   output logic                                      rule_hold,
-+  input  logic                                      rule_busy,
-   input  logic                                      rule_done,
-   input  logic                                      fence_start,
-   input  logic                                      fence_set,
-@@ -47,7 +48,6 @@
+@@ -48,7 +48,6 @@
    // Command jobs
    output logic                                      job_valid,
    output job_t                                      job_kind,
@@ -275,26 +254,19 @@
    output logic [TILE_BITS-1:0]                      job_tile,
    output logic [BUCKET_BITS-1:0]                    job_bucket,
    output logic                                      job_owner,
-@@ -135,6 +135,8 @@
-   logic [SPILL_BITS-1:0]                           copy_slot;
+@@ -137,6 +136,7 @@
  
    // Job requests
-+  logic                                            rule_meets_load;
+   logic                                            rule_meets_load;
 +  logic                                            report_waits;
    logic                                            request_copy;
    logic                                            request_mark;
    logic                                            request_unfence;
-@@ -211,25 +213,35 @@
-   // Job requests
-   // --------------------------------------------------------------------------
+@@ -219,25 +219,29 @@
+   // The rule write on the bus is the register command in progress.
+   assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
  
 -  // A repair copy first, then the software fence, then a new repair
-+  // A repair load waits while a rule write to its bucket still has beats to
-+  // send, because a READ_BUCKET ahead of the WRITE would load the old shadow
-+  // word and serve it from the spill slot after the write was acknowledged.
-+  // The rule write on the bus is the register command in progress.
-+  assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
-+
 +  // An unfence's copy would lock its tile against the READ_BUCKET of a
 +  // waiting report until the copy's idle cycle, so it waits for that load
 +  assign report_waits = pending_valid_q & (pending_tile_q == held_tile_q);
@@ -307,7 +279,7 @@
 -  assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q];
    assign request_fence_load  = fence_op_q & fence_op_set_q & ~fence_match_any & any_available & ~loader_busy_q;
 -  assign request_repair_load = pending_valid_q & ~pending_conflict_q & any_available & ~loader_busy_q &
--                               ~bist_hold & ~fence_op_q;
+-                               ~bist_hold & ~fence_op_q & ~rule_meets_load;
 +  assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q] &
 +                               ~report_waits;
  
@@ -330,7 +302,7 @@
      job_tile   = command_tile;
      job_bucket = command_bucket;
      job_owner  = OWNER_SOFTWARE;
-@@ -249,7 +261,6 @@
+@@ -257,7 +261,6 @@
        job_bucket = held_bucket_q;
        job_index  = held_slot_q;
      end else if (choose_repair_load) begin
@@ -338,23 +310,6 @@
        job_tile   = pending_tile_q;
        job_bucket = pending_bucket_q;
        job_owner  = OWNER_REPAIR;
-@@ -544,12 +555,14 @@
-   // Rule write hold
-   // --------------------------------------------------------------------------
- 
--  // A rule write waits while its bucket is loading or carries a repair bit
-+  // A rule write waits while its bucket is loading or carries a repair bit.
-+  // A load granted in this cycle counts too, because its slot shows the load
-+  // only from the next cycle, in which a waiting rule write can start.
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       rule_hold <= 1'b0;
-     end else begin
--      rule_hold <= 1'b0;
-+      rule_hold <= grant_load & (job_tile == command_tile) & (job_bucket == command_bucket);
-       for (int slot = 0; slot < SPILL_BUCKETS; slot++) begin
-         if (tile_q[slot] == command_tile && bucket_q[slot] == command_bucket &&
-             (state_q[slot] == SLOT_LOADING || repair_bit_q[slot])) begin
 --- a/rtl/tcam_spill.sv
 +++ b/rtl/tcam_spill.sv
 @@ -12,7 +12,7 @@
@@ -481,15 +436,7 @@
    logic                                         load_last;
    logic                                         load_fail;
    logic [SLOTS-1:0]                             load_failed_words;
-@@ -121,6 +120,7 @@
-   logic [BUCKET_BITS-1:0]                       command_bucket;
-   logic [SLOT_BITS-1:0]                         command_slot;
-   logic                                         rule_hold;
-+  logic                                         rule_busy;
-   logic                                         rule_done;
-   logic                                         fence_start;
-   logic                                         fence_set;
-@@ -274,7 +274,7 @@
+@@ -275,7 +274,7 @@
      .job_done       (reg_job_done),
      .beat_valid     (beat_valid),
      .beat_load      (beat_load),
@@ -498,26 +445,15 @@
      .beat_data      (beat_data),
      .command_tile   (command_tile),
      .command_bucket (command_bucket),
-@@ -325,9 +325,9 @@
-     .rule_hold         (rule_hold),
-     .reg_job_grant     (reg_job_grant),
-     .reg_job_done      (reg_job_done),
-+    .rule_busy         (rule_busy),
+@@ -329,7 +328,6 @@
+     .rule_busy         (rule_busy),
      .repair_job_valid  (repair_job_valid),
      .repair_job_kind   (repair_job_kind),
 -    .repair_job_urgent (repair_job_urgent),
      .repair_job_tile   (repair_job_tile),
      .repair_job_bucket (repair_job_bucket),
      .repair_job_owner  (repair_job_owner),
-@@ -364,6 +364,7 @@
-     .command_bucket    (command_bucket),
-     .command_slot      (command_slot),
-     .rule_hold         (rule_hold),
-+    .rule_busy         (rule_busy),
-     .rule_done         (rule_done),
-     .fence_start       (fence_start),
-     .fence_set         (fence_set),
-@@ -388,7 +389,6 @@
+@@ -391,7 +389,6 @@
      .busy              (repair_busy),
      .job_valid         (repair_job_valid),
      .job_kind          (repair_job_kind),
