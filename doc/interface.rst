@@ -96,8 +96,20 @@ after its acknowledge is not carried out twice.
 
 Access latency depends on the register. A register read or write takes
 about 10 reg_clk cycles, with the crossing into the core domain both ways.
-Rule writes wait for an idle key cycle (up to 32 core cycles more), and
-fences wait for their spill slot (up to 100 core cycles more).
+Rule writes wait for an idle key cycle (up to 32 core cycles more).
+READBACK_COMMAND, SELECT reads and fences can also wait for repairs in
+progress, however the lookups run. Their longest waits beyond a plain access
+are given in the following table, in core cycles and in reg_clk cycles of
+4.0 ns.
+
+================ =========== ====================== ========================
+Access           Core cycles reg_clk, 1.0 ns core   reg_clk, 0.833 ns core
+================ =========== ====================== ========================
+READBACK_COMMAND 149         38                     32
+SELECT read      51          13                     11
+FENCE, set       101         26                     22
+FENCE, unfence   119         30                     25
+================ =========== ====================== ========================
 
 Every address outside the map reads 0 and ignores writes, and is
 acknowledged like any other. ERROR_COUNT exists from release 1.1. In release
@@ -522,10 +534,22 @@ Mafikeng-TCAM Design Specification, section 17.5, a software fence or
 unfence arriving just ahead of the reports included, as long as at most
 four buckets have bad shadow words. A report that is waiting when a BIST
 run starts is dropped, since the run rewrites every bucket. A repair load
-goes ahead of a waiting fence, unfence, rule write or select write, so these
-can wait longer than section 1.3 states: a rule write to a bucket that a
-repair is loading waits for the load, the repair's copy and its own idle
-cycle, up to 16 + 33 + 32 = 81 core cycles, and a fence or unfence waits up
-to 100 core cycles for a slot and the repairs ahead of it. The ports and
-their timing are those of section 1, with the scan chain count of section
-6.
+goes ahead of a waiting fence, unfence, rule write or select write, but only
+one new load goes ahead of each, so these can wait longer than section 1.3
+states, though never without bound. A rule write to a bucket that a repair
+is loading waits for the load, the repair's copy and its own idle cycle, up
+to 16 + 33 + 32 = 81 core cycles. The other longest waits beyond a plain
+access are given in the following table, in core cycles and in reg_clk
+cycles of 4.0 ns.
+
+================ =========== ====================== ========================
+Access           Core cycles reg_clk, 1.0 ns core   reg_clk, 0.833 ns core
+================ =========== ====================== ========================
+READBACK_COMMAND 141         36                     30
+SELECT read      39          10                     9
+FENCE, set       150         38                     32
+FENCE, unfence   182         46                     38
+================ =========== ====================== ========================
+
+The ports and their timing are those of section 1, with the scan chain
+count of section 6.

@@ -285,8 +285,11 @@ spill slot is free. One more report can wait in a
 pending register while a repair runs; other reports are dropped, and the next
 lookup into the bucket reports again. The pending register takes a new report
 in the cycle in which the load of its own report is granted, and drops a
-report of the bucket that it already holds. A register command that is waiting
-(rule write, fence, BIST start) goes ahead of a new repair.
+report of the bucket that it already holds. A waiting rule write, select
+write, fence or BIST start goes ahead of a new repair. A new repair goes ahead
+of a waiting READBACK_COMMAND or SELECT read only once. The next one waits
+until the read has been sent and then for its beats (up to 10 cycles), so
+that repeating loads never hold a read off.
 
 Two rules keep a rule write and a repair of the same bucket coherent. A
 repair load of the bucket that the rule write on the bus is writing waits
@@ -336,6 +339,30 @@ freeing the first slot after the copy                8
 second repair: READ_BUCKET, 16 beats, fence          22
 total                                                91
 ==================================================== ======
+
+A register access that uses the command bus can wait for repairs, whatever
+the lookups do. A load keeps the read path for 22 cycles. A COPY_CLEAR keeps
+its tile for up to 39 cycles (4 to reach the tile, up to 31 to the next idle
+key cycle and 4 back), and the copies of one tile go one at a time, each in
+its own idle cycle. A READBACK_COMMAND needs both the read path and its tile,
+a SELECT read the read path, a fence a slot, the loader and its tile, and an
+unfence its tile. The longest waits at SLOTS = 4 are given in the following
+table, from the start of the access in the core to its acknowledge level,
+beyond a plain register access.
+
+================ ============================================= ===================
+Access           Steps                                         Cycles
+================ ============================================= ===================
+READBACK_COMMAND a copy of its tile sent just before, the      39 + 39 + 22 + 39
+                 copy of the load on the bus, one load that    + 10 = 149
+                 goes ahead and its copy, the read
+SELECT read      the load on the bus, one load that goes       21 + 22 + 3 + 5
+                 ahead, three COPY_CLEAR beats, the read       = 51
+FENCE            the copies of both repair slots in its tile,  39 + 39 + 22 + 1
+                 its load and FENCE_SET                        = 101
+unfence          the copies of both slots in its tile, its own 39 + 39 + 39 + 2
+                 copy                                          = 119
+================ ============================================= ===================
 
 4.4 Register port
 -----------------
@@ -1979,20 +2006,26 @@ slots. And a new repair load is chosen ahead of everything but a clean
 load's FENCE_SET and a repair's COPY_CLEAR: it no longer waits for a
 software fence or unfence in progress, nor for a waiting rule or select
 write, and a software unfence sends no COPY_CLEAR to a tile while a repair
-report for that tile waits for a slot or for the loader. The order in which
-the spine's command unit takes its jobs is then given in the following
-table.
+report for that tile waits for a slot or for the loader. Only one new load
+goes ahead of a waiting fence, unfence or register job, however, and the
+next one waits for that job, which an unfence then takes without waiting
+for a report of its tile. The order in which the spine's command unit takes
+its jobs is then given in the following table.
 
 ===== ================================================= ==========================
 Order Job                                               Waits for
 ===== ================================================= ==========================
 1     FENCE_SET of a clean load                         nothing
 2     a repair's COPY_CLEAR                             its tile's earlier copy
-3     a new repair load                                 a free slot, the loader
+3     a new repair load                                 a free slot, the loader,
+                                                        and a waiting fence,
+                                                        unfence or register job
+                                                        that one load has passed
 4     a software fence: FENCE_SET on a loaded slot, or  a free slot, the loader
       a load
 5     a software unfence's COPY_CLEAR                   no repair report of its
-                                                        tile waiting
+                                                        tile waiting, unless one
+                                                        load has passed it
 6     rule, select and readback commands                section 3.3
 ===== ================================================= ==========================
 
@@ -2053,6 +2086,29 @@ bucket out of the table, the loads of those buckets repeat, and a real
 repair waits about 16 cycles for each of them. Software therefore writes
 every bucket that lookups reach, or runs the BIST, before it relies on the
 repair, as at four slots.
+
+A register access waits for repairs as at four slots (section 4.3), with a
+load of 16 cycles, one repair load that may also pass a fence, and an
+unfence that also waits for a report of its tile. A READBACK_COMMAND or
+SELECT read that one load has passed holds the next load back for its beats,
+up to 8 cycles, and the cases above have no such read. The longest waits at
+SLOTS = 5 are given in the following table, counted as in section 4.3.
+
+================ ============================================= ===================
+Access           Steps                                         Cycles
+================ ============================================= ===================
+READBACK_COMMAND a copy of its tile sent just before, the      39 + 39 + 16 + 39
+                 copy of the load on the bus, one load that    + 8 = 141
+                 goes ahead and its copy, the read
+SELECT read      the load on the bus, one load that goes       15 + 16 + 3 + 5
+                 ahead, three COPY_CLEAR beats, the read       = 39
+FENCE            the copies of both slots in its tile, one     39 + 39 + 16 + 39
+                 load that goes ahead and its copy, its own    + 16 + 1 = 150
+                 load and FENCE_SET
+unfence          the copies of both slots in its tile, the     39 + 39 + 8 + 16
+                 slot's release, the load of a waiting report  + 39 + 39 + 2 = 182
+                 of its tile and its copy, its own copy
+================ ============================================= ===================
 
 17.6 Pipeline at 0.833 ns
 -------------------------

@@ -92,6 +92,7 @@ module tcam_command
   logic                         take_repair;
   logic                         take_rule;
   logic                         take_any;
+  logic                         load_ahead_q;
   logic [TILE_BITS-1:0]         beat_tile;
   opcode_t                      beat_opcode;
   logic [DATA_BITS-1:0]         beat_word;
@@ -170,20 +171,29 @@ module tcam_command
   end
 
   // The FENCE_SET of a clean load goes out at the edge that marks the slot
-  // loaded. A new repair waits for a waiting rule or select write, goes
-  // ahead of a waiting register read and pauses a rule write already on
-  // the bus, so that no register job holds a repair back by more than a beat.
+  // loaded. A new repair waits for a waiting rule or select write and
+  // pauses a rule write already on the bus. It goes ahead of a waiting
+  // register read only once, so that repeating loads never hold a read off.
   assign reg_read    = (reg_job_kind == JOB_SELECT_READ) | (reg_job_kind == JOB_READ_SLOT);
   assign take_fence  = load_last & ~load_fail;
   assign take_urgent = ~take_fence & repair_job_valid & repair_job_urgent & repair_allowed;
   assign take_repair = ~take_fence & ~take_urgent & repair_job_valid & ~repair_job_urgent & repair_allowed &
-                       ~(reg_job_valid & ~reg_read);
+                       ~(reg_job_valid & (~reg_read | load_ahead_q));
   assign take_reg    = ~take_fence & ~take_urgent & ~take_repair & reg_job_valid & reg_allowed;
   assign take_rule   = ~take_fence & ~take_urgent & ~take_reg & ~take_repair & rule_busy_q;
   assign take_any    = take_fence | take_urgent | take_reg | take_repair | take_rule;
 
   assign repair_job_grant = take_urgent | take_repair;
   assign reg_job_grant    = take_reg;
+
+  // A load went ahead of the waiting register job
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_ahead_q <= 1'b0;
+    end else begin
+      load_ahead_q <= reg_job_valid & ~take_reg & (load_ahead_q | start_read);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Beat contents

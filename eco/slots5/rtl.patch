@@ -49,7 +49,7 @@
    logic                         take_reg;
    logic                         take_repair;
    logic                         take_rule;
-@@ -107,7 +104,7 @@
+@@ -108,7 +105,7 @@
    always_comb begin
      rsp_merged = '0;
      for (int tile = 0; tile < TILES; tile++) begin
@@ -58,7 +58,7 @@
      end
    end
  
-@@ -134,7 +131,7 @@
+@@ -135,7 +132,7 @@
    always_comb begin
      case (read_kind_q)
        JOB_LOAD:      read_last_count = LOAD_BEAT_BITS'(LOAD_BEATS - 1);
@@ -67,25 +67,27 @@
        default:       read_last_count = '0;
      endcase
    end
-@@ -170,19 +167,16 @@
+@@ -171,19 +168,18 @@
    end
  
    // The FENCE_SET of a clean load goes out at the edge that marks the slot
--  // loaded. A new repair waits for a waiting rule or select write, goes
--  // ahead of a waiting register read and pauses a rule write already on
--  // the bus, so that no register job holds a repair back by more than a beat.
+-  // loaded. A new repair waits for a waiting rule or select write and
+-  // pauses a rule write already on the bus. It goes ahead of a waiting
+-  // register read only once, so that repeating loads never hold a read off.
 -  assign reg_read    = (reg_job_kind == JOB_SELECT_READ) | (reg_job_kind == JOB_READ_SLOT);
 +  // loaded. Every repair and fence job goes ahead of a waiting register job
-+  // and pauses a rule write already on the bus, so that no register job
-+  // holds a repair back by more than a beat.
++  // and pauses a rule write already on the bus, but only one new load goes
++  // ahead of a waiting register job, so that repeating loads never hold it
++  // off.
    assign take_fence  = load_last & ~load_fail;
 -  assign take_urgent = ~take_fence & repair_job_valid & repair_job_urgent & repair_allowed;
 -  assign take_repair = ~take_fence & ~take_urgent & repair_job_valid & ~repair_job_urgent & repair_allowed &
--                       ~(reg_job_valid & ~reg_read);
+-                       ~(reg_job_valid & (~reg_read | load_ahead_q));
 -  assign take_reg    = ~take_fence & ~take_urgent & ~take_repair & reg_job_valid & reg_allowed;
 -  assign take_rule   = ~take_fence & ~take_urgent & ~take_reg & ~take_repair & rule_busy_q;
 -  assign take_any    = take_fence | take_urgent | take_reg | take_repair | take_rule;
-+  assign take_repair = ~take_fence & repair_job_valid & repair_allowed;
++  assign take_repair = ~take_fence & repair_job_valid & repair_allowed &
++                       ~(reg_job_valid & load_ahead_q & (repair_job_kind == JOB_LOAD));
 +  assign take_reg    = ~take_fence & ~take_repair & reg_job_valid & reg_allowed;
 +  assign take_rule   = ~take_fence & ~take_reg & ~take_repair & rule_busy_q;
 +  assign take_any    = take_fence | take_reg | take_repair | take_rule;
@@ -94,8 +96,8 @@
 +  assign repair_job_grant = take_repair;
    assign reg_job_grant    = take_reg;
  
-   // --------------------------------------------------------------------------
-@@ -214,7 +208,7 @@
+   // A load went ahead of the waiting register job
+@@ -224,7 +220,7 @@
        beat_tile   = read_tile_q;
        beat_opcode = CMD_FENCE_SET;
        beat_word   = fence_word(read_bucket_q, read_owner_q, read_index_q);
@@ -104,7 +106,7 @@
        beat_tile = repair_job_tile;
        beat_word = fence_word(repair_job_bucket, repair_job_owner, repair_job_index);
        case (repair_job_kind)
-@@ -342,7 +336,7 @@
+@@ -352,7 +348,7 @@
          end else if (write_done_q[tile]) begin
            write_pending_q[tile] <= 1'b0;
          end
@@ -254,7 +256,15 @@
    output logic [TILE_BITS-1:0]                      job_tile,
    output logic [BUCKET_BITS-1:0]                    job_bucket,
    output logic                                      job_owner,
-@@ -137,6 +136,7 @@
+@@ -119,6 +118,7 @@
+   logic                                            fence_op_q;
+   logic                                            fence_op_set_q;
+   logic                                            unfence_sent_q;
++  logic                                            load_ahead_q;
+   logic                                            held_q;
+   logic [SPILL_BITS-1:0]                           held_slot_q;
+   logic [TILE_BITS-1:0]                            held_tile_q;
+@@ -137,6 +137,7 @@
  
    // Job requests
    logic                                            rule_meets_load;
@@ -262,7 +272,7 @@
    logic                                            request_copy;
    logic                                            request_mark;
    logic                                            request_unfence;
-@@ -219,25 +219,29 @@
+@@ -219,25 +220,30 @@
    // The rule write on the bus is the register command in progress.
    assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
  
@@ -271,17 +281,18 @@
 +  // waiting report until the copy's idle cycle, so it waits for that load
 +  assign report_waits = pending_valid_q & (pending_tile_q == held_tile_q);
 +
-+  // A repair copy first, then a new repair, then the software fence
++  // A repair copy first, then a new repair, then the software fence. Only
++  // one new repair goes ahead of a waiting fence or unfence.
    assign request_copy        = |copy_ready;
 +  assign request_repair_load = pending_valid_q & ~pending_conflict_q & any_available & ~loader_busy_q & ~bist_hold &
-+                               ~rule_meets_load;
++                               ~rule_meets_load & ~load_ahead_q;
    assign request_mark        = fence_op_q & fence_op_set_q & fence_match_active;
 -  assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q];
    assign request_fence_load  = fence_op_q & fence_op_set_q & ~fence_match_any & any_available & ~loader_busy_q;
 -  assign request_repair_load = pending_valid_q & ~pending_conflict_q & any_available & ~loader_busy_q &
 -                               ~bist_hold & ~fence_op_q & ~rule_meets_load;
 +  assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q] &
-+                               ~report_waits;
++                               ~(report_waits & ~load_ahead_q);
  
    assign choose_copy        = request_copy;
 -  assign choose_mark        = ~request_copy & request_mark;
@@ -302,7 +313,7 @@
      job_tile   = command_tile;
      job_bucket = command_bucket;
      job_owner  = OWNER_SOFTWARE;
-@@ -257,7 +261,6 @@
+@@ -257,7 +263,6 @@
        job_bucket = held_bucket_q;
        job_index  = held_slot_q;
      end else if (choose_repair_load) begin
@@ -310,6 +321,24 @@
        job_tile   = pending_tile_q;
        job_bucket = pending_bucket_q;
        job_owner  = OWNER_REPAIR;
+@@ -533,6 +538,17 @@
+     end
+   end
+ 
++  // A repair load went ahead of the waiting fence or unfence
++  always_ff @(posedge clk) begin
++    if (!rst_n || bist_clear) begin
++      load_ahead_q <= 1'b0;
++    end else if (!fence_op_q || grant_mark || grant_unfence || (grant_load && choose_fence_load)) begin
++      load_ahead_q <= 1'b0;
++    end else if (grant_repair_load) begin
++      load_ahead_q <= 1'b1;
++    end
++  end
++
+   // The fenced bucket stays readable after the unfence
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 --- a/rtl/tcam_spill.sv
 +++ b/rtl/tcam_spill.sv
 @@ -12,7 +12,7 @@
