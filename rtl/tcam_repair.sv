@@ -17,6 +17,7 @@ module tcam_repair
   input  logic [BUCKET_BITS-1:0]                    command_bucket,
   input  logic [SLOT_BITS-1:0]                      command_slot,
   output logic                                      rule_hold,
+  input  logic                                      rule_busy,
   input  logic                                      rule_done,
   input  logic                                      fence_start,
   input  logic                                      fence_set,
@@ -134,6 +135,7 @@ module tcam_repair
   logic [SPILL_BITS-1:0]                           copy_slot;
 
   // Job requests
+  logic                                            rule_meets_load;
   logic                                            request_copy;
   logic                                            request_mark;
   logic                                            request_unfence;
@@ -210,13 +212,19 @@ module tcam_repair
   // Job requests
   // --------------------------------------------------------------------------
 
+  // A repair load waits while a rule write to its bucket still has beats to
+  // send, because a READ_BUCKET ahead of the WRITE would load the old shadow
+  // word and serve it from the spill slot after the write was acknowledged.
+  // The rule write on the bus is the register command in progress.
+  assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
+
   // A repair copy first, then the software fence, then a new repair
   assign request_copy        = |copy_ready;
   assign request_mark        = fence_op_q & fence_op_set_q & fence_match_active;
   assign request_unfence     = fence_op_q & ~fence_op_set_q & ~unfence_sent_q & ~copy_pending[held_tile_q];
   assign request_fence_load  = fence_op_q & fence_op_set_q & ~fence_match_any & any_available & ~loader_busy_q;
   assign request_repair_load = pending_valid_q & ~pending_conflict_q & any_available & ~loader_busy_q &
-                               ~bist_hold & ~fence_op_q;
+                               ~bist_hold & ~fence_op_q & ~rule_meets_load;
 
   assign choose_copy        = request_copy;
   assign choose_mark        = ~request_copy & request_mark;
@@ -395,14 +403,18 @@ module tcam_repair
   // Parity reports
   // --------------------------------------------------------------------------
 
-  // A report is dropped for a bucket that holds a slot or has bad shadow words
+  // A report is dropped for a bucket that holds a slot, is pending or has
+  // bad shadow words
   always_comb begin
     report_any  = 1'b0;
     report_tile = '0;
     for (int tile = TILES - 1; tile >= 0; tile--) begin
-      report_conflict[tile] = shadow_valid &
-                              (shadow_tile == TILE_BITS'(tile)) &
-                              (shadow_bucket == report_bucket[tile]);
+      report_conflict[tile] = (shadow_valid &
+                               (shadow_tile == TILE_BITS'(tile)) &
+                               (shadow_bucket == report_bucket[tile])) |
+                              (pending_valid_q &
+                               (pending_tile_q == TILE_BITS'(tile)) &
+                               (pending_bucket_q == report_bucket[tile]));
       for (int entry = 0; entry < BAD_BUCKETS; entry++) begin
         if (bad_valid_q[entry] && bad_tile_q[entry] == TILE_BITS'(tile) && bad_bucket_q[entry] == report_bucket[tile]) begin
           report_conflict[tile] = 1'b1;
@@ -422,18 +434,19 @@ module tcam_repair
     end
   end
 
+  // The register takes a new report in the cycle in which its own is granted
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       pending_valid_q <= 1'b0;
-    end else if (!pending_valid_q) begin
+    end else if (!pending_valid_q || grant_repair_load) begin
       pending_valid_q <= report_any;
-    end else if (grant_repair_load || pending_conflict_q) begin
+    end else if (pending_conflict_q) begin
       pending_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pending_valid_q && report_any) begin
+    if ((!pending_valid_q || grant_repair_load) && report_any) begin
       pending_tile_q   <= report_tile;
       pending_bucket_q <= report_bucket[report_tile];
     end
@@ -538,12 +551,14 @@ module tcam_repair
   // Rule write hold
   // --------------------------------------------------------------------------
 
-  // A rule write waits while its bucket is loading or carries a repair bit
+  // A rule write waits while its bucket is loading or carries a repair bit.
+  // A load granted in this cycle counts too, because its slot shows the load
+  // only from the next cycle, in which a waiting rule write can start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_hold <= 1'b0;
     end else begin
-      rule_hold <= 1'b0;
+      rule_hold <= grant_load & (job_tile == command_tile) & (job_bucket == command_bucket);
       for (int slot = 0; slot < SPILL_BUCKETS; slot++) begin
         if (tile_q[slot] == command_tile && bucket_q[slot] == command_bucket &&
             (state_q[slot] == SLOT_LOADING || repair_bit_q[slot])) begin
