@@ -106,6 +106,7 @@ module tcam_tb;
     real   reg_phase;
     real   reg_drift;
     real   reg_shift;
+    int    core_reset_minimum;
     int    watchdog_us;
     bit    trace;
     bit    reset_done;
@@ -4734,7 +4735,7 @@ module tcam_tb;
       for (int i = 0; i < 4; i++) begin
         core_cycles(urange(0, FRAME));
         @(negedge bus.core_clk);
-        core_reset_at(8);
+        core_reset_at(core_reset_minimum);
         first_key_edge = core_rises[core_rises.size() - 1] + 7;
         first_key_seen = 1'b0;
         fork
@@ -4765,12 +4766,12 @@ module tcam_tb;
         aim('{t}, '{b});
         core_cycles(20);
         @(negedge bus.core_clk);
-        core_reset_at(8);
+        core_reset_at(core_reset_minimum);
         rule_command(t, 2, b);
         check_status("RULE_COMMAND after core reset");
         readback_check(t, 2, b);
         stage_entry(make_rule(t, b, 10), 1'b1);
-        core_reset_pulse(8);
+        core_reset_pulse(core_reset_minimum);
         reg_store(REG_ENTRY_0, 32'h1234_5678);
         regs.entry[0]  = 32'h1234_5678;
         regs.staged[0] = 1'b1;
@@ -4789,7 +4790,7 @@ module tcam_tb;
         for (int k = 0; k < BEATS_PER_WORD; k++) begin
           entry_t entry;
           entry = make_rule(t, b, 10);
-          core_reset_pulse(8);
+          core_reset_pulse(core_reset_minimum);
           for (int j = 0; j < BEATS_PER_WORD; j++) begin
             if (j != k) begin
               logic [31:0] value;
@@ -4837,7 +4838,7 @@ module tcam_tb;
         bit write;
         int length;
         write  = k % 2;
-        length = (k % 7 == 6) ? 40 : 8;
+        length = (k % 7 == 6) ? 40 : core_reset_minimum;
         select_write(1, 1'b0, x_value);
         reg_begin(write, REG_SELECT_BASE + 2, y_value);
         if (write) begin
@@ -5024,7 +5025,7 @@ module tcam_tb;
 
       // Together, each at its minimum, then an access and keys at once
       for (int i = 0; i < 4; i++) begin
-        both_resets(8, 8, 0);
+        both_resets(core_reset_minimum, 8, 0);
         reg_abort = 1'b0;
         wait_reg_running();
         reg_begin(1'b0, REG_SELECT_BASE + 6, '0);
@@ -5061,7 +5062,7 @@ module tcam_tb;
         fork
           begin
             repeat (k) @(negedge bus.reg_clk);
-            both_resets(8, 8, 0);
+            both_resets(core_reset_minimum, 8, 0);
             if (write) begin
               open_select(3, y_value);
             end
@@ -5107,7 +5108,7 @@ module tcam_tb;
       while (reg_busy) begin
         @(negedge bus.reg_clk);
       end
-      core_reset_pulse(8);
+      core_reset_pulse(core_reset_minimum);
       core_cycles(100);
       reg_reset_pulse(8);
       reg_begin(1'b0, REG_CONFIG, '0);
@@ -5153,7 +5154,7 @@ module tcam_tb;
       check_all_registers("after a register port reset in test mode");
 
       // A core reset returns every core register to its reset value
-      core_reset_pulse(8);
+      core_reset_pulse(core_reset_minimum);
       core_cycles(16);
       check_reset_values("after a core reset in test mode");
 
@@ -5223,7 +5224,7 @@ module tcam_tb;
         if (round < 6) begin
           key_mode = KEY_RANDOM;
           exclude(t, b);
-          core_reset_at(8);
+          core_reset_at(core_reset_minimum);
         end
         else begin
           int hold_cycles;
@@ -5378,6 +5379,13 @@ module tcam_tb;
         reg_drift = urange(1, 9) / 1000.0;
       end
       set_half_periods();
+
+      // Shortest core reset: 8 core_clk cycles and at least two reg_clk cycles
+      core_reset_minimum = 8;
+      while (core_reset_minimum * core_period < 2.0 * reg_period - 1.0e-6) begin
+        core_reset_minimum++;
+      end
+
       watchdog_us = 400;
       trace       = $test$plusargs("trace");
       state       = new();
