@@ -2492,8 +2492,10 @@ module tcam_tb;
       readback_held();
       repair_active_reads();
 
-      // Last, so that the checks above are judged before its rounds
+      // Last, so that the checks above are judged before their rounds
       write_meets_repair();
+      drain();
+      write_before_report();
       drain();
     endtask
 
@@ -2784,6 +2786,21 @@ module tcam_tb;
       return old;
     endfunction
 
+    // Lookups sampled after reg_ack rose see view or a later one. A lookup
+    // sampled at the next edge was recorded at the falling edge before.
+    function void floor_at_ack(timeline_c line, int view, int t);
+      line.commit(view);
+      foreach (pending[i]) begin
+        if (pending[i].edge_number > core_edges) begin
+          for (int j = 0; j < pending[i].lines[t].size(); j++) begin
+            if (pending[i].lines[t][j] == line && pending[i].low[t][j] < view) begin
+              pending[i].low[t][j] = view;
+            end
+          end
+        end
+      end
+    endfunction
+
     // A parity error in slot s of bucket b of tile t and a rule write of
     // entry to the same slot that the core takes at edge take after the
     // report is taken. The model's floor moves to the write's view at the
@@ -2818,18 +2835,7 @@ module tcam_tb;
         @(posedge bus.reg_ack);
         ack           = core_edges - report_edge;
         collect_after = core_edges;
-        line.commit(view);
-
-        // A lookup sampled at the next edge was recorded at the falling edge before
-        foreach (pending[i]) begin
-          if (pending[i].edge_number > core_edges) begin
-            for (int j = 0; j < pending[i].lines[t].size(); j++) begin
-              if (pending[i].lines[t][j] == line && pending[i].low[t][j] < view) begin
-                pending[i].low[t][j] = view;
-              end
-            end
-          end
-        end
+        floor_at_ack(line, view, t);
       end
       tile_round_close(t, b, 1, 0, label, report_edge, seen);
       stale_line = null;
@@ -2863,18 +2869,13 @@ module tcam_tb;
 
     // The write is scanned from before the repair's load, through its fence,
     // to after its copy, where calibration rounds without a write showed
-    // them at the pins. Releases 1.0 to 2.0.1 let a load that reads the
-    // shadow copy just before the write's WRITE beat serve the old entry
-    // from the spill table after the acknowledge, when the write's active
-    // macro takes an idle cycle before the fence (Mafikeng-TCAM Design
-    // Review, section 9, R14). Those lookups are counted over both scans
-    // and judged by the sign-off through write_repair_stale_lookups, so
-    // that a miss leaves the run's other checks and figures standing. The
-    // five-slot derivative holds such a load until the write's WRITE beat
-    // has been sent (Mafikeng-TCAM Design Specification, section 17.5), so
-    // there a single stale lookup also fails the run. At four slots the
-    // count stays a figure only, because that release keeps R14 as a
-    // listed miss.
+    // them at the pins. A load that reads the shadow copy just before the
+    // write's WRITE beat would serve the old entry from the spill table
+    // after the acknowledge, when the write's active macro takes an idle
+    // cycle before the fence (Mafikeng-TCAM Design Review, section 9,
+    // R14). Lookups that give it are counted over both scans,
+    // so that the run's other checks and figures still stand, and reported
+    // as write_repair_stale_lookups. A single one fails the run.
     task write_meets_repair();
       int          t;
       int          b;
@@ -2988,10 +2989,111 @@ module tcam_tb;
                stale_total, stale_rounds, last - first + FRAME, (stale_takes == "") ? string'(" none") : stale_takes,
                (stale_phases == "") ? string'(" none") : stale_phases);
       $display("FIGURE write_repair_stale_lookups %0d", stale_total);
-      if (SLOTS > 4 && stale_total > 0) begin
+      if (stale_total > 0) begin
         fail($sformatf("rule write meeting a repair: %0d lookups after reg_ack gave the old entry from the spill table, in %0d rounds (write at%s; frame positions%s)",
                        stale_total, stale_rounds, (stale_takes == "") ? string'(" none") : stale_takes,
                        (stale_phases == "") ? string'(" none") : stale_phases));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Rule write requested just before the report of its bucket
+    // --------------------------------------------------------------------------
+
+    // Every slot of the bucket matches every key. The top slot's active word
+    // fails parity and the others hold rules from 0x100 up. Slot 0 is then
+    // rewritten with rule 0x20, requested lead core_clk edges before the
+    // first lookup into the bucket, whose report starts a repair. Every
+    // lookup sampled after reg_ack must return rule 0x20, until the fence
+    // also with the bad word's result_error.
+    localparam int EARLY_RULE = 'h20;
+    localparam int LATE_RULE  = 'h100;
+
+    task write_before_report();
+      int    t;
+      int    b;
+      int    failing;
+      string leads;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      while (state.fenced[t][b]) begin
+        b = reachable_bucket(t);
+      end
+      choose_quiet();
+      failing = 0;
+      leads   = "";
+
+      for (int lead = 1; lead <= 8; lead++) begin
+        timeline_c line;
+        int        bad;
+        int        spill;
+        int        fixed;
+        int        view;
+        int        first_edge;
+        int        count;
+        word_t     good;
+        string     label;
+        label = $sformatf("rule write to slot 0 requested %0d cycles before the first lookup of tile %0d bucket %0d", lead,
+                          t, b);
+
+        // Old rules, and the top slot's active word failing parity
+        for (int s = 0; s < SLOTS; s++) begin
+          write_rule(t, s, b, make_entry(random_key(), '0, LATE_RULE + 'h10 * s, 1'b1));
+        end
+        key_mode = KEY_RANDOM;
+        exclude(t, b);
+        core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+        flip_active(t, SLOTS - 1, b, random_position(), bad, spill, fixed);
+        stage_entry(make_entry(random_key(), '0, EARLY_RULE, 1'b1), 1'b0);
+        line = state.line(t, b);
+        good = state.active[t][SLOTS - 1][b];
+
+        // The write's view keeps the bad word, which the repair's copy
+        // replaces in the view after it
+        state.active[t][SLOTS - 1][b] = line.views[bad].words[SLOTS - 1];
+        view = line.last() + 1;
+
+        // The request, then lookups into the bucket at the full rate
+        collect_start(label);
+        fork
+          rule_command(t, 0, b);
+        join_none
+        wait (bus.reg_req === 1'b1);
+        first_edge = core_edges + lead;
+        if (line.last() != view) begin
+          fail($sformatf("%s: bench: the rule write's view was not taken at the request", label));
+        end
+        state.active[t][SLOTS - 1][b] = good;
+        void'(state.push_visible(t, b));
+        quiet_others   = 1'b1;
+        aim('{t}, '{b});
+        aim_from_edge  = first_edge;
+        @(posedge bus.reg_ack);
+        collect_after = core_edges;
+        floor_at_ack(line, view, t);
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        wait_repairs(1, label);
+        core_cycles(FRAME);
+        key_mode      = KEY_RANDOM;
+        quiet_others  = 1'b0;
+        aim_from_edge = 0;
+        core_cycles(LATENCY + 2);
+        readmit(t, b);
+        line.commit(fixed);
+        count = collect_end();
+        $display("NOTE %s: first lookup at edge %0d, reg_ack before edge %0d; %0d lookups failed, %0d of them sampled after reg_ack",
+                 label, first_edge, collect_after + 1, collected, collected_after);
+        if (count > 0) begin
+          failing++;
+          leads = {leads, $sformatf(" %0d", lead)};
+        end
+      end
+      if (failing > 0) begin
+        fail($sformatf("rule write requested before the first lookup of a bucket with a bad active word: lookups after reg_ack failed with the request at%s cycles ahead",
+                       leads));
       end
     endtask
 
