@@ -126,8 +126,14 @@ module tcam_tb;
     int          core_edges;
     int          core_edge_ps;
     int          reg_edges;
+    real         reg_edge_time;
     bit          core_check_en;
     bit          reg_check_en;
+
+    // Memories with their power-up contents: lookups are sent but not
+    // judged, and every key may start a repair
+    bit          contents_unknown;
+    bit          results_unjudged;
 
     // Reset history of each domain, edges counted from the start
     int          core_falls [$];
@@ -154,6 +160,11 @@ module tcam_tb;
     int          aim_from_edge;
     int          joint_edge;
     bit          joint_error;
+
+    // Aimed keys end after this edge when it is not negative, and the key
+    // builder also leaves this edge idle
+    int          aim_until_edge;
+    int          idle_edge;
 
     // Figures
     int          results_seen;
@@ -518,6 +529,7 @@ module tcam_tb;
 
     function void reg_posedge();
       reg_edges = reg_edges + 1;
+      reg_edge_time = $realtime;
     endfunction
 
     // Each clock toggles after whole picoseconds, the bench's time
@@ -577,7 +589,8 @@ module tcam_tb;
 
     function bit make_key(int e, output key_t key);
       for (int tries = 0; tries < 12; tries++) begin
-        if (key_mode == KEY_TARGET && target_tile.size() > 0 && e >= aim_from_edge) begin
+        if (key_mode == KEY_TARGET && target_tile.size() > 0 && e >= aim_from_edge &&
+            (aim_until_edge < 0 || e <= aim_until_edge)) begin
           int t;
           int b;
           int s;
@@ -631,7 +644,7 @@ module tcam_tb;
       key_t key;
       bit   idle;
       bit   made;
-      idle = (key_mode == KEY_OFF) || ((e % FRAME) == FRAME - 1);
+      idle = (key_mode == KEY_OFF) || ((e % FRAME) == FRAME - 1) || e == idle_edge;
       if (!idle && idle_per_mille > 0 && urange(0, 999) < idle_per_mille) begin
         idle = 1'b1;
       end
@@ -649,7 +662,7 @@ module tcam_tb;
         bus.key_value = key;
         bus.key_tag   = next_tag[TAG_BITS-1:0];
         next_tag  = next_tag + 1;
-        if (core_running_at(e)) begin
+        if (core_running_at(e) && !contents_unknown) begin
           pending.push_back(state.sample(key, next_tag[TAG_BITS-1:0] - 1'b1, e));
         end
       end
@@ -737,7 +750,7 @@ module tcam_tb;
           pending[i].lost = 1'b1;
         end
       end
-      if (core_check_en) begin
+      if (core_check_en && !results_unjudged) begin
         check_results(e);
       end
       if (e == joint_edge + LATENCY) begin
@@ -1744,6 +1757,9 @@ module tcam_tb;
     // repair: it reads a flipped word under any select still possible
     function bit [TILES-1:0] key_suspect(key_t key);
       bit [TILES-1:0] tiles;
+      if (contents_unknown) begin
+        return '1;
+      end
       tiles = '0;
       for (int t = 0; t < TILES; t++) begin
         select_history_c history;
@@ -3724,6 +3740,8 @@ module tcam_tb;
         end
       end
 
+      report_after_report(b1, b2);
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       check_read(REG_REPAIR_COUNT, "REPAIR_COUNT after the repairs");
@@ -3731,6 +3749,74 @@ module tcam_tb;
       drain();
       $display("NOTE %0d repairs measured", repair_bounds);
       $display("FIGURE repair_worst_cycles %0d", repair_worst);
+    endtask
+
+    // Bucket X of one tile is looked up at edge n and bucket Y of another
+    // at n + 1, each with a bad active word, and Y again from n + 91 in
+    // every cycle. Y's report must wait for X's repair rather than be
+    // dropped, so that Y is served from the spill slot within 100 cycles
+    // of its first flagged lookup. The frame position of n goes round.
+    task report_after_report(int b1, int b2);
+      for (int round = 0; round < 4; round++) begin
+        int    tiles [2];
+        int    buckets [2];
+        int    spills [2];
+        int    fixeds [2];
+        int    first;
+        int    bound;
+        string label;
+        tiles   = (round % 2 == 0) ? '{1, 2} : '{2, 1};
+        buckets = (round % 2 == 0) ? '{b1, b2} : '{b2, b1};
+        label   = $sformatf("report in the cycle after another, tile %0d bucket %0d after tile %0d bucket %0d", tiles[1],
+                            buckets[1], tiles[0], buckets[0]);
+
+        key_mode = KEY_RANDOM;
+        foreach (tiles[i]) begin
+          exclude(tiles[i], buckets[i]);
+        end
+        core_cycles(LATENCY + 6);
+        foreach (tiles[i]) begin
+          int bad;
+          flip_active(tiles[i], urange(0, SLOTS - 1), buckets[i], random_position(), bad, spills[i], fixeds[i]);
+        end
+
+        // X at n and Y at n + 1, away from the idle cycle
+        first = core_edges + 2 * FRAME;
+        first = first - first % FRAME + 8 * round + 3;
+        aim('{tiles[0], tiles[1]}, '{buckets[0], buckets[1]});
+        aim_from_edge  = first;
+        aim_until_edge = first + 1;
+        while (core_edges < first + 4) begin
+          @(negedge bus.core_clk);
+        end
+
+        // Y alone from n + 91
+        aim('{tiles[1]}, '{buckets[1]});
+        aim_from_edge  = first + 91;
+        aim_until_edge = -1;
+        while (core_edges < first + 91 + 140) begin
+          @(negedge bus.core_clk);
+        end
+        wait_repairs(2, label);
+        key_mode      = KEY_RANDOM;
+        aim_from_edge = 0;
+        core_cycles(LATENCY + 2);
+
+        foreach (tiles[i]) begin
+          timeline_c line;
+          line = state.lines[tiles[i]][buckets[i]];
+          line.commit(fixeds[i]);
+          if (line.first_error_edge != first + i) begin
+            fail($sformatf("%s: bench: tile %0d bucket %0d first reported by the lookup of edge %0d, planned at edge %0d",
+                           label, tiles[i], buckets[i], line.first_error_edge, first + i));
+          end
+          readmit(tiles[i], buckets[i]);
+        end
+        bound = repair_bound(tiles[1], buckets[1], spills[1], label);
+        $display("NOTE %s: first lookups at edges %0d and %0d, the second bucket served from the spill table %0d cycles after its first flagged lookup",
+                 label, first, first + 1, bound);
+        core_cycles(16);
+      end
     endtask
 
     // Parity errors in both copies of slot s of bucket b, so that its load
@@ -3993,6 +4079,232 @@ module tcam_tb;
       key_mode = KEY_RANDOM;
       core_cycles(60);
       drain();
+      starved_accesses();
+      drain();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Register accesses while failed repair loads repeat
+    // --------------------------------------------------------------------------
+
+    // Longest wait of each access, from the reg_clk edge that samples the
+    // request to the one that raises reg_ack, as reg_clk cycles plus
+    // core_clk cycles (Mafikeng-TCAM Interface Specification, sections 1.3
+    // and 7)
+    localparam int READBACK_WAIT_REG     = 10;
+    localparam int READBACK_WAIT_CORE    = 0;
+    localparam int SELECT_READ_WAIT_REG  = 10;
+    localparam int SELECT_READ_WAIT_CORE = 0;
+    localparam int FENCE_WAIT_REG        = 10;
+    localparam int FENCE_WAIT_CORE       = 100;
+    localparam int UNFENCE_WAIT_REG      = 10;
+    localparam int UNFENCE_WAIT_CORE     = 100;
+
+    // An access still waiting this long with keys running is taken as hung,
+    // and the keys stop so that it can complete
+    localparam int STALL_CORE_CYCLES     = 2000;
+
+    // Accesses that are timed
+    localparam int TIMED_READBACK        = 0;
+    localparam int TIMED_SELECT_READ     = 1;
+    localparam int TIMED_FENCE_SET       = 2;
+    localparam int TIMED_FENCE_CLEAR     = 3;
+
+    bit bounded_done;
+
+    // One access of kind against its bound. A readback's words are checked
+    // only when the memories' contents are known.
+    task bounded_access(int kind, int t, int s, int b, string label);
+      string name;
+      int    wait_reg;
+      int    wait_core;
+      int    keys;
+      real   bound;
+      real   sample_time;
+      real   waited;
+      bit    acked;
+      bit    stalled;
+      case (kind)
+        TIMED_READBACK: begin
+          name      = $sformatf("READBACK_COMMAND of tile %0d slot %0d bucket %0d", t, s, b);
+          wait_reg  = READBACK_WAIT_REG;
+          wait_core = READBACK_WAIT_CORE;
+        end
+        TIMED_SELECT_READ: begin
+          name      = $sformatf("read of SELECT_LOW(%0d)", t);
+          wait_reg  = SELECT_READ_WAIT_REG;
+          wait_core = SELECT_READ_WAIT_CORE;
+        end
+        TIMED_FENCE_SET: begin
+          name      = $sformatf("fence of tile %0d bucket %0d", t, b);
+          wait_reg  = FENCE_WAIT_REG;
+          wait_core = FENCE_WAIT_CORE;
+        end
+        default: begin
+          name      = $sformatf("unfence of tile %0d bucket %0d", t, b);
+          wait_reg  = UNFENCE_WAIT_REG;
+          wait_core = UNFENCE_WAIT_CORE;
+        end
+      endcase
+      bound = wait_reg * reg_period + wait_core * core_period;
+      keys  = key_mode;
+
+      bounded_done = 1'b0;
+      fork
+        begin
+          case (kind)
+            TIMED_READBACK: begin
+              if (contents_unknown) begin
+                reg_store(REG_READBACK_COMMAND, (t << 12) | (s << 8) | b);
+                regs.readback_command = ((t << 12) | (s << 8) | b) & COMMAND_READ_MASK;
+              end
+              else begin
+                readback_check(t, s, b);
+              end
+            end
+            TIMED_SELECT_READ: check_read(REG_SELECT_BASE + 2 * t, label);
+            TIMED_FENCE_SET:   fence_hold(t, b, 3000);
+            default:           fence_release(t, b, 3000);
+          endcase
+          bounded_done = 1'b1;
+        end
+      join_none
+
+      // From the edge that samples the request to the first reg_ack
+      wait (bus.reg_req === 1'b1);
+      @(posedge bus.reg_clk);
+      sample_time = $realtime;
+      acked       = 1'b0;
+      stalled     = 1'b0;
+      waited      = 0.0;
+      while (!acked) begin
+        @(negedge bus.reg_clk);
+        if (bus.reg_ack === 1'b1) begin
+          acked  = 1'b1;
+          waited = reg_edge_time - sample_time;
+        end
+        else if (!stalled && $realtime - sample_time > STALL_CORE_CYCLES * core_period) begin
+          stalled = 1'b1;
+          fail($sformatf("%s: time-out, no reg_ack for the %s %0d core_clk cycles after its request, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns); key_valid is held low from here",
+                         label, name, STALL_CORE_CYCLES, wait_reg, wait_core, bound));
+          key_mode = KEY_OFF;
+        end
+      end
+      $display("NOTE %s: %s acknowledged %0.1f ns after its request, %0d reg_clk and %0d core_clk cycles%s",
+               label, name, waited, int'(waited / (reg_period + reg_drift)), int'(waited / core_period),
+               stalled ? string'(", once key_valid was held low") : string'(""));
+      if (waited > bound + 0.001) begin
+        fail($sformatf("%s: %s acknowledged %0.1f ns after its request%s, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns)",
+                       label, name, waited, stalled ? string'(" once key_valid was held low") : string'(""), wait_reg,
+                       wait_core, bound));
+      end
+      while (!bounded_done) begin
+        @(negedge bus.reg_clk);
+      end
+      key_mode = keys;
+    endtask
+
+    // Six buckets from 192 to 255 whose active and shadow words of one slot
+    // fail parity, three in tile 0 indexed by key bits [7:0] and three in
+    // tile 1 by key bits [15:8], or all six in tile 2 by key bits [7:0],
+    // the tile of the fence. The other tiles index by constant 0. Keys
+    // cycle over the six buckets at 31 of every 32 cycles, so that failed
+    // loads push each other out of the failed-load table and repeat.
+    task starved_accesses();
+      int low_fields [SELECT_FIELDS];
+      int high_fields [SELECT_FIELDS];
+      int none_fields [SELECT_FIELDS];
+      for (int i = 0; i < SELECT_FIELDS; i++) begin
+        low_fields[i]  = i;
+        high_fields[i] = 8 + i;
+        none_fields[i] = 63;
+      end
+
+      for (int layout = 0; layout < 2; layout++) begin
+        int    tiles [$];
+        int    buckets [$];
+        int    slots [$];
+        int    readback_bucket;
+        int    fence_bucket;
+        string label;
+        label = (layout == 0) ? "accesses while failed loads repeat in tiles 0 and 1" :
+                                "accesses while failed loads repeat in tile 2, the tile of the fence";
+        key_mode = KEY_RANDOM;
+        if (layout == 0) begin
+          set_select(0, low_fields);
+          set_select(1, high_fields);
+          set_select(2, none_fields);
+        end
+        else begin
+          set_select(0, none_fields);
+          set_select(1, none_fields);
+          set_select(2, low_fields);
+        end
+        set_select(3, none_fields);
+
+        // Bad buckets, kept out of the traffic until both copies fail
+        for (int i = 0; i < 6; i++) begin
+          int t;
+          int b;
+          bit taken;
+          t = (layout == 0) ? i / 3 : 2;
+          do begin
+            b     = urange(192, 255);
+            taken = 1'b0;
+            foreach (tiles[j]) begin
+              taken = taken || (tiles[j] == t && buckets[j] == b);
+            end
+          end while (taken || state.fenced[t][b]);
+          tiles.push_back(t);
+          buckets.push_back(b);
+          slots.push_back(urange(0, SLOTS - 1));
+          exclude(t, b);
+        end
+        core_cycles(LATENCY + 6);
+        foreach (tiles[i]) begin
+          int bad;
+          int spill;
+          int fixed;
+          flip_shadow(tiles[i], slots[i], buckets[i], random_position());
+          flip_active(tiles[i], slots[i], buckets[i], random_position(), bad, spill, fixed);
+        end
+        foreach (tiles[i]) begin
+          readmit(tiles[i], buckets[i]);
+        end
+        aim(tiles, buckets);
+        core_cycles(300);
+
+        // One access at a time, each with the loads repeating again
+        readback_bucket = urange(0, 191);
+        fence_bucket    = (layout == 0) ? 0 : urange(0, 191);
+        bounded_access(TIMED_READBACK, 3, 1, readback_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_FENCE_SET, 2, 0, fence_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_FENCE_CLEAR, 2, 0, fence_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_SELECT_READ, 1, 0, 0, label);
+
+        // The bad slots rewritten with no keys running
+        key_mode = KEY_OFF;
+        core_cycles(LATENCY + REPAIR_SETTLE);
+        foreach (tiles[i]) begin
+          write_new_rule(tiles[i], slots[i], buckets[i], random_density());
+        end
+      end
+
+      // Registers and selects as before
+      reg_store(REG_SHADOW_ERROR, 32'h0);
+      reg_store(REG_REPAIR_COUNT, 32'h0);
+      regs.shadow_error = '0;
+      regs.repairs      = 0;
+      regs.shadow_loads = 0;
+      clear_sticky(32'h1 << ST_SHADOW_PARITY);
+      expect_status_idle("after the accesses while failed loads repeat");
+      set_select(0, low_fields);
+      configure_selects();
+      key_mode = KEY_RANDOM;
+      core_cycles(60);
     endtask
 
     // --------------------------------------------------------------------------
@@ -5071,7 +5383,93 @@ module tcam_tb;
       configure_selects();
       fence_release(2, b);
       core_cycles(40);
+      withdrawn_rule_write();
       drain();
+    endtask
+
+    // A rule write that waits for the idle key cycle after the longest run
+    // of keys, withdrawn by a register port reset that falls after reg_clk
+    // edge d from the edge that sampled the request. The active copy cannot
+    // have been written before the reset, so no reg_ack may follow.
+    task withdrawn_rule_write();
+      int t;
+      int s;
+      int b;
+      t = urange(0, TILES - 1);
+      s = urange(0, SLOTS - 1);
+      b = reachable_bucket(t);
+      exclude(t, b);
+      stage_entry(make_rule(t, b, random_density()), 1'b1);
+      key_mode = KEY_RANDOM;
+
+      for (int d = 0; d < 4; d++) begin
+        string label;
+        int    run_start;
+        int    fall_edge;
+        int    acks;
+        real   fall_time;
+        real   first_ack;
+        label = $sformatf("register port reset %0d reg_clk edges after the request of a rule write to tile %0d slot %0d bucket %0d",
+                          d, t, s, b);
+
+        // Two idle cycles, then 31 keys
+        run_start = (core_edges / FRAME + 2) * FRAME;
+        idle_edge = run_start - 2;
+        while (core_edges + 3 < run_start) begin
+          @(negedge bus.core_clk);
+        end
+
+        // The request early in the run, the reset after edge d
+        fork
+          rule_command(t, s, b, 3000);
+        join_none
+        wait (bus.reg_req === 1'b1);
+        while (reg_edges < reg_request_edge + d) begin
+          @(posedge bus.reg_clk);
+        end
+        @(negedge bus.reg_clk);
+        reg_reset_assert();
+        reg_abort           = 1'b1;
+        reg_outstanding     = 1'b0;
+        reg_withdrawn_until = reg_edges;
+        fall_edge           = core_edges;
+        fall_time           = $realtime;
+        if (fall_edge >= run_start + FRAME - 1) begin
+          fail($sformatf("%s: bench: the reset fell at edge %0d, after the idle key cycle at edge %0d", label, fall_edge,
+                         run_start + FRAME - 1));
+        end
+
+        // Ten cycles in reset and the edges until the port runs again
+        acks      = 0;
+        first_ack = 0.0;
+        for (int k = 0; k < 17; k++) begin
+          if (k == 10) begin
+            reg_reset_release();
+          end
+          @(negedge bus.reg_clk);
+          if (bus.reg_ack === 1'b1) begin
+            if (acks == 0) begin
+              first_ack = $realtime - fall_time;
+            end
+            acks++;
+          end
+        end
+        if (acks > 0) begin
+          fail($sformatf("%s: reg_ack %0.1f reg_clk cycles after reg_rst_n fell at core edge %0d, for an access withdrawn before the idle key cycle at edge %0d in which it can complete",
+                         label, first_ack / reg_period, fall_edge, run_start + FRAME - 1));
+        end
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        reg_abort = 1'b0;
+        idle_edge = -1;
+        wait_reg_running();
+
+        // The same entry again, so that the bucket holds it whatever the core did
+        rule_command(t, s, b);
+        check_status({label, ": STATUS"});
+      end
+      readmit(t, b);
     endtask
 
     // Both resets together from one instant away from both rising edges, each
@@ -5193,10 +5591,44 @@ module tcam_tb;
       drain();
     endtask
 
+    // At power-up both resets are held together for their minimum time and
+    // the memories keep their power-up words, so that almost every bucket
+    // fails parity in both copies. Keys run at 31 of every 32 cycles from
+    // the first key cycle, and 300 cycles later a READBACK_COMMAND and a
+    // select read must each be acknowledged within their bounds. The
+    // lookups are not judged, and the run then starts afresh from reset.
+    task powerup_accesses();
+      string label;
+      label = "accesses after power-up with the memories' power-up words";
+      #0.25;
+      core_reset_assert();
+      reg_reset_assert();
+      repeat (8) @(negedge bus.reg_clk);
+      @(negedge bus.core_clk);
+      core_reset_release();
+      @(negedge bus.reg_clk);
+      reg_reset_release();
+      contents_unknown = 1'b1;
+      results_unjudged = 1'b1;
+      key_mode         = KEY_RANDOM;
+      wait_reg_running();
+      wait_core_running();
+      core_cycles(300);
+
+      bounded_access(TIMED_READBACK, urange(0, TILES - 1), urange(0, SLOTS - 1), urange(0, BUCKETS - 1), label);
+      bounded_access(TIMED_SELECT_READ, urange(0, TILES - 1), 0, 0, label);
+
+      key_mode = KEY_OFF;
+      core_cycles(LATENCY + 4);
+      results_unjudged = 1'b0;
+      contents_unknown = 1'b0;
+    endtask
+
     // From a random start state: nothing is assumed before the resets have acted
     task test_random_start();
       logic [31:0] data;
       bit          acked;
+      powerup_accesses();
       startup(1'b1);
       configure_selects();
       populate(24);
@@ -5405,8 +5837,13 @@ module tcam_tb;
       key_mode          = KEY_OFF;
       target_next       = 0;
       aim_from_edge     = 0;
+      aim_until_edge    = -1;
+      idle_edge         = -1;
       joint_edge        = -1;
       joint_error       = 1'b0;
+      contents_unknown  = 1'b0;
+      results_unjudged  = 1'b0;
+      reg_edge_time     = 0.0;
       pin_log_on        = 1'b0;
       rule_counting     = 1'b0;
       quiet_others      = 1'b0;
