@@ -126,7 +126,6 @@ module tcam_tb;
     int          core_edges;
     int          core_edge_ps;
     int          reg_edges;
-    real         reg_edge_time;
     bit          core_check_en;
     bit          reg_check_en;
 
@@ -529,7 +528,6 @@ module tcam_tb;
 
     function void reg_posedge();
       reg_edges = reg_edges + 1;
-      reg_edge_time = $realtime;
     endfunction
 
     // Each clock toggles after whole picoseconds, the bench's time
@@ -4121,6 +4119,7 @@ module tcam_tb;
       int    keys;
       real   bound;
       real   sample_time;
+      real   edge_time;
       real   waited;
       bit    acked;
       bit    stalled;
@@ -4178,10 +4177,12 @@ module tcam_tb;
       stalled     = 1'b0;
       waited      = 0.0;
       while (!acked) begin
+        @(posedge bus.reg_clk);
+        edge_time = $realtime;
         @(negedge bus.reg_clk);
         if (bus.reg_ack === 1'b1) begin
           acked  = 1'b1;
-          waited = reg_edge_time - sample_time;
+          waited = edge_time - sample_time;
         end
         else if (!stalled && $realtime - sample_time > STALL_CORE_CYCLES * core_period) begin
           stalled = 1'b1;
@@ -5843,7 +5844,6 @@ module tcam_tb;
       joint_error       = 1'b0;
       contents_unknown  = 1'b0;
       results_unjudged  = 1'b0;
-      reg_edge_time     = 0.0;
       pin_log_on        = 1'b0;
       rule_counting     = 1'b0;
       quiet_others      = 1'b0;
@@ -5917,7 +5917,6 @@ module tcam_tb;
       else begin
         reg_drift = urange(1, 9) / 1000.0;
       end
-      set_half_periods();
 
       // Shortest core reset: 8 core_clk cycles and at least two reg_clk cycles
       core_reset_minimum = 8;
@@ -5925,6 +5924,7 @@ module tcam_tb;
         core_reset_minimum++;
       end
 
+      set_half_periods();
       watchdog_us = 400;
       trace       = $test$plusargs("trace");
       state       = new();

@@ -594,7 +594,7 @@
 +        exclude(t, failing[i]);
 +      end
 +      @(negedge bus.core_clk);
-+      core_reset_at(8);
++      core_reset_at(core_reset_minimum);
 +      wait_core_running();
 +      check_read(REG_ERROR_COUNT, "ERROR_COUNT after a core reset in mid-count");
 +      configure_selects();

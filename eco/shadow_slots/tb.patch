@@ -250,7 +250,7 @@
 +          end
 +          1: begin
 +            @(negedge bus.core_clk);
-+            core_reset_at(8);
++            core_reset_at(core_reset_minimum);
 +            wait_core_running();
 +            check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR after a core reset"});
 +            check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT after a core reset"});
@@ -268,7 +268,7 @@
 +            check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR after the fenced bucket is rewritten"});
 +          end
 +          2: begin
-+            both_resets(8, 8, 0);
++            both_resets(core_reset_minimum, 8, 0);
 +            reg_abort = 1'b0;
 +            wait_reg_running();
 +            wait_core_running();
@@ -453,7 +453,7 @@
 +        label = $sformatf("core reset meeting a load, round %0d", round);
 +        trigger_repair(0, b);
 +        core_cycles(round + 16);
-+        core_reset_at(8);
++        core_reset_at(core_reset_minimum);
 +        wait_core_running();
 +        check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR"});
 +        check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
