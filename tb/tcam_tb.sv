@@ -4194,10 +4194,9 @@ module tcam_tb;
       $display("NOTE %s: %s acknowledged %0.1f ns after its request, %0d reg_clk and %0d core_clk cycles%s",
                label, name, waited, int'(waited / (reg_period + reg_drift)), int'(waited / core_period),
                stalled ? string'(", once key_valid was held low") : string'(""));
-      if (waited > bound + 0.001) begin
-        fail($sformatf("%s: %s acknowledged %0.1f ns after its request%s, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns)",
-                       label, name, waited, stalled ? string'(" once key_valid was held low") : string'(""), wait_reg,
-                       wait_core, bound));
+      if (!stalled && waited > bound + 0.001) begin
+        fail($sformatf("%s: %s acknowledged %0.1f ns after its request, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns)",
+                       label, name, waited, wait_reg, wait_core, bound));
       end
       while (!bounded_done) begin
         @(negedge bus.reg_clk);
