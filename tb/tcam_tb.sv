@@ -2887,9 +2887,9 @@ module tcam_tb;
     // write's WRITE beat would serve the old entry from the spill table
     // after the acknowledge, when the write's active macro takes an idle
     // cycle before the fence (Mafikeng-TCAM Design Review, section 9,
-    // R14). Lookups that give it are counted over both scans,
-    // so that the run's other checks and figures still stand, and reported
-    // as write_repair_stale_lookups. A single one fails the run.
+    // R14). Lookups that give it are counted over both scans, so that the
+    // run's other checks and figures still stand, and reported as
+    // write_repair_stale_lookups. A single one fails the run.
     task write_meets_repair();
       int          t;
       int          b;
