@@ -106,6 +106,7 @@ module tcam_tb;
     real   reg_phase;
     real   reg_drift;
     real   reg_shift;
+    int    core_reset_minimum;
     int    watchdog_us;
     bit    trace;
     bit    reset_done;
@@ -127,6 +128,11 @@ module tcam_tb;
     int          reg_edges;
     bit          core_check_en;
     bit          reg_check_en;
+
+    // Memories with their power-up contents: lookups are sent but not
+    // judged, and every key may start a repair
+    bit          contents_unknown;
+    bit          results_unjudged;
 
     // Reset history of each domain, edges counted from the start
     int          core_falls [$];
@@ -153,6 +159,11 @@ module tcam_tb;
     int          aim_from_edge;
     int          joint_edge;
     bit          joint_error;
+
+    // Aimed keys end after this edge when it is not negative, and the key
+    // builder also leaves this edge idle
+    int          aim_until_edge;
+    int          idle_edge;
 
     // Figures
     int          results_seen;
@@ -576,7 +587,8 @@ module tcam_tb;
 
     function bit make_key(int e, output key_t key);
       for (int tries = 0; tries < 12; tries++) begin
-        if (key_mode == KEY_TARGET && target_tile.size() > 0 && e >= aim_from_edge) begin
+        if (key_mode == KEY_TARGET && target_tile.size() > 0 && e >= aim_from_edge &&
+            (aim_until_edge < 0 || e <= aim_until_edge)) begin
           int t;
           int b;
           int s;
@@ -630,7 +642,7 @@ module tcam_tb;
       key_t key;
       bit   idle;
       bit   made;
-      idle = (key_mode == KEY_OFF) || ((e % FRAME) == FRAME - 1);
+      idle = (key_mode == KEY_OFF) || ((e % FRAME) == FRAME - 1) || e == idle_edge;
       if (!idle && idle_per_mille > 0 && urange(0, 999) < idle_per_mille) begin
         idle = 1'b1;
       end
@@ -648,7 +660,7 @@ module tcam_tb;
         bus.key_value = key;
         bus.key_tag   = next_tag[TAG_BITS-1:0];
         next_tag  = next_tag + 1;
-        if (core_running_at(e)) begin
+        if (core_running_at(e) && !contents_unknown) begin
           pending.push_back(state.sample(key, next_tag[TAG_BITS-1:0] - 1'b1, e));
         end
       end
@@ -736,7 +748,7 @@ module tcam_tb;
           pending[i].lost = 1'b1;
         end
       end
-      if (core_check_en) begin
+      if (core_check_en && !results_unjudged) begin
         check_results(e);
       end
       if (e == joint_edge + LATENCY) begin
@@ -1743,6 +1755,9 @@ module tcam_tb;
     // repair: it reads a flipped word under any select still possible
     function bit [TILES-1:0] key_suspect(key_t key);
       bit [TILES-1:0] tiles;
+      if (contents_unknown) begin
+        return '1;
+      end
       tiles = '0;
       for (int t = 0; t < TILES; t++) begin
         select_history_c history;
@@ -2491,8 +2506,10 @@ module tcam_tb;
       readback_held();
       repair_active_reads();
 
-      // Last, so that the checks above are judged before its rounds
+      // Last, so that the checks above are judged before their rounds
       write_meets_repair();
+      drain();
+      write_before_report();
       drain();
     endtask
 
@@ -2783,6 +2800,21 @@ module tcam_tb;
       return old;
     endfunction
 
+    // Lookups sampled after reg_ack rose see view or a later one. A lookup
+    // sampled at the next edge was recorded at the falling edge before.
+    function void floor_at_ack(timeline_c line, int view, int t);
+      line.commit(view);
+      foreach (pending[i]) begin
+        if (pending[i].edge_number > core_edges) begin
+          for (int j = 0; j < pending[i].lines[t].size(); j++) begin
+            if (pending[i].lines[t][j] == line && pending[i].low[t][j] < view) begin
+              pending[i].low[t][j] = view;
+            end
+          end
+        end
+      end
+    endfunction
+
     // A parity error in slot s of bucket b of tile t and a rule write of
     // entry to the same slot that the core takes at edge take after the
     // report is taken. The model's floor moves to the write's view at the
@@ -2817,18 +2849,7 @@ module tcam_tb;
         @(posedge bus.reg_ack);
         ack           = core_edges - report_edge;
         collect_after = core_edges;
-        line.commit(view);
-
-        // A lookup sampled at the next edge was recorded at the falling edge before
-        foreach (pending[i]) begin
-          if (pending[i].edge_number > core_edges) begin
-            for (int j = 0; j < pending[i].lines[t].size(); j++) begin
-              if (pending[i].lines[t][j] == line && pending[i].low[t][j] < view) begin
-                pending[i].low[t][j] = view;
-              end
-            end
-          end
-        end
+        floor_at_ack(line, view, t);
       end
       tile_round_close(t, b, 1, 0, label, report_edge, seen);
       stale_line = null;
@@ -2862,18 +2883,13 @@ module tcam_tb;
 
     // The write is scanned from before the repair's load, through its fence,
     // to after its copy, where calibration rounds without a write showed
-    // them at the pins. Releases 1.0 to 2.0.1 let a load that reads the
-    // shadow copy just before the write's WRITE beat serve the old entry
-    // from the spill table after the acknowledge, when the write's active
-    // macro takes an idle cycle before the fence (Mafikeng-TCAM Design
-    // Review, section 9, R14). Those lookups are counted over both scans
-    // and judged by the sign-off through write_repair_stale_lookups, so
-    // that a miss leaves the run's other checks and figures standing. The
-    // five-slot derivative holds such a load until the write's WRITE beat
-    // has been sent (Mafikeng-TCAM Design Specification, section 17.5), so
-    // there a single stale lookup also fails the run. At four slots the
-    // count stays a figure only, because that release keeps R14 as a
-    // listed miss.
+    // them at the pins. A load that reads the shadow copy just before the
+    // write's WRITE beat would serve the old entry from the spill table
+    // after the acknowledge, when the write's active macro takes an idle
+    // cycle before the fence (Mafikeng-TCAM Design Review, section 9,
+    // R14). Lookups that give it are counted over both scans, so that the
+    // run's other checks and figures still stand, and reported as
+    // write_repair_stale_lookups. A single one fails the run.
     task write_meets_repair();
       int          t;
       int          b;
@@ -2987,10 +3003,111 @@ module tcam_tb;
                stale_total, stale_rounds, last - first + FRAME, (stale_takes == "") ? string'(" none") : stale_takes,
                (stale_phases == "") ? string'(" none") : stale_phases);
       $display("FIGURE write_repair_stale_lookups %0d", stale_total);
-      if (SLOTS > 4 && stale_total > 0) begin
+      if (stale_total > 0) begin
         fail($sformatf("rule write meeting a repair: %0d lookups after reg_ack gave the old entry from the spill table, in %0d rounds (write at%s; frame positions%s)",
                        stale_total, stale_rounds, (stale_takes == "") ? string'(" none") : stale_takes,
                        (stale_phases == "") ? string'(" none") : stale_phases));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Rule write requested just before the report of its bucket
+    // --------------------------------------------------------------------------
+
+    // Every slot of the bucket matches every key. The top slot's active word
+    // fails parity and the others hold rules from 0x100 up. Slot 0 is then
+    // rewritten with rule 0x20, requested lead core_clk edges before the
+    // first lookup into the bucket, whose report starts a repair. Every
+    // lookup sampled after reg_ack must return rule 0x20, until the fence
+    // also with the bad word's result_error.
+    localparam int EARLY_RULE = 'h20;
+    localparam int LATE_RULE  = 'h100;
+
+    task write_before_report();
+      int    t;
+      int    b;
+      int    failing;
+      string leads;
+
+      t = urange(0, TILES - 1);
+      b = reachable_bucket(t);
+      while (state.fenced[t][b]) begin
+        b = reachable_bucket(t);
+      end
+      choose_quiet();
+      failing = 0;
+      leads   = "";
+
+      for (int lead = 1; lead <= 8; lead++) begin
+        timeline_c line;
+        int        bad;
+        int        spill;
+        int        fixed;
+        int        view;
+        int        first_edge;
+        int        count;
+        word_t     good;
+        string     label;
+        label = $sformatf("rule write to slot 0 requested %0d cycles before the first lookup of tile %0d bucket %0d", lead,
+                          t, b);
+
+        // Old rules, and the top slot's active word failing parity
+        for (int s = 0; s < SLOTS; s++) begin
+          write_rule(t, s, b, make_entry(random_key(), '0, LATE_RULE + 'h10 * s, 1'b1));
+        end
+        key_mode = KEY_RANDOM;
+        exclude(t, b);
+        core_cycles(LATENCY + 6 + urange(0, FRAME - 1));
+        flip_active(t, SLOTS - 1, b, random_position(), bad, spill, fixed);
+        stage_entry(make_entry(random_key(), '0, EARLY_RULE, 1'b1), 1'b0);
+        line = state.line(t, b);
+        good = state.active[t][SLOTS - 1][b];
+
+        // The write's view keeps the bad word, which the repair's copy
+        // replaces in the view after it
+        state.active[t][SLOTS - 1][b] = line.views[bad].words[SLOTS - 1];
+        view = line.last() + 1;
+
+        // The request, then lookups into the bucket at the full rate
+        collect_start(label);
+        fork
+          rule_command(t, 0, b);
+        join_none
+        wait (bus.reg_req === 1'b1);
+        first_edge = core_edges + lead;
+        if (line.last() != view) begin
+          fail($sformatf("%s: bench: the rule write's view was not taken at the request", label));
+        end
+        state.active[t][SLOTS - 1][b] = good;
+        void'(state.push_visible(t, b));
+        quiet_others   = 1'b1;
+        aim('{t}, '{b});
+        aim_from_edge  = first_edge;
+        @(posedge bus.reg_ack);
+        collect_after = core_edges;
+        floor_at_ack(line, view, t);
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        wait_repairs(1, label);
+        core_cycles(FRAME);
+        key_mode      = KEY_RANDOM;
+        quiet_others  = 1'b0;
+        aim_from_edge = 0;
+        core_cycles(LATENCY + 2);
+        readmit(t, b);
+        line.commit(fixed);
+        count = collect_end();
+        $display("NOTE %s: first lookup at edge %0d, reg_ack before edge %0d; %0d lookups failed, %0d of them sampled after reg_ack",
+                 label, first_edge, collect_after + 1, collected, collected_after);
+        if (count > 0) begin
+          failing++;
+          leads = {leads, $sformatf(" %0d", lead)};
+        end
+      end
+      if (failing > 0) begin
+        fail($sformatf("rule write requested before the first lookup of a bucket with a bad active word: lookups after reg_ack failed with the request at%s cycles ahead",
+                       leads));
       end
     endtask
 
@@ -3621,6 +3738,8 @@ module tcam_tb;
         end
       end
 
+      report_after_report(b1, b2);
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       check_read(REG_REPAIR_COUNT, "REPAIR_COUNT after the repairs");
@@ -3628,6 +3747,74 @@ module tcam_tb;
       drain();
       $display("NOTE %0d repairs measured", repair_bounds);
       $display("FIGURE repair_worst_cycles %0d", repair_worst);
+    endtask
+
+    // Bucket X of one tile is looked up at edge n and bucket Y of another
+    // at n + 1, each with a bad active word, and Y again from n + 91 in
+    // every cycle. Y's report must wait for X's repair rather than be
+    // dropped, so that Y is served from the spill slot within 100 cycles
+    // of its first flagged lookup. The frame position of n goes round.
+    task report_after_report(int b1, int b2);
+      for (int round = 0; round < 4; round++) begin
+        int    tiles [2];
+        int    buckets [2];
+        int    spills [2];
+        int    fixeds [2];
+        int    first;
+        int    bound;
+        string label;
+        tiles   = (round % 2 == 0) ? '{1, 2} : '{2, 1};
+        buckets = (round % 2 == 0) ? '{b1, b2} : '{b2, b1};
+        label   = $sformatf("report in the cycle after another, tile %0d bucket %0d after tile %0d bucket %0d", tiles[1],
+                            buckets[1], tiles[0], buckets[0]);
+
+        key_mode = KEY_RANDOM;
+        foreach (tiles[i]) begin
+          exclude(tiles[i], buckets[i]);
+        end
+        core_cycles(LATENCY + 6);
+        foreach (tiles[i]) begin
+          int bad;
+          flip_active(tiles[i], urange(0, SLOTS - 1), buckets[i], random_position(), bad, spills[i], fixeds[i]);
+        end
+
+        // X at n and Y at n + 1, away from the idle cycle
+        first = core_edges + 2 * FRAME;
+        first = first - first % FRAME + 8 * round + 3;
+        aim('{tiles[0], tiles[1]}, '{buckets[0], buckets[1]});
+        aim_from_edge  = first;
+        aim_until_edge = first + 1;
+        while (core_edges < first + 4) begin
+          @(negedge bus.core_clk);
+        end
+
+        // Y alone from n + 91
+        aim('{tiles[1]}, '{buckets[1]});
+        aim_from_edge  = first + 91;
+        aim_until_edge = -1;
+        while (core_edges < first + 91 + 140) begin
+          @(negedge bus.core_clk);
+        end
+        wait_repairs(2, label);
+        key_mode      = KEY_RANDOM;
+        aim_from_edge = 0;
+        core_cycles(LATENCY + 2);
+
+        foreach (tiles[i]) begin
+          timeline_c line;
+          line = state.lines[tiles[i]][buckets[i]];
+          line.commit(fixeds[i]);
+          if (line.first_error_edge != first + i) begin
+            fail($sformatf("%s: bench: tile %0d bucket %0d first reported by the lookup of edge %0d, planned at edge %0d",
+                           label, tiles[i], buckets[i], line.first_error_edge, first + i));
+          end
+          readmit(tiles[i], buckets[i]);
+        end
+        bound = repair_bound(tiles[1], buckets[1], spills[1], label);
+        $display("NOTE %s: first lookups at edges %0d and %0d, the second bucket served from the spill table %0d cycles after its first flagged lookup",
+                 label, first, first + 1, bound);
+        core_cycles(16);
+      end
     endtask
 
     // Parity errors in both copies of slot s of bucket b, so that its load
@@ -3890,6 +4077,234 @@ module tcam_tb;
       key_mode = KEY_RANDOM;
       core_cycles(60);
       drain();
+      starved_accesses();
+      drain();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Register accesses while failed repair loads repeat
+    // --------------------------------------------------------------------------
+
+    // Longest wait of each access, from the reg_clk edge that samples the
+    // request to the one that raises reg_ack, as reg_clk cycles plus
+    // core_clk cycles (Mafikeng-TCAM Interface Specification, sections 1.3
+    // and 7)
+    localparam int READBACK_WAIT_REG     = 10;
+    localparam int READBACK_WAIT_CORE    = 0;
+    localparam int SELECT_READ_WAIT_REG  = 10;
+    localparam int SELECT_READ_WAIT_CORE = 0;
+    localparam int FENCE_WAIT_REG        = 10;
+    localparam int FENCE_WAIT_CORE       = 100;
+    localparam int UNFENCE_WAIT_REG      = 10;
+    localparam int UNFENCE_WAIT_CORE     = 100;
+
+    // An access still waiting this long with keys running is taken as hung,
+    // and the keys stop so that it can complete
+    localparam int STALL_CORE_CYCLES     = 2000;
+
+    // Accesses that are timed
+    localparam int TIMED_READBACK        = 0;
+    localparam int TIMED_SELECT_READ     = 1;
+    localparam int TIMED_FENCE_SET       = 2;
+    localparam int TIMED_FENCE_CLEAR     = 3;
+
+    bit bounded_done;
+
+    // One access of kind against its bound. A readback's words are checked
+    // only when the memories' contents are known.
+    task bounded_access(int kind, int t, int s, int b, string label);
+      string name;
+      int    wait_reg;
+      int    wait_core;
+      int    keys;
+      real   bound;
+      real   sample_time;
+      real   edge_time;
+      real   waited;
+      bit    acked;
+      bit    stalled;
+      case (kind)
+        TIMED_READBACK: begin
+          name      = $sformatf("READBACK_COMMAND of tile %0d slot %0d bucket %0d", t, s, b);
+          wait_reg  = READBACK_WAIT_REG;
+          wait_core = READBACK_WAIT_CORE;
+        end
+        TIMED_SELECT_READ: begin
+          name      = $sformatf("read of SELECT_LOW(%0d)", t);
+          wait_reg  = SELECT_READ_WAIT_REG;
+          wait_core = SELECT_READ_WAIT_CORE;
+        end
+        TIMED_FENCE_SET: begin
+          name      = $sformatf("fence of tile %0d bucket %0d", t, b);
+          wait_reg  = FENCE_WAIT_REG;
+          wait_core = FENCE_WAIT_CORE;
+        end
+        default: begin
+          name      = $sformatf("unfence of tile %0d bucket %0d", t, b);
+          wait_reg  = UNFENCE_WAIT_REG;
+          wait_core = UNFENCE_WAIT_CORE;
+        end
+      endcase
+      bound = wait_reg * reg_period + wait_core * core_period;
+      keys  = key_mode;
+
+      bounded_done = 1'b0;
+      fork
+        begin
+          case (kind)
+            TIMED_READBACK: begin
+              if (contents_unknown) begin
+                reg_store(REG_READBACK_COMMAND, (t << 12) | (s << 8) | b);
+                regs.readback_command = ((t << 12) | (s << 8) | b) & COMMAND_READ_MASK;
+              end
+              else begin
+                readback_check(t, s, b);
+              end
+            end
+            TIMED_SELECT_READ: check_read(REG_SELECT_BASE + 2 * t, label);
+            TIMED_FENCE_SET:   fence_hold(t, b, 3000);
+            default:           fence_release(t, b, 3000);
+          endcase
+          bounded_done = 1'b1;
+        end
+      join_none
+
+      // From the edge that samples the request to the first reg_ack
+      wait (bus.reg_req === 1'b1);
+      @(posedge bus.reg_clk);
+      sample_time = $realtime;
+      acked       = 1'b0;
+      stalled     = 1'b0;
+      waited      = 0.0;
+      while (!acked) begin
+        @(posedge bus.reg_clk);
+        edge_time = $realtime;
+        @(negedge bus.reg_clk);
+        if (bus.reg_ack === 1'b1) begin
+          acked  = 1'b1;
+          waited = edge_time - sample_time;
+        end
+        else if (!stalled && $realtime - sample_time > STALL_CORE_CYCLES * core_period) begin
+          stalled = 1'b1;
+          fail($sformatf("%s: time-out, no reg_ack for the %s %0d core_clk cycles after its request, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns); key_valid is held low from here",
+                         label, name, STALL_CORE_CYCLES, wait_reg, wait_core, bound));
+          key_mode = KEY_OFF;
+        end
+      end
+      $display("NOTE %s: %s acknowledged %0.1f ns after its request, %0d reg_clk and %0d core_clk cycles%s",
+               label, name, waited, int'(waited / (reg_period + reg_drift)), int'(waited / core_period),
+               stalled ? string'(", once key_valid was held low") : string'(""));
+      if (!stalled && waited > bound + 0.001) begin
+        fail($sformatf("%s: %s acknowledged %0.1f ns after its request, bound %0d reg_clk and %0d core_clk cycles (%0.1f ns)",
+                       label, name, waited, wait_reg, wait_core, bound));
+      end
+      while (!bounded_done) begin
+        @(negedge bus.reg_clk);
+      end
+      key_mode = keys;
+    endtask
+
+    // Six buckets from 192 to 255 whose active and shadow words of one slot
+    // fail parity, three in tile 0 indexed by key bits [7:0] and three in
+    // tile 1 by key bits [15:8], or all six in tile 2 by key bits [7:0],
+    // the tile of the fence. The other tiles index by constant 0. Keys
+    // cycle over the six buckets at 31 of every 32 cycles, so that failed
+    // loads push each other out of the failed-load table and repeat.
+    task starved_accesses();
+      int low_fields [SELECT_FIELDS];
+      int high_fields [SELECT_FIELDS];
+      int none_fields [SELECT_FIELDS];
+      for (int i = 0; i < SELECT_FIELDS; i++) begin
+        low_fields[i]  = i;
+        high_fields[i] = 8 + i;
+        none_fields[i] = 63;
+      end
+
+      for (int layout = 0; layout < 2; layout++) begin
+        int    tiles [$];
+        int    buckets [$];
+        int    slots [$];
+        int    readback_bucket;
+        int    fence_bucket;
+        string label;
+        label = (layout == 0) ? "accesses while failed loads repeat in tiles 0 and 1" :
+                                "accesses while failed loads repeat in tile 2, the tile of the fence";
+        key_mode = KEY_RANDOM;
+        if (layout == 0) begin
+          set_select(0, low_fields);
+          set_select(1, high_fields);
+          set_select(2, none_fields);
+        end
+        else begin
+          set_select(0, none_fields);
+          set_select(1, none_fields);
+          set_select(2, low_fields);
+        end
+        set_select(3, none_fields);
+
+        // Bad buckets, kept out of the traffic until both copies fail
+        for (int i = 0; i < 6; i++) begin
+          int t;
+          int b;
+          bit taken;
+          t = (layout == 0) ? i / 3 : 2;
+          do begin
+            b     = urange(192, 255);
+            taken = 1'b0;
+            foreach (tiles[j]) begin
+              taken = taken || (tiles[j] == t && buckets[j] == b);
+            end
+          end while (taken || state.fenced[t][b]);
+          tiles.push_back(t);
+          buckets.push_back(b);
+          slots.push_back(urange(0, SLOTS - 1));
+          exclude(t, b);
+        end
+        core_cycles(LATENCY + 6);
+        foreach (tiles[i]) begin
+          int bad;
+          int spill;
+          int fixed;
+          flip_shadow(tiles[i], slots[i], buckets[i], random_position());
+          flip_active(tiles[i], slots[i], buckets[i], random_position(), bad, spill, fixed);
+        end
+        foreach (tiles[i]) begin
+          readmit(tiles[i], buckets[i]);
+        end
+        aim(tiles, buckets);
+        core_cycles(300);
+
+        // One access at a time, each with the loads repeating again
+        readback_bucket = urange(0, 191);
+        fence_bucket    = (layout == 0) ? 0 : urange(0, 191);
+        bounded_access(TIMED_READBACK, 3, 1, readback_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_FENCE_SET, 2, 0, fence_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_FENCE_CLEAR, 2, 0, fence_bucket, label);
+        core_cycles(100);
+        bounded_access(TIMED_SELECT_READ, 1, 0, 0, label);
+
+        // The bad slots rewritten with no keys running
+        key_mode = KEY_OFF;
+        core_cycles(LATENCY + REPAIR_SETTLE);
+        foreach (tiles[i]) begin
+          write_new_rule(tiles[i], slots[i], buckets[i], random_density());
+        end
+      end
+
+      // Registers and selects as before
+      reg_store(REG_SHADOW_ERROR, 32'h0);
+      reg_store(REG_REPAIR_COUNT, 32'h0);
+      regs.shadow_error = '0;
+      regs.repairs      = 0;
+      regs.shadow_loads = 0;
+      clear_sticky(32'h1 << ST_SHADOW_PARITY);
+      expect_status_idle("after the accesses while failed loads repeat");
+      set_select(0, low_fields);
+      configure_selects();
+      key_mode = KEY_RANDOM;
+      core_cycles(60);
     endtask
 
     // --------------------------------------------------------------------------
@@ -4734,7 +5149,7 @@ module tcam_tb;
       for (int i = 0; i < 4; i++) begin
         core_cycles(urange(0, FRAME));
         @(negedge bus.core_clk);
-        core_reset_at(8);
+        core_reset_at(core_reset_minimum);
         first_key_edge = core_rises[core_rises.size() - 1] + 7;
         first_key_seen = 1'b0;
         fork
@@ -4765,12 +5180,12 @@ module tcam_tb;
         aim('{t}, '{b});
         core_cycles(20);
         @(negedge bus.core_clk);
-        core_reset_at(8);
+        core_reset_at(core_reset_minimum);
         rule_command(t, 2, b);
         check_status("RULE_COMMAND after core reset");
         readback_check(t, 2, b);
         stage_entry(make_rule(t, b, 10), 1'b1);
-        core_reset_pulse(8);
+        core_reset_pulse(core_reset_minimum);
         reg_store(REG_ENTRY_0, 32'h1234_5678);
         regs.entry[0]  = 32'h1234_5678;
         regs.staged[0] = 1'b1;
@@ -4789,7 +5204,7 @@ module tcam_tb;
         for (int k = 0; k < BEATS_PER_WORD; k++) begin
           entry_t entry;
           entry = make_rule(t, b, 10);
-          core_reset_pulse(8);
+          core_reset_pulse(core_reset_minimum);
           for (int j = 0; j < BEATS_PER_WORD; j++) begin
             if (j != k) begin
               logic [31:0] value;
@@ -4837,7 +5252,7 @@ module tcam_tb;
         bit write;
         int length;
         write  = k % 2;
-        length = (k % 7 == 6) ? 40 : 8;
+        length = (k % 7 == 6) ? 40 : core_reset_minimum;
         select_write(1, 1'b0, x_value);
         reg_begin(write, REG_SELECT_BASE + 2, y_value);
         if (write) begin
@@ -4968,7 +5383,93 @@ module tcam_tb;
       configure_selects();
       fence_release(2, b);
       core_cycles(40);
+      withdrawn_rule_write();
       drain();
+    endtask
+
+    // A rule write that waits for the idle key cycle after the longest run
+    // of keys, withdrawn by a register port reset that falls after reg_clk
+    // edge d from the edge that sampled the request. The active copy cannot
+    // have been written before the reset, so no reg_ack may follow.
+    task withdrawn_rule_write();
+      int t;
+      int s;
+      int b;
+      t = urange(0, TILES - 1);
+      s = urange(0, SLOTS - 1);
+      b = reachable_bucket(t);
+      exclude(t, b);
+      stage_entry(make_rule(t, b, random_density()), 1'b1);
+      key_mode = KEY_RANDOM;
+
+      for (int d = 0; d < 4; d++) begin
+        string label;
+        int    run_start;
+        int    fall_edge;
+        int    acks;
+        real   fall_time;
+        real   first_ack;
+        label = $sformatf("register port reset %0d reg_clk edges after the request of a rule write to tile %0d slot %0d bucket %0d",
+                          d, t, s, b);
+
+        // Two idle cycles, then 31 keys
+        run_start = (core_edges / FRAME + 2) * FRAME;
+        idle_edge = run_start - 2;
+        while (core_edges + 3 < run_start) begin
+          @(negedge bus.core_clk);
+        end
+
+        // The request early in the run, the reset after edge d
+        fork
+          rule_command(t, s, b, 3000);
+        join_none
+        wait (bus.reg_req === 1'b1);
+        while (reg_edges < reg_request_edge + d) begin
+          @(posedge bus.reg_clk);
+        end
+        @(negedge bus.reg_clk);
+        reg_reset_assert();
+        reg_abort           = 1'b1;
+        reg_outstanding     = 1'b0;
+        reg_withdrawn_until = reg_edges;
+        fall_edge           = core_edges;
+        fall_time           = $realtime;
+        if (fall_edge >= run_start + FRAME - 1) begin
+          fail($sformatf("%s: bench: the reset fell at edge %0d, after the idle key cycle at edge %0d", label, fall_edge,
+                         run_start + FRAME - 1));
+        end
+
+        // Ten cycles in reset and the edges until the port runs again
+        acks      = 0;
+        first_ack = 0.0;
+        for (int k = 0; k < 17; k++) begin
+          if (k == 10) begin
+            reg_reset_release();
+          end
+          @(negedge bus.reg_clk);
+          if (bus.reg_ack === 1'b1) begin
+            if (acks == 0) begin
+              first_ack = $realtime - fall_time;
+            end
+            acks++;
+          end
+        end
+        if (acks > 0) begin
+          fail($sformatf("%s: reg_ack %0.1f reg_clk cycles after reg_rst_n fell at core edge %0d, for an access withdrawn before the idle key cycle at edge %0d in which it can complete",
+                         label, first_ack / reg_period, fall_edge, run_start + FRAME - 1));
+        end
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        reg_abort = 1'b0;
+        idle_edge = -1;
+        wait_reg_running();
+
+        // The same entry again, so that the bucket holds it whatever the core did
+        rule_command(t, s, b);
+        check_status({label, ": STATUS"});
+      end
+      readmit(t, b);
     endtask
 
     // Both resets together from one instant away from both rising edges, each
@@ -5024,7 +5525,7 @@ module tcam_tb;
 
       // Together, each at its minimum, then an access and keys at once
       for (int i = 0; i < 4; i++) begin
-        both_resets(8, 8, 0);
+        both_resets(core_reset_minimum, 8, 0);
         reg_abort = 1'b0;
         wait_reg_running();
         reg_begin(1'b0, REG_SELECT_BASE + 6, '0);
@@ -5061,7 +5562,7 @@ module tcam_tb;
         fork
           begin
             repeat (k) @(negedge bus.reg_clk);
-            both_resets(8, 8, 0);
+            both_resets(core_reset_minimum, 8, 0);
             if (write) begin
               open_select(3, y_value);
             end
@@ -5090,10 +5591,44 @@ module tcam_tb;
       drain();
     endtask
 
+    // At power-up both resets are held together for their minimum time and
+    // the memories keep their power-up words, so that almost every bucket
+    // fails parity in both copies. Keys run at 31 of every 32 cycles from
+    // the first key cycle, and 300 cycles later a READBACK_COMMAND and a
+    // select read must each be acknowledged within their bounds. The
+    // lookups are not judged, and the run then starts afresh from reset.
+    task powerup_accesses();
+      string label;
+      label = "accesses after power-up with the memories' power-up words";
+      #0.25;
+      core_reset_assert();
+      reg_reset_assert();
+      repeat (8) @(negedge bus.reg_clk);
+      @(negedge bus.core_clk);
+      core_reset_release();
+      @(negedge bus.reg_clk);
+      reg_reset_release();
+      contents_unknown = 1'b1;
+      results_unjudged = 1'b1;
+      key_mode         = KEY_RANDOM;
+      wait_reg_running();
+      wait_core_running();
+      core_cycles(300);
+
+      bounded_access(TIMED_READBACK, urange(0, TILES - 1), urange(0, SLOTS - 1), urange(0, BUCKETS - 1), label);
+      bounded_access(TIMED_SELECT_READ, urange(0, TILES - 1), 0, 0, label);
+
+      key_mode = KEY_OFF;
+      core_cycles(LATENCY + 4);
+      results_unjudged = 1'b0;
+      contents_unknown = 1'b0;
+    endtask
+
     // From a random start state: nothing is assumed before the resets have acted
     task test_random_start();
       logic [31:0] data;
       bit          acked;
+      powerup_accesses();
       startup(1'b1);
       configure_selects();
       populate(24);
@@ -5107,7 +5642,7 @@ module tcam_tb;
       while (reg_busy) begin
         @(negedge bus.reg_clk);
       end
-      core_reset_pulse(8);
+      core_reset_pulse(core_reset_minimum);
       core_cycles(100);
       reg_reset_pulse(8);
       reg_begin(1'b0, REG_CONFIG, '0);
@@ -5153,7 +5688,7 @@ module tcam_tb;
       check_all_registers("after a register port reset in test mode");
 
       // A core reset returns every core register to its reset value
-      core_reset_pulse(8);
+      core_reset_pulse(core_reset_minimum);
       core_cycles(16);
       check_reset_values("after a core reset in test mode");
 
@@ -5223,7 +5758,7 @@ module tcam_tb;
         if (round < 6) begin
           key_mode = KEY_RANDOM;
           exclude(t, b);
-          core_reset_at(8);
+          core_reset_at(core_reset_minimum);
         end
         else begin
           int hold_cycles;
@@ -5302,8 +5837,12 @@ module tcam_tb;
       key_mode          = KEY_OFF;
       target_next       = 0;
       aim_from_edge     = 0;
+      aim_until_edge    = -1;
+      idle_edge         = -1;
       joint_edge        = -1;
       joint_error       = 1'b0;
+      contents_unknown  = 1'b0;
+      results_unjudged  = 1'b0;
       pin_log_on        = 1'b0;
       rule_counting     = 1'b0;
       quiet_others      = 1'b0;
@@ -5377,6 +5916,13 @@ module tcam_tb;
       else begin
         reg_drift = urange(1, 9) / 1000.0;
       end
+
+      // Shortest core reset: 8 core_clk cycles and at least two reg_clk cycles
+      core_reset_minimum = 8;
+      while (core_reset_minimum * core_period < 2.0 * reg_period - 1.0e-6) begin
+        core_reset_minimum++;
+      end
+
       set_half_periods();
       watchdog_us = 400;
       trace       = $test$plusargs("trace");
