@@ -4090,13 +4090,13 @@ module tcam_tb;
     // core_clk cycles (Mafikeng-TCAM Interface Specification, sections 1.3
     // and 7)
     localparam int READBACK_WAIT_REG     = 10;
-    localparam int READBACK_WAIT_CORE    = 0;
+    localparam int READBACK_WAIT_CORE    = (SLOTS > 4) ? 141 : 149;
     localparam int SELECT_READ_WAIT_REG  = 10;
-    localparam int SELECT_READ_WAIT_CORE = 0;
+    localparam int SELECT_READ_WAIT_CORE = (SLOTS > 4) ? 39 : 51;
     localparam int FENCE_WAIT_REG        = 10;
-    localparam int FENCE_WAIT_CORE       = 100;
+    localparam int FENCE_WAIT_CORE       = (SLOTS > 4) ? 150 : 101;
     localparam int UNFENCE_WAIT_REG      = 10;
-    localparam int UNFENCE_WAIT_CORE     = 100;
+    localparam int UNFENCE_WAIT_CORE     = (SLOTS > 4) ? 182 : 119;
 
     // An access still waiting this long with keys running is taken as hung,
     // and the keys stop so that it can complete
