@@ -471,6 +471,54 @@ proc eco_sweep {} {
 # Placement
 # -----------------------------------------------------------------------------
 
+# The change's loads on a release net go behind a buffer of their own once
+# they number min_loads or more, so that the release's own paths keep the
+# load that they were closed with. Each buffer is named in the unit of the
+# net's driver and joins the change's cells.
+proc eco_split_taps {min_loads buffer_cell} {
+  set block [flow_block]
+  set own   [dict create]
+  foreach inst $::eco_added {
+    dict set own [$inst getName] 1
+  }
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set pins   {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[dict exists $own [$inst getName]]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$driver ne "" && ![dict exists $own [$driver getName]] && [llength $pins] >= $min_loads} {
+      lappend splits [list [$driver getName] $pins]
+    }
+  }
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach split $splits {
+    lassign $split driver pins
+    set unit [expr {[regexp {^(.*\.)[^.]+$} $driver -> prefix] ? $prefix : ""}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name ${unit}${::eco_prefix}tap
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus NONE
+      lappend ::eco_added $inst
+    }
+  }
+  puts "eco: [llength $splits] release nets give the change's loads a buffer of their own"
+}
+
 # Each new cell goes to the centre of the cells it connects to, found in a
 # few rounds since new cells also connect to each other, and inside the area
 # of the first pattern in areas that matches its name. Fill is cleared

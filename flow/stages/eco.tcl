@@ -30,6 +30,7 @@ eco_sweep
 # Placement, clock and scan
 # -----------------------------------------------------------------------------
 
+eco_split_taps $eco_tap_loads $eco_tap_buffer
 eco_place $eco_areas $eco_fill_window
 set leaves [list [eco_new_leaf CLK core_clk clock $eco_leaf_registers $eco_clock_leaf_buffer] \
   [eco_new_leaf SE $scan_enable_port scan_enable $eco_leaf_registers]]

@@ -34,6 +34,12 @@ set eco_areas {
   u_spine.*                        {234.0 4.0 286.0 200.0}
 }
 set eco_fill_window  2.5
+
+# The change's loads on a release net go behind a buffer of their own from
+# four loads on. Without it the target decode put 12 loads on target_q[2],
+# and a release path from it into the command unit lost 132 ps at SS.
+set eco_tap_loads    4
+set eco_tap_buffer   BUFx2_ASAP7_75t_R
 set eco_unit_pattern u_spine.*
 
 # The count flops and the edge-9 flag stand together and get a clock leaf
