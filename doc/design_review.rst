@@ -736,12 +736,11 @@ R13  A rule write that meets a repair can wait      low      The bound is given 
      about 81 cycles, against the 32 that the
      interface states
 R14  With repair loads ahead of register jobs, a    high     A repair load of the bucket that the rule write on repair run's write-meets-
-     READ_BUCKET sent before a rule write's WRITE            the bus is writing waits for its WRITE beat, and   repair race, goal bench_ma
-     beat loads the old shadow word, and the spill           the rule write's hold covers a load granted in the x_write_repair_stale_looku
-     slot serves it after the write's acknowledge.           same cycle. Releases 1.0 to 2.0.1 have the same    ps: 0 at five slots, 507
-     Found while the RTL was changed; releases 1.0           fault in their own order: a scratch test on        to 509 at four (listed)
-     to 2.0.1 share it                                       release 1.3.1's RTL served the old entry after the
-                                                             acknowledge in 56 of 96 trials (listed)
+     READ_BUCKET sent before a rule write's WRITE            the bus is writing waits for its WRITE beat, and   repair race and its
+     beat loads the old shadow word, and the spill           the rule write's hold covers a load granted in the directed case, which fail
+     slot serves it after the write's acknowledge.           same cycle, at four and at five slots              the run on a stale lookup:
+     Found while the RTL was changed; releases 1.0                                                              0 on every top
+     to 2.0.1 share it
 R15  The fence-ahead race measures 100 cycles at    medium   None found that is cheap: the RTL takes 91 cycles  multi run's fence-ahead,
      the ports against the plan's 89 by the steps,           to Y's FENCE_SET and the rest is the measure at    write-ahead and fence-
      which leaves no margin                                  the ports. A 128-bit response would save 15 cycles unfence races, each 100

@@ -3753,9 +3753,23 @@ module tcam_tb;
     // at n + 1, each with a bad active word, and Y again from n + 91 in
     // every cycle. Y's report must wait for X's repair rather than be
     // dropped, so that Y is served from the spill slot within 100 cycles
-    // of its first flagged lookup. The frame position of n goes round.
+    // of its first flagged lookup. The frame position of n goes round, and
+    // the last rounds give X and Y the same bucket index.
     task report_after_report(int b1, int b2);
-      for (int round = 0; round < 4; round++) begin
+      int shared;
+      int tries;
+      shared = reachable_bucket(1);
+      for (tries = 0; tries < 1000 && (!reachable(2, shared) || shared == b1 || shared == b2); tries++) begin
+        shared = reachable_bucket(1);
+      end
+      if (tries == 1000) begin
+        fail("report in the cycle after another: bench: no bucket index reachable in tiles 1 and 2");
+        return;
+      end
+      fill_bucket(1, shared);
+      fill_bucket(2, shared);
+
+      for (int round = 0; round < 6; round++) begin
         int    tiles [2];
         int    buckets [2];
         int    spills [2];
@@ -3764,7 +3778,7 @@ module tcam_tb;
         int    bound;
         string label;
         tiles   = (round % 2 == 0) ? '{1, 2} : '{2, 1};
-        buckets = (round % 2 == 0) ? '{b1, b2} : '{b2, b1};
+        buckets = (round >= 4) ? '{shared, shared} : (round % 2 == 0) ? '{b1, b2} : '{b2, b1};
         label   = $sformatf("report in the cycle after another, tile %0d bucket %0d after tile %0d bucket %0d", tiles[1],
                             buckets[1], tiles[0], buckets[0]);
 
@@ -3780,7 +3794,7 @@ module tcam_tb;
 
         // X at n and Y at n + 1, away from the idle cycle
         first = core_edges + 2 * FRAME;
-        first = first - first % FRAME + 8 * round + 3;
+        first = first - first % FRAME + 8 * (round % 4) + 3;
         aim('{tiles[0], tiles[1]}, '{buckets[0], buckets[1]});
         aim_from_edge  = first;
         aim_until_edge = first + 1;
