@@ -9,7 +9,7 @@ tcam_tile,bench_mbist_cycles,5126
 tcam_tile,bench_repair_worst_cycles,145
 tcam_tile,bench_unfence_repair_cycles,122
 tcam_tile,bench_write_ahead_repair_cycles,119
-tcam_tile,bench_write_repair_stale_lookups,509
+tcam_tile,bench_write_repair_stale_lookups,0
 tcam_tile,cell_area_um2,1565.7
 tcam_tile,core_area_um2,23413.7
 tcam_tile,die_area_um2,24132.9
@@ -17,7 +17,7 @@ tcam_tile,excepted_endpoints,24
 tcam_tile,exceptions,11
 tcam_tile,hold_slack_ns,0.010818
 tcam_tile,period_ns,1
-tcam_tile,power_mw,25.6973
+tcam_tile,power_mw,25.6902
 tcam_tile,setup_slack_ns,0.04469
 tcam_tile,synth_cells,8327
 tcam_tile,timed_endpoints,14890
@@ -32,7 +32,7 @@ tcam_tile_1200,bench_mbist_cycles,5126
 tcam_tile_1200,bench_repair_worst_cycles,145
 tcam_tile_1200,bench_unfence_repair_cycles,122
 tcam_tile_1200,bench_write_ahead_repair_cycles,119
-tcam_tile_1200,bench_write_repair_stale_lookups,507
+tcam_tile_1200,bench_write_repair_stale_lookups,0
 tcam_tile_1200,cell_area_um2,1552.99
 tcam_tile_1200,core_area_um2,23413.7
 tcam_tile_1200,die_area_um2,24132.9
@@ -40,7 +40,7 @@ tcam_tile_1200,excepted_endpoints,24
 tcam_tile_1200,exceptions,11
 tcam_tile_1200,hold_slack_ns,0.016069
 tcam_tile_1200,period_ns,0.833
-tcam_tile_1200,power_mw,30.0189
+tcam_tile_1200,power_mw,30.0638
 tcam_tile_1200,setup_slack_ns,0.043582
 tcam_tile_1200,synth_cells,8331
 tcam_tile_1200,timed_endpoints,14890
@@ -55,7 +55,7 @@ tcam_tile_compact,bench_mbist_cycles,5126
 tcam_tile_compact,bench_repair_worst_cycles,145
 tcam_tile_compact,bench_unfence_repair_cycles,122
 tcam_tile_compact,bench_write_ahead_repair_cycles,119
-tcam_tile_compact,bench_write_repair_stale_lookups,507
+tcam_tile_compact,bench_write_repair_stale_lookups,0
 tcam_tile_compact,cell_area_um2,1624.46
 tcam_tile_compact,core_area_um2,18670.2
 tcam_tile_compact,die_area_um2,19302
@@ -63,7 +63,7 @@ tcam_tile_compact,excepted_endpoints,24
 tcam_tile_compact,exceptions,11
 tcam_tile_compact,hold_slack_ns,0.015936
 tcam_tile_compact,period_ns,0.833
-tcam_tile_compact,power_mw,30.6626
+tcam_tile_compact,power_mw,30.6239
 tcam_tile_compact,setup_slack_ns,0.029738
 tcam_tile_compact,synth_cells,8331
 tcam_tile_compact,timed_endpoints,14992
@@ -101,7 +101,7 @@ tcam_tile_spares,bench_mbist_cycles,5126
 tcam_tile_spares,bench_repair_worst_cycles,145
 tcam_tile_spares,bench_unfence_repair_cycles,122
 tcam_tile_spares,bench_write_ahead_repair_cycles,119
-tcam_tile_spares,bench_write_repair_stale_lookups,507
+tcam_tile_spares,bench_write_repair_stale_lookups,0
 tcam_tile_spares,cell_area_um2,1617.01
 tcam_tile_spares,core_area_um2,23413.7
 tcam_tile_spares,die_area_um2,24132.9
@@ -109,7 +109,7 @@ tcam_tile_spares,excepted_endpoints,24
 tcam_tile_spares,exceptions,11
 tcam_tile_spares,hold_slack_ns,0.01676
 tcam_tile_spares,period_ns,0.833
-tcam_tile_spares,power_mw,30.1731
+tcam_tile_spares,power_mw,30.134
 tcam_tile_spares,setup_slack_ns,0.027924
 tcam_tile_spares,synth_cells,8331
 tcam_tile_spares,timed_endpoints,14992
@@ -124,20 +124,20 @@ tcam_top,bench_mbist_cycles,5126
 tcam_top,bench_repair_worst_cycles,145
 tcam_top,bench_unfence_repair_cycles,122
 tcam_top,bench_write_ahead_repair_cycles,119
-tcam_top,bench_write_repair_stale_lookups,509
-tcam_top,cell_area_um2,1996.25
+tcam_top,bench_write_repair_stale_lookups,0
+tcam_top,cell_area_um2,1993.41
 tcam_top,core_area_um2,12546.1
 tcam_top,die_area_um2,117763
-tcam_top,excepted_endpoints,684
+tcam_top,excepted_endpoints,894
 tcam_top,exceptions,28
-tcam_top,hold_slack_ns,0.013695
+tcam_top,hold_slack_ns,0.014566
 tcam_top,max_delays_ns,1
 tcam_top,period_ns,1
 tcam_top,power_mw,108.691
-tcam_top,setup_slack_ns,0.204169
-tcam_top,synth_cells,10250
-tcam_top,timed_endpoints,17502
-tcam_top,wire_length_um,114942
+tcam_top,setup_slack_ns,0.066008
+tcam_top,synth_cells,10368
+tcam_top,timed_endpoints,17508
+tcam_top,wire_length_um,114404
 tcam_top_1200,bench_fence_ahead_repair_cycles,119
 tcam_top_1200,bench_fence_unfence_repair_cycles,145
 tcam_top_1200,bench_latency_cycles,11
@@ -148,20 +148,20 @@ tcam_top_1200,bench_mbist_cycles,5126
 tcam_top_1200,bench_repair_worst_cycles,145
 tcam_top_1200,bench_unfence_repair_cycles,122
 tcam_top_1200,bench_write_ahead_repair_cycles,119
-tcam_top_1200,bench_write_repair_stale_lookups,507
-tcam_top_1200,cell_area_um2,2040.3
+tcam_top_1200,bench_write_repair_stale_lookups,0
+tcam_top_1200,cell_area_um2,2033.94
 tcam_top_1200,core_area_um2,12546.1
 tcam_top_1200,die_area_um2,117763
-tcam_top_1200,excepted_endpoints,684
+tcam_top_1200,excepted_endpoints,894
 tcam_top_1200,exceptions,28
-tcam_top_1200,hold_slack_ns,0.018691
+tcam_top_1200,hold_slack_ns,0.017675
 tcam_top_1200,max_delays_ns,0.833
 tcam_top_1200,period_ns,0.833
 tcam_top_1200,power_mw,127.267
-tcam_top_1200,setup_slack_ns,0.067303
-tcam_top_1200,synth_cells,10468
-tcam_top_1200,timed_endpoints,17706
-tcam_top_1200,wire_length_um,116079
+tcam_top_1200,setup_slack_ns,0.051011
+tcam_top_1200,synth_cells,10599
+tcam_top_1200,timed_endpoints,17712
+tcam_top_1200,wire_length_um,116236
 tcam_top_compact,bench_fence_ahead_repair_cycles,119
 tcam_top_compact,bench_fence_unfence_repair_cycles,145
 tcam_top_compact,bench_latency_cycles,11
@@ -172,20 +172,20 @@ tcam_top_compact,bench_mbist_cycles,5126
 tcam_top_compact,bench_repair_worst_cycles,145
 tcam_top_compact,bench_unfence_repair_cycles,122
 tcam_top_compact,bench_write_ahead_repair_cycles,119
-tcam_top_compact,bench_write_repair_stale_lookups,507
-tcam_top_compact,cell_area_um2,2063.17
+tcam_top_compact,bench_write_repair_stale_lookups,0
+tcam_top_compact,cell_area_um2,2109.93
 tcam_top_compact,core_area_um2,11387
 tcam_top_compact,die_area_um2,96101.2
-tcam_top_compact,excepted_endpoints,684
+tcam_top_compact,excepted_endpoints,894
 tcam_top_compact,exceptions,28
-tcam_top_compact,hold_slack_ns,0.018221
+tcam_top_compact,hold_slack_ns,0.018398
 tcam_top_compact,max_delays_ns,0.833
 tcam_top_compact,period_ns,0.833
 tcam_top_compact,power_mw,129.878
-tcam_top_compact,setup_slack_ns,0.040093
-tcam_top_compact,synth_cells,10527
-tcam_top_compact,timed_endpoints,17820
-tcam_top_compact,wire_length_um,112402
+tcam_top_compact,setup_slack_ns,0.086383
+tcam_top_compact,synth_cells,10588
+tcam_top_compact,timed_endpoints,17826
+tcam_top_compact,wire_length_um,114546
 tcam_top_error_count,bench_fence_ahead_repair_cycles,119
 tcam_top_error_count,bench_fence_unfence_repair_cycles,145
 tcam_top_error_count,bench_latency_cycles,11
@@ -196,20 +196,20 @@ tcam_top_error_count,bench_mbist_cycles,5126
 tcam_top_error_count,bench_repair_worst_cycles,145
 tcam_top_error_count,bench_unfence_repair_cycles,122
 tcam_top_error_count,bench_write_ahead_repair_cycles,119
-tcam_top_error_count,bench_write_repair_stale_lookups,509
-tcam_top_error_count,cell_area_um2,2029.55
+tcam_top_error_count,bench_write_repair_stale_lookups,0
+tcam_top_error_count,cell_area_um2,2027.06
 tcam_top_error_count,core_area_um2,12546.1
 tcam_top_error_count,die_area_um2,117763
-tcam_top_error_count,excepted_endpoints,684
+tcam_top_error_count,excepted_endpoints,894
 tcam_top_error_count,exceptions,28
-tcam_top_error_count,hold_slack_ns,0.013843
+tcam_top_error_count,hold_slack_ns,0.014297
 tcam_top_error_count,max_delays_ns,1
 tcam_top_error_count,period_ns,1
 tcam_top_error_count,power_mw,108.764
-tcam_top_error_count,setup_slack_ns,0.110747
-tcam_top_error_count,synth_cells,10442
-tcam_top_error_count,timed_endpoints,17706
-tcam_top_error_count,wire_length_um,129250
+tcam_top_error_count,setup_slack_ns,0.053697
+tcam_top_error_count,synth_cells,10568
+tcam_top_error_count,timed_endpoints,17712
+tcam_top_error_count,wire_length_um,129465
 tcam_top_shadow_slots,bench_fence_ahead_repair_cycles,119
 tcam_top_shadow_slots,bench_fence_unfence_repair_cycles,145
 tcam_top_shadow_slots,bench_latency_cycles,11
@@ -220,20 +220,20 @@ tcam_top_shadow_slots,bench_mbist_cycles,5126
 tcam_top_shadow_slots,bench_repair_worst_cycles,145
 tcam_top_shadow_slots,bench_unfence_repair_cycles,122
 tcam_top_shadow_slots,bench_write_ahead_repair_cycles,119
-tcam_top_shadow_slots,bench_write_repair_stale_lookups,507
-tcam_top_shadow_slots,cell_area_um2,2080.11
+tcam_top_shadow_slots,bench_write_repair_stale_lookups,0
+tcam_top_shadow_slots,cell_area_um2,2090.86
 tcam_top_shadow_slots,core_area_um2,12546.1
 tcam_top_shadow_slots,die_area_um2,117763
-tcam_top_shadow_slots,excepted_endpoints,684
+tcam_top_shadow_slots,excepted_endpoints,894
 tcam_top_shadow_slots,exceptions,28
-tcam_top_shadow_slots,hold_slack_ns,0.018575
+tcam_top_shadow_slots,hold_slack_ns,0.016182
 tcam_top_shadow_slots,max_delays_ns,0.833
 tcam_top_shadow_slots,period_ns,0.833
 tcam_top_shadow_slots,power_mw,128.093
-tcam_top_shadow_slots,setup_slack_ns,0.074675
-tcam_top_shadow_slots,synth_cells,10527
-tcam_top_shadow_slots,timed_endpoints,17808
-tcam_top_shadow_slots,wire_length_um,116805
+tcam_top_shadow_slots,setup_slack_ns,0.047756
+tcam_top_shadow_slots,synth_cells,10588
+tcam_top_shadow_slots,timed_endpoints,17814
+tcam_top_shadow_slots,wire_length_um,117633
 tcam_top_slots5,bench_fence_ahead_repair_cycles,100
 tcam_top_slots5,bench_fence_unfence_repair_cycles,100
 tcam_top_slots5,bench_latency_cycles,11
@@ -245,19 +245,19 @@ tcam_top_slots5,bench_repair_worst_cycles,100
 tcam_top_slots5,bench_unfence_repair_cycles,85
 tcam_top_slots5,bench_write_ahead_repair_cycles,100
 tcam_top_slots5,bench_write_repair_stale_lookups,0
-tcam_top_slots5,cell_area_um2,2379.73
+tcam_top_slots5,cell_area_um2,2365.58
 tcam_top_slots5,core_area_um2,14186.3
 tcam_top_slots5,die_area_um2,143631
-tcam_top_slots5,excepted_endpoints,684
+tcam_top_slots5,excepted_endpoints,894
 tcam_top_slots5,exceptions,28
-tcam_top_slots5,hold_slack_ns,0.017584
+tcam_top_slots5,hold_slack_ns,0.018312
 tcam_top_slots5,max_delays_ns,0.833
 tcam_top_slots5,period_ns,0.833
 tcam_top_slots5,power_mw,157.544
-tcam_top_slots5,setup_slack_ns,0.104356
-tcam_top_slots5,synth_cells,11794
-tcam_top_slots5,timed_endpoints,19788
-tcam_top_slots5,wire_length_um,145668
+tcam_top_slots5,setup_slack_ns,0.054225
+tcam_top_slots5,synth_cells,11872
+tcam_top_slots5,timed_endpoints,19800
+tcam_top_slots5,wire_length_um,146342
 tcam_top_spares,bench_fence_ahead_repair_cycles,119
 tcam_top_spares,bench_fence_unfence_repair_cycles,145
 tcam_top_spares,bench_latency_cycles,11
@@ -268,17 +268,17 @@ tcam_top_spares,bench_mbist_cycles,5126
 tcam_top_spares,bench_repair_worst_cycles,145
 tcam_top_spares,bench_unfence_repair_cycles,122
 tcam_top_spares,bench_write_ahead_repair_cycles,119
-tcam_top_spares,bench_write_repair_stale_lookups,507
-tcam_top_spares,cell_area_um2,2080.11
+tcam_top_spares,bench_write_repair_stale_lookups,0
+tcam_top_spares,cell_area_um2,2090.86
 tcam_top_spares,core_area_um2,12546.1
 tcam_top_spares,die_area_um2,117763
-tcam_top_spares,excepted_endpoints,684
+tcam_top_spares,excepted_endpoints,894
 tcam_top_spares,exceptions,28
-tcam_top_spares,hold_slack_ns,0.018575
+tcam_top_spares,hold_slack_ns,0.016147
 tcam_top_spares,max_delays_ns,0.833
 tcam_top_spares,period_ns,0.833
 tcam_top_spares,power_mw,128.092
-tcam_top_spares,setup_slack_ns,0.076956
-tcam_top_spares,synth_cells,10468
-tcam_top_spares,timed_endpoints,17796
-tcam_top_spares,wire_length_um,116427
+tcam_top_spares,setup_slack_ns,0.047949
+tcam_top_spares,synth_cells,10599
+tcam_top_spares,timed_endpoints,17802
+tcam_top_spares,wire_length_um,117188
