@@ -388,9 +388,11 @@ so after a reg_clk reset it waits for the true level. When the request level
 falls while the core is carrying out an access, the core notes the access as
 withdrawn and completes it with its acknowledge level high, so that the
 reg_clk side forwards no new request meanwhile. It then returns to idle with
-the level low and never acknowledges the access, because the same
-second-stage output stops the reg_clk side from turning an acknowledge level
-into reg_ack from the moment reg_rst_n falls.
+the level low. That level never becomes reg_ack: it can reach reg_ack at the
+third reg_clk edge after reg_rst_n falls at the earliest, and the reg_clk
+side takes an acknowledge only while the reset synchronizer's retimed
+output is high, which is low from the second edge. The gate is a reg_clk
+register, so no asynchronous path enters the acknowledge.
 
 4.5 BIST sequencer
 ------------------

@@ -7,7 +7,7 @@ module tcam_reg_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 rst_n_early,
+  input  logic                 rst_n_retimed,
 
   // Register port pins
   input  logic                 reg_req,
@@ -73,11 +73,13 @@ module tcam_reg_port
       if (!reg_req) begin
         armed_q <= 1'b1;
       end
-      // From the moment reg_rst_n falls the access is withdrawn, and the
-      // core may still raise its level for it, so no acknowledge is given.
+      // Once reg_rst_n has fallen the access is withdrawn, and the core may
+      // still raise its level for it. That level could raise reg_ack at the
+      // third edge after the fall at the earliest, and the retimed reset is
+      // low from the second, so no acknowledge is given for it.
       if (take) begin
         request_level <= 1'b1;
-      end else if (request_level && ack_seen && rst_n_early) begin
+      end else if (request_level && ack_seen && rst_n_retimed) begin
         request_level <= 1'b0;
         armed_q       <= 1'b0;
         reg_ack       <= 1'b1;

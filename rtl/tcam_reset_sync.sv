@@ -7,6 +7,7 @@ module tcam_reset_sync (
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_early,
+  output logic rst_n_retimed,
   output logic rst_n_out
 );
 
@@ -27,8 +28,10 @@ module tcam_reset_sync (
     retime_q <= {retime_q[0], sync_q[1]};
   end
 
-  // Test mode bypass
-  assign rst_n_early = test_mode ? rst_n_in : sync_q[1];
-  assign rst_n_out   = test_mode ? rst_n_in : retime_q[1];
+  // Test mode bypass. rst_n_retimed has none, so that logic that takes it
+  // never sees the reset input asynchronously.
+  assign rst_n_early   = test_mode ? rst_n_in : sync_q[1];
+  assign rst_n_retimed = retime_q[1];
+  assign rst_n_out     = test_mode ? rst_n_in : retime_q[1];
 
 endmodule

@@ -66,6 +66,7 @@ module tcam_spine
   logic                                         core_r1_q;
   logic                                         core_rst_n_q;
   logic                                         reg_sync_rst_n;
+  logic                                         reg_retimed_rst_n;
   logic                                         reg_early_rst_n;
   logic                                         request_to_core;
   logic                                         reg_r1_q;
@@ -177,11 +178,12 @@ module tcam_spine
   // bypass with a term that still reaches R1 from the raw reset with
   // test_mode at 0, and R1 and R2 then act as a two-flop synchronizer.
   tcam_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .rst_n_in    (core_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_early (),
-    .rst_n_out   (core_sync_rst_n)
+    .clk           (core_clk),
+    .rst_n_in      (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_early   (),
+    .rst_n_retimed (),
+    .rst_n_out     (core_sync_rst_n)
   );
 
   always_ff @(posedge core_clk) begin
@@ -192,11 +194,12 @@ module tcam_spine
   assign tile_rst_n = core_rst_n_q;
 
   tcam_reset_sync u_reg_reset_sync (
-    .clk         (reg_clk),
-    .rst_n_in    (reg_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_early (reg_early_rst_n),
-    .rst_n_out   (reg_sync_rst_n)
+    .clk           (reg_clk),
+    .rst_n_in      (reg_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_early   (reg_early_rst_n),
+    .rst_n_retimed (reg_retimed_rst_n),
+    .rst_n_out     (reg_sync_rst_n)
   );
 
   always_ff @(posedge reg_clk) begin
@@ -228,7 +231,7 @@ module tcam_spine
   tcam_reg_port u_reg_port (
     .clk            (reg_clk),
     .rst_n          (reg_rst_n_q),
-    .rst_n_early    (reg_early_rst_n),
+    .rst_n_retimed  (reg_retimed_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

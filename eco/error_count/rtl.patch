@@ -182,7 +182,7 @@
        end
 --- a/rtl/tcam_spine.sv
 +++ b/rtl/tcam_spine.sv
-@@ -142,6 +142,13 @@
+@@ -143,6 +143,13 @@
    logic                                         repair_active;
    logic                                         repair_busy;
  
@@ -196,7 +196,7 @@
    // Parity reports
    logic [TILES-1:0]                             report_valid;
    logic [TILES-1:0][BUCKET_BITS-1:0]            report_bucket;
-@@ -290,6 +297,9 @@
+@@ -293,6 +300,9 @@
      .shadow_bucket  (shadow_bucket),
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
@@ -206,7 +206,7 @@
      .bist_request   (bist_request),
      .bist_started   (bist_started),
      .bist_running   (bist_running),
-@@ -445,6 +455,8 @@
+@@ -448,6 +458,8 @@
      .merge_tag     (merge_tag),
      .report_valid  (report_valid),
      .report_bucket (report_bucket),
@@ -215,7 +215,7 @@
      .result_valid  (result_valid),
      .result_hit    (result_hit),
      .result_error  (result_error),
-@@ -453,6 +465,20 @@
+@@ -456,6 +468,20 @@
    );
  
    // --------------------------------------------------------------------------

@@ -55,7 +55,7 @@
          read_value[REG_BUCKET_LSB +: BUCKET_BITS]        = shadow_bucket;
 --- a/rtl/tcam_spine.sv
 +++ b/rtl/tcam_spine.sv
-@@ -138,6 +138,7 @@
+@@ -139,6 +139,7 @@
    logic                                         shadow_valid;
    logic [TILE_BITS-1:0]                         shadow_tile;
    logic [BUCKET_BITS-1:0]                       shadow_bucket;
@@ -63,7 +63,7 @@
    logic                                         shadow_parity;
    logic                                         repair_active;
    logic                                         repair_busy;
-@@ -295,6 +296,7 @@
+@@ -298,6 +299,7 @@
      .shadow_valid   (shadow_valid),
      .shadow_tile    (shadow_tile),
      .shadow_bucket  (shadow_bucket),
@@ -71,7 +71,7 @@
      .counts_clear   (counts_clear),
      .shadow_clear   (shadow_clear),
      .parity_errors  (parity_errors),
-@@ -381,6 +383,7 @@
+@@ -384,6 +386,7 @@
      .shadow_valid      (shadow_valid),
      .shadow_tile       (shadow_tile),
      .shadow_bucket     (shadow_bucket),

@@ -448,7 +448,7 @@
    input  logic [TILES-1:0]                      rsp_write_done,
    input  logic [TILES-1:0]                      rsp_copy_done,
  
-@@ -97,7 +97,6 @@
+@@ -98,7 +98,6 @@
    // Repair jobs
    logic                                         repair_job_valid;
    job_t                                         repair_job_kind;
@@ -456,7 +456,7 @@
    logic [TILE_BITS-1:0]                         repair_job_tile;
    logic [BUCKET_BITS-1:0]                       repair_job_bucket;
    logic                                         repair_job_owner;
-@@ -108,7 +107,7 @@
+@@ -109,7 +108,7 @@
    logic                                         beat_valid;
    logic                                         beat_load;
    logic [LOAD_BEAT_BITS-1:0]                    beat_index;
@@ -465,7 +465,7 @@
    logic                                         load_last;
    logic                                         load_fail;
    logic [SLOTS-1:0]                             load_failed_words;
-@@ -275,7 +274,7 @@
+@@ -278,7 +277,7 @@
      .job_done       (reg_job_done),
      .beat_valid     (beat_valid),
      .beat_load      (beat_load),
@@ -474,7 +474,7 @@
      .beat_data      (beat_data),
      .command_tile   (command_tile),
      .command_bucket (command_bucket),
-@@ -329,7 +328,6 @@
+@@ -332,7 +331,6 @@
      .rule_busy         (rule_busy),
      .repair_job_valid  (repair_job_valid),
      .repair_job_kind   (repair_job_kind),
@@ -482,7 +482,7 @@
      .repair_job_tile   (repair_job_tile),
      .repair_job_bucket (repair_job_bucket),
      .repair_job_owner  (repair_job_owner),
-@@ -391,7 +389,6 @@
+@@ -394,7 +392,6 @@
      .busy              (repair_busy),
      .job_valid         (repair_job_valid),
      .job_kind          (repair_job_kind),
