@@ -127,6 +127,23 @@ dict for {name depth} $shared {
     lappend nearest $name
   }
 }
+
+# A buffered copy of a net that every cone shares, such as the core reset,
+# can stand at the same depth; word_fail is the one that reads the parity
+# registers
+if {[llength $nearest] > 1} {
+  set reading {}
+  foreach name $nearest {
+    foreach register [lindex [fan_in [$block findNet $name] $eco_trace_depth] 1] {
+      if {[string match $eco_word_fail_reaches $register]} {
+        lappend reading $name
+        break
+      }
+    }
+  }
+  puts "metal_eco: [llength $nearest] nets at depth $least ($nearest), of which [llength $reading] read $eco_word_fail_reaches"
+  set nearest $reading
+}
 if {[llength $nearest] != 1} {
   error "metal_eco: word_fail traced to [llength $nearest] nets at depth $least: $nearest"
 }
