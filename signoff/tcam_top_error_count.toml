@@ -43,7 +43,7 @@ plusargs = ["+test=error_count +seed=14"]
 # ----------------------------------------------------------------------------
 
 # Chosen from the patched synthesis before the first layout run of the
-# change. 573 gates and 34 flops come from the new netlist, 24 buffers take
+# change. 568 gates and 34 flops come from the new netlist, 18 buffers take
 # its loads off release nets, 2 leaf buffers feed the new flops' clock and
 # scan enable, and timing repair on the routed change may add up to about 65
 # buffers and resized cells.
@@ -51,7 +51,7 @@ plusargs = ["+test=error_count +seed=14"]
 figure = "cells_added"
 max    = 700
 
-# 361 gates of the release drive nothing once the read multiplexer and the
+# 367 gates of the release drive nothing once the read multiplexer and the
 # target decode are replaced; the rest is margin for the fill that is
 # listed as an exception
 [[goal]]
@@ -63,8 +63,8 @@ max    = 400
 figure = "cells_moved"
 max    = 0
 
-# The figure counts the nets that the change adds (about 630) and removes
-# (361) beside the release nets whose wiring changes. Of those, the change
+# The figure counts the nets that the change adds (about 620) and removes
+# (367) beside the release nets whose wiring changes. Of those, the change
 # touches about 670 through their pins, and the router may move a few
 # neighbours: at most 800 release nets, 1,800 in all. A first statement of
 # this goal counted the release nets alone (800); the change's first run
