@@ -22,7 +22,97 @@ Liberty and on the specification's 3.5 pJ a macro access (3.5 mW when
 clocked at 1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates. The fakeram
 macros have no layout in the kit and are empty cells in the GDS.
 
-1. Release 3.0
+1. Release 3.0.1
+================
+
+Release 3.0.1 mends four faults of the register port and the parity repair
+in every release, in release 1.0's RTL and in release 3.0's patch set, and
+lays out every release's top again, at design commit 2206a4b (run record
+release_3.0.1). The tiles did not change. The sign-off command ran on every
+configuration in the working build at that commit; no clean make signoff
+from a fresh clone of it has been run.
+
+1.1 Changes
+-----------
+
+A register port reset withdraws the access in progress, and the reg_clk side
+now turns the core's acknowledge into reg_ack only while its reset
+synchronizer's retimed output is high, which is low from the second reg_clk
+edge after reg_rst_n falls, so a withdrawn access is never acknowledged
+(Mafikeng-TCAM Design Specification, section 4.4). A new repair load goes
+ahead of a waiting READBACK_COMMAND, SELECT read, fence or unfence only
+once, so repeating failed loads no longer hold these off without end. Their
+longest waits beyond a plain access are given in the Mafikeng-TCAM Interface
+Specification, sections 1.3 and 7: 149, 51, 101 and 119 core cycles at four
+slots, 141, 39, 150 and 182 at five. The repair's pending register takes a
+new report in the cycle in which the load of its own report is granted, so a
+report in the key cycle after another is no longer dropped. At four slots a
+repair load of the bucket that the rule write on the bus is writing now
+waits for the write's WRITE beat, and the rule write's hold covers a load
+granted in the same cycle, as release 3.0 already did, so no lookup after a
+rule write's acknowledge returns the old entry (Mafikeng-TCAM Design Review,
+section 9, R14).
+
+The testbench fails a run on each of the four faults, and each new case
+failed on the design before the mends: a register port reset during a rule
+write that waits for its idle key cycle, register accesses timed against
+their bounds while failed loads repeat after power-up and with six buckets
+of bad shadow words, a report in the key cycle after another, and at four
+slots any lookup after a rule write's acknowledge that returns the old
+entry, with a directed case of a write requested just before its bucket's
+first report. Where the testbench holds the core reset for its stated
+minimum, it now holds it for 8 core_clk cycles and at least two reg_clk
+cycles (Mafikeng-TCAM Interface Specification, section 2).
+
+Every top was laid out again by its release's own flow: releases 1.0, 1.2,
+1.3, 2.0 and 3.0 by a new run from the mended RTL, release 1.1 by its change
+on the new release 1.0 top, and release 1.3.1 by its metal-only change on
+the new release 1.3 top. Where two nets tie as word_fail's tap, the
+metal-only stage now takes the one that reads the spill's parity registers.
+Release 1.1's change now puts its loads on a release net behind a buffer of
+its own from four loads on (18 nets), since its target decode otherwise cost
+a release path 132 ps at SS. The tiles' final DEFs are byte for byte those
+of run release_3.0.
+
+1.2 Sign-off
+------------
+
+The sign-off command gave SIGNOFF PASS for the five tiles and for
+tcam_top_slots5, and SIGNOFF OPEN for the six four-slot tops, on the goals
+that signoff/pending lists. Each misses the repair bound: a software fence
+and its unfence ahead of a second repair hold that bucket unserved for 145
+cycles against 100 (Mafikeng-TCAM Design Review, section 9, R1 and R2),
+which release 3.0's order mends at five slots. Release 1.3.1's metal-only
+change also rewires 53 nets where it touches 51. No lookup returns an old
+entry in any configuration, and the rows of signoff/pending for it were
+removed.
+
+The tops' figures are given in the following table, with release
+3.0's figures of each configuration (run release_3.0) in parentheses.
+
+===================== =============== ============= =============== ======= ====== =============
+Configuration         Setup (ps)      Hold (ps)     Cells           Mutants Repair Stale lookups
+===================== =============== ============= =============== ======= ====== =============
+tcam_top              +108.0 (+204.2) +17.4 (+13.7) 10,380 (10,250) 26, 19  145    0 (509)
+tcam_top_error_count  +93.6 (+110.7)  +15.6 (+13.8) 10,573 (10,442) 26, 19  145    0 (509)
+tcam_top_1200         +95.2 (+67.3)   +17.8 (+18.7) 10,611 (10,468) 26, 19  145    0 (507)
+tcam_top_spares       +87.9 (+77.0)   +18.8 (+18.6) 10,611 (10,468) 26, 19  145    0 (507)
+tcam_top_shadow_slots +81.8 (+74.7)   +18.8 (+18.6) 10,578 (10,527) 26, 19  145    0 (507)
+tcam_top_compact      +44.2 (+40.1)   +17.6 (+18.2) 10,578 (10,527) 26, 19  145    0 (507)
+tcam_top_slots5       +40.7 (+104.4)  +18.1 (+17.6) 11,886 (11,794) 27, 19  100    0 (0)
+===================== =============== ============= =============== ======= ====== =============
+
+The project's floorplan, scan, reset, flat timing, SLVT, spare cell and drop
+sum checks that were run passed on the new tops, and the equivalence checker
+proved release 1.1's and release 1.3.1's changed netlists and release 1.2's
+top equal to their RTL (run record release_3.0.1, section 5, which also
+names the checks that were not run). The top pictures
+doc/images/top_final.png, top_1200_final.png, top_compact_final.png,
+spine_change.png and spine_spares.png show the layouts of the runs that they
+name, not release 3.0.1's; only doc/images/top_slots5_final.png was drawn
+again, from this release.
+
+2. Release 3.0
 ==============
 
 Release 3.0 is the five-slot derivative: release 2.0's function at five
@@ -33,10 +123,10 @@ signoff from a fresh clone of commit 30b8917 (run record release_3.0) gave
 SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5, and signoff run
 --release gave SIGNOFF PASS for both in the same build. Every earlier
 configuration's tile passed, and each four-slot top was open only on the
-two goals that section 1.2 names. The final DEFs of releases 1.0 to 2.0
+two goals that section 2.2 names. The final DEFs of releases 1.0 to 2.0
 were byte for byte those of run release_2.0.1.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The RTL is release 1.3.1's with the patch set of eco/slots5: SLOTS = 5, a
@@ -53,8 +143,8 @@ budgets are split again from the derivative's distances (450, 310 and
 (Mafikeng-TCAM Design Review, section 9). make GRADE=1200 SPARES=1 SLOTS=5
 builds it in build/slots5_1200, and make handoff-3.0 writes its views.
 
-1.2 Releases 1.0 to 2.0.1 no longer signed off
------------------------------------------------
+2.2 Releases 1.0 to 2.0.1 no longer signed off
+----------------------------------------------
 
 The testbench now races register commands against the parity repair
 (run slots5_repair), and two of its cases find misses of the four-slot
@@ -70,7 +160,7 @@ OPEN, and releases 1.0, 1.1, 1.2, 1.3, 1.3.1, 2.0 and 2.0.1 are not
 signed off. Their layouts were not changed. Release 3.0 mends both: its
 races take at most 100 cycles and no lookup sees an old entry.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of release 3.0 are given in the following table, from run
@@ -100,13 +190,13 @@ race over 100 cycles, and catches 27; d53f6f7 adds a rule write while a
 repair's copy waits and a read-back after the BIST, and the tile then
 catches 30 of 30 and 18 of 20. Their release runs and the survivors left
 are given in run record release_3.0, section 5; their clean make signoff
-has not been run. The pictures of the routed
-tile and top are doc/images/tile_slots5_final.png and
-doc/images/top_slots5_final.png, and their congestion maps
+has not been run. The picture of the routed
+tile is doc/images/tile_slots5_final.png, and the congestion maps
 doc/images/tile_slots5_congestion.png and doc/images/top_slots5_congestion.png,
-all drawn from run slots5_closure's layouts.
+drawn from run slots5_closure's layouts; doc/images/top_slots5_final.png now
+shows release 3.0.1's top.
 
-2. Release 2.0.1
+3. Release 2.0.1
 ================
 
 Release 2.0.1 changes the testbench and the sign-off inputs of releases 1.0
@@ -115,7 +205,7 @@ release_2.0. Its testbench and its checks are recorded in run record
 memory_enables and the feed of releases 1.0 to 1.3.1 in run record
 bump_feed.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The testbench checks the pins of the 32 macros in every run, as the
@@ -142,7 +232,7 @@ Notes, section 3). make check-bump-sources compares it with each top's
 final DEF in every release, and make feed-study gives each top's drop with
 the rows moved by a quarter, a half and three quarters of the pitch.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The clean make signoff from a fresh clone of commit 37d098e (run record
@@ -158,7 +248,7 @@ on the functional workload and 1.98% (VSS) on the BIST workload, 2.66%
 BIST drop exceeds 2.0% at every top of releases 1.0 to 1.3.1, so the chip
 must place the bumps as the Integration Notes give them.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 (commit 2d77e10, run record release_2.0) is the compact
@@ -168,7 +258,7 @@ chip that carries the block sixteen times (Mafikeng-TCAM Design
 Specification, section 16). Its floorplan iterations are recorded in run
 record compact_floorplan and its sign-off in run record compact_closure.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 make GRADE=1200 SPARES=1 OUTLINE=compact builds the derivative in
@@ -191,18 +281,18 @@ show the routed tile and top, and tile_compact_congestion.png and
 top_compact_congestion.png the congestion of their global routes (run
 record compact_floorplan for the tile, compact_closure for the top).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_compact.toml and
 signoff/tcam_top_compact.toml hold the 1.2 GHz grade's limits with the die
 at most 20,000 and 100,000 um2. tcam_tile_compact gives SIGNOFF PASS. The
 top passes every check of the sign-off command but the mutant score
-(section 7.2), with release 1.3.1's six survivors, and make GRADE=1200
+(section 8.2), with release 1.3.1's six survivors, and make GRADE=1200
 SPARES=1 OUTLINE=compact check-ram-idle-mutants-grade stands in for the two
 memory enables. Every check of the project's own passes.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The release's figures are given in the following table.
@@ -229,7 +319,7 @@ Bench at 0.833 ns                      latency 11, 1.1625     latency 11, 1.1629
                                        cycles
 ====================================== ====================== ========================================== ========================
 
-4. Release 1.3.1
+5. Release 1.3.1
 ================
 
 Release 1.3.1 (commit ef67f56, run record release_1.3) adds the field
@@ -238,7 +328,7 @@ in the load that set the record (Mafikeng-TCAM Interface Specification,
 section 3.8). It is the first metal-only change of release 1.3's routed
 top, and the change itself is recorded in run record shadow_slots.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The RTL and bench changes stand as patches in eco/shadow_slots/, which
@@ -257,7 +347,7 @@ The picture doc/images/spine_spares.png shows the spine of release 1.3.1
 with release 1.3's spare clusters named and the 27 spares that the change
 took marked (run record shadow_slots).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_shadow_slots.toml holds the grade's
@@ -267,15 +357,15 @@ removed, moved or resized). make GRADE=1200 SPARES=1 slots-signoff runs the
 change's sign-off run, its BIST drop and its own checks, among them the
 frozen masks and the proof with its failing case. The frozen check of the
 change passes. The top tcam_top_shadow_slots passes every check of the
-sign-off command but the mutant score (section 7.2), and make GRADE=1200
+sign-off command but the mutant score (section 8.2), and make GRADE=1200
 SPARES=1 check-ram-idle-mutants-slots stands in for the undecided analysis
 of the two memory enables. The tile is that of release 1.3.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures in which release 1.3.1 differs from release 1.3 are given in
-the following table. Every other figure of section 4.3 holds for both
+the following table. Every other figure of section 5.3 holds for both
 releases, the SLVT share having been counted on release 1.3. The abstract
 of release 1.3.1 equals release 1.3's in 252 pins, the outline and
 obstructions on 10 layers (run record release_1.3, section 4).
@@ -297,14 +387,14 @@ Frozen ports, pins, outline, placement unchanged              1.3.1 on 1.3: 0 ce
                                                               layers and V7 to M9 unchanged (SO)
 ====================================== ====================== ========================================== ========================
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 (commit ef67f56, run record release_1.3) is the 1.2 GHz grade
 with spare cells in both levels for metal-only changes. Its plan and build
 are recorded in run record spare_cells.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1's RTL is built at 0.833 ns by the same flow as release 1.2,
@@ -332,7 +422,7 @@ The following weaknesses of earlier releases were closed in release 1.3:
   DESIGNRULEWIDTH strip.
 - Every record counts the SLVT share one way.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The clean make signoff of commit ef67f56 took 144 minutes at 8 threads
@@ -344,10 +434,10 @@ signoff/tcam_top_spares.toml hold the grade's locked limits. Release 1.3
 meets every target of the grade that its sign-off and the project's checks
 judge, with its spare cells. The tile tcam_tile_spares gives SIGNOFF PASS,
 and the top tcam_top_spares passes every check of the sign-off command but
-the mutant score (section 7.2), for which make GRADE=1200 SPARES=1
+the mutant score (section 8.2), for which make GRADE=1200 SPARES=1
 check-ram-idle-mutants-grade stands in.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of release 1.3 are given in the following table. The drops
@@ -390,14 +480,14 @@ Spare cells, specification section 14      every kind in every    tile 340 (2.85
                                            cell within 30 um      (tile), 26.9 um (top)
 ========================================== ====================== ========================================== ========================
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 (commit f292b66, run record release_1.2) is the 1.2 GHz speed
 grade, which the chip can place where release 1.1 stands. Its closure is
 recorded in run record grade_closure.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.1's RTL, ERROR_COUNT included, is synthesized and laid out
@@ -421,7 +511,7 @@ The pictures doc/images/tile_1200_final.png and
 doc/images/top_1200_final.png show the routed tile and top of the grade
 (run record grade_closure).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_1200.toml and
@@ -432,13 +522,13 @@ grade's final top equal to release 1.1's patched RTL. Release 1.2 meets
 every target of the grade that its sign-off and the project's checks
 judge, in the same outline, pins and pin order as release 1.1. The tile
 tcam_tile_1200 gives SIGNOFF PASS, and the top tcam_top_1200 passes every
-check of the sign-off command but the mutant score (section 7.2), for which
+check of the sign-off command but the mutant score (section 8.2), for which
 make GRADE=1200 check-ram-idle-mutants-grade stands in. The commits after
 f292b66 change run records and documents, and add the equivalence proofs
 of the grade's levels to its own checks (run record release_1.2, section
 3).
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of release 1.2 are given in the following table. Its BIST drop
@@ -486,7 +576,7 @@ BIST drop over the March window, release 1.2 drops 0.68% (VSS) at the tile,
 1.83% (VDD) at the top and 2.51% (VSS) in all on the BIST workload. Its
 functional drops there are those of the table.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 (commit c77a1b0, run record release_1.1) adds the register
@@ -495,7 +585,7 @@ result_error 1 by cause, a parity error or the BIST (Mafikeng-TCAM
 Interface Specification, section 3.7). It runs at the 1.0 GHz core clock of
 release 1.0.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.1 is built as a change on the routed release 1.0 database of
@@ -522,7 +612,7 @@ make compare-abstract-releases compares the abstracts of releases 1.0 and
 The picture doc/images/spine_change.png shows the spine of release 1.1 with
 the change's cells in colour (run record eco_error_count).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_error_count.toml holds the top's
@@ -530,10 +620,10 @@ limits, a frozen table against the release database and the change's own
 goals. make equiv-eco proves the changed top equal to the patched RTL, and
 make check-error-count-proof runs the proof of the count unit. The tile is
 release 1.0's and gives SIGNOFF PASS. The top tcam_top_error_count passes
-every check of the sign-off command but the mutant score (section 7.2), for
+every check of the sign-off command but the mutant score (section 8.2), for
 which make check-ram-idle-mutants-eco stands in.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The figures of release 1.1 from its clean run, which also rebuilt and
@@ -579,13 +669,13 @@ BIST drop over the March window, release 1.1 drops 0.69% (VSS) at the tile,
 1.55% (VDD) at the top and 2.23% (VSS) in all on the BIST workload, and
 0.43% (VSS), 1.10% (VDD) and 1.52% (VSS) in all on the functional workload.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 (commit c3be22d, run record release_1.0) is the frozen design,
 run at a 1.0 GHz core clock.
 
-8.1 Design
+9.1 Design
 ----------
 
 RTL freeze is declared at commit 70aa9fd, with the tiles' reset taken from
@@ -608,7 +698,7 @@ function and no added logic. SLOTS = 5 was excluded, because its 8-entry
 spill table holds one bucket and a software fence could then never leave
 room for a repair. The planned size is the counted one.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The tile tcam_tile gives SIGNOFF PASS. The top tcam_top passes every check
@@ -625,7 +715,7 @@ tried again for every release, last on 2026-12-24 for the grade. make
 check-ram-idle-mutants stands in for the undecided analysis of the two
 memory enables.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The figures of release 1.0 are given in the following table, from the

@@ -72,4 +72,16 @@ slots5_closure    tcam_tile_slots5      2026-12-25 sign-off  +41.4 ps  0 ps +17.
 slots5_closure    tcam_top_slots5       2026-12-25 sign-off  +104.4 ps 0 ps +17.6 ps \-       0   2,380
 release_3.0       tcam_tile_slots5      2026-12-26 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
 release_3.0       tcam_top_slots5       2026-12-26 sign-off  +104.4 ps 0 ps +17.6 ps \-       0   2,380
+release_3.0.1     tcam_tile             2026-12-26 sign-off  +44.7 ps  0 ps +10.8 ps \-       0   12,906
+release_3.0.1     tcam_top              2026-12-26 sign-off  +108.0 ps 0 ps +17.4 ps \-       0   1,992
+release_3.0.1     tcam_top_error_count  2026-12-26 sign-off  +93.6 ps  0 ps +15.6 ps \-       0   2,025
+release_3.0.1     tcam_tile_1200        2026-12-26 sign-off  +43.6 ps  0 ps +16.1 ps \-       0   12,893
+release_3.0.1     tcam_top_1200         2026-12-26 sign-off  +95.2 ps  0 ps +17.8 ps \-       0   2,041
+release_3.0.1     tcam_tile_spares      2026-12-26 sign-off  +27.9 ps  0 ps +16.8 ps \-       0   12,853
+release_3.0.1     tcam_top_spares       2026-12-26 sign-off  +87.9 ps  0 ps +18.8 ps \-       0   2,093
+release_3.0.1     tcam_top_shadow_slots 2026-12-26 sign-off  +81.8 ps  0 ps +18.8 ps \-       0   2,093
+release_3.0.1     tcam_tile_compact     2026-12-26 sign-off  +29.7 ps  0 ps +15.9 ps \-       0   12,860
+release_3.0.1     tcam_top_compact      2026-12-26 sign-off  +44.2 ps  0 ps +17.6 ps \-       0   2,097
+release_3.0.1     tcam_tile_slots5      2026-12-26 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
+release_3.0.1     tcam_top_slots5       2026-12-26 sign-off  +40.7 ps  0 ps +18.1 ps \-       0   2,371
 ================= ===================== ========== ========= ========= ==== ======== ======== === ==========
