@@ -24,21 +24,22 @@ rule write's acknowledge could return the old entry (Design Review, section 9, R
 RTL, which every four-slot release is built from, and in release 3.0's patch set, and every top was laid out again:
 releases 1.0, 1.2, 1.3, 2.0 and 3.0 by new runs, release 1.1 by its change and release 1.3.1 by its metal-only change
 on the new tops. The tiles are unchanged, byte for byte. The testbench fails a run on each fault, and each new case
-was seen to fail on the design before the mends. The core reset's stated minimum is now 8 core_clk cycles and at
-least two reg_clk cycles (Interface Specification, section 2).
+was seen to fail on the design before the mends. The core reset's stated minimum is now 8 core_clk cycles and at least
+two reg_clk cycles (Interface Specification, section 2).
 
 The sign-off command ran on all twelve configurations in the working build at the design commit 2206a4b, with the
-restated goal of release 1.3.1's change from commit 082ba73 (run release_3.0.1): tcam_tile_slots5 and tcam_top_slots5 give SIGNOFF PASS, as do the five tiles, and the six four-slot
-tops give SIGNOFF OPEN on the goals that `signoff/pending` lists. Each misses one: a software fence and its unfence
-ahead of a second repair hold that bucket unserved for 145 cycles against 100 (Design Review, section 9, R1 and R2),
-which release 3.0's five-slot order mends. Release 1.3.1's metal-only change also rewires 53 nets where it touches 51,
-since the router wired two of their neighbours again. No clean `make signoff` from a fresh clone of 2206a4b has been run, and the
-release runs (`--release`) of the five-slot configuration were not repeated.
+restated goal of release 1.3.1's change from commit 082ba73 (run release_3.0.1): tcam_tile_slots5 and tcam_top_slots5
+give SIGNOFF PASS, as do the five tiles, and the six four-slot tops give SIGNOFF OPEN on the goals that
+`signoff/pending` lists. Each misses the repair bound: a software fence and its unfence ahead of a second repair hold that bucket
+unserved for 145 cycles against 100 (Design Review, section 9, R1 and R2), which release 3.0's five-slot order mends.
+Release 1.3.1's metal-only change also rewires 53 nets where it touches 51, since the router wired two of their
+neighbours again. No clean `make signoff` from a fresh clone of 2206a4b has been run, and the release runs
+(`--release`) of the five-slot configuration were not repeated.
 
 ## Targets and results
 
-The following table compares the specification's targets with release 3.0.1's layout of each line: release 1.1 at
-1.0 GHz, release 1.3.1 at 1.2 GHz with spare cells, release 2.0 in the compact outline and release 3.0 with five slots,
+The following table compares the specification's targets with release 3.0.1's layout of each line: release 1.1 at 1.0
+GHz, release 1.3.1 at 1.2 GHz with spare cells, release 2.0 in the compact outline and release 3.0 with five slots,
 all from run release_3.0.1 unless a row names another run. SO marks the sign-off command's figures. Each drop is the
 worse rail's, and the sum is taken per rail. Power and drop rest on the memories' typical-only Liberty, so they are
 estimates. The tiles did not change in release 3.0.1.
@@ -68,9 +69,9 @@ estimates. The tiles did not change in release 3.0.1.
 The drops of releases 1.1, 2.0 and 3.0 are those of their BIST runs and drop sums in run release_3.0.1. Release
 1.3.1's drop sums, BIST drop and SLVT share were not run on its new top, nor was release 2.0's SLVT share; the earlier
 layouts' figures stand in run release_3.0 and in run bump_feed, which also gives each top's drop with the bump rows
-moved, not repeated on the new tops. The collar, utilization and outline rows are the unchanged tiles' (runs release_1.1,
-spare_cells, compact_closure and slots5_closure). Release 2.0's tile utilization departs from the 54% (Known
-weaknesses).
+moved, not repeated on the new tops. The collar, utilization and outline rows are the unchanged tiles' (runs
+release_1.1, spare_cells, compact_closure and slots5_closure). Release 2.0's tile utilization departs from the 54%
+(Known weaknesses).
 
 ## Releases
 
