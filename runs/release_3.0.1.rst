@@ -14,7 +14,9 @@ commit on 2026-12-26, two runs side by side at 7 threads each, after the
 layouts had been built there by make layouts at 4 threads. A clean make
 signoff from a fresh clone of 2206a4b was not run, for lack of time: the
 one started from a fresh clone of the earlier commit 5f383f3 stopped at
-tcam_top on the crossing fault of section 3.
+tcam_top on the crossing fault of section 3. The continuous integration
+(``.ci/run``) passed from a fresh clone of commit e365e8d, which holds this
+record, in 14.6 minutes (873 s) with HOME unset.
 
 1. Verdicts
 ===========
