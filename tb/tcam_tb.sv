@@ -3740,6 +3740,17 @@ module tcam_tb;
 
       report_after_report(b1, b2);
 
+      // Two reports of one lookup, in every pair of tiles
+      begin
+        int joint_bucket;
+        joint_bucket = reachable_bucket(0);
+        while (joint_bucket == fenced_bucket || joint_bucket == write_bucket) begin
+          joint_bucket = reachable_bucket(0);
+        end
+        fill_bucket(0, joint_bucket);
+        reports_of_one_lookup('{joint_bucket, b1, b2, b3});
+      end
+
       key_mode = KEY_RANDOM;
       core_cycles(40);
       check_read(REG_REPAIR_COUNT, "REPAIR_COUNT after the repairs");
@@ -3828,6 +3839,117 @@ module tcam_tb;
         $display("NOTE %s: first lookups at edges %0d and %0d, the second bucket served from the spill table %0d cycles after its first flagged lookup",
                  label, first, first + 1, bound);
         core_cycles(16);
+      end
+    endtask
+
+    // One lookup at edge n reports a bad active word in a bucket of each of
+    // two tiles, and keys go only to other buckets until n + 90. From then on
+    // the two buckets are looked up in turn, buckets[first] at n + 90. Both
+    // reports must be kept, one waiting for the other's repair, so that each
+    // bucket is served from the spill slot within 100 cycles of edge n.
+    task joint_reports(int tiles [$], int buckets [$], int first, int phase, string label, output int bounds [$]);
+      int spills [$];
+      int fixeds [$];
+      int joint;
+      bounds.delete();
+      plant_reports(tiles, buckets, spills, fixeds);
+
+      // The joint lookup at position phase of its frame
+      joint = core_edges + 2 * FRAME;
+      joint = joint - joint % FRAME + phase;
+      aim(tiles, buckets);
+      aim_from_edge  = joint;
+      aim_until_edge = joint;
+      joint_edge     = joint;
+      joint_error    = 1'b0;
+      while (core_edges < joint + 4) begin
+        @(negedge bus.core_clk);
+      end
+
+      // Both buckets in turn from n + 90
+      aim('{tiles[first], tiles[1 - first]}, '{buckets[first], buckets[1 - first]});
+      aim_from_edge  = joint + 90;
+      aim_until_edge = -1;
+      while (core_edges < joint + 90 + 100) begin
+        @(negedge bus.core_clk);
+      end
+      wait_repairs(2, label);
+      key_mode      = KEY_RANDOM;
+      aim_from_edge = 0;
+      joint_edge    = -1;
+      core_cycles(LATENCY + 2);
+
+      if (!joint_error) begin
+        fail($sformatf("%s: no result_error for the lookup of edge %0d into both buckets", label, joint));
+      end
+      foreach (tiles[i]) begin
+        timeline_c line;
+        line = state.lines[tiles[i]][buckets[i]];
+        line.commit(fixeds[i]);
+        if (line.first_error_edge >= 0 && line.first_error_edge < joint) begin
+          fail($sformatf("%s: tile %0d bucket %0d reported by the lookup of edge %0d, before the joint lookup of edge %0d",
+                         label, tiles[i], buckets[i], line.first_error_edge, joint));
+        end
+        if (joint_error) begin
+          line.first_error_edge = joint;
+        end
+        bounds.push_back(repair_bound(tiles[i], buckets[i], spills[i], label, 1'b0));
+        readmit(tiles[i], buckets[i]);
+      end
+      $display("NOTE %s: joint lookup at edge %0d, tile %0d bucket %0d served from the spill table %0d cycles after it, tile %0d bucket %0d %0d cycles",
+               label, joint, tiles[0], buckets[0], bounds[0], tiles[1], buckets[1], bounds[1]);
+      core_cycles(16);
+    endtask
+
+    // Every pair of tiles, either bucket first from n + 90, with the frame
+    // position of n going round. Only the worst bucket is judged, so that a
+    // miss does not use up the run's error limit before its figures are
+    // printed. The rounds run in one loop over a list of the pairs, because
+    // the simulator loses the figures kept across nested loops that wait.
+    task reports_of_one_lookup(int buckets [TILES]);
+      int    lows [$];
+      int    highs [$];
+      int    worst;
+      int    worst_tile;
+      int    worst_bucket;
+      int    over;
+      string worst_label;
+      for (int low = 0; low < TILES; low++) begin
+        for (int high = low + 1; high < TILES; high++) begin
+          lows.push_back(low);
+          highs.push_back(high);
+        end
+      end
+      worst = -1;
+      over  = 0;
+      for (int round = 0; round < 2 * lows.size(); round++) begin
+        int    tiles [$];
+        int    bounds [$];
+        int    first;
+        string label;
+        tiles = '{lows[round / 2], highs[round / 2]};
+        first = round % 2;
+        label = $sformatf("two reports of one lookup, tiles %0d and %0d, tile %0d looked up first", tiles[0], tiles[1],
+                          tiles[first]);
+        joint_reports(tiles, '{buckets[tiles[0]], buckets[tiles[1]]}, first, (7 * round + 3) % (FRAME - 1), label,
+                      bounds);
+        foreach (bounds[i]) begin
+          if (bounds[i] > 100) begin
+            over++;
+          end
+          if (bounds[i] > worst) begin
+            worst        = bounds[i];
+            worst_tile   = tiles[i];
+            worst_bucket = buckets[tiles[i]];
+            worst_label  = label;
+          end
+        end
+      end
+      $display("NOTE two reports of one lookup: worst %0d cycles, tile %0d bucket %0d, %0d of %0d buckets over 100 cycles",
+               worst, worst_tile, worst_bucket, over, 4 * lows.size());
+      if (worst > 100) begin
+        fail($sformatf("%s: tile %0d bucket %0d served from the spill table %0d cycles after the first error report, limit 100 (%0d of %0d buckets over it)",
+                       worst_label, worst_tile, worst_bucket, worst, over, 4 * lows.size()));
       end
     endtask
 
