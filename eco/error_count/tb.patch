@@ -165,7 +165,7 @@
  
 --- a/tb/tcam_tb.sv
 +++ b/tb/tcam_tb.sv
-@@ -114,8 +114,9 @@
+@@ -119,8 +119,9 @@
      // Model and scoreboard state
      // --------------------------------------------------------------------------
  
@@ -177,7 +177,7 @@
  
      lookup_c     pending [$];
      int          core_edges;
-@@ -170,6 +171,21 @@
+@@ -192,6 +193,21 @@
      int          reg_ack_core_edge;
      logic [31:0] status_dontcare;
  
@@ -199,7 +199,7 @@
      // --------------------------------------------------------------------------
      // Failure reporting
      // --------------------------------------------------------------------------
-@@ -356,6 +372,7 @@
+@@ -448,6 +464,7 @@
            end
            state.core_reset();
            regs.reset();
@@ -207,7 +207,7 @@
          end
        join_none
      endtask
-@@ -434,7 +451,9 @@
+@@ -527,7 +544,9 @@
      endfunction
  
      function void reg_posedge();
@@ -218,7 +218,7 @@
      endfunction
  
      // Each clock toggles after whole picoseconds, the bench's time
-@@ -572,6 +591,9 @@
+@@ -694,6 +713,9 @@
          int      latency;
          if (pending.size() == 0) begin
            fail($sformatf("edge %0d: result (tag %0d) with no lookup outstanding", e, bus.result_tag));
@@ -228,8 +228,8 @@
            return;
          end
          record  = pending.pop_front();
-@@ -591,6 +613,21 @@
-         if (!state.check(record, seen, allowed)) begin
+@@ -713,6 +735,21 @@
+         if (!state.check(record, seen, allowed) && !stale_lookup(record, seen)) begin
            fail($sformatf("edge %0d: lookup of edge %0d key %h tag %0d gave %s, allowed: %s%s",
                           e, record.edge_number, record.key, record.tag, outcome_text(seen), allowed, state.describe(record)));
 +          if (seen.error) begin
@@ -250,7 +250,7 @@
          end
          results_seen++;
          if (record.edge_number == first_key_edge) begin
-@@ -686,9 +723,10 @@
+@@ -814,9 +851,10 @@
        bus.reg_addr         = address;
        bus.reg_wdata        = write ? data : $urandom;
        bus.reg_req          = 1'b1;
@@ -264,7 +264,7 @@
      endtask
  
      // Wait for reg_ack, then drop the request for exactly one edge before the next
-@@ -702,8 +740,10 @@
+@@ -830,8 +868,10 @@
          if (bus.reg_ack === 1'b1 && reg_check_en) begin
            acked             = 1'b1;
            data              = bus.reg_rdata;
@@ -277,7 +277,7 @@
          end
          else if (reg_abort) begin
            break;
-@@ -819,6 +859,11 @@
+@@ -950,6 +990,11 @@
        logic [31:0] data;
        logic [31:0] value;
        logic [31:0] care;
@@ -289,7 +289,7 @@
        reg_read(address, data);
        expected_read(address, value, care);
        if ((data & care) != (value & care)) begin
-@@ -826,6 +871,39 @@
+@@ -957,6 +1002,39 @@
        end
      endtask
  
@@ -329,7 +329,7 @@
      task check_status(string label);
        check_read(REG_STATUS, label);
      endtask
-@@ -1210,7 +1288,8 @@
+@@ -1350,7 +1428,8 @@
      // BIST
      // --------------------------------------------------------------------------
  
@@ -339,7 +339,7 @@
        logic [31:0] data;
        bit          acked;
        int          marked;
-@@ -1263,6 +1342,9 @@
+@@ -1403,6 +1482,9 @@
          if (traffic_checks && polls == 3) begin
            bist_side_checks(label);
          end
@@ -349,7 +349,7 @@
        end
        if (post < 0) begin
          fail($sformatf("%s: BIST_DONE after %0d cycles, before the 5,120 operation cycles", label, core_edges - start_edge));
-@@ -1944,7 +2026,8 @@
+@@ -2270,7 +2352,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -359,7 +359,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -1980,6 +2063,7 @@
+@@ -2309,6 +2392,7 @@
        if (pending.size() != 0) begin
          fail($sformatf("%0d lookups without a result at the end", pending.size()));
        end
@@ -367,7 +367,7 @@
      endtask
  
      // --------------------------------------------------------------------------
-@@ -2739,6 +2823,7 @@
+@@ -5007,6 +5091,7 @@
        run_bist(expected, "BIST under traffic", 1'b1, 1'b1);
        status_dontcare = 32'h1 << ST_REPAIR_ACTIVE;
        tcam_sram_fault::clear_stuck();
@@ -375,7 +375,7 @@
        regs.repairs = -1;
        begin
          logic [31:0] data;
-@@ -2768,6 +2853,7 @@
+@@ -5045,6 +5130,7 @@
        key_mode = KEY_RANDOM;
        run_bist('0, "second BIST", 1'b0, 1'b0);
        expect_status_idle("after the second BIST");
@@ -383,7 +383,7 @@
        core_cycles(100);
        drain();
      endtask
-@@ -2780,7 +2866,8 @@
+@@ -5057,7 +5143,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -393,7 +393,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -2873,9 +2960,18 @@
+@@ -5164,9 +5251,18 @@
        check_read(REG_BIST_CONTROL, "BIST_CONTROL after a write without bit 0");
        expect_status_idle("STATUS after the BIST_CONTROL write without bit 0");
  
@@ -413,7 +413,7 @@
                (a >= 16'h30 && a <= 16'h37))) begin
            unmapped.push_back(a);
          end
-@@ -2884,6 +2980,7 @@
+@@ -5175,6 +5271,7 @@
          unmapped.push_back(REG_SELECT_BASE ^ (16'h1 << k));
          unmapped.push_back(REG_ENTRY_1 ^ (16'h1 << k));
          unmapped.push_back(REG_STATUS ^ (16'h1 << k));
@@ -421,7 +421,7 @@
        end
        unmapped.push_back(16'hffff);
        unmapped.push_back(16'h8020);
-@@ -3505,6 +3602,7 @@
+@@ -5928,6 +6025,7 @@
          // Counters, shadow error, sticky bits and the fence read as after
          // reset, and the memories keep their words
          check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
@@ -429,7 +429,7 @@
          check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR"});
          expect_status_idle({label, ": STATUS"});
          check_read(REG_FENCE, {label, ": FENCE"});
-@@ -3520,6 +3618,195 @@
+@@ -5943,6 +6041,195 @@
        drain();
      endtask
  
@@ -625,7 +625,7 @@
      task run();
        int phase_ps;
        int drift_ps;
-@@ -3571,6 +3858,11 @@
+@@ -6008,6 +6295,11 @@
        reg_ack_time      = 0.0;
        reg_ack_core_edge = 0;
        reg_shift         = 0.0;
@@ -637,7 +637,7 @@
        workload_stop     = 1'b0;
        run_fields_drawn  = 1'b0;
        status_dontcare   = 32'h1 << ST_REPAIR_ACTIVE;
-@@ -3618,8 +3910,9 @@
+@@ -6062,8 +6354,9 @@
        set_half_periods();
        watchdog_us = 400;
        trace       = $test$plusargs("trace");
@@ -649,7 +649,7 @@
        $display("NOTE %s: seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
                 test_name, seed, core_period, reg_period + reg_drift, reg_phase);
  
-@@ -3647,6 +3940,7 @@
+@@ -6091,6 +6384,7 @@
          "random_start": test_random_start();
          "test_mode":    test_test_mode();
          "reset_error":  test_reset_error();
