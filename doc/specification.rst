@@ -281,15 +281,18 @@ every tile's lookup_bist. A BIST-marked lookup has no hit.
 
 A tile result with lookup_error for tile t and bucket b starts a repair when
 (t, b) is not fenced, not being loaded, not in the failed-load table, and a
-spill slot is free. One more report can wait in a
-pending register while a repair runs; other reports are dropped, and the next
-lookup into the bucket reports again. The pending register takes a new report
-in the cycle in which the load of its own report is granted, and drops a
-report of the bucket that it already holds. A waiting rule write, select
-write, fence or BIST start goes ahead of a new repair. A new repair goes ahead
-of a waiting READBACK_COMMAND or SELECT read only once. The next one waits
-until the read has been sent and then for its beats (up to 10 cycles), so
-that repeating loads never hold a read off.
+spill slot is free. Reports wait in two pending registers. While no repair
+load runs, both can hold a report, the first to start its repair and the
+second to wait for it. While a repair load runs, one report can wait. Two
+reports from one lookup are therefore both kept unless a repair load runs, and
+the lower tile's repair starts first. Any other report is dropped, and the
+next lookup into its bucket reports again. In the cycle in which the load of
+its report is granted, the first register takes the second's report or a new
+one. A report of a bucket that either register holds is dropped. A waiting
+rule write, select write, fence or BIST start goes ahead of a new repair. A
+new repair goes ahead of a waiting READBACK_COMMAND or SELECT read only once.
+The next one waits until the read has been sent and then for its beats (up to
+10 cycles), so that repeating loads never hold a read off.
 
 Two rules keep a rule write and a repair of the same bucket coherent. A
 repair load of the bucket that the rule write on the bus is writing waits

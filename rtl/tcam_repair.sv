@@ -97,11 +97,14 @@ module tcam_repair
   logic                                            loader_owner_q;
   logic [SPILL_BITS-1:0]                           load_slot_q;
 
-  // Pending report
+  // Pending reports
   logic                                            pending_valid_q;
   logic [TILE_BITS-1:0]                            pending_tile_q;
   logic [BUCKET_BITS-1:0]                          pending_bucket_q;
   logic                                            pending_conflict_q;
+  logic                                            second_valid_q;
+  logic [TILE_BITS-1:0]                            second_tile_q;
+  logic [BUCKET_BITS-1:0]                          second_bucket_q;
 
   // Buckets with bad shadow words
   logic [BAD_BUCKETS-1:0]                          bad_valid_q;
@@ -113,6 +116,7 @@ module tcam_repair
   logic                                            bad_load_any;
   logic [BAD_BITS-1:0]                             bad_place;
   logic                                            bad_pending;
+  logic                                            bad_second;
 
   // Software fence
   logic                                            fence_op_q;
@@ -164,6 +168,15 @@ module tcam_repair
   logic [TILES-1:0]                                report_accept;
   logic                                            report_any;
   logic [TILE_BITS-1:0]                            report_tile;
+  logic                                            report_two;
+  logic [TILE_BITS-1:0]                            report_next_tile;
+  logic                                            repair_next;
+  logic                                            pending_leaves;
+  logic                                            pending_stays;
+  logic                                            pending_take;
+  logic                                            second_take;
+  logic                                            pending_clash;
+  logic                                            second_clash;
 
   // --------------------------------------------------------------------------
   // Slot lookups
@@ -406,15 +419,20 @@ module tcam_repair
   // A report is dropped for a bucket that holds a slot, is pending or has
   // bad shadow words
   always_comb begin
-    report_any  = 1'b0;
-    report_tile = '0;
+    report_any       = 1'b0;
+    report_tile      = '0;
+    report_two       = 1'b0;
+    report_next_tile = '0;
     for (int tile = TILES - 1; tile >= 0; tile--) begin
       report_conflict[tile] = (shadow_valid &
                                (shadow_tile == TILE_BITS'(tile)) &
                                (shadow_bucket == report_bucket[tile])) |
                               (pending_valid_q &
                                (pending_tile_q == TILE_BITS'(tile)) &
-                               (pending_bucket_q == report_bucket[tile]));
+                               (pending_bucket_q == report_bucket[tile])) |
+                              (second_valid_q &
+                               (second_tile_q == TILE_BITS'(tile)) &
+                               (second_bucket_q == report_bucket[tile]));
       for (int entry = 0; entry < BAD_BUCKETS; entry++) begin
         if (bad_valid_q[entry] && bad_tile_q[entry] == TILE_BITS'(tile) && bad_bucket_q[entry] == report_bucket[tile]) begin
           report_conflict[tile] = 1'b1;
@@ -428,48 +446,77 @@ module tcam_repair
       end
       report_accept[tile] = report_valid[tile] & ~report_conflict[tile];
       if (report_accept[tile]) begin
-        report_any  = 1'b1;
-        report_tile = TILE_BITS'(tile);
+        report_two       = report_any;
+        report_next_tile = report_tile;
+        report_any       = 1'b1;
+        report_tile      = TILE_BITS'(tile);
       end
     end
   end
 
-  // The register takes a new report in the cycle in which its own is granted
+  // Two reports are held while no repair load runs, the first to start its
+  // repair and the second to wait for it, and one while a load runs. Of
+  // reports in one cycle the lowest tiles' are taken.
+  assign repair_next    = grant_repair_load | (loader_busy_q & (loader_owner_q == OWNER_REPAIR) & ~load_last);
+  assign pending_leaves = grant_repair_load | pending_conflict_q;
+  assign pending_stays  = pending_valid_q & ~pending_leaves;
+  assign pending_take   = ~pending_stays & ~second_valid_q;
+  assign second_take    = ~repair_next & (pending_stays | second_valid_q | report_two) & ~(pending_stays & second_valid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       pending_valid_q <= 1'b0;
-    end else if (!pending_valid_q || grant_repair_load) begin
-      pending_valid_q <= report_any;
-    end else if (pending_conflict_q) begin
-      pending_valid_q <= 1'b0;
+      second_valid_q  <= 1'b0;
+    end else begin
+      if (!pending_stays) begin
+        pending_valid_q <= second_valid_q | report_any;
+      end
+      if (second_take) begin
+        second_valid_q <= (pending_take ? report_two : report_any);
+      end else if (!pending_stays) begin
+        second_valid_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((!pending_valid_q || grant_repair_load) && report_any) begin
+    if (!pending_stays && second_valid_q) begin
+      pending_tile_q   <= second_tile_q;
+      pending_bucket_q <= second_bucket_q;
+    end else if (pending_take && report_any) begin
       pending_tile_q   <= report_tile;
       pending_bucket_q <= report_bucket[report_tile];
     end
+    if (second_take && pending_take) begin
+      second_tile_q   <= report_next_tile;
+      second_bucket_q <= report_bucket[report_next_tile];
+    end else if (second_take) begin
+      second_tile_q   <= report_tile;
+      second_bucket_q <= report_bucket[report_tile];
+    end
   end
 
-  // The pending bucket may meanwhile have been loaded or found bad
+  // A held bucket may meanwhile have been loaded or found bad
+  always_comb begin
+    pending_clash = (shadow_valid & (shadow_tile == pending_tile_q) & (shadow_bucket == pending_bucket_q)) | bad_pending;
+    second_clash  = (shadow_valid & (shadow_tile == second_tile_q) & (shadow_bucket == second_bucket_q)) | bad_second;
+    for (int slot = 0; slot < SPILL_BUCKETS; slot++) begin
+      if (state_q[slot] != SLOT_FREE && tile_q[slot] == pending_tile_q && bucket_q[slot] == pending_bucket_q) begin
+        pending_clash = 1'b1;
+      end
+      if (state_q[slot] != SLOT_FREE && tile_q[slot] == second_tile_q && bucket_q[slot] == second_bucket_q) begin
+        second_clash = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_conflict_q <= 1'b0;
+    end else if (pending_stays) begin
+      pending_conflict_q <= pending_clash;
     end else begin
-      pending_conflict_q <= 1'b0;
-      if (pending_valid_q && shadow_valid && shadow_tile == pending_tile_q && shadow_bucket == pending_bucket_q) begin
-        pending_conflict_q <= 1'b1;
-      end
-      if (bad_pending) begin
-        pending_conflict_q <= 1'b1;
-      end
-      for (int slot = 0; slot < SPILL_BUCKETS; slot++) begin
-        if (pending_valid_q && state_q[slot] != SLOT_FREE &&
-            tile_q[slot] == pending_tile_q && bucket_q[slot] == pending_bucket_q) begin
-          pending_conflict_q <= 1'b1;
-        end
-      end
+      pending_conflict_q <= second_valid_q & second_clash;
     end
   end
 
@@ -579,6 +626,7 @@ module tcam_repair
     bad_load_any = 1'b0;
     bad_place    = bad_next_q;
     bad_pending  = 1'b0;
+    bad_second   = 1'b0;
     for (int entry = BAD_BUCKETS - 1; entry >= 0; entry--) begin
       if (!bad_valid_q[entry]) begin
         bad_place = BAD_BITS'(entry);
@@ -592,9 +640,11 @@ module tcam_repair
         bad_load_any = 1'b1;
         bad_place    = BAD_BITS'(entry);
       end
-      if (pending_valid_q && bad_valid_q[entry] && bad_tile_q[entry] == pending_tile_q &&
-          bad_bucket_q[entry] == pending_bucket_q) begin
+      if (bad_valid_q[entry] && bad_tile_q[entry] == pending_tile_q && bad_bucket_q[entry] == pending_bucket_q) begin
         bad_pending = 1'b1;
+      end
+      if (bad_valid_q[entry] && bad_tile_q[entry] == second_tile_q && bad_bucket_q[entry] == second_bucket_q) begin
+        bad_second = 1'b1;
       end
     end
   end

@@ -18,7 +18,7 @@
    output logic                                      shadow_parity,
    output logic                                      repair_active,
  
-@@ -636,6 +637,8 @@
+@@ -686,6 +687,8 @@
    // Shadow error and counters
    // --------------------------------------------------------------------------
  
@@ -27,7 +27,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        shadow_valid  <= 1'b0;
-@@ -648,6 +651,7 @@
+@@ -698,6 +701,7 @@
          shadow_valid  <= 1'b1;
          shadow_tile   <= tile_q[load_slot_q];
          shadow_bucket <= bucket_q[load_slot_q];

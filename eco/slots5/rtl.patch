@@ -256,7 +256,7 @@
    output logic [TILE_BITS-1:0]                      job_tile,
    output logic [BUCKET_BITS-1:0]                    job_bucket,
    output logic                                      job_owner,
-@@ -119,6 +118,7 @@
+@@ -123,6 +122,7 @@
    logic                                            fence_op_q;
    logic                                            fence_op_set_q;
    logic                                            unfence_sent_q;
@@ -264,7 +264,7 @@
    logic                                            held_q;
    logic [SPILL_BITS-1:0]                           held_slot_q;
    logic [TILE_BITS-1:0]                            held_tile_q;
-@@ -137,6 +137,7 @@
+@@ -141,6 +141,7 @@
  
    // Job requests
    logic                                            rule_meets_load;
@@ -272,7 +272,7 @@
    logic                                            request_copy;
    logic                                            request_mark;
    logic                                            request_unfence;
-@@ -219,25 +220,30 @@
+@@ -232,25 +233,30 @@
    // The rule write on the bus is the register command in progress.
    assign rule_meets_load = rule_busy & (pending_tile_q == command_tile) & (pending_bucket_q == command_bucket);
  
@@ -313,7 +313,7 @@
      job_tile   = command_tile;
      job_bucket = command_bucket;
      job_owner  = OWNER_SOFTWARE;
-@@ -257,7 +263,6 @@
+@@ -270,7 +276,6 @@
        job_bucket = held_bucket_q;
        job_index  = held_slot_q;
      end else if (choose_repair_load) begin
@@ -321,7 +321,7 @@
        job_tile   = pending_tile_q;
        job_bucket = pending_bucket_q;
        job_owner  = OWNER_REPAIR;
-@@ -533,6 +538,17 @@
+@@ -580,6 +585,17 @@
      end
    end
  
