@@ -55,7 +55,7 @@ model = ["tb/models/tcam_sram_fault.sv", "tb/models/fakeram_256x128.sv"]
 scheme   = "synchroniser"
 from     = ["u_spine.u_reg_port.request_level", "u_spine.u_reg_core.ack_level"]
 gated_by = ["u_spine.u_reg_reset_sync.sync_q"]
-reason   = "request and acknowledge levels of the register port's four-phase handshake, each into a two-flop synchronizer; the request is held low by the reg_clk reset synchronizer from the moment reg_rst_n falls"
+reason   = "request and acknowledge levels of the register port's four-phase handshake, each into a two-flop synchronizer; the request is held low by the reg_clk reset synchronizer from the moment reg_rst_n falls, and the acknowledge is taken only while that synchronizer's retimed output is high"
 
 [[crossing]]
 scheme = "qualified"
