@@ -96,8 +96,8 @@ foreach {port register pin} $eco_taps {
   dict set tap_nets $port [net_of [pin_of $register $pin]]
 }
 
-# word_fail: the nearest net shared by the failed_q D cones that the record
-# load's cone does not hold
+# word_fail: the nearest net shared by the failed_q D cones that reads the
+# parity registers and that the record load's cone does not hold
 set shared ""
 foreach register $eco_word_fail_sinks {
   set depths [lindex [fan_in [[pin_of $register D] getNet] $eco_trace_depth] 0]
@@ -114,35 +114,34 @@ foreach register $eco_word_fail_sinks {
   set shared $kept
 }
 set excluded [lindex [fan_in [[pin_of $eco_word_fail_exclude D] getNet] $eco_trace_depth] 0]
+
+# Buffered copies of nets that every cone shares, such as the core reset,
+# can stand nearer than word_fail
 set nearest {}
 set least   0
 dict for {name depth} $shared {
   if {$depth == 0 || [dict exists $excluded $name]} {
     continue
   }
+  if {$nearest ne "" && $depth > $least} {
+    continue
+  }
+  set reading 0
+  foreach register [lindex [fan_in [$block findNet $name] $eco_trace_depth] 1] {
+    if {[string match $eco_word_fail_reaches $register]} {
+      set reading 1
+      break
+    }
+  }
+  if {!$reading} {
+    continue
+  }
   if {$nearest eq "" || $depth < $least} {
     set nearest [list $name]
     set least $depth
-  } elseif {$depth == $least} {
+  } else {
     lappend nearest $name
   }
-}
-
-# A buffered copy of a net that every cone shares, such as the core reset,
-# can stand at the same depth; word_fail is the one that reads the parity
-# registers
-if {[llength $nearest] > 1} {
-  set reading {}
-  foreach name $nearest {
-    foreach register [lindex [fan_in [$block findNet $name] $eco_trace_depth] 1] {
-      if {[string match $eco_word_fail_reaches $register]} {
-        lappend reading $name
-        break
-      }
-    }
-  }
-  puts "metal_eco: [llength $nearest] nets at depth $least ($nearest), of which [llength $reading] read $eco_word_fail_reaches"
-  set nearest $reading
 }
 if {[llength $nearest] != 1} {
   error "metal_eco: word_fail traced to [llength $nearest] nets at depth $least: $nearest"
@@ -153,9 +152,6 @@ foreach register [lindex [fan_in $word_fail $eco_trace_depth] 1] {
   if {[string match $eco_word_fail_reaches $register]} {
     incr reached
   }
-}
-if {$reached == 0} {
-  error "metal_eco: traced word_fail [$word_fail getName] reaches no $eco_word_fail_reaches register"
 }
 dict set tap_nets $eco_word_fail_port $word_fail
 puts "metal_eco: word_fail is [$word_fail getName] at depth $least, reading $reached parity registers"
