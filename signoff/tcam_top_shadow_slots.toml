@@ -110,10 +110,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The change touches 51 nets on release 1.3: the delta's new nets, the
+# The change touches 50 nets on release 1.3: the delta's new nets, the
 # tapped nets, the read-data inputs that move and the tie nets that lose
 # loads (the stage's log prints the count). Only those are unrouted and
 # routed again, so the router moving any other net breaks this goal.
 [[goal]]
 figure = "nets_rerouted"
-max    = 51
+max    = 50
