@@ -125,19 +125,19 @@ tcam_top,bench_repair_worst_cycles,145
 tcam_top,bench_unfence_repair_cycles,122
 tcam_top,bench_write_ahead_repair_cycles,119
 tcam_top,bench_write_repair_stale_lookups,0
-tcam_top,cell_area_um2,1992.33
+tcam_top,cell_area_um2,2019.8
 tcam_top,core_area_um2,12546.1
 tcam_top,die_area_um2,117763
 tcam_top,excepted_endpoints,684
 tcam_top,exceptions,28
-tcam_top,hold_slack_ns,0.017365
+tcam_top,hold_slack_ns,0.016096
 tcam_top,max_delays_ns,1
 tcam_top,period_ns,1
 tcam_top,power_mw,108.691
-tcam_top,setup_slack_ns,0.107974
-tcam_top,synth_cells,10380
-tcam_top,timed_endpoints,17508
-tcam_top,wire_length_um,115322
+tcam_top,setup_slack_ns,0.071528
+tcam_top,synth_cells,10557
+tcam_top,timed_endpoints,17574
+tcam_top,wire_length_um,116462
 tcam_top_1200,bench_fence_ahead_repair_cycles,119
 tcam_top_1200,bench_fence_unfence_repair_cycles,145
 tcam_top_1200,bench_latency_cycles,11
@@ -149,19 +149,19 @@ tcam_top_1200,bench_repair_worst_cycles,145
 tcam_top_1200,bench_unfence_repair_cycles,122
 tcam_top_1200,bench_write_ahead_repair_cycles,119
 tcam_top_1200,bench_write_repair_stale_lookups,0
-tcam_top_1200,cell_area_um2,2041.33
+tcam_top_1200,cell_area_um2,2055.01
 tcam_top_1200,core_area_um2,12546.1
 tcam_top_1200,die_area_um2,117763
 tcam_top_1200,excepted_endpoints,684
 tcam_top_1200,exceptions,28
-tcam_top_1200,hold_slack_ns,0.017767
+tcam_top_1200,hold_slack_ns,0.017868
 tcam_top_1200,max_delays_ns,0.833
 tcam_top_1200,period_ns,0.833
 tcam_top_1200,power_mw,127.267
-tcam_top_1200,setup_slack_ns,0.095227
-tcam_top_1200,synth_cells,10611
-tcam_top_1200,timed_endpoints,17712
-tcam_top_1200,wire_length_um,117111
+tcam_top_1200,setup_slack_ns,0.069011
+tcam_top_1200,synth_cells,10910
+tcam_top_1200,timed_endpoints,17778
+tcam_top_1200,wire_length_um,118548
 tcam_top_compact,bench_fence_ahead_repair_cycles,119
 tcam_top_compact,bench_fence_unfence_repair_cycles,145
 tcam_top_compact,bench_latency_cycles,11
@@ -173,19 +173,19 @@ tcam_top_compact,bench_repair_worst_cycles,145
 tcam_top_compact,bench_unfence_repair_cycles,122
 tcam_top_compact,bench_write_ahead_repair_cycles,119
 tcam_top_compact,bench_write_repair_stale_lookups,0
-tcam_top_compact,cell_area_um2,2096.62
+tcam_top_compact,cell_area_um2,2138.57
 tcam_top_compact,core_area_um2,11387
 tcam_top_compact,die_area_um2,96101.2
 tcam_top_compact,excepted_endpoints,684
 tcam_top_compact,exceptions,28
-tcam_top_compact,hold_slack_ns,0.017595
+tcam_top_compact,hold_slack_ns,0.018509
 tcam_top_compact,max_delays_ns,0.833
 tcam_top_compact,period_ns,0.833
 tcam_top_compact,power_mw,129.878
-tcam_top_compact,setup_slack_ns,0.044158
-tcam_top_compact,synth_cells,10578
-tcam_top_compact,timed_endpoints,17826
-tcam_top_compact,wire_length_um,113238
+tcam_top_compact,setup_slack_ns,0.071526
+tcam_top_compact,synth_cells,10858
+tcam_top_compact,timed_endpoints,17892
+tcam_top_compact,wire_length_um,116265
 tcam_top_error_count,bench_fence_ahead_repair_cycles,119
 tcam_top_error_count,bench_fence_unfence_repair_cycles,145
 tcam_top_error_count,bench_latency_cycles,11
@@ -197,19 +197,19 @@ tcam_top_error_count,bench_repair_worst_cycles,145
 tcam_top_error_count,bench_unfence_repair_cycles,122
 tcam_top_error_count,bench_write_ahead_repair_cycles,119
 tcam_top_error_count,bench_write_repair_stale_lookups,0
-tcam_top_error_count,cell_area_um2,2025.41
+tcam_top_error_count,cell_area_um2,2056.2
 tcam_top_error_count,core_area_um2,12546.1
 tcam_top_error_count,die_area_um2,117763
 tcam_top_error_count,excepted_endpoints,684
 tcam_top_error_count,exceptions,28
-tcam_top_error_count,hold_slack_ns,0.015567
+tcam_top_error_count,hold_slack_ns,0.014782
 tcam_top_error_count,max_delays_ns,1
 tcam_top_error_count,period_ns,1
 tcam_top_error_count,power_mw,108.764
-tcam_top_error_count,setup_slack_ns,0.093639
-tcam_top_error_count,synth_cells,10573
-tcam_top_error_count,timed_endpoints,17712
-tcam_top_error_count,wire_length_um,130049
+tcam_top_error_count,setup_slack_ns,0.051484
+tcam_top_error_count,synth_cells,10816
+tcam_top_error_count,timed_endpoints,17778
+tcam_top_error_count,wire_length_um,130663
 tcam_top_shadow_slots,bench_fence_ahead_repair_cycles,119
 tcam_top_shadow_slots,bench_fence_unfence_repair_cycles,145
 tcam_top_shadow_slots,bench_latency_cycles,11
@@ -221,19 +221,19 @@ tcam_top_shadow_slots,bench_repair_worst_cycles,145
 tcam_top_shadow_slots,bench_unfence_repair_cycles,122
 tcam_top_shadow_slots,bench_write_ahead_repair_cycles,119
 tcam_top_shadow_slots,bench_write_repair_stale_lookups,0
-tcam_top_shadow_slots,cell_area_um2,2092.59
+tcam_top_shadow_slots,cell_area_um2,2130.97
 tcam_top_shadow_slots,core_area_um2,12546.1
 tcam_top_shadow_slots,die_area_um2,117763
 tcam_top_shadow_slots,excepted_endpoints,684
 tcam_top_shadow_slots,exceptions,28
-tcam_top_shadow_slots,hold_slack_ns,0.018791
+tcam_top_shadow_slots,hold_slack_ns,0.018368
 tcam_top_shadow_slots,max_delays_ns,0.833
 tcam_top_shadow_slots,period_ns,0.833
 tcam_top_shadow_slots,power_mw,128.093
-tcam_top_shadow_slots,setup_slack_ns,0.081806
-tcam_top_shadow_slots,synth_cells,10578
-tcam_top_shadow_slots,timed_endpoints,17814
-tcam_top_shadow_slots,wire_length_um,118230
+tcam_top_shadow_slots,setup_slack_ns,0.052425
+tcam_top_shadow_slots,synth_cells,10858
+tcam_top_shadow_slots,timed_endpoints,17880
+tcam_top_shadow_slots,wire_length_um,120632
 tcam_top_slots5,bench_fence_ahead_repair_cycles,100
 tcam_top_slots5,bench_fence_unfence_repair_cycles,100
 tcam_top_slots5,bench_latency_cycles,11
@@ -245,19 +245,19 @@ tcam_top_slots5,bench_repair_worst_cycles,100
 tcam_top_slots5,bench_unfence_repair_cycles,85
 tcam_top_slots5,bench_write_ahead_repair_cycles,100
 tcam_top_slots5,bench_write_repair_stale_lookups,0
-tcam_top_slots5,cell_area_um2,2371.25
+tcam_top_slots5,cell_area_um2,2393.19
 tcam_top_slots5,core_area_um2,14186.3
 tcam_top_slots5,die_area_um2,143631
 tcam_top_slots5,excepted_endpoints,684
 tcam_top_slots5,exceptions,28
-tcam_top_slots5,hold_slack_ns,0.018095
+tcam_top_slots5,hold_slack_ns,0.017252
 tcam_top_slots5,max_delays_ns,0.833
 tcam_top_slots5,period_ns,0.833
 tcam_top_slots5,power_mw,157.544
-tcam_top_slots5,setup_slack_ns,0.040671
-tcam_top_slots5,synth_cells,11886
-tcam_top_slots5,timed_endpoints,19800
-tcam_top_slots5,wire_length_um,145820
+tcam_top_slots5,setup_slack_ns,0.054326
+tcam_top_slots5,synth_cells,12036
+tcam_top_slots5,timed_endpoints,19866
+tcam_top_slots5,wire_length_um,146733
 tcam_top_spares,bench_fence_ahead_repair_cycles,119
 tcam_top_spares,bench_fence_unfence_repair_cycles,145
 tcam_top_spares,bench_latency_cycles,11
@@ -269,16 +269,16 @@ tcam_top_spares,bench_repair_worst_cycles,145
 tcam_top_spares,bench_unfence_repair_cycles,122
 tcam_top_spares,bench_write_ahead_repair_cycles,119
 tcam_top_spares,bench_write_repair_stale_lookups,0
-tcam_top_spares,cell_area_um2,2092.59
+tcam_top_spares,cell_area_um2,2130.97
 tcam_top_spares,core_area_um2,12546.1
 tcam_top_spares,die_area_um2,117763
 tcam_top_spares,excepted_endpoints,684
 tcam_top_spares,exceptions,28
-tcam_top_spares,hold_slack_ns,0.018791
+tcam_top_spares,hold_slack_ns,0.018368
 tcam_top_spares,max_delays_ns,0.833
 tcam_top_spares,period_ns,0.833
 tcam_top_spares,power_mw,128.092
-tcam_top_spares,setup_slack_ns,0.087945
-tcam_top_spares,synth_cells,10611
-tcam_top_spares,timed_endpoints,17802
-tcam_top_spares,wire_length_um,117771
+tcam_top_spares,setup_slack_ns,0.052354
+tcam_top_spares,synth_cells,10910
+tcam_top_spares,timed_endpoints,17868
+tcam_top_spares,wire_length_um,120214
