@@ -3740,7 +3740,8 @@ module tcam_tb;
 
       report_after_report(b1, b2);
 
-      // Two reports of one lookup, in every pair of tiles
+      // Two reports of one lookup, in every pair of tiles, then two reports
+      // held behind a fence's load
       begin
         int joint_bucket;
         joint_bucket = reachable_bucket(0);
@@ -3749,6 +3750,7 @@ module tcam_tb;
         end
         fill_bucket(0, joint_bucket);
         reports_of_one_lookup('{joint_bucket, b1, b2, b3});
+        reports_behind_fence(fenced_bucket, '{joint_bucket, b1, b2, b3});
       end
 
       key_mode = KEY_RANDOM;
@@ -3838,6 +3840,100 @@ module tcam_tb;
         bound = repair_bound(tiles[1], buckets[1], spills[1], label);
         $display("NOTE %s: first lookups at edges %0d and %0d, the second bucket served from the spill table %0d cycles after its first flagged lookup",
                  label, first, first + 1, bound);
+        core_cycles(16);
+      end
+    endtask
+
+    // A software fence's load holds the first pending report, so the
+    // report of the next cycle waits in the second register. X of an even
+    // tile is looked up at edge n and Y of an odd tile at n + 1, with the
+    // fence taken lead edges before X's report. The key into Y selects
+    // another bucket index in the even tile below it, so a report stored
+    // with that tile's index would repair a healthy bucket. Each bucket
+    // must be repaired once. At five slots each is served from the spill
+    // slot within 100 cycles of its first flagged lookup; at four slots the
+    // fence's load ahead of both is the listed miss of that limit.
+    task reports_behind_fence(int fenced_bucket, int buckets [TILES]);
+      int rounds_tile [4];
+      int leads [4];
+      rounds_tile = '{1, 3, 1, 3};
+      leads       = '{-6, -6, -3, -3};
+      for (int round = 0; round < 4; round++) begin
+        int    tiles [2];
+        int    spills [2];
+        int    fixeds [2];
+        int    report_edge;
+        int    sample_ps;
+        int    fence_read;
+        int    first_read;
+        int    bound;
+        string label;
+        tiles = '{rounds_tile[round] ^ 3, rounds_tile[round]};
+        label = $sformatf("report behind a fence load, tile %0d bucket %0d after tile %0d bucket %0d, fence %0d edges ahead",
+                          tiles[1], buckets[tiles[1]], tiles[0], buckets[tiles[0]], -leads[round]);
+
+        key_mode = KEY_RANDOM;
+        exclude(tiles[0], buckets[tiles[0]]);
+        exclude(tiles[1], buckets[tiles[1]]);
+        exclude(tiles[1] - 1, buckets[tiles[1]]);
+        core_cycles(LATENCY + 6);
+        foreach (tiles[i]) begin
+          int bad;
+          flip_active(tiles[i], urange(0, SLOTS - 1), buckets[tiles[i]], random_position(), bad, spills[i], fixeds[i]);
+        end
+
+        // X at n and Y at n + 1, away from the idle cycle
+        pin_log_edge.delete();
+        pin_log_tile.delete();
+        pin_log_copy.delete();
+        pin_log_on = 1'b1;
+        plan_reports(3 + 8 * round, leads[round], report_edge, sample_ps);
+        aim('{tiles[0], tiles[1]}, '{buckets[tiles[0]], buckets[tiles[1]]});
+        aim_from_edge  = report_edge;
+        aim_until_edge = report_edge + 1;
+        timed_access(TIMED_FENCE, 0, fenced_bucket, sample_ps, label);
+        while (core_edges < report_edge + 4) begin
+          @(negedge bus.core_clk);
+        end
+
+        // Both buckets in turn from n + 91
+        aim('{tiles[1], tiles[0]}, '{buckets[tiles[1]], buckets[tiles[0]]});
+        aim_from_edge  = report_edge + 91;
+        aim_until_edge = -1;
+        while (core_edges < report_edge + 91 + 60) begin
+          @(negedge bus.core_clk);
+        end
+        while (reg_busy) begin
+          @(negedge bus.reg_clk);
+        end
+        wait_repairs(2, label);
+        key_mode      = KEY_RANDOM;
+        aim_from_edge = 0;
+        core_cycles(LATENCY + 2);
+        pin_log_on = 1'b0;
+        fence_read = pin_log_first(report_edge - 20, 0, 1'b0);
+        first_read = pin_log_first((tiles[0] == 0) ? fence_read : report_edge, tiles[0], 1'b0);
+        if (fence_read < 0 || first_read < 0) begin
+          fail($sformatf("%s: the fence's load or the first repair's load was not seen at the pins (edges %0d and %0d)",
+                         label, fence_read, first_read));
+        end
+
+        foreach (tiles[i]) begin
+          timeline_c line;
+          line = state.lines[tiles[i]][buckets[tiles[i]]];
+          line.commit(fixeds[i]);
+          if (line.first_error_edge != report_edge + i) begin
+            fail($sformatf("%s: bench: tile %0d bucket %0d first reported by the lookup of edge %0d, planned at edge %0d",
+                           label, tiles[i], buckets[tiles[i]], line.first_error_edge, report_edge + i));
+          end
+          bound = repair_bound(tiles[i], buckets[tiles[i]], spills[i], label, SLOTS > 4);
+          readmit(tiles[i], buckets[tiles[i]]);
+        end
+        readmit(tiles[1] - 1, buckets[tiles[1]]);
+        $display("NOTE %s: whole-bucket reads of the fence and of the first repair %0d and %0d edges from n, the second bucket served from the spill table %0d cycles after its first flagged lookup",
+                 label, fence_read - report_edge, first_read - report_edge, bound);
+        check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
+        fence_release(0, fenced_bucket);
         core_cycles(16);
       end
     endtask
