@@ -367,7 +367,7 @@
      endtask
  
      // --------------------------------------------------------------------------
-@@ -5007,6 +5091,7 @@
+@@ -5103,6 +5187,7 @@
        run_bist(expected, "BIST under traffic", 1'b1, 1'b1);
        status_dontcare = 32'h1 << ST_REPAIR_ACTIVE;
        tcam_sram_fault::clear_stuck();
@@ -375,7 +375,7 @@
        regs.repairs = -1;
        begin
          logic [31:0] data;
-@@ -5045,6 +5130,7 @@
+@@ -5141,6 +5226,7 @@
        key_mode = KEY_RANDOM;
        run_bist('0, "second BIST", 1'b0, 1'b0);
        expect_status_idle("after the second BIST");
@@ -383,7 +383,7 @@
        core_cycles(100);
        drain();
      endtask
-@@ -5057,7 +5143,8 @@
+@@ -5153,7 +5239,8 @@
        logic [15:0] addresses [$];
        addresses = '{REG_CONFIG, REG_STATUS, REG_REPAIR_COUNT, REG_SHADOW_ERROR, REG_BIST_CONTROL, REG_BIST_RESULT,
                      REG_BIST_CYCLES, REG_ENTRY_0, REG_ENTRY_1, REG_ENTRY_2, REG_ENTRY_3, REG_RULE_COMMAND,
@@ -393,7 +393,7 @@
        for (int t = 0; t < 2 * TILES; t++) begin
          addresses.push_back(REG_SELECT_BASE + t);
        end
-@@ -5164,9 +5251,18 @@
+@@ -5260,9 +5347,18 @@
        check_read(REG_BIST_CONTROL, "BIST_CONTROL after a write without bit 0");
        expect_status_idle("STATUS after the BIST_CONTROL write without bit 0");
  
@@ -413,7 +413,7 @@
                (a >= 16'h30 && a <= 16'h37))) begin
            unmapped.push_back(a);
          end
-@@ -5175,6 +5271,7 @@
+@@ -5271,6 +5367,7 @@
          unmapped.push_back(REG_SELECT_BASE ^ (16'h1 << k));
          unmapped.push_back(REG_ENTRY_1 ^ (16'h1 << k));
          unmapped.push_back(REG_STATUS ^ (16'h1 << k));
@@ -421,7 +421,7 @@
        end
        unmapped.push_back(16'hffff);
        unmapped.push_back(16'h8020);
-@@ -5928,6 +6025,7 @@
+@@ -6024,6 +6121,7 @@
          // Counters, shadow error, sticky bits and the fence read as after
          // reset, and the memories keep their words
          check_read(REG_REPAIR_COUNT, {label, ": REPAIR_COUNT"});
@@ -429,7 +429,7 @@
          check_read(REG_SHADOW_ERROR, {label, ": SHADOW_ERROR"});
          expect_status_idle({label, ": STATUS"});
          check_read(REG_FENCE, {label, ": FENCE"});
-@@ -5943,6 +6041,195 @@
+@@ -6039,6 +6137,195 @@
        drain();
      endtask
  
@@ -625,7 +625,7 @@
      task run();
        int phase_ps;
        int drift_ps;
-@@ -6008,6 +6295,11 @@
+@@ -6104,6 +6391,11 @@
        reg_ack_time      = 0.0;
        reg_ack_core_edge = 0;
        reg_shift         = 0.0;
@@ -637,7 +637,7 @@
        workload_stop     = 1'b0;
        run_fields_drawn  = 1'b0;
        status_dontcare   = 32'h1 << ST_REPAIR_ACTIVE;
-@@ -6062,8 +6354,9 @@
+@@ -6158,8 +6450,9 @@
        set_half_periods();
        watchdog_us = 400;
        trace       = $test$plusargs("trace");
@@ -649,7 +649,7 @@
        $display("NOTE %s: seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
                 test_name, seed, core_period, reg_period + reg_drift, reg_phase);
  
-@@ -6091,6 +6384,7 @@
+@@ -6187,6 +6480,7 @@
          "random_start": test_random_start();
          "test_mode":    test_test_mode();
          "reset_error":  test_reset_error();

@@ -31,7 +31,7 @@
          if (!word_good(active[t][s][b])) begin
 --- a/tb/tcam_tb.sv
 +++ b/tb/tcam_tb.sv
-@@ -4040,10 +4040,9 @@
+@@ -4136,10 +4136,9 @@
      // Parity errors in both copies of slot s of bucket b, so that its load
      // fails and enters the failed-load table
      task fail_both_copies(input int t, input int b, output int s);
@@ -45,7 +45,7 @@
        s = urange(0, SLOTS - 1);
        exclude(t, b);
        core_cycles(LATENCY + 6);
-@@ -4051,15 +4050,28 @@
+@@ -4147,15 +4146,28 @@
        flip_active(t, s, b, random_position(), bad, spill, fixed);
        readmit(t, b);
        aim('{t}, '{b});
@@ -78,7 +78,7 @@
      endtask
  
      // --------------------------------------------------------------------------
-@@ -4197,14 +4209,8 @@
+@@ -4293,14 +4305,8 @@
          flip_active(t, active_slot, b, random_position(), bad, spill, fixed);
          readmit(t, b);
          aim('{t}, '{b});
@@ -94,7 +94,7 @@
          check_read(REG_SHADOW_ERROR, $sformatf("SHADOW_ERROR for parity group %0d", g));
          core_cycles(40);
          check_read(REG_REPAIR_COUNT, $sformatf("REPAIR_COUNT for parity group %0d", g));
-@@ -4244,7 +4250,7 @@
+@@ -4340,7 +4346,7 @@
        regs.shadow_loads             = 1;
        regs.sticky[ST_SHADOW_PARITY] = 1'b1;
        reg_read(REG_SHADOW_ERROR, data);
@@ -103,7 +103,7 @@
          fail($sformatf("SHADOW_ERROR %h after a load failure with a rule write waiting", data));
        end
        regs.shadow_error = data;
-@@ -4267,7 +4273,7 @@
+@@ -4363,7 +4369,7 @@
          core_cycles(200);
          regs.sticky[ST_SHADOW_PARITY] = 1'b1;
          regs.sticky[ST_FENCE_FAILED]  = 1'b1;
@@ -112,7 +112,7 @@
          expect_status_idle("after a fence whose load found a shadow error");
          check_read(REG_SHADOW_ERROR, "SHADOW_ERROR after the failed fence");
          check_read(REG_FENCE, "FENCE after the failed fence");
-@@ -6230,6 +6236,356 @@
+@@ -6326,6 +6332,356 @@
        report_error_count("ERROR_COUNT at the end");
      endtask
  
@@ -469,7 +469,7 @@
      task run();
        int phase_ps;
        int drift_ps;
-@@ -6385,6 +6741,7 @@
+@@ -6481,6 +6837,7 @@
          "test_mode":    test_test_mode();
          "reset_error":  test_reset_error();
          "error_count":  test_error_count();
