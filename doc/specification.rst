@@ -1168,7 +1168,7 @@ Clusters stand on a grid over the logic area of each level, with extra
 clusters beside the units that the fixes of section 14.1 most often touch.
 The cells of a cluster are legalized about its place while every other cell
 is locked, and every spare stands within 7.2 um of its cluster's centre.
-Where a register of the flops' own clock lies within 10 um of the
+Where a register of the flops' own clock lies within 7 um of the
 cluster's place, the pair of flops stands beside the nearest one, so that
 the clock tree reaches them on a leaf that it builds anyway (section
 14.5).

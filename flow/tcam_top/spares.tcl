@@ -34,7 +34,11 @@ set spare_clock_port     core_clk
 set spare_cluster_width  3.0
 set spare_clearance      1.0
 set spare_chain_reach    10.0
-set spare_flop_reach     [expr {[info exists spare_flop_reach] ? $spare_flop_reach : 10.0}]
+
+# A flop pair beside a register up to 10 um from its cluster's place ended
+# 7.7 um from the centre once legalized, beyond the 7.2 um rule, so a pair
+# joins a register only within 7 um
+set spare_flop_reach     [expr {[info exists spare_flop_reach] ? $spare_flop_reach : 7.0}]
 
 # Furthest logic cell from the nearest cluster centre, and furthest spare
 # from its own
