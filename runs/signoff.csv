@@ -173,19 +173,19 @@ tcam_top_compact,bench_repair_worst_cycles,145
 tcam_top_compact,bench_unfence_repair_cycles,122
 tcam_top_compact,bench_write_ahead_repair_cycles,119
 tcam_top_compact,bench_write_repair_stale_lookups,0
-tcam_top_compact,cell_area_um2,2138.57
+tcam_top_compact,cell_area_um2,2134.77
 tcam_top_compact,core_area_um2,11387
 tcam_top_compact,die_area_um2,96101.2
 tcam_top_compact,excepted_endpoints,684
 tcam_top_compact,exceptions,28
-tcam_top_compact,hold_slack_ns,0.018509
+tcam_top_compact,hold_slack_ns,0.018432
 tcam_top_compact,max_delays_ns,0.833
 tcam_top_compact,period_ns,0.833
 tcam_top_compact,power_mw,129.878
-tcam_top_compact,setup_slack_ns,0.071526
+tcam_top_compact,setup_slack_ns,0.071768
 tcam_top_compact,synth_cells,10858
 tcam_top_compact,timed_endpoints,17892
-tcam_top_compact,wire_length_um,116265
+tcam_top_compact,wire_length_um,115996
 tcam_top_error_count,bench_fence_ahead_repair_cycles,119
 tcam_top_error_count,bench_fence_unfence_repair_cycles,145
 tcam_top_error_count,bench_latency_cycles,11
@@ -221,19 +221,19 @@ tcam_top_shadow_slots,bench_repair_worst_cycles,145
 tcam_top_shadow_slots,bench_unfence_repair_cycles,122
 tcam_top_shadow_slots,bench_write_ahead_repair_cycles,119
 tcam_top_shadow_slots,bench_write_repair_stale_lookups,0
-tcam_top_shadow_slots,cell_area_um2,2130.97
+tcam_top_shadow_slots,cell_area_um2,2124.87
 tcam_top_shadow_slots,core_area_um2,12546.1
 tcam_top_shadow_slots,die_area_um2,117763
 tcam_top_shadow_slots,excepted_endpoints,684
 tcam_top_shadow_slots,exceptions,28
-tcam_top_shadow_slots,hold_slack_ns,0.018368
+tcam_top_shadow_slots,hold_slack_ns,0.018248
 tcam_top_shadow_slots,max_delays_ns,0.833
 tcam_top_shadow_slots,period_ns,0.833
 tcam_top_shadow_slots,power_mw,128.093
-tcam_top_shadow_slots,setup_slack_ns,0.052425
+tcam_top_shadow_slots,setup_slack_ns,0.051445
 tcam_top_shadow_slots,synth_cells,10858
 tcam_top_shadow_slots,timed_endpoints,17880
-tcam_top_shadow_slots,wire_length_um,120632
+tcam_top_shadow_slots,wire_length_um,120222
 tcam_top_slots5,bench_fence_ahead_repair_cycles,100
 tcam_top_slots5,bench_fence_unfence_repair_cycles,100
 tcam_top_slots5,bench_latency_cycles,11
@@ -269,16 +269,16 @@ tcam_top_spares,bench_repair_worst_cycles,145
 tcam_top_spares,bench_unfence_repair_cycles,122
 tcam_top_spares,bench_write_ahead_repair_cycles,119
 tcam_top_spares,bench_write_repair_stale_lookups,0
-tcam_top_spares,cell_area_um2,2130.97
+tcam_top_spares,cell_area_um2,2124.87
 tcam_top_spares,core_area_um2,12546.1
 tcam_top_spares,die_area_um2,117763
 tcam_top_spares,excepted_endpoints,684
 tcam_top_spares,exceptions,28
-tcam_top_spares,hold_slack_ns,0.018368
+tcam_top_spares,hold_slack_ns,0.018248
 tcam_top_spares,max_delays_ns,0.833
 tcam_top_spares,period_ns,0.833
 tcam_top_spares,power_mw,128.092
-tcam_top_spares,setup_slack_ns,0.052354
+tcam_top_spares,setup_slack_ns,0.051499
 tcam_top_spares,synth_cells,10910
 tcam_top_spares,timed_endpoints,17868
-tcam_top_spares,wire_length_um,120214
+tcam_top_spares,wire_length_um,119804
