@@ -22,7 +22,89 @@ Liberty and on the specification's 3.5 pJ a macro access (3.5 mW when
 clocked at 1.0 GHz, 4.2 mW at 1.2 GHz), so they are estimates. The fakeram
 macros have no layout in the kit and are empty cells in the GDS.
 
-1. Release 3.0.1
+1. Release 3.0.2
+================
+
+Release 3.0.2 mends a fault of the parity repair in every release, in
+release 1.0's RTL and in release 3.0's patch set, and lays out every
+release's top again, at design commit 59bf7cc (run record release_3.0.2).
+The tiles did not change. A clean make signoff from a fresh clone of that
+commit ran releases 1.0 to 1.3.1 and was stopped before releases 2.0 and
+3.0, whose sign-off ran on the same layouts in the clean build of the
+earlier commit 431eea8. The five tiles and tcam_top_slots5 gave SIGNOFF
+PASS, and the six four-slot tops SIGNOFF OPEN on the goals that
+signoff/pending lists.
+
+1.1 Changes
+-----------
+
+When one lookup reported parity errors in two tiles, the repair kept only
+the lower tile's report, and the other bucket waited for its next lookup: up
+to 122 cycles at four slots and 116 at five, against 100. The repair now
+holds reports in two pending registers. While no repair load runs both can
+hold one, the first to start its repair and the second to wait for it, and
+while a load runs one report waits, as before. Two reports from one lookup
+are therefore both kept, and the lower tile's repair starts first
+(Mafikeng-TCAM Design Specification, section 4.3).
+
+The testbench's multi run fails on the fault. Its new case looks up one
+bucket in each of two tiles with one key, in every pair of tiles and with
+either bucket looked up first from 90 cycles on, and judges each bucket's
+cycles to its first lookup served from the spill slot. On the design before
+the mend the higher tile's bucket took 121 to 122 cycles at four slots and
+114 to 116 at five; after it every bucket takes 90 to 92. A second new case
+puts a report into the second register in a later cycle, behind a software
+fence's load, and checks REPAIR_COUNT and each bucket's service.
+
+Every top was laid out again by its release's own flow: releases 1.0, 1.2,
+1.3, 2.0 and 3.0 by a new run, release 1.1 by its change on the new release
+1.0 top, and release 1.3.1 by its metal-only change on the new release 1.3
+top. The metal-only stage now takes as word_fail the nearest shared net
+that reads the spill's parity registers, since a buffered copy of the core
+reset stood nearer on the new top. A spare flop pair of the tops now joins
+a register only within 7 um of its cluster's place, as release 3.0's did,
+since on the new release 1.3 top a pair ended 7.7 um from its cluster's
+centre, beyond the 7.2 um rule (Mafikeng-TCAM Design Specification,
+section 14.3). The tiles' final DEFs are byte for byte those of run
+release_3.0.
+
+1.2 Sign-off
+------------
+
+The clean make signoff of commit 59bf7cc built every layout and ran the
+sign-off command on the eight configurations of releases 1.0 to 1.3.1,
+with their BIST workloads and every check of the project's own, and was
+stopped at the start of release 2.0's sign-off, for the session's
+time. A clean make signoff of commit 431eea8, which differs only in
+signoff/pending, had built the same layouts byte for byte and stopped on
+tcam_top_shadow_slots' rerouted nets; the sign-off and checks of releases
+2.0 and 3.0 then ran there by make (run record release_3.0.2, sections 1
+and 5). Release 3.0.2 therefore has no complete clean make signoff. The six
+four-slot tops are open on the repair bound, 145 cycles against 100
+(Mafikeng-TCAM Design Review, section 9, R1 and R2), and
+tcam_top_shadow_slots also on its rerouted nets: the metal-only change
+touches 50 nets on the new release 1.3 top, and the router wired four more
+again while it cleared its first pass's spacing faults, 54 against 50.
+Both stand in signoff/pending. No lookup after a rule write's acknowledge
+returned the old entry in any configuration, and the five-slot top's
+repair races took at most 100 cycles.
+
+The tops' figures are given in the following table, with release 3.0.1's
+figures of each configuration (run release_3.0.1) in parentheses.
+
+===================== ============== ============= =============== =============== ====== =============
+Configuration         Setup (ps)     Hold (ps)     Cells           Mutants         Repair Stale lookups
+===================== ============== ============= =============== =============== ====== =============
+tcam_top              +71.5 (+108.0) +16.1 (+17.4) 10,557 (10,380) 26, 18 (26, 19) 145    0
+tcam_top_error_count  +51.5 (+93.6)  +14.8 (+15.6) 10,816 (10,573) 26, 18 (26, 19) 145    0
+tcam_top_1200         +69.0 (+95.2)  +17.9 (+17.8) 10,910 (10,611) 26, 18 (26, 19) 145    0
+tcam_top_spares       +51.5 (+87.9)  +18.2 (+18.8) 10,910 (10,611) 26, 18 (26, 19) 145    0
+tcam_top_shadow_slots +51.4 (+81.8)  +18.2 (+18.8) 10,858 (10,578) 26, 18 (26, 19) 145    0
+tcam_top_compact      +71.8 (+44.2)  +18.4 (+17.6) 10,858 (10,578) 26, 18 (26, 19) 145    0
+tcam_top_slots5       +54.3 (+40.7)  +17.3 (+18.1) 12,036 (11,886) 27, 18 (27, 19) 100    0
+===================== ============== ============= =============== =============== ====== =============
+
+2. Release 3.0.1
 ================
 
 Release 3.0.1 mends four faults of the register port and the parity repair
@@ -32,7 +114,7 @@ release_3.0.1). The tiles did not change. The sign-off command ran on every
 configuration in the working build at that commit; no clean make signoff
 from a fresh clone of it has been run.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 A register port reset withdraws the access in progress, and the reg_clk side
@@ -74,7 +156,7 @@ its own from four loads on (18 nets), since its target decode otherwise cost
 a release path 132 ps at SS. The tiles' final DEFs are byte for byte those
 of run release_3.0.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The sign-off command gave SIGNOFF PASS for the five tiles and for
@@ -109,10 +191,10 @@ top equal to their RTL (run record release_3.0.1, section 5, which also
 names the checks that were not run). The top pictures
 doc/images/top_final.png, top_1200_final.png, top_compact_final.png,
 spine_change.png and spine_spares.png show the layouts of the runs that they
-name, not release 3.0.1's; only doc/images/top_slots5_final.png was drawn
-again, from this release.
+name, not release 3.0.1's, and doc/images/top_slots5_final.png shows
+release 3.0.2's top (section 1.2).
 
-2. Release 3.0
+3. Release 3.0
 ==============
 
 Release 3.0 is the five-slot derivative: release 2.0's function at five
@@ -123,10 +205,10 @@ signoff from a fresh clone of commit 30b8917 (run record release_3.0) gave
 SIGNOFF PASS for tcam_tile_slots5 and tcam_top_slots5, and signoff run
 --release gave SIGNOFF PASS for both in the same build. Every earlier
 configuration's tile passed, and each four-slot top was open only on the
-two goals that section 2.2 names. The final DEFs of releases 1.0 to 2.0
+two goals that section 3.2 names. The final DEFs of releases 1.0 to 2.0
 were byte for byte those of run release_2.0.1.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The RTL is release 1.3.1's with the patch set of eco/slots5: SLOTS = 5, a
@@ -143,7 +225,7 @@ budgets are split again from the derivative's distances (450, 310 and
 (Mafikeng-TCAM Design Review, section 9). make GRADE=1200 SPARES=1 SLOTS=5
 builds it in build/slots5_1200, and make handoff-3.0 writes its views.
 
-2.2 Releases 1.0 to 2.0.1 no longer signed off
+3.2 Releases 1.0 to 2.0.1 no longer signed off
 ----------------------------------------------
 
 The testbench now races register commands against the parity repair
@@ -160,7 +242,7 @@ OPEN, and releases 1.0, 1.1, 1.2, 1.3, 1.3.1, 2.0 and 2.0.1 are not
 signed off. Their layouts were not changed. Release 3.0 mends both: its
 races take at most 100 cycles and no lookup sees an old entry.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of release 3.0 are given in the following table, from run
@@ -193,10 +275,10 @@ are given in run record release_3.0, section 5; their clean make signoff
 has not been run. The picture of the routed
 tile is doc/images/tile_slots5_final.png, and the congestion maps
 doc/images/tile_slots5_congestion.png and doc/images/top_slots5_congestion.png,
-drawn from run slots5_closure's layouts; doc/images/top_slots5_final.png now
-shows release 3.0.1's top.
+drawn from run slots5_closure's layouts; doc/images/top_slots5_final.png
+shows release 3.0.2's top (section 1.2).
 
-3. Release 2.0.1
+4. Release 2.0.1
 ================
 
 Release 2.0.1 changes the testbench and the sign-off inputs of releases 1.0
@@ -205,7 +287,7 @@ release_2.0. Its testbench and its checks are recorded in run record
 memory_enables and the feed of releases 1.0 to 1.3.1 in run record
 bump_feed.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The testbench checks the pins of the 32 macros in every run, as the
@@ -232,7 +314,7 @@ Notes, section 3). make check-bump-sources compares it with each top's
 final DEF in every release, and make feed-study gives each top's drop with
 the rows moved by a quarter, a half and three quarters of the pitch.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The clean make signoff from a fresh clone of commit 37d098e (run record
@@ -248,7 +330,7 @@ on the functional workload and 1.98% (VSS) on the BIST workload, 2.66%
 BIST drop exceeds 2.0% at every top of releases 1.0 to 1.3.1, so the chip
 must place the bumps as the Integration Notes give them.
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
 Release 2.0 (commit 2d77e10, run record release_2.0) is the compact
@@ -258,7 +340,7 @@ chip that carries the block sixteen times (Mafikeng-TCAM Design
 Specification, section 16). Its floorplan iterations are recorded in run
 record compact_floorplan and its sign-off in run record compact_closure.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 make GRADE=1200 SPARES=1 OUTLINE=compact builds the derivative in
@@ -281,18 +363,18 @@ show the routed tile and top, and tile_compact_congestion.png and
 top_compact_congestion.png the congestion of their global routes (run
 record compact_floorplan for the tile, compact_closure for the top).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_compact.toml and
 signoff/tcam_top_compact.toml hold the 1.2 GHz grade's limits with the die
 at most 20,000 and 100,000 um2. tcam_tile_compact gives SIGNOFF PASS. The
 top passes every check of the sign-off command but the mutant score
-(section 8.2), with release 1.3.1's six survivors, and make GRADE=1200
+(section 10.2), with release 1.3.1's six survivors, and make GRADE=1200
 SPARES=1 OUTLINE=compact check-ram-idle-mutants-grade stands in for the two
 memory enables. Every check of the project's own passes.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The release's figures are given in the following table.
@@ -319,7 +401,7 @@ Bench at 0.833 ns                      latency 11, 1.1625     latency 11, 1.1629
                                        cycles
 ====================================== ====================== ========================================== ========================
 
-5. Release 1.3.1
+6. Release 1.3.1
 ================
 
 Release 1.3.1 (commit ef67f56, run record release_1.3) adds the field
@@ -328,7 +410,7 @@ in the load that set the record (Mafikeng-TCAM Interface Specification,
 section 3.8). It is the first metal-only change of release 1.3's routed
 top, and the change itself is recorded in run record shadow_slots.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The RTL and bench changes stand as patches in eco/shadow_slots/, which
@@ -347,7 +429,7 @@ The picture doc/images/spine_spares.png shows the spine of release 1.3.1
 with release 1.3's spare clusters named and the 27 spares that the change
 took marked (run record shadow_slots).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_shadow_slots.toml holds the grade's
@@ -357,15 +439,15 @@ removed, moved or resized). make GRADE=1200 SPARES=1 slots-signoff runs the
 change's sign-off run, its BIST drop and its own checks, among them the
 frozen masks and the proof with its failing case. The frozen check of the
 change passes. The top tcam_top_shadow_slots passes every check of the
-sign-off command but the mutant score (section 8.2), and make GRADE=1200
+sign-off command but the mutant score (section 10.2), and make GRADE=1200
 SPARES=1 check-ram-idle-mutants-slots stands in for the undecided analysis
 of the two memory enables. The tile is that of release 1.3.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures in which release 1.3.1 differs from release 1.3 are given in
-the following table. Every other figure of section 5.3 holds for both
+the following table. Every other figure of section 7.3 holds for both
 releases, the SLVT share having been counted on release 1.3. The abstract
 of release 1.3.1 equals release 1.3's in 252 pins, the outline and
 obstructions on 10 layers (run record release_1.3, section 4).
@@ -387,14 +469,14 @@ Frozen ports, pins, outline, placement unchanged              1.3.1 on 1.3: 0 ce
                                                               layers and V7 to M9 unchanged (SO)
 ====================================== ====================== ========================================== ========================
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 (commit ef67f56, run record release_1.3) is the 1.2 GHz grade
 with spare cells in both levels for metal-only changes. Its plan and build
 are recorded in run record spare_cells.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.1's RTL is built at 0.833 ns by the same flow as release 1.2,
@@ -422,7 +504,7 @@ The following weaknesses of earlier releases were closed in release 1.3:
   DESIGNRULEWIDTH strip.
 - Every record counts the SLVT share one way.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The clean make signoff of commit ef67f56 took 144 minutes at 8 threads
@@ -434,10 +516,10 @@ signoff/tcam_top_spares.toml hold the grade's locked limits. Release 1.3
 meets every target of the grade that its sign-off and the project's checks
 judge, with its spare cells. The tile tcam_tile_spares gives SIGNOFF PASS,
 and the top tcam_top_spares passes every check of the sign-off command but
-the mutant score (section 8.2), for which make GRADE=1200 SPARES=1
+the mutant score (section 10.2), for which make GRADE=1200 SPARES=1
 check-ram-idle-mutants-grade stands in.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of release 1.3 are given in the following table. The drops
@@ -480,14 +562,14 @@ Spare cells, specification section 14      every kind in every    tile 340 (2.85
                                            cell within 30 um      (tile), 26.9 um (top)
 ========================================== ====================== ========================================== ========================
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 (commit f292b66, run record release_1.2) is the 1.2 GHz speed
 grade, which the chip can place where release 1.1 stands. Its closure is
 recorded in run record grade_closure.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.1's RTL, ERROR_COUNT included, is synthesized and laid out
@@ -511,7 +593,7 @@ The pictures doc/images/tile_1200_final.png and
 doc/images/top_1200_final.png show the routed tile and top of the grade
 (run record grade_closure).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The configurations signoff/tcam_tile_1200.toml and
@@ -522,13 +604,13 @@ grade's final top equal to release 1.1's patched RTL. Release 1.2 meets
 every target of the grade that its sign-off and the project's checks
 judge, in the same outline, pins and pin order as release 1.1. The tile
 tcam_tile_1200 gives SIGNOFF PASS, and the top tcam_top_1200 passes every
-check of the sign-off command but the mutant score (section 8.2), for which
+check of the sign-off command but the mutant score (section 10.2), for which
 make GRADE=1200 check-ram-idle-mutants-grade stands in. The commits after
 f292b66 change run records and documents, and add the equivalence proofs
 of the grade's levels to its own checks (run record release_1.2, section
 3).
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The figures of release 1.2 are given in the following table. Its BIST drop
@@ -576,7 +658,7 @@ BIST drop over the March window, release 1.2 drops 0.68% (VSS) at the tile,
 1.83% (VDD) at the top and 2.51% (VSS) in all on the BIST workload. Its
 functional drops there are those of the table.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 (commit c77a1b0, run record release_1.1) adds the register
@@ -585,7 +667,7 @@ result_error 1 by cause, a parity error or the BIST (Mafikeng-TCAM
 Interface Specification, section 3.7). It runs at the 1.0 GHz core clock of
 release 1.0.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 Release 1.1 is built as a change on the routed release 1.0 database of
@@ -612,7 +694,7 @@ make compare-abstract-releases compares the abstracts of releases 1.0 and
 The picture doc/images/spine_change.png shows the spine of release 1.1 with
 the change's cells in colour (run record eco_error_count).
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The configuration signoff/tcam_top_error_count.toml holds the top's
@@ -620,10 +702,10 @@ limits, a frozen table against the release database and the change's own
 goals. make equiv-eco proves the changed top equal to the patched RTL, and
 make check-error-count-proof runs the proof of the count unit. The tile is
 release 1.0's and gives SIGNOFF PASS. The top tcam_top_error_count passes
-every check of the sign-off command but the mutant score (section 8.2), for
+every check of the sign-off command but the mutant score (section 10.2), for
 which make check-ram-idle-mutants-eco stands in.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The figures of release 1.1 from its clean run, which also rebuilt and
@@ -669,14 +751,14 @@ BIST drop over the March window, release 1.1 drops 0.69% (VSS) at the tile,
 1.55% (VDD) at the top and 2.23% (VSS) in all on the BIST workload, and
 0.43% (VSS), 1.10% (VDD) and 1.52% (VSS) in all on the functional workload.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 (commit c3be22d, run record release_1.0) is the frozen design,
 run at a 1.0 GHz core clock.
 
-9.1 Design
-----------
+10.1 Design
+-----------
 
 RTL freeze is declared at commit 70aa9fd, with the tiles' reset taken from
 R2. rtl/, tb/, constraints/ and the release flow are as released, so make
@@ -698,8 +780,8 @@ function and no added logic. SLOTS = 5 was excluded, because its 8-entry
 spill table holds one bucket and a software fence could then never leave
 room for a repair. The planned size is the counted one.
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 The tile tcam_tile gives SIGNOFF PASS. The top tcam_top passes every check
 of the sign-off command but one, the mutant score, with 24 of 30 mutants
@@ -715,8 +797,8 @@ tried again for every release, last on 2026-12-24 for the grade. make
 check-ram-idle-mutants stands in for the undecided analysis of the two
 memory enables.
 
-9.3 Figures
------------
+10.3 Figures
+------------
 
 The figures of release 1.0 are given in the following table, from the
 clean run of release 1.1, which rebuilt and signed it, and from its own

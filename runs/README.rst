@@ -84,4 +84,16 @@ release_3.0.1     tcam_tile_compact     2026-12-26 sign-off  +29.7 ps  0 ps +15.
 release_3.0.1     tcam_top_compact      2026-12-26 sign-off  +44.2 ps  0 ps +17.6 ps \-       0   2,097
 release_3.0.1     tcam_tile_slots5      2026-12-26 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
 release_3.0.1     tcam_top_slots5       2026-12-26 sign-off  +40.7 ps  0 ps +18.1 ps \-       0   2,371
+release_3.0.2     tcam_tile             2026-12-27 sign-off  +44.7 ps  0 ps +10.8 ps \-       0   12,906
+release_3.0.2     tcam_top              2026-12-27 sign-off  +71.5 ps  0 ps +16.1 ps \-       0   2,020
+release_3.0.2     tcam_top_error_count  2026-12-27 sign-off  +51.5 ps  0 ps +14.8 ps \-       0   2,056
+release_3.0.2     tcam_tile_1200        2026-12-27 sign-off  +43.6 ps  0 ps +16.1 ps \-       0   12,893
+release_3.0.2     tcam_top_1200         2026-12-27 sign-off  +69.0 ps  0 ps +17.9 ps \-       0   2,055
+release_3.0.2     tcam_tile_spares      2026-12-27 sign-off  +27.9 ps  0 ps +16.8 ps \-       0   12,853
+release_3.0.2     tcam_top_spares       2026-12-27 sign-off  +51.5 ps  0 ps +18.2 ps \-       0   2,125
+release_3.0.2     tcam_top_shadow_slots 2026-12-27 sign-off  +51.4 ps  0 ps +18.2 ps \-       0   2,125
+release_3.0.2     tcam_tile_compact     2026-12-27 sign-off  +29.7 ps  0 ps +15.9 ps \-       0   12,860
+release_3.0.2     tcam_top_compact      2026-12-27 sign-off  +71.8 ps  0 ps +18.4 ps \-       0   2,135
+release_3.0.2     tcam_tile_slots5      2026-12-27 sign-off  +41.4 ps  0 ps +17.2 ps \-       0   16,002
+release_3.0.2     tcam_top_slots5       2026-12-27 sign-off  +54.3 ps  0 ps +17.3 ps \-       0   2,393
 ================= ===================== ========== ========= ========= ==== ======== ======== === ==========

@@ -8,7 +8,7 @@ Release 3.0.1
 
 Release 3.0.1 mends four faults of the register port and the parity repair
 in every release and lays out every release's top again (Mafikeng-TCAM
-Release Notes, section 1). Its design commit is 2206a4b. The sign-off
+Release Notes, section 2). Its design commit is 2206a4b. The sign-off
 command ran on all twelve configurations in the working build at that
 commit on 2026-12-26, two runs side by side at 7 threads each, after the
 layouts had been built there by make layouts at 4 threads. A clean make

@@ -8,78 +8,82 @@ it rewrites the bucket from a shadow copy. Each tile has a March C- memory BIST 
 is one hardened block, placed twice as drawn and twice mirrored about the spine, and the design is signed off at two
 levels, tcam_tile and tcam_top. The chip takes tcam_top as one hard macro.
 
-![Routed top level of release 3.0.1, five slots](doc/images/top_slots5_final.png)
+![Routed top level of release 3.0.2, five slots](doc/images/top_slots5_final.png)
 
-The picture shows the routed top level of release 3.0.1's five-slot configuration from run `release_3.0.1` (`make
+The picture shows the routed top level of release 3.0.2's five-slot configuration from run `release_3.0.2` (`make
 GRADE=1200 SPARES=1 SLOTS=5 doc/images/top_slots5_final.png`): the four tiles about the spine, the west pair mirrored,
 the spine's wiring on M1 to M7, and the monitor keep-out at the north edge east of the spine, which no wire enters. The
 other pictures are named in the Mafikeng-TCAM Release Notes.
 
 ## Status
 
-Release 3.0.1 mends four faults of the register port and the parity repair in every release: a register port reset
-acknowledged an access that the core had not completed, repeating failed repair loads starved register reads and
-fences without end, a parity report in the key cycle after another was dropped, and at four slots a lookup after a
-rule write's acknowledge could return the old entry (Design Review, section 9, R14). The mends stand in release 1.0's
-RTL, which every four-slot release is built from, and in release 3.0's patch set, and every top was laid out again:
-releases 1.0, 1.2, 1.3, 2.0 and 3.0 by new runs, release 1.1 by its change and release 1.3.1 by its metal-only change
-on the new tops. The tiles are unchanged, byte for byte. The testbench fails a run on each fault, and each new case
-was seen to fail on the design before the mends. The core reset's stated minimum is now 8 core_clk cycles and at least
-two reg_clk cycles (Interface Specification, section 2).
+Release 3.0.2 mends a fault of the parity repair in every release: when one lookup reported parity errors in two tiles,
+the higher tile's report was dropped, and its bucket carried result_error for up to 122 cycles against 100. Two
+pending registers now keep both reports, the lower tile's repair starting first (Design Specification, section 4.3).
+The mend stands in release 1.0's RTL, which every four-slot release is built from, and in release 3.0's patch set, and
+every top was laid out again: releases 1.0, 1.2, 1.3, 2.0 and 3.0 by new runs, release 1.1 by its change and release
+1.3.1 by its metal-only change on the new tops. The tiles are unchanged, byte for byte. The testbench's multi run fails
+on the fault, and its new case was seen to fail on the design before the mend.
 
-The sign-off command ran on all twelve configurations in the working build at the design commit 2206a4b, with the
-restated goal of release 1.3.1's change from commit 082ba73 (run release_3.0.1): tcam_tile_slots5 and tcam_top_slots5
-give SIGNOFF PASS, as do the five tiles, and the six four-slot tops give SIGNOFF OPEN on the goals that
-`signoff/pending` lists. Each misses the repair bound: a software fence and its unfence ahead of a second repair hold that bucket
+A clean `make signoff` from a fresh clone of the design commit 59bf7cc (run release_3.0.2) built every release's
+layouts and ran the sign-off of releases 1.0 to 1.3.1 with every check of the project's own: SIGNOFF PASS for
+tcam_tile, tcam_tile_1200 and tcam_tile_spares, and SIGNOFF OPEN for tcam_top, tcam_top_error_count, tcam_top_1200,
+tcam_top_spares and tcam_top_shadow_slots on the goals that `signoff/pending` lists. It was stopped after 2 hours 41
+minutes, at the start of release 2.0's sign-off, for the session's time. The sign-off of releases 2.0 and 3.0 ran by
+make on the same layouts, byte for byte, in the clean build of the earlier commit 431eea8, which differs only in
+`signoff/pending`: SIGNOFF PASS for tcam_tile_compact, tcam_tile_slots5 and tcam_top_slots5, and SIGNOFF OPEN for
+tcam_top_compact on its listed goal. Release 3.0.2 therefore has no complete clean `make signoff`.
+
+Each four-slot top misses the repair bound: a software fence and its unfence ahead of a second repair hold that bucket
 unserved for 145 cycles against 100 (Design Review, section 9, R1 and R2), which release 3.0's five-slot order mends.
-Release 1.3.1's metal-only change also rewires 53 nets where it touches 51, since the router wired two of their
-neighbours again. No clean `make signoff` from a fresh clone of 2206a4b has been run, and the release runs
-(`--release`) of the five-slot configuration were not repeated.
+Release 1.3.1's metal-only change also rewires 54 nets where it touches 50, since the router wired four neighbours
+again. No script or patch of a change became unneeded: release 1.1's change and release 1.3.1's metal-only change run
+on the new tops in `make signoff`.
 
 ## Targets and results
 
-The following table compares the specification's targets with release 3.0.1's layout of each line: release 1.1 at 1.0
+The following table compares the specification's targets with release 3.0.2's layout of each line: release 1.1 at 1.0
 GHz, release 1.3.1 at 1.2 GHz with spare cells, release 2.0 in the compact outline and release 3.0 with five slots,
-all from run release_3.0.1 unless a row names another run. SO marks the sign-off command's figures. Each drop is the
+all from run release_3.0.2 unless a row names another run. SO marks the sign-off command's figures. Each drop is the
 worse rail's, and the sum is taken per rail. Power and drop rest on the memories' typical-only Liberty, so they are
-estimates. The tiles did not change in release 3.0.1.
+estimates. The tiles did not change in release 3.0.2.
 
 | Target | Limit | 1.1 (1.0 ns) | 1.3.1 (0.833 ns) | 2.0 (0.833 ns) | 3.0 (0.833 ns) |
 |---|---|---|---|---|---|
-| Setup at SS, func and mbist | 0 ps | tile +44.7, top +93.6 ps (SO) | tile +27.9, top +81.8 ps (SO) | tile +29.7, top +44.2 ps (SO) | tile +41.4, top +40.7 ps (SO) |
-| Setup in shift mode at SS | 0 ps | tile +2,110, top +749.7 ps (SO) | tile +2,253, top +612.0 ps (SO) | tile +2,145, top +608.6 ps (SO) | tile +2,221, top +585.1 ps (SO) |
-| Hold at SS and FF | 0 ps | tile +10.8, top +15.6 ps (SO) | tile +16.8, top +18.8 ps (SO) | tile +15.9, top +17.6 ps (SO) | tile +17.2, top +18.1 ps (SO) |
-| Flat timing, both levels | 0 ps | +82.8 ps, hold +9.6 ps | +74.0 ps, hold +16.6 ps | +36.0 ps, hold +16.8 ps | +33.9 ps, hold +17.2 ps |
+| Setup at SS, func and mbist | 0 ps | tile +44.7, top +51.5 ps (SO) | tile +27.9, top +51.4 ps (SO) | tile +29.7, top +71.8 ps (SO) | tile +41.4, top +54.3 ps (SO) |
+| Setup in shift mode at SS | 0 ps | tile +2,110, top +777.5 ps (SO) | tile +2,253, top +603.9 ps (SO) | tile +2,145, top +611.3 ps (SO) | tile +2,221, top +598.4 ps (SO) |
+| Hold at SS and FF | 0 ps | tile +10.8, top +14.8 ps (SO) | tile +16.8, top +18.2 ps (SO) | tile +15.9, top +18.4 ps (SO) | tile +17.2, top +17.3 ps (SO) |
+| Flat timing, both levels | 0 ps | +51.4 ps, hold +8.9 ps | +51.4 ps, hold +16.8 ps | +66.3 ps, hold +15.9 ps | +54.2 ps, hold +14.2 ps |
 | Lookup rate | 0.96875 or 1.1625 G/s | 0.96875 (SO) | 1.16297 (SO) | 1.16297 (SO) | 1.16297 (SO) |
 | Latency, key to result | 11 cycles, equal for all | 11 (SO) | 11 (SO) | 11 (SO) | 11 (SO) |
 | Parity error to fenced, loaded bucket | 100 cycles | 145, miss (SO) | 145, miss (SO) | 145, miss (SO) | 100 (SO) |
 | Lookups after a rule write's acknowledge see it | no old entry | 0 old (SO) | 0 old (SO) | 0 old (SO) | 0 old (SO) |
 | Register accesses behind repeating failed loads | acknowledged within the stated waits | met (SO) | met (SO) | met (SO) | met (SO) |
 | March C-, two backgrounds, all macros | 6,000 cycles | 5,126 (SO) | 5,126 (SO) | 5,126 (SO) | 5,126 on 40 macros (SO) |
-| Static drop, functional | 1.0% tile, 2.0% top, 3% | 0.43%, 1.19%, 1.61% | 0.51%, 1.39% (SO), not summed | 0.48%, 0.93%, 1.41% | 0.52%, 0.94%, 1.46% |
-| Static drop, BIST, March window | 1.0% tile, 2.0% top, 3% | 0.69%, 1.67%, 2.36% | not run | 0.62%, 1.33%, 1.93% | 0.64%, 1.35%, 1.98% |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 (SO) | 26, 19 (SO) | 26, 19 (SO) | 27, 19 (SO) |
-| SLVT share | 35% | tile 2.68%, top 0.64% | not run | not run | tile 8.54%, top 1.08% |
+| Static drop, functional | 1.0% tile, 2.0% top, 3% | 0.43%, 1.19%, 1.61% | 0.50%, 1.39%, 1.89% | 0.48%, 0.93%, 1.41% | 0.52%, 0.94%, 1.46% |
+| Static drop, BIST, March window | 1.0% tile, 2.0% top, 3% | 0.69%, 1.67%, 2.36% | 0.65%, 1.98%, 2.63% | 0.62%, 1.33%, 1.93% | 0.64%, 1.35%, 1.98% |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26, 18 (SO) | 26, 18 (SO) | 26, 18 (SO) | 27, 18 (SO) |
+| SLVT share | 35% | tile 2.68%, top 0.65% | tile 5.13%, top 2.76% | tile 5.35%, top 0.35% | tile 8.54%, top 2.23% |
 | Collar cells from macro pins | 15 um | 7.6 um | 8.79 um | 7.26 um | 7.25 um |
 | Tile utilization | 54% | 55.1% (SO) | 55.34% (SO) | 69.41% (SO), a miss | 55.14% (SO) |
 | Outline, tile and die | 24,140 and 117,770 um2; 20,000 and 100,000; 30,200 and 147,200 | 24,133, 117,763 um2 (SO) | 24,133, 117,763 um2 (SO) | 19,302, 96,101 um2 (SO) | 30,053, 143,631 um2 (SO) |
-| Cells after synthesis | 40,000 or 50,000 tile, 24,000 or 26,000 spine | 8,327, 10,573 (SO) | 8,331, 10,578 (SO) | 8,331, 10,578 (SO) | 10,227, 11,886 (SO) |
-| Spare cells within 30 um | every logic cell | \- | tile 25.9, top 26.5 um | tile 24.2, top 24.9 um | tile 24.1, top 25.8 um |
+| Cells after synthesis | 40,000 or 50,000 tile, 24,000 or 26,000 spine | 8,327, 10,816 (SO) | 8,331, 10,858 (SO) | 8,331, 10,858 (SO) | 10,227, 12,036 (SO) |
+| Spare cells within 30 um | every logic cell | \- | tile 25.91, top 26.57 um | tile 24.24, top 25.14 um | tile 23.89, top 25.95 um |
 
-The drops of releases 1.1, 2.0 and 3.0 are those of their BIST runs and drop sums in run release_3.0.1. Release
-1.3.1's drop sums, BIST drop and SLVT share were not run on its new top, nor was release 2.0's SLVT share; the earlier
-layouts' figures stand in run release_3.0 and in run bump_feed, which also gives each top's drop with the bump rows
-moved, not repeated on the new tops. The collar, utilization and outline rows are the unchanged tiles' (runs
-release_1.1, spare_cells, compact_closure and slots5_closure). Release 2.0's tile utilization departs from the 54%
-(Known weaknesses).
+The drops are those of the BIST runs and drop sums of each release in run release_3.0.2. The drop with the bump rows
+moved stands in run bump_feed for the earlier layouts and was not repeated on the new tops. The collar, utilization
+and outline rows are the unchanged tiles' (runs release_1.1, spare_cells, compact_closure and slots5_closure). Release
+2.0's tile utilization departs from the 54% (Known weaknesses).
 
 ## Releases
 
 The following table names each release by its design commit and the run record of its clean `make signoff`, or for
-release 3.0.1 of its sign-off in the working build.
+release 3.0.1 of its sign-off in the working build and for release 3.0.2 of its clean run that stopped before releases
+2.0 and 3.0.
 
 | Release | Commit | Run record | Make target |
 |---|---|---|---|
+| 3.0.2, both parity reports of one lookup kept in every release; every top laid out again, the tiles unchanged | 59bf7cc | release_3.0.2 (clean `make signoff` not complete) | as for each release below |
 | 3.0.1, register port and repair mends in every release; every top laid out again, the tiles unchanged | 2206a4b | release_3.0.1 (no clean `make signoff`) | as for each release below |
 | 3.0, the five-slot derivative | 30b8917 | release_3.0 (plan and review: specification section 17, Design Review section 9; repair: slots5_repair; floorplan: slots5_floorplan; closure: slots5_closure; clock: slots5_clock) | `make GRADE=1200 SPARES=1 SLOTS=5 TARGET`, `make handoff-3.0` |
 | 2.0.1, macro enable checks and a buildable feed; the layouts of 1.0 to 2.0 unchanged | 37d098e | release_2.0.1 (testbench: memory_enables, feed: bump_feed) | as for each release below |
@@ -129,11 +133,14 @@ tcam_top_slots5.
   and its unfence ahead of a second repair hold that bucket unserved for 145 cycles against 100 (Design Review,
   section 9, R1 and R2), and their tops give SIGNOFF OPEN. The tiles' configurations include no repair goal, so the
   tiles' sign-off does not judge it.
-- Release 3.0.1 was signed off in the working build, not by a clean `make signoff` from a fresh clone; a clean run of
-  an earlier commit of the same work, 5f383f3, stopped on the crossing fault that commit d5a2402 then mended. Its
-  release runs, the drop sums, BIST drop and SLVT shares of releases 1.2, 1.3 and 1.3.1, release 2.0's SLVT share,
-  the drop-by-instance reports, the abstract comparisons and the feed study with the bump rows moved were not run on
-  the new tops (run release_3.0.1, section 5).
+- Release 3.0.2 has no complete clean `make signoff`: the clean run of 59bf7cc was stopped before the sign-off of
+  releases 2.0 and 3.0, which ran on the same layouts in the clean build of 431eea8 (Status above; run release_3.0.2,
+  section 1).
+- Release 1.3.1's metal-only change rewires 54 nets against its goal of 50, the nets that it touches: clearing the
+  router's first-pass spacing faults wired four neighbouring nets again. The miss stands in `signoff/pending`, and
+  tcam_top_shadow_slots gives SIGNOFF OPEN on it as well as on the repair bound.
+- The release runs (`--release`) of the five-slot configuration, the feed study with the bump rows moved and the port
+  arrival report were not run on release 3.0.2's tops (run release_3.0.2, section 5).
 - The longest waits of a readback, a SELECT read, a fence and an unfence behind repeating failed loads (Interface
   Specification, sections 1.3 and 7) are sums of steps read from the RTL, checked by the testbench and by random
   stress, not proofs. A readback or SELECT read that one repair load has passed holds the next load for its own beats
@@ -144,14 +151,18 @@ tcam_top_slots5.
   leads in a given seed.
 - Release 3.0's worst repair race takes exactly the 100 cycles, with no margin (R15); a 128-bit response would gain
   15 cycles for 64 more tile pins and was not taken.
-- Release 3.0's tile chains hold up to 387 flops and, in release 3.0.1, its spine's 387, within 400 but without the
+- Release 3.0's tile chains hold up to 387 flops and, in release 3.0.2, its spine's 391, within 400 but without the
   15% reserve of the specification's chain rule, which would ask for seven tile chains and more top scan ports (R6).
 - Release 3.0's near inputs are the tile's tightest class (+29.4 ps routed in the flow); splitting the port budgets
   again moved slack between the port classes but did not raise the worst one (run slots5_floorplan).
-- Four mutants of every four-slot top survive and three of the five-slot top's, as the bar allows (run release_3.0.1,
-  section 6). Three have reasons written in runs top_closure and release_3.0; the four-slot tops' survivor 10, a
-  constant bit of the tile's shadow read-back multiplexer, has no written answer. Every tile leaves 100 and 106, which
-  are unobservable at the ports by simulation and reading, not by proof (run record release_3.0, section 5).
+- Four mutants of every four-slot top's first set and two of its control set survive, and three and two of the
+  five-slot top's, as the bar allows (run release_3.0.2, section 6). The four-slot tops' survivor 10, a constant bit of
+  the tile's shadow read-back multiplexer, has no written answer. The control set's survivor 104, the second pending
+  register's failed-load match stuck at 0, has no test that catches it: it acts only when a software fence's failed
+  load meets a report of the same bucket in the second register, which no case makes. Every tile leaves 100 and 106,
+  which are unobservable at the ports by simulation and reading, not by proof (run record release_3.0, section 5).
+  Survivor 97 of the four-slot tiles' control set was caught in one clean run and not in the other with the same
+  inputs (tcam_tile_1200 and tcam_tile_spares), so its outcome is not repeatable.
 - The testbench's memory pin checks leave open what the Design Review, section 8, lists: a bucket's repair window
   reopens with every lookup that can meet its planted error (B1), judgement pauses over a BIST run until its end is
   read (B10), and the workload's only quiet stretch is 19 to 20 edges against the 16 required (B11). The check of
@@ -190,6 +201,7 @@ tcam_top_slots5.
 - The change's word_fail tap is found by structure; the proof decides that it is right (design review M5).
 - Code repeats: the spare mix table stands in both levels' plans, the metal-only stage repeats the final stage's
   extraction and timing steps, and release 3.0's make file repeats release 2.0's picture and floorplan-check rules, to
-  keep the released stages unchanged; the testbench's repair races repeat their set-up steps, and its rule write
-  meeting a copy repeats the REPAIR_ACTIVE check's calibration of the copy's wait (13 lines), and its rule write
-  tests choose their bucket with the same six lines.
+  keep the released stages unchanged; the testbench's repair races repeat their set-up steps, its rule write
+  meeting a copy repeats the REPAIR_ACTIVE check's calibration of the copy's wait (13 lines), its rule write
+  tests choose their bucket with the same six lines, and its case of two reports from one lookup repeats a repair race's
+  check of the joint lookup's first report (10 lines).
