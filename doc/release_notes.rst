@@ -28,12 +28,11 @@ macros have no layout in the kit and are empty cells in the GDS.
 Release 3.0.2 mends a fault of the parity repair in every release, in
 release 1.0's RTL and in release 3.0's patch set, and lays out every
 release's top again, at design commit 59bf7cc (run record release_3.0.2).
-The tiles did not change. A clean make signoff from a fresh clone of that
-commit ran releases 1.0 to 1.3.1 and was stopped before releases 2.0 and
-3.0, whose sign-off ran on the same layouts in the clean build of the
-earlier commit 431eea8. The five tiles and tcam_top_slots5 gave SIGNOFF
-PASS, and the six four-slot tops SIGNOFF OPEN on the goals that
-signoff/pending lists.
+The tiles did not change. A clean make signoff from a fresh clone of
+commit 51e4aac, which differs from 59bf7cc only in documents, signed off
+every release: the five tiles and tcam_top_slots5 gave SIGNOFF PASS, and
+the six four-slot tops SIGNOFF OPEN on the goals that signoff/pending
+lists.
 
 1.1 Changes
 -----------
@@ -71,23 +70,18 @@ release_3.0.
 1.2 Sign-off
 ------------
 
-The clean make signoff of commit 59bf7cc built every layout and ran the
-sign-off command on the eight configurations of releases 1.0 to 1.3.1,
-with their BIST workloads and every check of the project's own, and was
-stopped at the start of release 2.0's sign-off, for the session's
-time. A clean make signoff of commit 431eea8, which differs only in
-signoff/pending, had built the same layouts byte for byte and stopped on
-tcam_top_shadow_slots' rerouted nets; the sign-off and checks of releases
-2.0 and 3.0 then ran there by make (run record release_3.0.2, sections 1
-and 5). Release 3.0.2 therefore has no complete clean make signoff. The six
-four-slot tops are open on the repair bound, 145 cycles against 100
-(Mafikeng-TCAM Design Review, section 9, R1 and R2), and
-tcam_top_shadow_slots also on its rerouted nets: the metal-only change
-touches 50 nets on the new release 1.3 top, and the router wired four more
-again while it cleared its first pass's spacing faults, 54 against 50.
-Both stand in signoff/pending. No lookup after a rule write's acknowledge
-returned the old entry in any configuration, and the five-slot top's
-repair races took at most 100 cycles.
+The clean make signoff of commit 51e4aac built every layout and ran the
+sign-off command on the twelve configurations, with their BIST workloads
+and every check of the project's own, in 4 hours 13 minutes at 8 threads
+(run record release_3.0.2, sections 1 and 5). The six four-slot tops are
+open on the repair bound, 145 cycles against 100 (Mafikeng-TCAM Design
+Review, section 9, R1 and R2), and tcam_top_shadow_slots also on its
+rerouted nets: the metal-only change touches 50 nets on the new release
+1.3 top, and the router wired four more again while it cleared its first
+pass's spacing faults, 54 against 50. Both stand in signoff/pending. No
+lookup after a rule write's acknowledge returned the old entry in any
+configuration, and the five-slot top's repair races took at most 100
+cycles.
 
 The tops' figures are given in the following table, with release 3.0.1's
 figures of each configuration (run release_3.0.1) in parentheses.

@@ -8,36 +8,37 @@ Release 3.0.2
 
 Release 3.0.2 keeps both parity reports of one lookup in every release and
 lays out every release's top again (Mafikeng-TCAM Release Notes, section
-1). Its design commit is 59bf7cc. It has no complete clean make signoff:
-two clean runs from fresh clones, at 8 threads, share the work, on
-layouts that are byte for byte the same (section 3).
+1). Its design commit is 59bf7cc. Its clean make signoff is that of
+commit 51e4aac, which differs from 59bf7cc only in documents: from a
+fresh clone, at 8 threads, it started on 2026-12-27 at 04:54 UTC, built
+every layout, ran the sign-off of the twelve configurations with their
+BIST workloads and every check of the project's own, and ended after
+4 hours 13 minutes with make's status 0.
+
+Two earlier clean runs from fresh clones, at 8 threads, stopped before the
+end, on layouts that are byte for byte the same (section 3):
 
 - Commit 431eea8, which differs from 59bf7cc only in signoff/pending,
   started on 2026-12-26 at 22:45 UTC. It built every layout, signed off
   the eight configurations of releases 1.0 to 1.3.1 with their BIST
   workloads and the project's checks of releases 1.0 to 1.3, and stopped
   after 2 hours 21 minutes when tcam_top_shadow_slots failed its
-  rerouted-net goal (section 3). In that build, make then ran the
-  remaining sign-off steps of releases 1.3, 2.0 and 3.0 at 4 threads:
-  release 1.3's abstract comparison, and the sign-off, BIST workload and
-  every check of releases 2.0 and 3.0 (release 3.0's checks a second time
-  after the first was stopped to free the machine).
+  rerouted-net goal (section 1).
 - Commit 59bf7cc started on 2026-12-27 at 01:24 UTC. It built every
   layout, signed off the same eight configurations with every check of
   releases 1.0 to 1.3.1 and release 1.3's abstract comparison, and was
   stopped after 2 hours 41 minutes, at the start of release 2.0's
   sign-off, for the session's time.
 
-Where both runs gave a figure, it was the same, but for the mutant 97 of
+Where the runs gave a figure, it was the same, but for the mutant 97 of
 section 6. The continuous integration (``.ci/run``) passed from a fresh
-clone of 59bf7cc in 21.8 minutes (1,310 s) with HOME unset, beside the
-second clean run at a lower priority.
+clone of 59bf7cc in 21.8 minutes (1,310 s) with HOME unset.
 
 1. Verdicts
 ===========
 
-The sign-off command gave the following verdicts, the first eight in the
-clean run of 59bf7cc and the last four in the build of 431eea8::
+The sign-off command gave the following verdicts in the clean run of
+51e4aac::
 
   SIGNOFF PASS tcam_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF OPEN tcam_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
@@ -111,7 +112,8 @@ release's own flow, releases 1.1 and 1.3.1 by their change and metal-only
 change on the new release 1.0 and 1.3 tops. The tops' final DEFs (sha256
 0606c761... for release 1.0, 402075a0... for 1.1, 39b6b39f... for 1.2,
 791e710f... for 1.3, 11f68b05... for 1.3.1, 2eb17374... for 2.0 and
-7d61b3bc... for 3.0) were the same in both clean runs.
+7d61b3bc... for 3.0) were the same in the three clean runs, as far as
+each got.
 
 Four things had to be mended on the way, each found by a run:
 
@@ -152,7 +154,7 @@ Configuration         Setup (ps)     Hold (ps)     Cells           Mutants      
 tcam_tile             +44.7 (+44.7)  +10.8 (+10.8) 8,327 (8,327)   30, 18 (30, 18) 145    0
 tcam_top              +71.5 (+108.0) +16.1 (+17.4) 10,557 (10,380) 26, 18 (26, 19) 145    0
 tcam_top_error_count  +51.5 (+93.6)  +14.8 (+15.6) 10,816 (10,573) 26, 18 (26, 19) 145    0
-tcam_tile_1200        +43.6 (+43.6)  +16.1 (+16.1) 8,331 (8,331)   30, 18 (30, 18) 145    0
+tcam_tile_1200        +43.6 (+43.6)  +16.1 (+16.1) 8,331 (8,331)   30, 17 (30, 18) 145    0
 tcam_top_1200         +69.0 (+95.2)  +17.9 (+17.8) 10,910 (10,611) 26, 18 (26, 19) 145    0
 tcam_tile_spares      +27.9 (+27.9)  +16.8 (+16.8) 8,331 (8,331)   30, 17 (30, 18) 145    0
 tcam_top_spares       +51.5 (+87.9)  +18.2 (+18.8) 10,910 (10,611) 26, 18 (26, 19) 145    0
@@ -163,14 +165,15 @@ tcam_tile_slots5      +41.4 (+41.4)  +17.2 (+17.2) 10,227 (10,227) 30, 18 (30, 1
 tcam_top_slots5       +54.3 (+40.7)  +17.3 (+18.1) 12,036 (11,886) 27, 18 (27, 19) 100    0
 ===================== ============== ============= =============== =============== ====== =============
 
-The first eight rows are those of the clean run of 59bf7cc, the last four
-those of the build of 431eea8. Every tile's figures but the mutant counts
-are those of run release_3.0.1. The control set of tcam_tile_spares and
-tcam_tile_compact left 17 of 20, with survivor 97 (section 6). With the new spine the four-slot tops of
+The figures are those of the clean run of 51e4aac. Every tile's figures
+but the mutant counts are those of run release_3.0.1. The control set of
+tcam_tile_1200, tcam_tile_spares and tcam_tile_compact caught 17 of 20,
+with survivor 97 (section 6). With the new spine the four-slot tops of
 releases 1.0 to 1.3.1 keep 26 to 42 ps less setup slack than in run
 release_3.0.1, and the tops of releases 2.0 and 3.0 keep 28 and 14 ps
-more. The flow's repair race figures of the bench stayed as they were: 145 cycles at four
-slots, in exactly the race that signoff/pending lists, and 100 at five.
+more. The flow's repair race figures of the bench stayed as they were: 145
+cycles at four slots, in exactly the race that signoff/pending lists, and
+100 at five.
 
 5. Checks of the project's own
 ==============================
@@ -186,8 +189,7 @@ proof of release 1.1's count unit, and the equivalence with their RTL of
 release 1.1's change, release 1.3.1's metal-only change, the tops of
 releases 1.2, 1.3, 2.0 and 3.0 and the tiles of releases 1.2, 1.3 and 3.0,
 with release 1.1's and 1.3.1's seen-to-fail case of a wrong gate.
-Releases 1.0 to 1.3.1 ran in the clean run of 59bf7cc, releases 2.0 and 3.0 in the build of
-431eea8 (section 1)::
+All of them ran in the clean run of 51e4aac::
 
   PASS  flat timing: 3 modes at SS, FF, no negative slack, every endpoint constrained, every loaded net annotated
   PASS  scan tcam_top: every chain shifts its own pattern, with the length of the chain report and the parity of its inversions
@@ -241,18 +243,18 @@ every logic cell within 25.91 um (tile) and 26.57 um (top) of a cluster
 centre at releases 1.3 and 1.3.1, 24.24 and 25.14 um at release 2.0, and
 23.89 and 25.95 um at release 3.0, against 30 um.
 
-Not run for release 3.0.2: a complete clean make signoff (section 1), the
-release runs (--release) of the five-slot configuration, the feed study
-with the bump rows moved, the check of the bump sources against each
-final DEF beyond the make signoff's seen-to-fail case, and the port
-arrival report.
+Not run for release 3.0.2: the release runs (--release) of the five-slot
+configuration, the feed study with the bump rows moved, the check of the
+bump sources against each final DEF beyond the make signoff's seen-to-fail
+case, and the port arrival report.
 
 6. Mutant survivors
 ===================
 
 The mutant checks of the tops caught 26 of 30 and 18 of 20 at four
 slots and 27 of 30 and 18 of 20 at five; every tile caught 30 of 30, and
-18 of 20 but for tcam_tile_spares and tcam_tile_compact, which caught 17.
+18 of 20 but for tcam_tile_1200, tcam_tile_spares and tcam_tile_compact,
+which caught 17.
 The survivors are given in the following table, with their numbers in
 tcam_top, in the other four-slot tops (one higher from 21 on) and in
 tcam_top_slots5.
@@ -273,23 +275,37 @@ every top (104)         the second pending register's failed-load      none; see
                         match (bad_second) stuck at 0
 every tile (100, 106)   priority's ~bist_q[2] and result_fenced reset  unobservable at the ports (run release_3.0,
                                                                        section 5)
-tcam_tile_spares,       bit 1 of u_bist.element_q inverted in its next none but the sign-off's own set-aside in an
-tcam_tile_compact (97)  value                                          earlier run of tcam_tile_compact (run
-                                                                       release_3.0, section 5)
+four-slot tiles (97)    bit 1 of u_bist.element_q inverted in its next set aside by the sign-off when its proof ends
+                        value                                          in time (see below)
 ======================= ============================================== ==============================================
 
-Survivor 97 is not repeatable: in the run of 431eea8 tcam_tile_1200 left
-it and tcam_tile_spares caught it, and in the run of 59bf7cc, with the
-same inputs, the other way round.
+Survivor 97 is not repeatable. The sign-off sets it aside, as a change of
+a memory's pins while idle, when the proof of that ends within the
+command's time limit, and leaves it a survivor when it does not. In the
+clean run of 51e4aac tcam_tile_1200, tcam_tile_spares and
+tcam_tile_compact left it and tcam_tile set it aside; in the run of
+59bf7cc tcam_tile_1200 set it aside and tcam_tile_spares left it, and in
+the run of 431eea8 tcam_tile_1200 left it and tcam_tile_spares did not.
+The log of tcam_tile_1200's proof in the build of 59bf7cc ends in a proof
+after 6.5 s; in the build of 51e4aac it stops unfinished after 7.9 s at
+the same step, where the earlier run had reached 4.3 s.
 
-Survivor 104 is of the mend's own logic. A reading of the RTL finds that
-the match matters only when a bucket whose report waits in the second
-register is loaded into a spill slot by a software fence and that load
-fails: the slot is freed and the bucket enters the failed-load table at
-the same edge, so when the report then moves to the first register only
-this match drops it. Without it the bucket's load is granted once more
-and fails again. No case of the testbench makes that meeting, and whether
-the extra load can be seen at the ports was not settled. A mutant that a
-mutant check of the five-slot top in the working build left, a second
-register that kept the even tile's bucket index, is caught by the case
-reports_behind_fence (commit 54cb39f).
+Survivor 104 is of the mend's own logic. A reading of the RTL, not a
+proof, finds that the match changes what the repair does only while the
+bucket in the second register is in the failed-load table and
+SHADOW_ERROR names another bucket. The bucket enters the table only when a
+software fence loads it while its report waits there and that load fails,
+and the failure names it in SHADOW_ERROR at the same edge. The report moves
+to the first register when the other waiting report's load is granted, and
+since that load holds the loader, the first register's own match drops the
+bucket in the next cycle. With the match stuck at 0 the first register
+stays full for that one cycle, and a report that arrives in exactly that
+cycle is lost. For SHADOW_ERROR to name another bucket by then, a rule
+write to the failed bucket that leaves a failed slot unwritten must end
+between the fence's end and the next repair load's grant; a write of
+SHADOW_ERROR also empties the table. No case of the testbench makes this
+meeting, and whether a legal input can was not settled.
+
+A mutant that a mutant check of the five-slot top in the working build
+left, a second register that kept the even tile's bucket index, is caught
+by the case reports_behind_fence (commit 54cb39f).

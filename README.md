@@ -25,14 +25,12 @@ every top was laid out again: releases 1.0, 1.2, 1.3, 2.0 and 3.0 by new runs, r
 1.3.1 by its metal-only change on the new tops. The tiles are unchanged, byte for byte. The testbench's multi run fails
 on the fault, and its new case was seen to fail on the design before the mend.
 
-A clean `make signoff` from a fresh clone of the design commit 59bf7cc (run release_3.0.2) built every release's
-layouts and ran the sign-off of releases 1.0 to 1.3.1 with every check of the project's own: SIGNOFF PASS for
-tcam_tile, tcam_tile_1200 and tcam_tile_spares, and SIGNOFF OPEN for tcam_top, tcam_top_error_count, tcam_top_1200,
-tcam_top_spares and tcam_top_shadow_slots on the goals that `signoff/pending` lists. It was stopped after 2 hours 41
-minutes, at the start of release 2.0's sign-off, for the session's time. The sign-off of releases 2.0 and 3.0 ran by
-make on the same layouts, byte for byte, in the clean build of the earlier commit 431eea8, which differs only in
-`signoff/pending`: SIGNOFF PASS for tcam_tile_compact, tcam_tile_slots5 and tcam_top_slots5, and SIGNOFF OPEN for
-tcam_top_compact on its listed goal. Release 3.0.2 therefore has no complete clean `make signoff`.
+A clean `make signoff` from a fresh clone of commit 51e4aac, which differs from the design commit 59bf7cc only in
+documents, built every release's layouts and ran the sign-off of every release with every check of the project's own,
+in 4 hours 13 minutes at 8 threads on 2026-12-27 (run release_3.0.2): SIGNOFF PASS for tcam_tile, tcam_tile_1200,
+tcam_tile_spares, tcam_tile_compact, tcam_tile_slots5 and tcam_top_slots5, and SIGNOFF OPEN for tcam_top,
+tcam_top_error_count, tcam_top_1200, tcam_top_spares, tcam_top_shadow_slots and tcam_top_compact on the goals that
+`signoff/pending` lists.
 
 Each four-slot top misses the repair bound: a software fence and its unfence ahead of a second repair hold that bucket
 unserved for 145 cycles against 100 (Design Review, section 9, R1 and R2), which release 3.0's five-slot order mends.
@@ -78,12 +76,11 @@ and outline rows are the unchanged tiles' (runs release_1.1, spare_cells, compac
 ## Releases
 
 The following table names each release by its design commit and the run record of its clean `make signoff`, or for
-release 3.0.1 of its sign-off in the working build and for release 3.0.2 of its clean run that stopped before releases
-2.0 and 3.0.
+release 3.0.1 of its sign-off in the working build.
 
 | Release | Commit | Run record | Make target |
 |---|---|---|---|
-| 3.0.2, both parity reports of one lookup kept in every release; every top laid out again, the tiles unchanged | 59bf7cc | release_3.0.2 (clean `make signoff` not complete) | as for each release below |
+| 3.0.2, both parity reports of one lookup kept in every release; every top laid out again, the tiles unchanged | 59bf7cc | release_3.0.2 | as for each release below |
 | 3.0.1, register port and repair mends in every release; every top laid out again, the tiles unchanged | 2206a4b | release_3.0.1 (no clean `make signoff`) | as for each release below |
 | 3.0, the five-slot derivative | 30b8917 | release_3.0 (plan and review: specification section 17, Design Review section 9; repair: slots5_repair; floorplan: slots5_floorplan; closure: slots5_closure; clock: slots5_clock) | `make GRADE=1200 SPARES=1 SLOTS=5 TARGET`, `make handoff-3.0` |
 | 2.0.1, macro enable checks and a buildable feed; the layouts of 1.0 to 2.0 unchanged | 37d098e | release_2.0.1 (testbench: memory_enables, feed: bump_feed) | as for each release below |
@@ -133,9 +130,6 @@ tcam_top_slots5.
   and its unfence ahead of a second repair hold that bucket unserved for 145 cycles against 100 (Design Review,
   section 9, R1 and R2), and their tops give SIGNOFF OPEN. The tiles' configurations include no repair goal, so the
   tiles' sign-off does not judge it.
-- Release 3.0.2 has no complete clean `make signoff`: the clean run of 59bf7cc was stopped before the sign-off of
-  releases 2.0 and 3.0, which ran on the same layouts in the clean build of 431eea8 (Status above; run release_3.0.2,
-  section 1).
 - Release 1.3.1's metal-only change rewires 54 nets against its goal of 50, the nets that it touches: clearing the
   router's first-pass spacing faults wired four neighbouring nets again. The miss stands in `signoff/pending`, and
   tcam_top_shadow_slots gives SIGNOFF OPEN on it as well as on the repair bound.
@@ -158,11 +152,14 @@ tcam_top_slots5.
 - Four mutants of every four-slot top's first set and two of its control set survive, and three and two of the
   five-slot top's, as the bar allows (run release_3.0.2, section 6). The four-slot tops' survivor 10, a constant bit of
   the tile's shadow read-back multiplexer, has no written answer. The control set's survivor 104, the second pending
-  register's failed-load match stuck at 0, has no test that catches it: it acts only when a software fence's failed
-  load meets a report of the same bucket in the second register, which no case makes. Every tile leaves 100 and 106,
-  which are unobservable at the ports by simulation and reading, not by proof (run record release_3.0, section 5).
-  Survivor 97 of the four-slot tiles' control set was caught in one clean run and not in the other with the same
-  inputs (tcam_tile_1200 and tcam_tile_spares), so its outcome is not repeatable.
+  register's failed-load match stuck at 0, has no test that catches it. By a reading of the RTL, not a proof, it can
+  lose a report only if a rule write to a bucket, leaving its failed slot unwritten, ends between a software fence's
+  failed load of that bucket while its report waits in the second register and the next repair load's grant. No case
+  makes that meeting, and whether a legal input can was not settled (run release_3.0.2, section 6). Every tile leaves
+  100 and 106, which are unobservable at the ports by simulation and reading, not by proof (run record release_3.0,
+  section 5). Survivor 97 of the four-slot tiles' control set, a bit of the BIST engine's element register, is set
+  aside by the sign-off only when its proof ends within the command's time limit; which tiles leave it changes from
+  run to run on the same inputs (tcam_tile_1200, tcam_tile_spares and tcam_tile_compact in run release_3.0.2).
 - The testbench's memory pin checks leave open what the Design Review, section 8, lists: a bucket's repair window
   reopens with every lookup that can meet its planted error (B1), judgement pauses over a BIST run until its end is
   read (B10), and the workload's only quiet stretch is 19 to 20 edges against the 16 required (B11). The check of
