@@ -32,7 +32,8 @@ end, on layouts that are byte for byte the same (section 3):
 
 Where the runs gave a figure, it was the same, but for the mutant 97 of
 section 6. The continuous integration (``.ci/run``) passed from a fresh
-clone of 59bf7cc in 21.8 minutes (1,310 s) with HOME unset.
+clone of ae262b5, which records this run, in 20.8 minutes (1,250 s) with
+HOME unset.
 
 1. Verdicts
 ===========
